@@ -1,0 +1,21 @@
+// Two-flop synchronizer for a level or a toggle from another clock domain.
+module tdec_sync2 (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      sync_out <= 1'b0;
+    end else begin
+      stage1 <= async_in;
+      sync_out <= stage1;
+    end
+  end
+
+endmodule
