@@ -1,0 +1,163 @@
+Dehradun-TDEC design review
+===========================
+
+The plan was reviewed twice before the RTL by reviewers who had only the
+requirements and the plan, and who reported only faults they could show with
+a failing case. The table keeps every fault that held, its severity, the fix
+now in the specification and the test or run that covers it. Bench runs are
+named as ``engine:NAME`` for the engine testbench and ``top:NAME`` for the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With full-scale LLRs and saturated extrinsics, branch metrics span 319
+       and compared state metrics differ by up to 957. A 10-bit modulo
+       compare (window 512) keeps the wrong survivor and flips decisions on
+       clean bursts.
+     - Recursion in 11-bit modulo. Backward metrics are normalized and
+       clamped to 8 bits like the stored forward metrics, so tree sums span
+       at most 829 and fit 11 bits.
+     - ``engine:fullscale`` (noiseless full-scale bursts, all-zero and random
+       data), with the model's check that every compared pair differs by
+       less than 1,024 and matches an unbounded-integer recursion.
+   * - R2
+     - high
+     - The 8-bit engine link has no last flag and the order queue had no N,
+       so the collector cannot tell a 56-couple burst from a pause, and a
+       236-couple burst ends in a partial word.
+     - Each order-queue entry carries N. The collector counts N/4 bytes, pads
+       the last word and puts the byte count in the status word.
+     - ``top:order`` (1,024-, 56- and 236-couple bursts interleaved, two on
+       one engine).
+   * - R3
+     - medium
+     - A four-entry order queue cannot hold the five bursts outstanding in
+       steady state, so the dispatcher stalls until a status word leaves and
+       throughput falls to 23.9 Mb/s.
+     - Eight entries, two for each engine. The dispatcher never pushes into
+       a full queue.
+     - ``top:workload`` with the RTL's assertion against a push into a full
+       queue. The gap between an output pass and the next load is not
+       visible at the top's ports and is not printed.
+   * - R4
+     - medium
+     - Counted from the first input beat, three bursts per engine give only
+       22.6 Mb/s, because staging takes two writes per couple and the
+       engines start one after another.
+     - The throughput figure is a steady-state one over the bursts that end
+       after the first round of four. The end-to-end figure is printed too.
+     - ``top:workload`` printing ``throughput_mbps`` and
+       ``end_to_end_mbps``.
+   * - R5
+     - medium
+     - Lowest-numbered-idle dispatch puts the fourth of the bursts 1,024, 56,
+       1,024 and 1,024 into engine 1, which waits to output its short burst,
+       while engine 3 is idle. It finishes about 29,000 cycles late.
+     - A fully idle engine is preferred. An engine with only its output pass
+       left is taken when none is idle.
+     - ``top:dispatch``, checking the engine field of the fourth status word
+       and its time.
+   * - R6
+     - medium
+     - A waveform entry spans three AHB words, so a descriptor between two
+       writes fetches the new N and P with the old offsets.
+     - Holding registers and a commit write that copies the whole entry in
+       one ``hclk`` cycle.
+     - ``top:table_rewrite``, with a descriptor in every gap of a word-by-word
+       rewrite.
+   * - R7
+     - high
+     - A reset of one domain clears handshake data while the other domain
+       samples it, giving a burst N = 0 or a mixed AHB read.
+     - Resets clear the toggles but not the holding registers. Each reset is
+       synchronized into the other domain, and a transfer in flight is
+       abandoned with a defined result.
+     - ``top:reset_fetch`` and ``top:reset_snapshot`` (each reset in every
+       cycle of a fetch and of a snapshot), ``top:resets``.
+   * - R8
+     - high
+     - A two-flop synchronizer on ``hresetn`` holds the slave in reset for
+       the fabric's first transfer after release, which an AHB-Lite slave
+       cannot refuse.
+     - The slave and the table are reset by ``hresetn`` directly, with
+       recovery and removal timed against ``hclk``.
+     - ``top:first_access`` on the RTL and, at sign-off, on the netlists.
+   * - R9
+     - high
+     - Turned by 90 degrees, the LLR and extrinsic memories' Metal4 supply
+       stripes run parallel to the engine's Metal5 straps, so 8 of 16
+       engine macros have no supply.
+     - No memory is turned. The LLR and extrinsic memories lie along the
+       port edge and the forward-metric memories along the outer edge.
+     - The engine's power grid and placement in CI with its
+       unconnected-supply check, then ``grid`` and ``ir`` at sign-off.
+   * - R10
+     - medium
+     - The recursion loop was budgeted with plain flops and no start-metric
+       select. With scan flops and the select, 7.7 ns of logic remain, not
+       8.2 ns.
+     - The budget is 7.7 ns with 11-bit arithmetic, and the unit is
+       synthesized and timed alone before the rest.
+     - The recursion unit's own timing run at the slow corner with scan
+       flops, the select and 5% OCV.
+   * - R11
+     - medium
+     - A 0.4 ns SRAM clock advance uses most of the 0.7 ns skew budget.
+     - SRAM clocks are balanced with the registers. SRAM input hold is met
+       with one delay cell per pin, counted as hold buffers.
+     - Post-tree skew report over all sinks at both corners, SRAM read and
+       input paths in timing, the hold-buffer area script.
+   * - R12
+     - medium
+     - A turned memory column sat on half of the outer forward-metric
+       memory's pin edge.
+     - No column on a pin edge, and no pin edge within 60 um of another
+       macro or the outline.
+     - The engine floorplan check in CI, and pin access on every memory in
+       detailed routing.
+   * - R13
+     - medium
+     - At rate 7/8 with N = 152 the last 32 couples hold only four Y1 values.
+       Training restarts from equal metrics in every iteration, so one
+       erased or wrong parity value there leaves the circulation state tied
+       or wrong however often the decoder iterates.
+     - From half-iteration 3 on, a code's training starts from the forward
+       metrics that it had at couple N - T in its previous pass, kept in
+       registers. No cycles are added.
+     - ``engine:training`` (N = 152 at rate 7/8, one tail Y1 value zero,
+       then one with the wrong sign).
+   * - R14
+     - high
+     - After a completed fetch both toggles are 1. The next fetch sets the
+       request to 0, and ``hresetn`` alone then clears the acknowledge to 0,
+       which reads as an answer. If the acknowledge arrives a cycle before
+       the synchronized reset, the burst is decoded with the previous entry
+       instead of being dropped. Snapshot reads have the same race with
+       ``rst_n``.
+     - A requester takes an answer only if the other domain's synchronized
+       reset is still inactive two of its own cycles after the acknowledge
+       arrived, and abandons the transfer otherwise.
+     - ``top:reset_fetch`` and ``top:reset_snapshot``. RTL simulation moves
+       both signals on one edge, so the one-cycle race itself is not shown
+       by simulation; the qualification window is checked in the crossings'
+       structure and by reading the RTL.
+   * - R15
+     - medium
+     - A sender that registers ready on arrival learns it a cycle late and
+       either loses or repeats a beat. Sending in alternate cycles instead
+       makes a 1,024-couple burst take 36,612 cycles, over the 36,000 limit.
+     - Ready is driven from a register at the receiver and used unregistered
+       by the sender to advance its output register, inside the 55 and 45%
+       budgets. A beat transfers when valid and ready are high in the same
+       cycle.
+     - ``engine:backpressure``, ``top:backpressure``, and
+       ``engine:workload`` for the cycle count.
