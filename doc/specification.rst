@@ -52,9 +52,11 @@ The second encoder's couple j (j = 0 .. N-1) is natural couple
 
 with Q(0) = 0, Q(1) = 4 Q1, Q(2) = 4 Q0 P + 4 Q2 and Q(3) = 4 Q0 P + 4 Q3.
 The waveform table holds the three offsets O1 = Q(1) mod N, O2 = Q(2) mod N
-and O3 = Q(3) mod N, computed by software. N is a multiple of 4 and P is odd,
-so pi is a permutation. Because every Q(r) is a multiple of 4, pi(j) is even
-exactly when j is odd.
+and O3 = Q(3) mod N, computed by software. pi is a permutation when P is
+prime to N and every Q(r) is a multiple of 4, as in every reference waveform
+(N = 60 with P = 15 is a counter-example of an odd P that fails). Because N
+and every Q(r) are multiples of 4 and P is odd, pi(j) is even exactly when j
+is odd.
 
 A and B are exchanged in the couples of even natural index: the second
 encoder's input at step j is (B, A) of natural couple pi(j) when pi(j) is
@@ -384,8 +386,9 @@ number to the commit register, which copies all fields into the entry in one
 either the whole old entry or the whole new one. A fetch and a commit in the
 same cycle give the fetch the old entry. ``hresetn`` clears the table.
 
-An entry is valid when N is a multiple of 4 from 56 to 1,024, p is 1 to 7 and
-the CRC mode is not 3. A descriptor whose number is not below
+An entry is valid when N is a multiple of 4 from 56 to 1,024 and not a
+multiple of 15 (which has no unique circulation state), p is 1 to 7 and the
+CRC mode is not 3. A descriptor whose number is not below
 ``WAVEFORM_ENTRIES``, or names an invalid entry, is an unknown waveform.
 P and the offsets must be below N. The hardware does not check them, and a
 burst with such an entry still produces N/4 bytes and a status word.
