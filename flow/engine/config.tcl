@@ -1,0 +1,55 @@
+# DESIGN
+set design tdec_engine
+set stage_dir $::env(STAGE_DIR)
+
+# FLOORPLAN
+set die_width 1700.0
+set die_height 1540.0
+set core_margin 10.0                     ;# die edge to the first row and column
+set site CoreSite
+set llr_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+set extrinsic_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set forward_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set macro_gap 40.0                       ;# between the sides of neighbouring memories
+set pin_keepout 60.0                     ;# free depth in front of every macro pin edge
+set row_halo 3.78                        ;# rows kept off the macro outlines
+set target_utilization 52.0
+set utilization_tolerance 4.0
+
+# PINS
+set pin_layer Metal4
+set pin_pitch 4.8
+set pin_size {0.30 1.00}
+set pin_group_margin 40.0                ;# from the die's east corner
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# POWER GRID
+set rail_width 0.44
+set memory_strap_layer Metal5
+set memory_strap_width 2.0
+set memory_strap_spacing 2.0
+set memory_strap_pitch 24.0
+set pin_strap_layer TopMetal1
+set pin_strap_width 3.0
+set pin_strap_spacing 3.0
+set pin_strap_pitch 60.0
+
+# SCAN
+set flop_master sg13g2_dfrbpq_1
+set scan_flop_master sg13g2_sdfrbpq_1
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set clock_gate_master sg13g2_slgcp_1
+set chain_count 2
+set chain_band 40.0                      ;# height of one sweep of a chain
+set synchronizer_first_stages {*stage1$*}
+
+# PLACEMENT
+set place_density 0.60
+
+# CHECKS
+set asynchronous_inputs {rst_n}          ;# bounded by set_max_delay, with no port delay

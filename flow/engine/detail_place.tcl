@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_stage 6_stitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# REPAIR
+# The chains, the scan enable and the reset reach every flop, so their nets
+# get buffer trees here.
+estimate_parasitics -placement
+repair_design
+
+# LEGAL PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+source [file join [file dirname [info script]] timing_report.tcl]
+report_placed_timing $report_dir/7_placed_timing.txt
+
+write_stage 7_placed
+write_def $stage_dir/7_placed.def
+write_verilog $stage_dir/7_placed.v

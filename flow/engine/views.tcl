@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded every view takes the slow corner's clock to output.
+set view $::env(VIEW)
+set view_dir $stage_dir/views
+file mkdir $view_dir
+
+if {$view eq "lef"} {
+  read_kit slow
+  read_db $stage_dir/7_placed.odb
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  exit
+}
+
+read_kit $view
+read_db $stage_dir/7_placed.odb
+
+# The view must not count the port's driving cell into its arcs, so the
+# constraints are read without set_driving_cell.
+set sdc_in [open $::env(FLOW_SDC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set kept [lmap line [split $sdc_text \n] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} continue
+  set line
+}]
+set view_sdc $view_dir/$design.$view.sdc
+set sdc_out [open $view_sdc w]
+puts $sdc_out [join $kept \n]
+close $sdc_out
+
+set scan_en_free 1
+read_sdc $view_sdc
+source $::env(RC_SETTINGS)
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$::env(CORNER_NAME) -cell_name $design $view_dir/${design}_$::env(CORNER_NAME).lib
