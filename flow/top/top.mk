@@ -1,0 +1,72 @@
+include flow/common.mk
+include tools/tools.mk
+
+TOP := tdec
+TOP_DIR := build/$(TOP)
+TOP_FLOW := flow/top
+# The engine's RTL is read for its ports alone, since synthesis keeps it as a
+# black box. Packages go first, because every file is read as one unit.
+TOP_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_RTL ?= $(filter %_pkg.sv,$(TOP_SOURCES)) $(filter-out %_pkg.sv,$(TOP_SOURCES))
+TOP_MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist
+TOP_FUNC_SDC := flow/constraints/$(TOP).func.sdc
+
+# The engine's abstract, a LEF and one Liberty view per corner, as the engine
+# flow writes it.
+ENGINE_ABSTRACT ?= build/tdec_engine/views
+ENGINE_LEF := $(ENGINE_ABSTRACT)/tdec_engine.lef
+engine_lib = $(ENGINE_ABSTRACT)/tdec_engine_$(CORNER_NAME_$(1)).lib
+
+TOP_LIBS_slow := $(CELL_LIB_slow) $(call macro_libs,$(TOP_MACROS),slow) $(call engine_lib,slow)
+TOP_LIBS_typ := $(CELL_LIB_typ) $(call macro_libs,$(TOP_MACROS),typ) $(call engine_lib,typ)
+TOP_LIBS_fast := $(CELL_LIB_fast) $(call macro_libs,$(TOP_MACROS),fast) $(call engine_lib,fast)
+TOP_MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS)) $(ENGINE_LEF)
+TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS)
+TOP_KIT := $(TOP_LEFS) $(TOP_LIBS_slow) $(RC_SETTINGS)
+
+TOP_ENV = env STAGE_DIR=$(TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+  MACRO_LEFS='$(TOP_MACRO_LEFS)' LIBS_slow='$(TOP_LIBS_slow)' \
+  LIBS_typ='$(TOP_LIBS_typ)' LIBS_fast='$(TOP_LIBS_fast)' FLOW_SDC=$(TOP_FUNC_SDC) \
+  RC_SETTINGS=$(RC_SETTINGS)
+TOP_TCL_COMMON := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/load.tcl $(TOP_FUNC_SDC) $(TOP_KIT)
+
+# STAGES
+# Where the engine flow is included too, its views are made first.
+$(TOP_DIR)/1_synth.stamp: $(ENGINE_VIEWS) FORCE
+	$(call run_stage,$@,$(TOP_RTL) $(TOP_FUNC_SDC) $(TOOLS_DIR)/synth.tcl $(TOP_LIBS_slow) $(TOP_LEFS),\
+	  $(TOP_DIR)/synth/$(TOP).v,\
+	  $(call synthesize,$(TOP),$(TOP_RTL),$(TOP_FUNC_SDC),$(TOP_DIR)/synth,tdec_engine,$(TOP_LIBS_slow),$(TOP_LEFS)))
+
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/floorplan.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/2_floorplan.odb,\
+	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/floorplan.tcl)
+
+$(TOP_DIR)/3_scan.stamp: $(TOP_DIR)/2_floorplan.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/scan_replace.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/3_scan.odb,\
+	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/scan_replace.tcl)
+
+$(TOP_DIR)/4_grid.stamp: $(TOP_DIR)/3_scan.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/grid.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/4_grid.odb,\
+	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/grid.tcl)
+
+$(TOP_DIR)/5_global_place.stamp: $(TOP_DIR)/4_grid.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/global_place.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/5_global_place.odb,\
+	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/global_place.tcl)
+
+$(TOP_DIR)/6_detail_place.stamp: $(TOP_DIR)/5_global_place.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/detail_place.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/6_detail_place.odb,\
+	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/detail_place.tcl)
+
+$(TOP_DIR)/7_def.stamp: $(TOP_DIR)/6_detail_place.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/write_def.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/$(TOP)_placed.def $(TOP_DIR)/$(TOP)_placed.v,\
+	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/write_def.tcl)
+
+# TARGETS
+.PHONY: top-synth top-floorplan top-scan top-grid top-global-place top-detail-place top-def
+top-synth: $(TOP_DIR)/1_synth.stamp
+top-floorplan: $(TOP_DIR)/2_floorplan.stamp
+top-scan: $(TOP_DIR)/3_scan.stamp
+top-grid: $(TOP_DIR)/4_grid.stamp
+top-global-place: $(TOP_DIR)/5_global_place.stamp
+top-detail-place: $(TOP_DIR)/6_detail_place.stamp
+top-def: $(TOP_DIR)/7_def.stamp
