@@ -1,14 +1,13 @@
 {
   "top": "tdec_engine",
   "files": [
-    "rtl/engine/tdec_engine_pkg.sv",
+    "rtl/engine/tdec_arithmetic_pkg.sv",
     "rtl/common/tdec_clock_gate.sv",
     "rtl/common/tdec_reset_sync.sv",
     "rtl/common/tdec_sram_1p_1024x32.sv",
     "rtl/common/tdec_sram_1p_1024x64.sv",
     "rtl/common/tdec_sram_2p_1024x32.sv",
     "rtl/common/tdec_sync2.sv",
-    "rtl/engine/tdec_address.sv",
     "rtl/engine/tdec_branch_metric.sv",
     "rtl/engine/tdec_engine.sv",
     "rtl/engine/tdec_engine_control.sv",
@@ -17,7 +16,8 @@
     "rtl/engine/tdec_normalize.sv",
     "rtl/engine/tdec_output_pass.sv",
     "rtl/engine/tdec_recursion.sv",
-    "rtl/engine/tdec_start_metrics.sv"
+    "rtl/engine/tdec_start_metrics.sv",
+    "rtl/engine/tdec_step_address.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,7 +49,10 @@
       "+test=fullscale +seed=5",
       "+test=training +seed=6"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": [
+      "FUNCTIONAL"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tdec_model_pkg.sv",

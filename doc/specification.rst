@@ -455,9 +455,11 @@ Resets
 ``rst_n`` and ``hresetn`` are active low, asserted asynchronously.
 
 * ``rst_n`` is released through a two-flop synchronizer in the top and one in
-  each engine. It clears every ``clk`` register but the holding registers:
-  staging, dispatcher, order queue, collector, counters and engines. Bursts in
-  flight are lost without a status word. ``cin_ready`` and ``dout_valid`` are
+  each engine. It clears the control state of every ``clk`` unit: staging,
+  dispatcher, order queue, collector, counters and engines. Holding
+  registers, data pipeline registers, saved metric banks and memories are not
+  cleared, because each is written before it is read. Bursts in flight are
+  lost without a status word. ``cin_ready`` and ``dout_valid`` are
   low during the reset. The AHB slave and the table are unaffected. A counter
   read meanwhile returns 0x00000000 at once.
 * ``hresetn`` resets the AHB slave, the holding registers of the table and
