@@ -1,0 +1,73 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/engine/engine.mk
+include flow/top/top.mk
+include tools/simulate.mk
+
+SIM_DIR := build/sim
+SIGNOFF_DIR := build/signoff-runs
+
+# TESTBENCH RUNS
+# Each run is TEST:SEED, as the design descriptions list them for sign-off.
+ENGINE_BENCH_RUNS := workload:1 sizes:2 backpressure:3 reset:4 fullscale:5 training:6
+TOP_BENCH_RUNS := workload:1 resets:2 reset_fetch:3 reset_snapshot:4 first_access:5 table_rewrite:6 \
+  order:7 dispatch:8 rates:9 errors:10 backpressure:11
+ENGINE_BENCH_FILES := model/tdec_model_pkg.sv $(ENGINE_RTL) tb/tdec_engine_tb.sv
+TOP_BENCH_FILES := model/tdec_model_pkg.sv $(TOP_RTL) tb/tdec_tb.sv
+
+# $(call bench_runs,TOP,FILES,RUNS,NAME)
+define bench_runs
+	@mkdir -p $(SIM_DIR)/$(4); failed=0; \
+	for run in $(3); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(SIM_DIR)/$(4)/$$test.log; \
+	  if $(call simulate,$(1),$(2),+test=$$test +seed=$$seed +period_ns=9.615) > $$log 2>&1 \
+	     && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "$(4) $$test: pass"; \
+	  else \
+	    echo "$(4) $$test: FAIL, log in $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed = 0 ]
+endef
+
+.PHONY: help model-test engine-bench top-bench bench signoff-function signoff-early ci pictures
+
+help:
+	@echo "make bench           every testbench run in the simulator"
+	@echo "make ci              what CI runs: sign-off of function, engine flow with its checks, early sign-off"
+	@echo "make engine-place    engine flow through placement (flow/engine/engine.mk lists its stages)"
+	@echo "make top-def         top flow through placement (flow/top/top.mk lists its stages)"
+	@echo "make pictures        layout pictures of both placed levels"
+
+model-test:
+	$(call bench_runs,tdec_model_tb,model/tdec_model_pkg.sv tb/tdec_model_tb.sv,selftest:1,model)
+
+engine-bench:
+	$(call bench_runs,tdec_engine_tb,$(ENGINE_BENCH_FILES),$(ENGINE_BENCH_RUNS),engine)
+
+top-bench:
+	$(call bench_runs,tdec_tb,$(TOP_BENCH_FILES),$(TOP_BENCH_RUNS),top)
+
+bench: model-test engine-bench top-bench
+
+# SIGN-OFF
+# Each sign-off run gets a folder of its own, since a run empties it first.
+signoff-function:
+	signoff lock
+	signoff run signoff/tdec_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/tdec_engine.function
+	signoff run signoff/tdec.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/tdec.function
+
+signoff-early: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
+	signoff run signoff/tdec_engine.toml --early $(ENGINE_DIR)/7_placed.def --out $(SIGNOFF_DIR)/tdec_engine.early
+	signoff run signoff/tdec.toml --early $(TOP_DIR)/tdec_placed.def --out $(SIGNOFF_DIR)/tdec.early
+
+ci: model-test signoff-function engine-ci signoff-early
+
+# PICTURES
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=2
+pictures: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
+	$(PICTURE_ENV) PICTURE_LEFS='$(ENGINE_LEFS)' PICTURE_DEF=$(ENGINE_DIR)/7_placed.def \
+	  PICTURE_PNG=$(abspath $(ENGINE_DIR))/tdec_engine_placed.png openroad -no_splash flow/scripts/picture.tcl
+	$(PICTURE_ENV) PICTURE_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP_DIR)/tdec_placed.def PICTURE_RESOLUTION=4 \
+	  PICTURE_PNG=$(abspath $(TOP_DIR))/tdec_placed.png openroad -no_splash flow/scripts/picture.tcl
