@@ -72,10 +72,15 @@ set clock_net [[$block findBTerm clk] getNet]
 set lockup [$db findMaster $lockup_master]
 set tie_high [$db findMaster $tie_high_master]
 
-proc add_lockup {name near data_net} {
+# A lockup latch is placed at its scan port, so that the half period that it
+# adds is not spent on a wire across the engine.
+proc add_lockup {name port data_net} {
   set latch [odb::dbInst_create $::block $::lockup $name]
   set tie [odb::dbInst_create $::block $::tie_high "$name.tie"]
-  lassign [center $near] x y
+  set pin [$port getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2.0, [$core xMin]), [$core xMax]) / $::dbu}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2.0, [$core yMin]), [$core yMax] - 10 * $::dbu) / $::dbu}]
   foreach inst [list $latch $tie] {
     $inst setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
     $inst setPlacementStatus PLACED
@@ -114,17 +119,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $in_net
   }
-  set head [add_lockup "scan_lockup_in_$chain" [lindex $order 0] $in_net]
+  set head [add_lockup "scan_lockup_in_$chain" $scan_in $in_net]
   set previous [output_net $head Q]
   foreach flop $order {
     [$flop findITerm SCD] connect $previous
     set previous [output_net $flop Q]
   }
-  set tail [add_lockup "scan_lockup_out_$chain" [lindex $order end] $previous]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tail [add_lockup "scan_lockup_out_$chain" $scan_out $previous]
 
   # The RTL ties scan_out low. Its driver lets go of the port, and the tail
   # latch takes it.
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm disconnect
