@@ -1,6 +1,6 @@
 // Dehradun-TDEC top level with input, staging, dispatch, four engines, collection and the AHB-Lite slave.
 module tdec #(
-  parameter int WAVEFORM_ENTRIES = 16
+  parameter int WAVEFORM_ENTRIES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
