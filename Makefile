@@ -10,7 +10,8 @@ SIGNOFF_DIR := build/signoff-runs
 
 # TESTBENCH RUNS
 # Each run is TEST:SEED, as the design descriptions list them for sign-off.
-ENGINE_BENCH_RUNS := workload:1 sizes:2 backpressure:3 reset:4 fullscale:5 training:6
+ENGINE_BENCH_RUNS := workload:1 sizes:2 backpressure:3 reset:4 fullscale:5 training:6 sizes:7 backpressure:8 \
+  reset:9 training:10
 TOP_BENCH_RUNS := workload:1 resets:2 reset_fetch:3 reset_snapshot:4 first_access:5 table_rewrite:6 \
   order:7 dispatch:8 rates:9 errors:10 backpressure:11
 ENGINE_BENCH_FILES := model/tdec_model_pkg.sv $(ENGINE_RTL) tb/tdec_engine_tb.sv

@@ -47,7 +47,11 @@
       "+test=backpressure +seed=3",
       "+test=reset +seed=4",
       "+test=fullscale +seed=5",
-      "+test=training +seed=6"
+      "+test=training +seed=6",
+      "+test=sizes +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=reset +seed=9",
+      "+test=training +seed=10"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -76,7 +76,11 @@ couple k        LLR memory word of couple k, as staged (bits 29:0)
 ==============  =====================================================
 
 The engine sends N/4 bytes per burst, as the specification's schedule gives
-them, and keeps ``in_ready`` as that schedule states.
+them, and keeps ``in_ready`` as that schedule states. After ``rst_n`` rises,
+``in_ready`` stays low for at least two ``clk`` cycles (the synchronizer and
+the registered ready) and is high within eight in idle. After the last couple
+of a load it stays low until the decode has run its sixteen half-iterations,
+and it is high from the cycle after the first output byte is valid.
 
 Link rules
 ----------

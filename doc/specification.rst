@@ -76,8 +76,8 @@ N           P     Q0    Q1    Q2    Q3
 1,024       45    1     3     2     1
 ==========  ====  ====  ====  ====  ====
 
-No reference waveform has N = 1,024. The benches use the last row, which gives
-Q(1), Q(2) and Q(3) = 12, 188 and 184.
+No reference waveform has N = 1,024, so the last row is the benches' own
+choice. It gives Q(1), Q(2) and Q(3) = 12, 188 and 184.
 
 Puncturing
 ~~~~~~~~~~
