@@ -1,0 +1,89 @@
+Runs
+====
+
+One row for each run that decided something, failed ones too. Slacks are
+at the slow corner (1.08 V, 125 C) with 0.3 ns of setup uncertainty and 5%
+derates, with ideal clocks before the clock tree. Hold before the tree is
+not judged: it is listed as the timer read it. Areas are standard cells
+without fill, and the macros apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - U1
+     - b58048d
+     - ``tdec_recursion`` alone
+     - placement
+     - +0.569
+     - 0
+     - +0.285
+     - not routed
+     - not routed
+     - 107,231
+     - `Recursion unit alone <recursion_unit.rst>`_
+   * - S1
+     - b58048d, 689c244
+     - both
+     - synthesis
+     - see record
+     -
+     -
+     -
+     -
+     - 351,500 engine, 213,617 top (16 entries)
+     - `First synthesis and table size <r01_first_synthesis.rst>`_
+   * - P1
+     - before b58048d
+     - ``tdec_engine``
+     - detailed placement
+     - +0.647
+     - 0
+     - -0.61
+     - not routed
+     - not routed
+     - 411,539 + 932,242 macros
+     - `Placement of both levels <r02_placement.rst>`_
+   * - P1
+     - before 689c244
+     - ``tdec``
+     - detailed placement
+     - -0.892
+     - -3.608
+     - -0.412
+     - not routed
+     - not routed
+     - 265,421 (16 entries)
+     - `Placement of both levels <r02_placement.rst>`_
+   * - P2
+     - 2df4160
+     - ``tdec_engine``
+     - detailed placement
+     - +0.688
+     - 0
+     - -0.605
+     - not routed
+     - not routed
+     - 409,428 + 932,242 macros
+     - `Placement of both levels <r02_placement.rst>`_
+   * - P2
+     - 2df4160
+     - ``tdec``
+     - detailed placement
+     - +0.571
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 220,411 (8 entries)
+     - `Placement of both levels <r02_placement.rst>`_
