@@ -62,3 +62,8 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_in_*", "scan_lockup_out_*"]
+reason = "lockup latches at both ends of each scan chain, open while the clock is low, so that the top's registers on other clock branches see scan data half a period later"
