@@ -181,7 +181,11 @@ module tdec_collector (
         payload_word[8*slot +: 8] = pack[8*slot +: 8];
       end
     end
-    payload_word[8*word_fill +: 8] = next_byte;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (2'(slot) == word_fill) begin
+        payload_word[8*slot +: 8] = next_byte;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
