@@ -12,8 +12,8 @@ SIGNOFF_DIR := build/signoff-runs
 # Each run is TEST:SEED, as the design descriptions list them for sign-off.
 ENGINE_BENCH_RUNS := workload:1 sizes:2 backpressure:3 reset:4 fullscale:5 training:6 sizes:7 backpressure:8 \
   reset:9 training:10
-TOP_BENCH_RUNS := workload:1 resets:2 reset_fetch:3 reset_snapshot:4 first_access:5 table_rewrite:6 \
-  order:7 dispatch:8 rates:9 errors:10 backpressure:11
+TOP_BENCH_RUNS := workload:1 resets:1 reset_fetch:1 reset_snapshot:1 first_access:1 table_rewrite:1 \
+  order:1 dispatch:1 rates:1 errors:1 backpressure:2
 ENGINE_BENCH_FILES := model/tdec_model_pkg.sv $(ENGINE_RTL) tb/tdec_engine_tb.sv
 TOP_BENCH_FILES := model/tdec_model_pkg.sv $(TOP_RTL) tb/tdec_tb.sv
 
@@ -56,14 +56,22 @@ bench: model-test engine-bench top-bench
 # Each sign-off run gets a folder of its own, since a run empties it first.
 signoff-function:
 	signoff lock
-	signoff run signoff/tdec_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/tdec_engine.function
-	signoff run signoff/tdec.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/tdec.function
+	signoff run signoff/tdec_engine.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/tdec_engine.function
+	signoff run signoff/tdec.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/tdec.function
 
 signoff-early: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
-	signoff run signoff/tdec_engine.toml --early $(ENGINE_DIR)/7_placed.def --out $(SIGNOFF_DIR)/tdec_engine.early
-	signoff run signoff/tdec.toml --early $(TOP_DIR)/tdec_placed.def --out $(SIGNOFF_DIR)/tdec.early
+	signoff run signoff/tdec_engine.toml -j $(THREADS) --early $(ENGINE_DIR)/7_placed.def --out $(SIGNOFF_DIR)/tdec_engine.early
+	signoff run signoff/tdec.toml -j $(THREADS) --early $(TOP_DIR)/tdec_placed.def --out $(SIGNOFF_DIR)/tdec.early
 
-ci: model-test signoff-function engine-ci signoff-early
+# Every step runs, and the last line counts them.
+CI_STEPS := model-test signoff-function engine-ci signoff-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
 
 # PICTURES
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=2

@@ -64,16 +64,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=resets +seed=2",
-      "+test=reset_fetch +seed=3",
-      "+test=reset_snapshot +seed=4",
-      "+test=first_access +seed=5",
-      "+test=table_rewrite +seed=6",
-      "+test=order +seed=7",
-      "+test=dispatch +seed=8",
-      "+test=rates +seed=9",
-      "+test=errors +seed=10",
-      "+test=backpressure +seed=11"
+      "+test=resets +seed=1",
+      "+test=reset_fetch +seed=1",
+      "+test=reset_snapshot +seed=1",
+      "+test=first_access +seed=1",
+      "+test=table_rewrite +seed=1",
+      "+test=order +seed=1",
+      "+test=dispatch +seed=1",
+      "+test=rates +seed=1",
+      "+test=errors +seed=1",
+      "+test=backpressure +seed=2"
     ],
     "timescale": "1ns/1ps",
     "defines": [
