@@ -3,6 +3,7 @@ COMMON_MK := 1
 
 # KIT
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef

@@ -24,12 +24,13 @@ are still to come.
 | burst on an idle engine, N = 1,024 | 36,000 cycles | 35,527 | d38083d | engine bench, workload |
 | last couple to first output byte | 33,792 cycles | 33,482 | d38083d | engine bench, workload |
 | half-iteration | 2N + 64 | T + 2N + 12 = 2,092 for N = 1,024 | d38083d | engine bench, workload |
-| steady-state throughput | at least 23.6 Mb/s | see the top bench row below | | top bench, workload |
+| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | dff9ba4 | top bench, workload |
 | recursion loop alone, slow corner, scan flops, 5% OCV | 9.615 ns | +0.569 ns | b58048d | U1 |
 | engine utilization | 52% | 52.7% | 2df4160 | P2 |
 | cells, four engines and the top | about 78,000 | about 109,700 at synthesis (`WAVEFORM_ENTRIES` = 8) | 2df4160 | S1 |
-| engine mutants | 85% of 30, 70% of 20 in control | see signoff/pending | d38083d | sign-off, mutants |
-| coverage, engine | 90% lines and branches | passed | d38083d | sign-off, coverage |
+| engine mutants | 85% of 30, 70% of 20 in control | passed | d38083d | sign-off, mutants |
+| top mutants | 85% of 30, 70% of 20 in control | 20 of 30, 18 of 20 | dff9ba4 | sign-off, mutants |
+| engine coverage | 90% lines and branches | passed | d38083d | sign-off, coverage |
 | insertion, skew, engine taps | 5.1 ns, 0.7 ns, 0.1 ns | not built yet | | |
 | hold buffers | under 10% of cell area | not built yet | | |
 | static IR drop | 1.5% per level | not run yet | | |
