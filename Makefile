@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/engine/engine.mk
 include flow/top/top.mk
 include tools/simulate.mk
+include tests/tests.mk
 
 SIM_DIR := build/sim
 SIGNOFF_DIR := build/signoff-runs
@@ -64,7 +65,7 @@ signoff-early: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
 	signoff run signoff/tdec.toml -j $(THREADS) --early $(TOP_DIR)/tdec_placed.def --out $(SIGNOFF_DIR)/tdec.early
 
 # Every step runs, and the last line counts them.
-CI_STEPS := model-test signoff-function engine-ci signoff-early
+CI_STEPS := model-test signoff-function engine-ci signoff-early own-checks
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

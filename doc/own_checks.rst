@@ -1,0 +1,165 @@
+Own checks
+==========
+
+The sign-off command judges function, timing, layout and the levels. A few
+targets of the specification fall outside it, and we check those with short
+scripts of our own: the scan shift through every chain, the state of the
+control outputs after reset, the top floorplan, and the layout figures that
+no sign-off check measures. Each script prints a PASS or FAIL line with its
+figure, and each has a bad-input target that runs it on a broken copy and
+passes only when the script fails there with the expected line.
+
+The checks read the placed views by default. ``CHECK_ENGINE_NETLIST``,
+``CHECK_ENGINE_DEF``, ``CHECK_TOP_NETLIST`` and ``CHECK_TOP_DEF`` point them
+at a later stage, with ``CHECK_ENGINE_STAGE`` and ``CHECK_TOP_STAGE`` naming
+the stage stamps that must be built first. With both stage variables empty
+the files are measured as they are.
+
+Targets
+-------
+
+==========================  ==============================================  ===========================
+target                      what runs                                       bad input
+==========================  ==============================================  ===========================
+check-scan-engine           chains traced, then shifted, engine netlist
+check-scan-top              the same at the top, with the engine netlist
+check-scan-bad                                                              ``check-scan-engine``
+check-known-engine-rtl      control outputs after reset, engine RTL
+check-known-engine-netlist  the same on the engine netlist
+check-known-top-rtl         control outputs after reset, top RTL
+check-known-top-netlist     the same on the top and engine netlists
+check-known-bad                                                             ``check-known-engine-netlist``
+check-top-floorplan         top floorplan, pins, layers and chains
+check-top-floorplan-bad                                                     ``check-top-floorplan``
+check-figures               hold-buffer area, utilization, channels
+check-figures-bad                                                           ``check-figures``
+own-checks                  all of the above, counted on its last line
+==========================  ==============================================  ===========================
+
+Logs go to ``build/checks``, one for each target. A missing file, a parse
+error, a crash, a time-out (``CHECK_SECONDS``, 900 s) or a log without a PASS
+line fails the target.
+
+Scan shift
+----------
+
+``tests/scan_chains.py`` reads the flat netlist and follows each chain from
+``scan_in[i]``: through buffers and inverters to the next scan flop's ``SCD``
+pin, from its ``Q`` to the next one, through the lockup latches, and through
+an engine instance by tracing that engine's own chain in its netlist. The
+chain must end at ``scan_out[i]`` with an even number of inversions, never
+fork, and every scan flop of each module must lie on exactly one chain. The
+lengths it counts go to ``tests/scan_shift_tb.sv`` as plusargs, so no length
+is typed in.
+
+The testbench holds ``test_mode`` and ``scan_en`` high and both resets
+inactive, runs every clock at 40 ns, and shifts into each chain 16 zeros and
+then a 16-bit maximal-length sequence of its own. The netlist runs in
+four-state simulation with the kit's cell models and the kit's functional
+SRAM models, with timing off. Data is driven 5 ns after the rising edge and
+the outputs are sampled 5 ns before the next one, so the lockup latches add
+no cycle, and sample s must equal the bit driven in cycle s minus the chain
+length, exactly and never unknown.
+
+The check covers shift only, with no capture cycle and no delays, so hold in
+shift is left to the timing checks. ``clk`` and ``hclk`` come from one
+source in phase, which the specification does not fix. Chains never mix
+clocks, so the phase does not change the result.
+
+The bad input is a copy of the engine netlist in which the middle flop of
+chain 0 has its scan enable tied low. The trace still finds the chain
+whole, and the simulation fails with all 144 compared samples of chain 0
+wrong.
+
+Control outputs after reset
+---------------------------
+
+``tests/reset_known_engine_tb.sv`` and ``tests/reset_known_top_tb.sv`` run on
+the RTL and on the placed netlists from an all-unknown state. They look at
+``in_ready`` and ``out_valid`` (engine) and at ``cin_ready``, ``dout_valid``,
+``dout_last``, ``ahb_hreadyout`` and ``ahb_hresp`` (top) 1 ns after every
+edge of either clock, from 2 ns after the resets first fall to the end of the
+run. Any X or Z fails.
+
+The specification does not say when the outputs must become known. We take
+the smallest rule that its reset section implies: both resets assert
+asynchronously and hold ``cin_ready`` and ``dout_valid`` low, so the outputs
+are watched from the assertion on, before any clock edge.
+
+The stimulus is short. After 300 ns of reset the engine takes one burst of
+N = 56 with the first reference waveform, sends its 14 bytes, and takes a
+second burst that ``rst_n`` cuts in mid-decode. The top gets the same
+waveform through the AHB holding registers and a commit, one burst of N = 56
+at rate 1/3, two counter reads, a second burst cut by ``rst_n``, and an
+``hresetn`` pulse alone. Each run must also deliver its output (14 bytes, or
+four words and one status word) within its watchdog.
+
+Data outputs are not judged, a single waveform is used, and scan stays off.
+Values are looked at after edges, so a glitch between edges in zero-delay
+simulation is not seen.
+
+The bad input is a copy of the engine netlist whose ``in_ready`` register
+has its reset tied off and its data input tied to its own output. The check
+fails at 5.8 ns with ``in_ready`` unknown, and the run ends at its
+watchdog.
+
+Top floorplan
+-------------
+
+``flow/checks/top_floorplan_check.tcl`` reads the top DEF in the router, with
+the top flow's settings. It holds the layout to the floorplan of the
+specification (Dehradun-TDEC specification, Floorplan and clocking):
+
+* ``u_engine0`` R0 at 0, 0, ``u_engine1`` MY at 1,760, 0, ``u_engine2`` MX
+  at 0, 1,980 and ``u_engine3`` R180 at 1,760, 1,980, fixed, each within one
+  site in x and one row in y.
+* Channels between the west and east engines at most 60 um, and the spine
+  from y 1,540 to 1,980 within one row.
+* Both staging buffers inside the spine.
+* ``cin_*`` on the west edge and ``dout_*`` on the east edge within the
+  spine's span, clocks, resets and ``ahb_*`` on the south edge between x
+  1,700 and 1,760, and the scan ports with ``scan_en`` and ``test_mode`` on
+  the north edge. A port in no group fails, and so does a pin above Metal5.
+* The flow's signal layers Metal1 to Metal5, clock layers up to TopMetal1,
+  supply straps on TopMetal2, and no special wire of a signal net on
+  TopMetal2. Routed wires are held to the signal layers, or to the clock
+  layers on nets reached from ``clk`` and ``hclk`` through buffers,
+  inverters and clock gates.
+* Eleven chains. ``scan_in[2e+c]`` feeds chain c of engine e alone and
+  ``scan_out[2e+c]`` comes from it, and chains 8 and 9 hold only flops
+  clocked from ``clk`` and chain 10 only flops clocked from ``hclk``.
+
+A placed DEF has no routed wires, so the routed-layer part has nothing to
+judge until routing, and the log says how many routed nets it saw. The
+engine's inside is left to the engine's own floorplan check.
+
+The bad inputs are two copies of the placed DEF. In the first ``u_engine1``
+is turned to R0 and moved 12 um east, and the check fails on its
+orientation, its place and the 72 um channel. In the second ``dout_valid``
+has a wire on TopMetal1, and the check fails on that net.
+
+Layout figures
+--------------
+
+``tests/layout_figures.py`` reads any stage's DEF with the kit's LEFs and
+the engine's abstract.
+
+* Hold buffers, at both levels: the area of the instances that hold repair
+  names ``hold*`` and of every delay cell (``sg13g2_dlygate*``), against the
+  standard-cell area without fill and decap cells and without macros. The
+  limit is under 10%. Every delay cell counts because such cells serve only
+  hold, the SRAM input delay cells among them. The figure is therefore
+  pessimistic where repair uses a delay cell as a slew buffer, as two cells
+  at the top do after placement.
+* Engine utilization: cells and macros over the rows' bounding box, without
+  fill and decap cells, against ``target_utilization`` and
+  ``utilization_tolerance`` of the engine flow's settings (52% within 4).
+* Channels: the gap between the outlines of the west and east engines in
+  each half, at most 60 um, with the spine's height printed beside it.
+
+Hold buffers are known by name and cell, not by what inserted them. On a
+placed layout hold repair has not run, so the figure is that of the delay
+cells alone.
+
+The bad input is the engine DEF with 9,000 ``sg13g2_dlygate4sd3_1`` cells
+added, which fails with 26.4% of the standard-cell area.

@@ -1,0 +1,164 @@
+ifndef ENGINE_DIR
+include flow/engine/engine.mk
+endif
+ifndef TOP_DIR
+include flow/top/top.mk
+endif
+include tools/simulate.mk
+include tools/checks.mk
+
+CHECKS_DIR := build/checks
+CHECK_SECONDS ?= 900
+
+# LAYOUTS UNDER TEST
+# The placed views by default. Point these at a later stage's outputs to measure that stage, or
+# set both stage variables empty to measure the files as they are without running the flow.
+CHECK_ENGINE_STAGE ?= $(ENGINE_DIR)/7_placed.stamp
+CHECK_ENGINE_NETLIST ?= $(ENGINE_DIR)/7_placed.v
+CHECK_ENGINE_DEF ?= $(ENGINE_DIR)/7_placed.def
+CHECK_TOP_STAGE ?= $(TOP_DIR)/7_def.stamp
+CHECK_TOP_NETLIST ?= $(TOP_DIR)/$(TOP)_placed.v
+CHECK_TOP_DEF ?= $(TOP_DIR)/$(TOP)_placed.def
+
+# Limits of the specification: hold buffers under 10% of standard-cell area, plain channels
+# no wider than 60 um.
+HOLD_LIMIT_PERCENT := 10
+CHANNEL_LIMIT_UM := 60
+
+CHECK_CELL_LEFS := $(CELL_LEF) $(call macro_lefs,$(ENGINE_MACROS))
+check_lefs = $(foreach lef,$(1),--lef $(lef))
+
+# $(call own_check,NAME,COMMAND)
+#   Runs COMMAND with its output in build/checks/NAME.log and shows its PASS and FAIL lines. It
+#   passes only on exit 0 with at least one PASS line and no FAIL line.
+define own_check
+	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/$(1).log; start=$$(date +%s); \
+	if ( $(2) ) > $$log 2>&1; then status=0; else status=$$?; fi; \
+	grep -E '^(PASS|FAIL)' $$log; \
+	if [ $$status = 0 ] && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log; then \
+	  echo "$(1): passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "$(1): FAILED with exit $$status in $$(( $$(date +%s) - start )) s, log in $$log"; exit 1; \
+	fi
+endef
+
+# $(call bad_input_check,NAME,COMMAND,EXPECTED)
+#   COMMAND runs a check on a broken copy. It passes only when the check fails and its log holds
+#   a line that matches the extended pattern EXPECTED.
+define bad_input_check
+	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/$(1).log; start=$$(date +%s); \
+	if ( $(2) ) > $$log 2>&1; then status=0; else status=$$?; fi; \
+	if [ $$status != 0 ] && grep -qE '$(strip $(3))' $$log; then \
+	  echo "PASS $(1): the check failed as it must, with: $$(grep -m 1 -E '$(strip $(3))' $$log)"; \
+	  echo "$(1): passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "FAIL $(1): exit $$status, no line matching '$(strip $(3))', log in $$log"; exit 1; \
+	fi
+endef
+
+# SCAN SHIFT
+# The chains are traced in the netlist, and their lengths go to the simulation as plusargs.
+scan_trace = python3 tests/scan_chains.py --top $(1) $(foreach netlist,$(2),--netlist $(netlist)) \
+  $(call check_lefs,$(CHECK_CELL_LEFS)) --chains $(3) --plusargs $(4)
+
+.PHONY: check-scan-engine check-scan-top check-scan-bad
+check-scan-engine: $(CHECK_ENGINE_STAGE)
+	$(call own_check,$@,$(call scan_trace,$(ENGINE),$(CHECK_ENGINE_NETLIST),2,$(CHECKS_DIR)/$@.plusargs) && \
+	  timeout $(CHECK_SECONDS) $(call netlist_simulate,scan_shift_tb,tests/scan_shift_tb.sv $(CHECK_ENGINE_NETLIST),\
+	  $$(cat $(CHECKS_DIR)/$@.plusargs)))
+
+check-scan-top: $(CHECK_ENGINE_STAGE) $(CHECK_TOP_STAGE)
+	$(call own_check,$@,$(call scan_trace,$(TOP),$(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST),11,$(CHECKS_DIR)/$@.plusargs) && \
+	  timeout $(CHECK_SECONDS) $(call netlist_simulate,scan_shift_tb,+define+TOP_LEVEL tests/scan_shift_tb.sv \
+	  $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST),$$(cat $(CHECKS_DIR)/$@.plusargs)))
+
+# The middle flop of engine chain 0 has its scan enable tied low, so it loads functional data in
+# shift while the traced chain is unchanged.
+check-scan-bad: $(CHECK_ENGINE_STAGE)
+	$(call bad_input_check,$@,python3 tests/break_netlist.py $(CHECK_ENGINE_NETLIST) $(CHECKS_DIR)/shift_off.v \
+	  --top $(ENGINE) $(call check_lefs,$(CHECK_CELL_LEFS)) --shift-off 'scan_in[0]' && \
+	  $(call scan_trace,$(ENGINE),$(CHECKS_DIR)/shift_off.v,2,$(CHECKS_DIR)/$@.plusargs) && \
+	  timeout $(CHECK_SECONDS) $(call netlist_simulate,scan_shift_tb,tests/scan_shift_tb.sv $(CHECKS_DIR)/shift_off.v,\
+	  $$(cat $(CHECKS_DIR)/$@.plusargs)),^FAIL scan shift chain 0:)
+
+# CONTROL OUTPUTS AFTER RESET
+.PHONY: check-known-engine-rtl check-known-engine-netlist check-known-top-rtl check-known-top-netlist check-known-bad
+check-known-engine-rtl check-known-top-rtl: SIM_THREADS = $(CHECK_THREADS)
+
+check-known-engine-rtl:
+	$(call own_check,$@,timeout $(CHECK_SECONDS) $(call simulate,reset_known_engine_tb,$(ENGINE_RTL) tests/reset_known_engine_tb.sv))
+
+check-known-engine-netlist: $(CHECK_ENGINE_STAGE)
+	$(call own_check,$@,timeout $(CHECK_SECONDS) \
+	  $(call netlist_simulate,reset_known_engine_tb,tests/reset_known_engine_tb.sv $(CHECK_ENGINE_NETLIST)))
+
+check-known-top-rtl:
+	$(call own_check,$@,timeout $(CHECK_SECONDS) $(call simulate,reset_known_top_tb,$(TOP_RTL) tests/reset_known_top_tb.sv))
+
+check-known-top-netlist: $(CHECK_ENGINE_STAGE) $(CHECK_TOP_STAGE)
+	$(call own_check,$@,timeout $(CHECK_SECONDS) \
+	  $(call netlist_simulate,reset_known_top_tb,tests/reset_known_top_tb.sv $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST)))
+
+# The register that drives in_ready loses its reset and holds its value, as a register that
+# nothing clears or loads would.
+check-known-bad: $(CHECK_ENGINE_STAGE)
+	$(call bad_input_check,$@,python3 tests/break_netlist.py $(CHECK_ENGINE_NETLIST) $(CHECKS_DIR)/no_reset.v \
+	  --top $(ENGINE) $(call check_lefs,$(CHECK_CELL_LEFS)) --no-reset in_ready && \
+	  timeout $(CHECK_SECONDS) $(call netlist_simulate,reset_known_engine_tb,tests/reset_known_engine_tb.sv $(CHECKS_DIR)/no_reset.v),\
+	  in_ready x)
+
+# TOP FLOORPLAN
+TOP_FLOORPLAN_CHECK = $(TOP_ENV) $(CHECK_LAYOUT) flow/checks/top_floorplan_check.tcl
+
+.PHONY: check-top-floorplan check-top-floorplan-bad
+check-top-floorplan: $(CHECK_TOP_STAGE)
+	$(call own_check,$@,CHECK_DEF=$(CHECK_TOP_DEF) timeout $(CHECK_SECONDS) $(TOP_FLOORPLAN_CHECK))
+
+# Two broken copies: u_engine1 turned to R0 and moved 12 um east, and a data net given a wire on
+# TopMetal1, which only the clock may use.
+check-top-floorplan-bad: $(CHECK_TOP_STAGE)
+	$(call bad_input_check,$@-moved,python3 tests/break_def.py $(CHECK_TOP_DEF) $(CHECKS_DIR)/engine_moved.def \
+	  --move u_engine1 12 0 --turn u_engine1 R0 && \
+	  CHECK_DEF=$(CHECKS_DIR)/engine_moved.def timeout $(CHECK_SECONDS) $(TOP_FLOORPLAN_CHECK),\
+	  ^FAIL: u_engine1 is placed R0$(comma) planned MY)
+	$(call bad_input_check,$@-layer,python3 tests/break_def.py $(CHECK_TOP_DEF) $(CHECKS_DIR)/data_on_clock_layer.def \
+	  --route dout_valid TopMetal1 && \
+	  CHECK_DEF=$(CHECKS_DIR)/data_on_clock_layer.def timeout $(CHECK_SECONDS) $(TOP_FLOORPLAN_CHECK),\
+	  ^FAIL: net dout_valid is routed on TopMetal1)
+
+# LAYOUT FIGURES
+# They read any stage's DEF. Hold repair has not run on a placed layout, whose figure is then
+# that of the delay cells alone.
+layout_figure = python3 tests/layout_figures.py $(1) --def $(2) $(call check_lefs,$(3))
+
+.PHONY: check-figures check-figures-bad
+check-figures: $(CHECK_ENGINE_STAGE) $(CHECK_TOP_STAGE)
+	$(call own_check,$@,status=0; \
+	  $(call layout_figure,hold,$(CHECK_ENGINE_DEF),$(ENGINE_LEFS)) --limit $(HOLD_LIMIT_PERCENT) || status=1; \
+	  $(call layout_figure,hold,$(CHECK_TOP_DEF),$(TOP_LEFS)) --limit $(HOLD_LIMIT_PERCENT) || status=1; \
+	  $(call layout_figure,utilization,$(CHECK_ENGINE_DEF),$(ENGINE_LEFS)) --settings $(ENGINE_FLOW)/config.tcl || status=1; \
+	  $(call layout_figure,channels,$(CHECK_TOP_DEF),$(TOP_LEFS)) --limit $(CHANNEL_LIMIT_UM) || status=1; \
+	  exit $$status)
+
+# 9,000 delay cells of 4.32 x 3.78 um each (147,000 um2) take hold area past 10% of the engine's
+# cells.
+check-figures-bad: $(CHECK_ENGINE_STAGE)
+	$(call bad_input_check,$@,python3 tests/break_def.py $(CHECK_ENGINE_DEF) $(CHECKS_DIR)/hold_added.def \
+	  --add-cells 9000 sg13g2_dlygate4sd3_1 hold_added_ && \
+	  $(call layout_figure,hold,$(CHECKS_DIR)/hold_added.def,$(ENGINE_LEFS)) --limit $(HOLD_LIMIT_PERCENT),\
+	  ^FAIL hold buffers of $(ENGINE))
+
+# ALL
+# Every check runs, and the last line counts them.
+OWN_CHECKS := check-scan-engine check-scan-top check-scan-bad check-known-engine-rtl check-known-engine-netlist \
+  check-known-top-rtl check-known-top-netlist check-known-bad check-top-floorplan check-top-floorplan-bad \
+  check-figures check-figures-bad
+
+.PHONY: own-checks
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
