@@ -105,6 +105,9 @@ Limits of these tests
 * The top testbench never stalls an engine's input in mid-load, since the
   dispatcher sends a whole burst, so the dispatcher's skid path is reached
   only through its own reset cases.
-* Gate-level simulation, the scan shift simulation through every chain and
-  the four-state check that no control output is unknown after reset are
-  not written yet.
+* The scan shift simulation through every chain, the four-state check that
+  no control output is unknown after reset, and the layout figures are the
+  project's own checks, described in the Dehradun-TDEC own checks notes.
+  They have run on the placed layouts only.
+* Gate-level runs of the testbenches are the sign-off command's gatesim
+  check. It passed on the placed engine; the top's has not been run.
