@@ -3,7 +3,8 @@ design = "designs/tdec_engine.json"
 
 [files]
 synth = "build/tdec_engine/synth/tdec_engine.v"
-def = "build/tdec_engine/7_placed.def"
+def = "build/tdec_engine/11_final.def"
+gds = "build/tdec_engine/tdec_engine.gds"
 
 # The kit's own LEFs, which hold the TopMetal1 via rules that the grid uses
 [platform]
@@ -61,7 +62,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[allow]]
 what = "latch"

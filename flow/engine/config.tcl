@@ -13,6 +13,7 @@ set forward_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set macro_gap 40.0                       ;# between the sides of neighbouring memories
 set pin_keepout 60.0                     ;# free depth in front of every macro pin edge
 set row_halo 3.78                        ;# rows kept off the macro outlines
+set row_side_halo 3.84                   ;# 8 sites, so cell n-wells stay 1.8 um from the memories' (NW.b1)
 set target_utilization 52.0
 set utilization_tolerance 4.0
 
@@ -53,3 +54,24 @@ set place_density 0.60
 
 # CHECKS
 set asynchronous_inputs {rst_n}          ;# bounded by set_max_delay, with no port delay
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set fanout_limit 8                       ;# the kit's, clock nets included
+set clock_cluster_size 7                 ;# one place in each leaf for a memory clock pin
+set clock_max_skew 0.25                  ;# the tree's own bound, slow corner
+set engine_skew_limit 0.30               ;# registers and memory clock pins, every corner
+set insertion_limit 5.1
+set hold_margin 0.15                     ;# routed SRAM input hold ends 0.08 ns below the estimate
+set hold_buffer_limit 10.0               ;# percent of standard-cell area
+
+# LAYOUT CELLS
+# Repair and the tree may use the delay cells, which synthesis is kept from.
+set layout_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_dlh* sg13g2_dllr* sg13g2_sdfbbp_1
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+set diode_master sg13g2_antennanp
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# GLOBAL ROUTING
+set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.30 Metal5 0.30}
+set antenna_ratio_margin 30

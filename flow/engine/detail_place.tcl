@@ -4,8 +4,9 @@ read_stage 6_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # REPAIR
-# The chains, the scan enable and the reset reach every flop, so their nets
-# get buffer trees here.
+# Every port gets a buffer at its pin, as sign-off asks. The chains, the scan
+# enable and the reset reach every flop, so their nets get buffer trees here.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

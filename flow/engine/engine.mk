@@ -54,15 +54,66 @@ $(ENGINE_DIR)/7_placed.stamp: $(ENGINE_DIR)/6_stitch.stamp FORCE
 	  $(ENGINE_DIR)/7_placed.odb $(ENGINE_DIR)/7_placed.def $(ENGINE_DIR)/7_placed.v,\
 	  $(ENGINE_ENV) $(LAYOUT) $(ENGINE_FLOW)/detail_place.tcl)
 
-$(ENGINE_DIR)/views/lef.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
-	$(call run_stage,$@,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_TCL_COMMON),$(ENGINE_DIR)/views/$(ENGINE).lef,\
-	  $(ENGINE_ENV) VIEW=lef $(LAYOUT) $(ENGINE_FLOW)/views.tcl)
+# Stages after the tree read the slow and fast views together, and take the
+# router's own options from LAYOUT_HOOKS, which the tool layer may set.
+LAYOUT_HOOKS ?= $(wildcard $(TOOLS_DIR)/layout_hooks.tcl)
+ENGINE_ROUTE_ENV = $(ENGINE_ENV) LAYOUT_HOOKS='$(LAYOUT_HOOKS)'
+ENGINE_ROUTE_COMMON := $(ENGINE_FLOW)/stage_report.tcl $(ENGINE_TCL_COMMON) $(LAYOUT_HOOKS)
 
-$(ENGINE_DIR)/views/%.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
+$(ENGINE_DIR)/8_cts.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/clock_tree.tcl $(ENGINE_ROUTE_COMMON),$(ENGINE_DIR)/8_cts.odb,\
+	  $(ENGINE_ROUTE_ENV) $(LAYOUT) $(ENGINE_FLOW)/clock_tree.tcl)
+
+$(ENGINE_DIR)/9_groute.stamp: $(ENGINE_DIR)/8_cts.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/global_route.tcl $(ENGINE_ROUTE_COMMON),$(ENGINE_DIR)/9_groute.odb,\
+	  $(ENGINE_ROUTE_ENV) $(LAYOUT) $(ENGINE_FLOW)/global_route.tcl)
+
+$(ENGINE_DIR)/10_route.stamp: $(ENGINE_DIR)/9_groute.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/detail_route.tcl $(ENGINE_ROUTE_COMMON),$(ENGINE_DIR)/10_route.odb,\
+	  $(ENGINE_ROUTE_ENV) $(LAYOUT) $(ENGINE_FLOW)/detail_route.tcl)
+
+# The final stage writes the database and the DEF before extraction, which
+# drops the router's patches.
+EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+ENGINE_FINAL := $(ENGINE_DIR)/11_final.odb $(ENGINE_DIR)/11_final.def $(ENGINE_DIR)/11_final.v $(ENGINE_DIR)/11_final.spef
+
+$(ENGINE_DIR)/11_final.stamp: $(ENGINE_DIR)/10_route.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/finish.tcl $(ENGINE_ROUTE_COMMON) $(EXTRACTION_RULES),$(ENGINE_FINAL),\
+	  $(ENGINE_ROUTE_ENV) EXTRACTION_RULES=$(EXTRACTION_RULES) $(LAYOUT) $(ENGINE_FLOW)/finish.tcl)
+
+# GDS
+# KLayout streams the final DEF and merges the kit's cell and memory layouts.
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+ENGINE_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(ENGINE_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(ENGINE_DIR)/12_gds.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/gds.py $(ENGINE_LEFS) $(ENGINE_GDS_CELLS),$(ENGINE_DIR)/$(ENGINE).gds,\
+	  env GDS_TECH=$(KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(KLAYOUT_TECH)/sg13g2.map GDS_LEFS='$(ENGINE_LEFS)' \
+	  GDS_CELLS='$(ENGINE_GDS_CELLS)' GDS_DEF=$(ENGINE_DIR)/11_final.def GDS_TOP=$(ENGINE) \
+	  GDS_OUT=$(ENGINE_DIR)/$(ENGINE).gds klayout -b -r $(ENGINE_FLOW)/gds.py && test -s $(ENGINE_DIR)/$(ENGINE).gds)
+
+# VIEWS
+# The top reads the engine's LEF and one Liberty view per corner from views/.
+# They come from the newest stage that was built: the routed engine once its
+# final stage has run, else the placed one, which is all that CI builds.
+ENGINE_VIEW_STAGE ?= $(if $(wildcard $(ENGINE_DIR)/11_final.stamp),11_final,7_placed)
+ENGINE_VIEW_ENV = $(ENGINE_ENV) VIEW_STAGE=$(ENGINE_VIEW_STAGE) \
+  $(if $(filter 11_final,$(ENGINE_VIEW_STAGE)),VIEW_SPEF=$(ENGINE_DIR)/11_final.spef)
+
+$(ENGINE_DIR)/views/lef.stamp: $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_TCL_COMMON),$(ENGINE_DIR)/views/$(ENGINE).lef,\
+	  $(ENGINE_VIEW_ENV) VIEW=lef $(LAYOUT) $(ENGINE_FLOW)/views.tcl)
+
+$(ENGINE_DIR)/views/%.stamp: $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).stamp FORCE
 	$(call run_stage,$@,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_TCL_COMMON),$(ENGINE_DIR)/views/$(ENGINE)_$(CORNER_NAME_$*).lib,\
-	  $(ENGINE_ENV) VIEW=$* CORNER_NAME=$(CORNER_NAME_$*) $(LAYOUT) $(ENGINE_FLOW)/views.tcl)
+	  $(ENGINE_VIEW_ENV) VIEW=$* CORNER_NAME=$(CORNER_NAME_$*) $(LAYOUT) $(ENGINE_FLOW)/views.tcl)
 
 ENGINE_VIEWS := $(ENGINE_DIR)/views/lef.stamp $(foreach corner,$(CORNERS),$(ENGINE_DIR)/views/$(corner).stamp)
+
+# PICTURE
+engine-picture-final: $(ENGINE_DIR)/11_final.stamp
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=2.5 PICTURE_LEFS='$(ENGINE_LEFS)' PICTURE_DEF=$(ENGINE_DIR)/11_final.def \
+	  PICTURE_PNG=$(abspath $(ENGINE_DIR))/tdec_engine_routed.png openroad -threads $(THREADS) -no_splash flow/scripts/picture.tcl
 
 # CI CHECKS
 # Constraints, macros and supply of the placed engine, in both modes.
@@ -73,20 +124,27 @@ $(ENGINE_DIR)/checks/%.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
 	  $(ENGINE_CHECK_ENV) MODE=$* $(LAYOUT) $(ENGINE_FLOW)/ci_checks.tcl)
 
 # EQUIVALENCE
-# The placed netlist against the RTL, with scan shift held off and the scan
-# outputs left out of both. The checker wants a real path with its inputs one
-# folder down.
-ENGINE_EQ_DIR = $(abspath $(or $(realpath build),build))/$(ENGINE)/equivalence
+# The placed and the final netlist against the RTL, with scan shift held off
+# and the scan outputs left out of both. The checker wants a real path with its
+# inputs one folder down.
+ENGINE_EQ_ROOT = $(abspath $(or $(realpath build),build))/$(ENGINE)
+ENGINE_EQ_DIR = $(ENGINE_EQ_ROOT)/equivalence
 ENGINE_EQ_LIBS := $(subst $(space),$(comma) ,$(foreach lib,$(ENGINE_LIBS_slow),'$(lib)'))
+ENGINE_EQ_INPUTS := $(ENGINE_RTL) $(ENGINE_FLOW)/remove_outputs.tcl $(EQUIVALENCE_INPUTS) $(ENGINE_LIBS_slow)
+
+# $(call engine_equivalence,NETLIST,DIR)
+engine_equivalence = rm -rf $(2) && mkdir -p $(2)/inputs && \
+  $(call equivalence_reference,$(ENGINE),$(ENGINE_RTL),$(ENGINE_LIBS_slow),$(2)/inputs/reference.v,scan_out) && \
+  tclsh $(ENGINE_FLOW)/remove_outputs.tcl $(1) $(2)/inputs/netlist.v scan_out && \
+  cp -r $(ENGINE_DIR)/synth/stages $(2)/inputs/stages && \
+  $(call equivalence_job,$(ENGINE),$(ENGINE_EQ_LIBS),scan_en: 0,900) > $(2)/job.yaml && \
+  $(call equivalence,$(2))
 
 $(ENGINE_DIR)/equivalence.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
-	$(call run_stage,$@,$< $(ENGINE_RTL) $(ENGINE_FLOW)/remove_outputs.tcl $(EQUIVALENCE_INPUTS) $(ENGINE_LIBS_slow),,\
-	  rm -rf $(ENGINE_EQ_DIR) && mkdir -p $(ENGINE_EQ_DIR)/inputs && \
-	  $(call equivalence_reference,$(ENGINE),$(ENGINE_RTL),$(ENGINE_LIBS_slow),$(ENGINE_EQ_DIR)/inputs/reference.v,scan_out) && \
-	  tclsh $(ENGINE_FLOW)/remove_outputs.tcl $(ENGINE_DIR)/7_placed.v $(ENGINE_EQ_DIR)/inputs/netlist.v scan_out && \
-	  cp -r $(ENGINE_DIR)/synth/stages $(ENGINE_EQ_DIR)/inputs/stages && \
-	  $(call equivalence_job,$(ENGINE),$(ENGINE_EQ_LIBS),scan_en: 0,900) > $(ENGINE_EQ_DIR)/job.yaml && \
-	  $(call equivalence,$(ENGINE_EQ_DIR)))
+	$(call run_stage,$@,$< $(ENGINE_EQ_INPUTS),,$(call engine_equivalence,$(ENGINE_DIR)/7_placed.v,$(ENGINE_EQ_DIR)))
+
+$(ENGINE_DIR)/equivalence_final.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_EQ_INPUTS),,$(call engine_equivalence,$(ENGINE_DIR)/11_final.v,$(ENGINE_EQ_ROOT)/equivalence_final))
 
 # FLOORPLAN AND SCAN TARGETS
 # The check must pass on the placed engine and fail on a copy with the LLR
@@ -107,7 +165,8 @@ $(ENGINE_DIR)/checks/floorplan_bad.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
 # Run from the repository root, with make -f flow/engine/engine.mk or through
 # an include.
 .PHONY: engine-synth engine-floorplan engine-scan engine-grid engine-global engine-stitch engine-place engine-views
-.PHONY: engine-checks engine-equivalence engine-floorplan-check engine-ci
+.PHONY: engine-checks engine-equivalence engine-equivalence-final engine-floorplan-check engine-ci
+.PHONY: engine-cts engine-groute engine-route engine-final engine-gds engine-views-placed engine-views-final engine-picture-final
 engine-synth: $(ENGINE_DIR)/1_synth.stamp
 engine-floorplan: $(ENGINE_DIR)/2_floorplan.stamp
 engine-scan: $(ENGINE_DIR)/3_scan.stamp
@@ -115,9 +174,19 @@ engine-grid: $(ENGINE_DIR)/4_grid.stamp
 engine-global: $(ENGINE_DIR)/5_global.stamp
 engine-stitch: $(ENGINE_DIR)/6_stitch.stamp
 engine-place: $(ENGINE_DIR)/7_placed.stamp
+engine-cts: $(ENGINE_DIR)/8_cts.stamp
+engine-groute: $(ENGINE_DIR)/9_groute.stamp
+engine-route: $(ENGINE_DIR)/10_route.stamp
+engine-final: $(ENGINE_DIR)/11_final.stamp
+engine-gds: $(ENGINE_DIR)/12_gds.stamp
 engine-views: $(ENGINE_VIEWS)
+engine-views-placed:
+	$(MAKE) --no-print-directory engine-views ENGINE_VIEW_STAGE=7_placed
+engine-views-final:
+	$(MAKE) --no-print-directory engine-views ENGINE_VIEW_STAGE=11_final
 engine-checks: $(ENGINE_DIR)/checks/func.stamp $(ENGINE_DIR)/checks/shift.stamp
 engine-equivalence: $(ENGINE_DIR)/equivalence.stamp
+engine-equivalence-final: $(ENGINE_DIR)/equivalence_final.stamp
 engine-floorplan-check: $(ENGINE_DIR)/checks/floorplan.stamp $(ENGINE_DIR)/checks/floorplan_bad.stamp
 
 # Placement with its checks, the floorplan and scan targets, then equivalence.

@@ -93,7 +93,7 @@ foreach inst [concat $forward $extrinsic $llr] {
 }
 
 # Rows under the memories go, with one row and a few sites of halo.
-cut_rows -halo_width_x [expr {4 * $site_width}] -halo_width_y $row_halo -row_min_width 10
+cut_rows -halo_width_x $row_side_halo -halo_width_y $row_halo -row_min_width 10
 
 # PIN EDGE KEEP-OUT
 # Every pin edge needs a free band in front of it, inside the core, for the

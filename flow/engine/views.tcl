@@ -3,18 +3,19 @@ source [file join [file dirname [info script]] load.tcl]
 # Each corner's timing view is written in a session of its own, because with
 # several corners loaded every view takes the slow corner's clock to output.
 set view $::env(VIEW)
+set view_stage $::env(VIEW_STAGE)
 set view_dir $stage_dir/views
 file mkdir $view_dir
 
 if {$view eq "lef"} {
   read_kit slow
-  read_db $stage_dir/7_placed.odb
+  read_db $stage_dir/$view_stage.odb
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   exit
 }
 
 read_kit $view
-read_db $stage_dir/7_placed.odb
+read_db $stage_dir/$view_stage.odb
 
 # The view must not count the port's driving cell into its arcs, so the
 # constraints are read without set_driving_cell.
@@ -30,8 +31,18 @@ set sdc_out [open $view_sdc w]
 puts $sdc_out [join $kept \n]
 close $sdc_out
 
+# The placed engine has ideal clocks. The routed one is read with its
+# extracted wires and its built tree, and the wires are read once more after
+# the constraints, because a load set after them is timed wrongly until then.
 set scan_en_free 1
-read_sdc $view_sdc
 source $::env(RC_SETTINGS)
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  set clock_tree_built 1
+  read_spef $::env(VIEW_SPEF)
+  read_sdc $view_sdc
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc $view_sdc
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$::env(CORNER_NAME) -cell_name $design $view_dir/${design}_$::env(CORNER_NAME).lib

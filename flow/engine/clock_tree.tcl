@@ -1,0 +1,117 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+read_corner_stage 7_placed
+estimate_parasitics -placement
+read_flow_sdc 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MEMORY CLOCK PINS
+# The tree builder gives macro clock pins a short branch of their own, which
+# clocked the memories 0.8 ns ahead of the registers. Their pins leave the
+# clock for the build and are hung on the nearest leaf net after it, so that
+# they are balanced with the registers. The leaves are built one load short of
+# the fanout limit to leave room for them.
+set clock_net [[$block findBTerm clk] getNet]
+set memory_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend memory_clocks $iterm
+  }
+}
+if {[llength $memory_clocks] != 5} {
+  error "expected five memory clock pins on clk, found [llength $memory_clocks]"
+}
+foreach iterm $memory_clocks {
+  $iterm disconnect
+}
+
+# TREE
+build_clock_tree $clock_buffers $clock_cluster_size $clock_max_skew
+
+# The leaf nets are the clock nets that a tree buffer drives and whose loads
+# are all registers.
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    set driver ""
+    set loads 0
+    set registers 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        if {[$master getName] in $::clock_buffers} {
+          set driver $iterm
+        }
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+        if {![$master isSequential] || [$master isBlock]} {
+          set registers 0
+        }
+      }
+    }
+    if {$driver eq "" || !$registers || $loads == 0 || $loads >= $::fanout_limit} continue
+    if {[sta::is_clock [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]} {
+      lappend leaves [list $net $driver $loads]
+    }
+  }
+  return $leaves
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+foreach iterm $memory_clocks {
+  lassign [pin_center $iterm] x y
+  set best ""
+  set best_distance 1e9
+  foreach leaf [leaf_nets] {
+    lassign $leaf net driver loads
+    lassign [pin_center $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts [format "clock: %s/%s joins %s, driver %.0f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] $best_distance]
+}
+detailed_placement
+
+# REPAIR
+# The port budgets follow the tree, so the constraints are read again first.
+estimate_parasitics -placement
+read_flow_sdc 1
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+write_stage 8_cts
+
+# REPORT
+estimate_parasitics -placement
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+set failures [report_clock_arrivals $report_dir/8_cts_clock.txt {slow fast}]
+set hold_share [report_corner_timing $report_dir/8_cts_timing.txt {slow fast}]
+if {$hold_share > $hold_buffer_limit} {
+  lappend failures [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $hold_share $hold_buffer_limit]
+}
+with_output_to_variable tree { report_cts }
+puts $tree
+
+foreach failure $failures {
+  puts "FAIL: $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+read_corner_stage 9_groute
+estimate_parasitics -placement
+read_flow_sdc 1
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+
+# ROUTE
+set bottom_layer [lindex [split $signal_layers -] 0]
+detailed_route -output_drc $report_dir/10_route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_signal_layer -verbose 1
+
+write_stage 10_route
+
+# CHECKS
+set failures {}
+set markers 0
+if {[file exists $report_dir/10_route_drc.rpt]} {
+  set in [open $report_dir/10_route_drc.rpt]
+  foreach line [split [read $in] \n] {
+    if {[string match {violation type:*} [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $in
+}
+puts "route: $markers markers left by the router"
+if {$markers} {
+  lappend failures "$markers routing markers, listed in $report_dir/10_route_drc.rpt"
+}
+set antennas [check_antennas -report_file $report_dir/10_route_antennas.txt]
+puts "route: $antennas antenna violations"
+if {$antennas} {
+  lappend failures "$antennas antenna violations"
+}
+foreach failure $failures {
+  puts "FAIL: $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
