@@ -87,3 +87,36 @@ without fill, and the macros apart.
      - not routed
      - 220,411 (8 entries)
      - `Placement of both levels <r02_placement.rst>`_
+   * - B1
+     - before 99c90d1
+     - ``tdec_engine``
+     - routed, sign-off timing
+     - +0.864
+     - 0
+     - +0.050
+     - 0
+     - not run
+     - 422,020 + 932,242 macros
+     - `Engine back end <r03_engine_backend.rst>`_
+   * - B3
+     - before 99c90d1
+     - ``tdec_engine``
+     - GDS, whole sign-off
+     - see record
+     - 0
+     - see record
+     - 0
+     - 138 (NW.b1)
+     - see record
+     - `Engine back end <r03_engine_backend.rst>`_
+   * - B4
+     - 99c90d1
+     - ``tdec_engine``
+     - GDS, whole sign-off
+     - +0.906
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 426,910 + 932,242 macros
+     - `Engine back end <r03_engine_backend.rst>`_
