@@ -112,11 +112,11 @@ without fill, and the macros apart.
    * - B4
      - 99c90d1
      - ``tdec_engine``
-     - GDS, whole sign-off
+     - GDS, whole sign-off, SIGNOFF PASS
      - +0.906
      - 0
      - +0.082
      - 0
      - 0
      - 426,910 + 932,242 macros
-     - `Engine back end <r03_engine_backend.rst>`_
+     - `Engine back end <r03_engine_backend.rst>`_, `Engine sign-off <r05_engine_signoff.rst>`_

@@ -1,0 +1,16 @@
+name,figure,value
+tdec_engine,bench_burst_cycles,35527
+tdec_engine,bench_decode_cycles,33482
+tdec_engine,cell_area_um2,426910
+tdec_engine,core_area_um2,2.54578e+06
+tdec_engine,die_area_um2,2.618e+06
+tdec_engine,excepted_endpoints,12
+tdec_engine,exceptions,8
+tdec_engine,hold_slack_ns,0.081724
+tdec_engine,max_delays_ns,9.615
+tdec_engine,period_ns,9.615
+tdec_engine,power_mw,56.5782
+tdec_engine,setup_slack_ns,0.906115
+tdec_engine,synth_cells,25069
+tdec_engine,timed_endpoints,11094
+tdec_engine,wire_length_um,1.26046e+06
