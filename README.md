@@ -12,9 +12,11 @@ buffers.
 
 ![Top level after placement, run P2](runs/pictures/tdec_placed_p2.png)
 
-**The design is not signed off.** Both levels are synthesized and placed on
-the planned floorplan; the clock tree, routing, GDS and the whole sign-off run
-are still to come.
+**The subsystem is not signed off.** The engine is: its whole sign-off run
+on the routed layout B4 gave SIGNOFF PASS (commit 99c90d1, record
+[r05](runs/r05_engine_signoff.rst)). The top level is placed on the planned
+floorplan; its clock tree, routing, assembled GDS and whole sign-off run are
+still to come.
 
 ## Targets and results
 
@@ -31,9 +33,12 @@ are still to come.
 | engine mutants | 85% of 30, 70% of 20 in control | passed | d38083d | sign-off, mutants |
 | top mutants | 85% of 30, 70% of 20 in control | 20 of 30, 18 of 20 | dff9ba4 | sign-off, mutants |
 | engine coverage | 90% lines and branches | passed | d38083d | sign-off, coverage |
-| insertion, skew, engine taps | 5.1 ns, 0.7 ns, 0.1 ns | not built yet | | |
-| hold buffers | under 10% of cell area | not built yet | | |
-| static IR drop | 1.5% per level | not run yet | | |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.906 ns, hold +0.082 ns | 99c90d1 | B4 |
+| engine clock insertion and skew | within 5.1 ns and 0.7 ns over both levels | 1.391 ns mean latency, 0.091 ns skew at the engine | 99c90d1 | B4 |
+| engine hold buffers | under 10% of cell area | 1.68% | 99c90d1 | B4 |
+| engine static IR drop | 1.5% | 0.047% (every TopMetal1 pin taken as a source, so a lower bound) | 99c90d1 | B4 |
+| top insertion, skew, engine taps | 5.1 ns, 0.7 ns, 0.1 ns | no H-tree yet | | |
+| top static IR drop | 1.5% | not run yet | | |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every open item with its
