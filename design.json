@@ -64,6 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=threshold +seed=1",
       "+test=resets +seed=1",
       "+test=reset_fetch +seed=1",
       "+test=reset_snapshot +seed=1",

@@ -105,7 +105,7 @@ AHB registers
 
 Offsets are byte addresses on ``ahb_haddr``. Bits 1:0 and ``ahb_hsize`` are
 ignored, so every access reads or writes a whole word. Writes are taken with
-no wait state. Addresses not listed read as 0 and ignore writes, and
+no wait state, and reads of registers and table words take two. Addresses not listed read as 0 and ignore writes, and
 ``ahb_hresp`` is always OKAY.
 
 ==============  ======  ==========================================================

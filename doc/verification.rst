@@ -66,17 +66,23 @@ INFO register.
 ===============  ===============================================================
 run              what it shows
 ===============  ===============================================================
-workload         twelve 1,024-couple bursts, three per engine, as fast as
-                 ``cin_ready`` allows; prints ``throughput_mbps`` (R3, R4) and
-                 ``end_to_end_mbps``
+workload         twelve 1,024-couple bursts, three per engine, near the
+                 decoding threshold, as fast as ``cin_ready`` allows; prints
+                 ``throughput_mbps`` (R3, R4) and ``end_to_end_mbps``
+threshold        five rounds of one burst per engine near the decoding
+                 threshold or at full scale with 12 to 15% of values given the
+                 wrong sign, at several sizes, rates and CRC modes
 resets           each reset alone in mid-traffic and both together at the
-                 minimum length from a random start state
+                 minimum length from a random start state; during ``rst_n``
+                 every register, table word and unmapped address reads as
+                 outside it and the counters read 0 at once
 reset_fetch      R7, R14: each reset alone in every cycle of one table fetch,
                  then a burst and an AHB access in the first cycle after it
 reset_snapshot   R7, R14: each reset alone in every cycle of one counter
                  snapshot, then a read in the first cycle after it
 first_access     R8: a holding register written in the first ``hclk`` cycle
-                 after ``hresetn`` rises, read back and used
+                 after ``hresetn`` rises, read back and used; ``hresetn`` at
+                 every edge of a write's address and data phases
 table_rewrite    R6: an entry rewritten word by word with a descriptor in each
                  gap
 order            R2: 1,024-, 56- and 236-couple bursts interleaved, two on one
@@ -85,8 +91,11 @@ dispatch         R5: bursts of 1,024, 56, 1,024 and 1,024 couples, the fourth
                  on engine 3
 rates            every puncturing rate and every CRC mode, passing and failing
 errors           unknown waveform, invalid entry, short and long bursts, stray
-                 beats, and the three counters over AHB
-backpressure     R15: random ``dout_ready`` and gaps in ``cin_valid``
+                 beats, unmapped addresses, and the three counters over AHB,
+                 past bit 14 of DROPPED and DISCARDED
+backpressure     R15: random ``dout_ready`` and gaps in ``cin_valid``; eight
+                 bursts held with ``dout_ready`` low, then a dropped burst that
+                 must wait for room in the order queue
 ===============  ===============================================================
 
 RTL assertions check that the order queue is never pushed when full, that
