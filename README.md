@@ -31,7 +31,7 @@ still to come.
 | engine utilization | 52% | 52.7% | 2df4160 | P2 |
 | cells, four engines and the top | about 78,000 | about 109,700 at synthesis (`WAVEFORM_ENTRIES` = 8) | 2df4160 | S1 |
 | engine mutants | 85% of 30, 70% of 20 in control | passed | d38083d | sign-off, mutants |
-| top mutants | 85% of 30, 70% of 20 in control | 20 of 30, 18 of 20 | dff9ba4 | sign-off, mutants |
+| top mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | a05449b | sign-off, mutants |
 | engine coverage | 90% lines and branches | passed | d38083d | sign-off, coverage |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.906 ns, hold +0.082 ns | 99c90d1 | B4 |
 | engine clock insertion and skew | within 5.1 ns and 0.7 ns over both levels | 1.391 ns mean latency, 0.091 ns skew at the engine | 99c90d1 | B4 |
