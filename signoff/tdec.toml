@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/tdec/synth/tdec.v"
-def = "build/tdec/tdec_placed.def"
+def = "build/tdec/tdec_final.def"
+gds = "build/tdec/tdec.gds"
 
 # The kit's own LEFs, which hold the TopMetal1 via rules that the grid uses
 [platform]
@@ -19,6 +20,7 @@ sdc = ["flow/constraints/tdec.shift.sdc"]
 
 [[macro]]
 name = "tdec_engine"
+gds = "build/tdec_engine/tdec_engine.gds"
 lef = "build/tdec_engine/views/tdec_engine.lef"
 lib = { slow = "build/tdec_engine/views/tdec_engine_slow_1p08V_125C.lib", typical = "build/tdec_engine/views/tdec_engine_typ_1p20V_25C.lib", fast = "build/tdec_engine/views/tdec_engine_fast_1p32V_m40C.lib" }
 
@@ -83,7 +85,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's own chains are stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[allow]]
 what = "constant_output"

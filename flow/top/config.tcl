@@ -30,8 +30,11 @@ set vertical_pin_size {0.30 1.00}
 set horizontal_pin_size {1.00 0.30}
 
 # ROUTING
+# From the tree on, the tree's inner nets are held to Metal5 and TopMetal1 within the clock layers.
+# Nets that reach a register or an engine clock pin route on the signal layers.
 set signal_layers Metal1-Metal5
 set clock_layers Metal1-TopMetal1
+set tree_layers Metal5-TopMetal1
 
 # POWER GRID
 set rail_width 0.44
@@ -54,3 +57,32 @@ set hclk_chain 10
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+set trunk_master sg13g2_buf_16           ;# root, trunk repeaters and the spine centre
+set branch_master sg13g2_buf_8           ;# west and east branch points
+set tap_master sg13g2_buf_4              ;# beside each engine clock pin, and the spine tap
+set spine_tap_pin clock_tap_spine/X      ;# where the spine's own tree starts
+set trunk_step 440.0                     ;# repeater spacing up the south channel
+set tap_offset 6.0                       ;# from an engine clock pin into the spine
+set clock_gate_master sg13g2_slgcp_1
+set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set delay_cells_max 16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set fanout_limit 8                       ;# the kit's, clock nets included
+set clock_cluster_size 7                 ;# one place in each leaf for a memory clock pin
+set tap_spread_limit 0.10
+set skew_limit 0.70                      ;# over both levels, every corner
+set insertion_limit 5.10
+set hold_margin 0.15
+set hold_buffer_limit 10.0               ;# percent of standard-cell area
+
+# LAYOUT CELLS
+set layout_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_dlh* sg13g2_dllr* sg13g2_sdfbbp_1
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+set diode_master sg13g2_antennanp
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# GLOBAL ROUTING
+set layer_adjustments {Metal1 0.30 Metal2 0.30 Metal3 0.30 Metal4 0.30 Metal5 0.30}
+set antenna_ratio_margin 30

@@ -61,8 +61,52 @@ $(TOP_DIR)/7_def.stamp: $(TOP_DIR)/6_detail_place.stamp FORCE
 	$(call run_stage,$@,$< $(TOP_FLOW)/write_def.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/$(TOP)_placed.def $(TOP_DIR)/$(TOP)_placed.v,\
 	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/write_def.tcl)
 
+# Stages after the tree read the slow and fast views together, and the engine's own clock
+# arrivals from its final stage, which the tree adds to its taps.
+ENGINE_CLOCK_REPORT ?= build/tdec_engine/reports/11_final_clock.txt
+TOP_ROUTE_ENV = $(TOP_ENV) ENGINE_CLOCK_REPORT=$(ENGINE_CLOCK_REPORT)
+TOP_ROUTE_COMMON := $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/tap_delay.tcl $(TOP_TCL_COMMON) $(TOP_LIBS_fast) $(ENGINE_CLOCK_REPORT)
+
+$(TOP_DIR)/8_cts.stamp: $(TOP_DIR)/6_detail_place.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_COMMON),$(TOP_DIR)/8_cts.odb,\
+	  $(TOP_ROUTE_ENV) $(LAYOUT) $(TOP_FLOW)/clock_tree.tcl)
+
+$(TOP_DIR)/9_groute.stamp: $(TOP_DIR)/8_cts.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/global_route.tcl $(TOP_ROUTE_COMMON),$(TOP_DIR)/9_groute.odb,\
+	  $(TOP_ROUTE_ENV) $(LAYOUT) $(TOP_FLOW)/global_route.tcl)
+
+$(TOP_DIR)/10_route.stamp: $(TOP_DIR)/9_groute.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/detail_route.tcl $(TOP_ROUTE_COMMON),$(TOP_DIR)/10_route.odb,\
+	  $(TOP_ROUTE_ENV) $(LAYOUT) $(TOP_FLOW)/detail_route.tcl)
+
+# The final stage writes the database and the DEF before extraction.
+TOP_EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+TOP_FINAL := $(TOP_DIR)/11_final.odb $(TOP_DIR)/$(TOP)_final.def $(TOP_DIR)/$(TOP)_final.v $(TOP_DIR)/11_final.spef
+
+$(TOP_DIR)/11_final.stamp: $(TOP_DIR)/10_route.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/finish.tcl $(TOP_ROUTE_COMMON) $(TOP_EXTRACTION_RULES),$(TOP_FINAL),\
+	  $(TOP_ROUTE_ENV) EXTRACTION_RULES=$(TOP_EXTRACTION_RULES) $(LAYOUT) $(TOP_FLOW)/finish.tcl)
+
+# GDS
+# KLayout streams the final DEF and merges the kit's cell and memory layouts and the engine's GDS.
+TOP_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+ENGINE_GDS ?= build/tdec_engine/tdec_engine.gds
+TOP_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(TOP_DIR)/12_gds.stamp: $(TOP_DIR)/11_final.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/gds.py $(TOP_LEFS) $(TOP_GDS_CELLS) $(ENGINE_GDS),$(TOP_DIR)/$(TOP).gds,\
+	  env GDS_TECH=$(TOP_KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(TOP_KLAYOUT_TECH)/sg13g2.map GDS_LEFS='$(abspath $(TOP_LEFS))' \
+	  GDS_CELLS='$(TOP_GDS_CELLS)' GDS_BLOCKS='$(abspath $(ENGINE_GDS))' GDS_DEF=$(TOP_DIR)/$(TOP)_final.def GDS_TOP=$(TOP) \
+	  GDS_OUT=$(TOP_DIR)/$(TOP).gds klayout -b -r $(TOP_FLOW)/gds.py && test -s $(TOP_DIR)/$(TOP).gds)
+
+# PICTURE
+top-picture-final: $(TOP_DIR)/11_final.stamp
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=4 PICTURE_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP_DIR)/$(TOP)_final.def \
+	  PICTURE_PNG=$(abspath $(TOP_DIR))/$(TOP)_routed.png openroad -threads $(THREADS) -no_splash flow/scripts/picture.tcl
+
 # TARGETS
 .PHONY: top-synth top-floorplan top-scan top-grid top-global-place top-detail-place top-def
+.PHONY: top-cts top-groute top-route top-final top-gds top-picture-final
 top-synth: $(TOP_DIR)/1_synth.stamp
 top-floorplan: $(TOP_DIR)/2_floorplan.stamp
 top-scan: $(TOP_DIR)/3_scan.stamp
@@ -70,3 +114,8 @@ top-grid: $(TOP_DIR)/4_grid.stamp
 top-global-place: $(TOP_DIR)/5_global_place.stamp
 top-detail-place: $(TOP_DIR)/6_detail_place.stamp
 top-def: $(TOP_DIR)/7_def.stamp
+top-cts: $(TOP_DIR)/8_cts.stamp
+top-groute: $(TOP_DIR)/9_groute.stamp
+top-route: $(TOP_DIR)/10_route.stamp
+top-final: $(TOP_DIR)/11_final.stamp
+top-gds: $(TOP_DIR)/12_gds.stamp
