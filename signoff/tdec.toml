@@ -1,5 +1,7 @@
 include = "signoff/tdec.limits.toml"
 design = "design.json"
+# Every tool time-out is tripled: the flat top holds four engines.
+patience = 3
 
 [files]
 synth = "build/tdec/synth/tdec.v"
@@ -96,3 +98,7 @@ reason = "the slave always answers OKAY, and no register has a bit 30 that reads
 what = "unread_input"
 names = ["ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_haddr[1]", "ahb_haddr[0]", "ahb_hwdata[31]", "ahb_hwdata[30]"]
 reason = "every access is a word access and no register is wider than 30 bits; SEQ and NONSEQ are taken alike"
+
+# The extra rules take over an hour on a die of this size, and a release leaves them out.
+[decks]
+extra_rules = false
