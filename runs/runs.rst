@@ -120,3 +120,36 @@ without fill, and the macros apart.
      - 0
      - 426,910 + 932,242 macros
      - `Engine back end <r03_engine_backend.rst>`_, `Engine sign-off <r05_engine_signoff.rst>`_
+   * - T1
+     - before d7f2a38
+     - ``tdec``
+     - routed, GDS
+     - +0.645
+     - 0
+     - +0.119
+     - 0
+     - not run
+     - see record
+     - `Top back end <r04_top_backend.rst>`_
+   * - T2
+     - before d7f2a38
+     - ``tdec``
+     - routed, GDS
+     - +0.837
+     - 0
+     - +0.108
+     - 0
+     - not run
+     - see record
+     - `Top back end <r04_top_backend.rst>`_
+   * - T3
+     - d7f2a38
+     - ``tdec``
+     - routed, GDS, sign-off timing and routing
+     - +0.853
+     - 0
+     - +0.137
+     - 0
+     - 0 router markers
+     - see record
+     - `Top back end <r04_top_backend.rst>`_

@@ -14,9 +14,10 @@ buffers.
 
 **The subsystem is not signed off.** The engine is: its whole sign-off run
 on the routed layout B4 gave SIGNOFF PASS (commit 99c90d1, record
-[r05](runs/r05_engine_signoff.rst)). The top level is placed on the planned
-floorplan; its clock tree, routing, assembled GDS and whole sign-off run are
-still to come.
+[r05](runs/r05_engine_signoff.rst)). The top level is routed on the planned
+floorplan with its H-tree, and its assembled GDS is built (layout T3,
+commit d7f2a38); its whole sign-off run and flat timing across both levels
+are still open.
 
 ## Targets and results
 
@@ -37,7 +38,11 @@ still to come.
 | engine clock insertion and skew | within 5.1 ns and 0.7 ns over both levels | 1.391 ns mean latency, 0.091 ns skew at the engine | 99c90d1 | B4 |
 | engine hold buffers | under 10% of cell area | 1.68% | 99c90d1 | B4 |
 | engine static IR drop | 1.5% | 0.047% (every TopMetal1 pin taken as a source, so a lower bound) | 99c90d1 | B4 |
-| top insertion, skew, engine taps | 5.1 ns, 0.7 ns, 0.1 ns | no H-tree yet | | |
+| insertion over both levels, slow corner | 5.1 ns | 2.592 ns | d7f2a38 | T3 |
+| skew over both levels, slow and fast | 0.7 ns | 0.177 ns, 0.067 ns | d7f2a38 | T3 |
+| engine tap spread, slow and fast | 0.1 ns | 0.012 ns, 0.005 ns | d7f2a38 | T3 |
+| top setup and hold at sign-off timing | 0 | +0.853 ns, +0.137 ns | d7f2a38 | T3 |
+| top hold buffers | under 10% of cell area | 1.92% | d7f2a38 | T3 |
 | top static IR drop | 1.5% | not run yet | | |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
