@@ -10,7 +10,7 @@ engine (`tdec_engine`) hardened once and placed four times around a
 cross-shaped spine that holds the top level (`tdec`) and its two staging
 buffers.
 
-![Top level after placement, run P2](runs/pictures/tdec_placed_p2.png)
+![Top level after routing, layout T3](runs/pictures/tdec_routed_t3.png)
 
 **The subsystem is not signed off.** The engine is: its whole sign-off run
 on the routed layout B4 gave SIGNOFF PASS (commit 99c90d1, record
