@@ -18,6 +18,7 @@ set depuncturer_width 160.0              ;# column at the west edge, ahead of th
 set stage_gap 60.0                       ;# between the two staging buffers
 set pin_keepout 60.0                     ;# free depth in front of every macro pin edge
 set row_halo 3.78
+set row_side_halo 3.84                   ;# 8 sites, so cell n-wells stay 1.8 um from the memories' (NW.b1)
 
 # PINS
 # Every layer takes a pin on every second track, 0.96 um on Metal2 and Metal4,

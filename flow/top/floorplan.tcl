@@ -128,7 +128,7 @@ foreach inst $stage_buffers {
 }
 
 # ROWS
-cut_rows -halo_width_x [expr {4 * $site_width}] -halo_width_y $row_halo -row_min_width 10
+cut_rows -halo_width_x $row_side_halo -halo_width_y $row_halo -row_min_width 10
 
 # The core is the whole die, so the channels' first and last rows would put their supply rails
 # on the outline. Those rows go.
