@@ -153,3 +153,14 @@ without fill, and the macros apart.
      - 0 router markers
      - see record
      - `Top back end <r04_top_backend.rst>`_
+   * - T4
+     - d99cf33
+     - ``tdec``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.845
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 234,872 + 4 engines, 2 memories
+     - `Top sign-off <r06_top_signoff.rst>`_

@@ -1,4 +1,20 @@
 name,figure,value
+tdec,bench_cycles,112796
+tdec,bench_end_to_end_mbps,22.66
+tdec,bench_throughput_mbps,24.69
+tdec,cell_area_um2,234872
+tdec,core_area_um2,1.21644e+07
+tdec,die_area_um2,1.21906e+07
+tdec,excepted_endpoints,750
+tdec,exceptions,16
+tdec,hold_slack_ns,0.127905
+tdec,max_delays_ns,9.615
+tdec,period_ns,9.615
+tdec,power_mw,236.399
+tdec,setup_slack_ns,0.844695
+tdec,synth_cells,9329
+tdec,timed_endpoints,10783
+tdec,wire_length_um,925855
 tdec_engine,bench_burst_cycles,35527
 tdec_engine,bench_decode_cycles,33482
 tdec_engine,cell_area_um2,426910

@@ -10,14 +10,15 @@ engine (`tdec_engine`) hardened once and placed four times around a
 cross-shaped spine that holds the top level (`tdec`) and its two staging
 buffers.
 
-![Top level after routing, layout T3](runs/pictures/tdec_routed_t3.png)
+![Top level after routing, layout T4](runs/pictures/tdec_routed_t4.png)
 
-**The subsystem is not signed off.** The engine is: its whole sign-off run
-on the routed layout B4 gave SIGNOFF PASS (commit 99c90d1, record
-[r05](runs/r05_engine_signoff.rst)). The top level is routed on the planned
-floorplan with its H-tree, and its assembled GDS is built (layout T3,
-commit d7f2a38); its whole sign-off run and flat timing across both levels
-are still open.
+**Both levels are signed off.** The engine's whole sign-off run on its routed
+layout B4 gave SIGNOFF PASS (commit 99c90d1, [r05](runs/r05_engine_signoff.rst)),
+and the top's whole run on layout T4, with the four engines as hardened
+blocks, gave SIGNOFF PASS (commit d99cf33, [r06](runs/r06_top_signoff.rst)).
+Flat timing across both levels with extracted parasitics is not written yet,
+so spine-to-engine paths are timed against the engine's Liberty views only,
+and the RTL is not frozen; both stand in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -38,12 +39,14 @@ are still open.
 | engine clock insertion and skew | within 5.1 ns and 0.7 ns over both levels | 1.391 ns mean latency, 0.091 ns skew at the engine | 99c90d1 | B4 |
 | engine hold buffers | under 10% of cell area | 1.68% | 99c90d1 | B4 |
 | engine static IR drop | 1.5% | 0.047% (every TopMetal1 pin taken as a source, so a lower bound) | 99c90d1 | B4 |
-| insertion over both levels, slow corner | 5.1 ns | 2.592 ns | d7f2a38 | T3 |
-| skew over both levels, slow and fast | 0.7 ns | 0.177 ns, 0.067 ns | d7f2a38 | T3 |
-| engine tap spread, slow and fast | 0.1 ns | 0.012 ns, 0.005 ns | d7f2a38 | T3 |
-| top setup and hold at sign-off timing | 0 | +0.853 ns, +0.137 ns | d7f2a38 | T3 |
-| top hold buffers | under 10% of cell area | 1.92% | d7f2a38 | T3 |
-| top static IR drop | 1.5% | not run yet | | |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.845 ns, hold +0.128 ns | d99cf33 | T4 |
+| insertion over both levels, slow and fast | 5.1 ns | 2.508 ns, 1.083 ns | d99cf33 | T4 |
+| skew over both levels, slow and fast | 0.7 ns | 0.101 ns, 0.048 ns | d99cf33 | T4 |
+| engine tap spread, slow and fast | 0.1 ns | 0.014 ns, 0.005 ns | d99cf33 | T4 |
+| top hold buffers | under 10% of cell area | 1.84% | d99cf33 | T4 |
+| top static IR drop | 1.5% | 0.036% (pin shapes on TopMetal2 as ideal sources) | d99cf33 | T4 |
+| power, typical corner, whole subsystem | | 236.4 mW | d99cf33 | T4 |
+| flat timing across both levels | | not written yet | | |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every open item with its
