@@ -33,7 +33,7 @@ define bench_runs
 	[ $$failed = 0 ]
 endef
 
-.PHONY: help model-test engine-bench top-bench bench signoff-function signoff-early ci pictures
+.PHONY: help model-test engine-bench top-bench bench signoff-function signoff-early signoff ci pictures
 
 help:
 	@echo "make bench           every testbench run in the simulator"
@@ -41,6 +41,7 @@ help:
 	@echo "make engine-place    engine flow through placement (flow/engine/engine.mk lists its stages)"
 	@echo "make top-def         top flow through placement (flow/top/top.mk lists its stages)"
 	@echo "make pictures        layout pictures of both placed levels"
+	@echo "make signoff         both levels to GDS, the whole sign-off of each and the own checks"
 
 model-test:
 	$(call bench_runs,tdec_model_tb,model/tdec_model_pkg.sv tb/tdec_model_tb.sv,selftest:1,model)
@@ -57,12 +58,26 @@ bench: model-test engine-bench top-bench
 # Each sign-off run gets a folder of its own, since a run empties it first.
 signoff-function:
 	signoff lock
-	signoff run signoff/tdec_engine.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/tdec_engine.function
-	signoff run signoff/tdec.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/tdec.function
+	signoff run signoff/tdec_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/tdec_engine.function
+	signoff run signoff/tdec.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/tdec.function
 
 signoff-early: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
 	signoff run signoff/tdec_engine.toml -j $(THREADS) --early $(ENGINE_DIR)/7_placed.def --out $(SIGNOFF_DIR)/tdec_engine.early
 	signoff run signoff/tdec.toml -j $(THREADS) --early $(TOP_DIR)/tdec_placed.def --out $(SIGNOFF_DIR)/tdec.early
+
+# WHOLE SIGN-OFF
+# Rebuilds both levels to GDS, runs the sign-off command on the engine and then
+# on the top, which needs the engine's passing run under build/signoff, and
+# the project's own checks on the routed layouts. It runs outside CI.
+signoff:
+	$(MAKE) --no-print-directory engine-gds engine-views-final
+	signoff run signoff/tdec_engine.toml -j $(THREADS)
+	$(MAKE) --no-print-directory top-gds
+	signoff run signoff/tdec.toml -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks \
+	  CHECK_ENGINE_STAGE=$(ENGINE_DIR)/11_final.stamp CHECK_ENGINE_NETLIST=$(ENGINE_DIR)/11_final.v \
+	  CHECK_ENGINE_DEF=$(ENGINE_DIR)/11_final.def CHECK_TOP_STAGE=$(TOP_DIR)/11_final.stamp \
+	  CHECK_TOP_NETLIST=$(TOP_DIR)/tdec_final.v CHECK_TOP_DEF=$(TOP_DIR)/tdec_final.def
 
 # Every step runs, and the last line counts them.
 CI_STEPS := model-test signoff-function engine-ci signoff-early own-checks

@@ -65,12 +65,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-test, the sign-off command's lock, design, bench and
-mutants checks at both levels, the engine flow through placement with its
+It runs the model's self-test, the sign-off command's lock, design, bench,
+coverage and mutants checks at both levels, the engine flow through placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies, the floorplan and scan targets, and equivalence of the
 placed netlist with the RTL), and the early sign-off of both placed levels.
-`make bench` runs every testbench run in the simulator, `make engine-place`
+`make signoff`, outside CI, rebuilds both levels to GDS and runs the whole
+sign-off of the engine, then of the top, and the project's own checks on the
+routed layouts. `make bench` runs every testbench run in the simulator, `make engine-place`
 and `make top-def` take each level through placement, and `make pictures`
 draws both levels.
 
