@@ -58,6 +58,7 @@ figure.
 - [doc/interface.rst](doc/interface.rst): ports, link rules, AHB registers and the outcome wherever requests meet.
 - [doc/design_review.rst](doc/design_review.rst): the faults found in the plan, their fixes and the tests that cover them.
 - [doc/verification.rst](doc/verification.rst): the testbenches, their runs and what they check.
+- [doc/own_checks.rst](doc/own_checks.rst): the project's own checks beside the sign-off command, their limits and the bad inputs they fail on.
 
 ## Building and testing
 
