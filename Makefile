@@ -37,7 +37,7 @@ endef
 
 help:
 	@echo "make bench           every testbench run in the simulator"
-	@echo "make ci              what CI runs: sign-off of function, engine flow with its checks, early sign-off"
+	@echo "make ci              what CI runs: model self-test, sign-off of function, engine flow with its checks, early sign-off, own checks"
 	@echo "make engine-place    engine flow through placement (flow/engine/engine.mk lists its stages)"
 	@echo "make top-def         top flow through placement (flow/top/top.mk lists its stages)"
 	@echo "make pictures        layout pictures of both placed levels"
