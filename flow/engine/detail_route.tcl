@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
-read_corner_stage 9_groute
+read_corner_stage 9_groute $::clock_layers
 estimate_parasitics -placement
 read_flow_sdc 1
 set report_dir $stage_dir/reports

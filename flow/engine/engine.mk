@@ -21,7 +21,7 @@ ENGINE_ENV = env STAGE_DIR=$(ENGINE_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LE
   MACRO_LEFS='$(call macro_lefs,$(ENGINE_MACROS))' LIBS_slow='$(ENGINE_LIBS_slow)' \
   LIBS_typ='$(ENGINE_LIBS_typ)' LIBS_fast='$(ENGINE_LIBS_fast)' FLOW_SDC=$(ENGINE_FUNC_SDC) \
   RC_SETTINGS=$(RC_SETTINGS)
-ENGINE_TCL_COMMON := $(ENGINE_FLOW)/config.tcl $(ENGINE_FLOW)/load.tcl $(ENGINE_FUNC_SDC) $(ENGINE_KIT)
+ENGINE_TCL_COMMON := $(ENGINE_FLOW)/config.tcl $(ENGINE_FLOW)/load.tcl flow/scripts/stage.tcl $(ENGINE_FUNC_SDC) $(ENGINE_KIT)
 
 # STAGES
 $(ENGINE_DIR)/1_synth.stamp: FORCE
@@ -87,10 +87,10 @@ KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 ENGINE_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(ENGINE_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 $(ENGINE_DIR)/12_gds.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
-	$(call run_stage,$@,$< $(ENGINE_FLOW)/gds.py $(ENGINE_LEFS) $(ENGINE_GDS_CELLS),$(ENGINE_DIR)/$(ENGINE).gds,\
+	$(call run_stage,$@,$< flow/scripts/gds.py $(ENGINE_LEFS) $(ENGINE_GDS_CELLS),$(ENGINE_DIR)/$(ENGINE).gds,\
 	  env GDS_TECH=$(KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(KLAYOUT_TECH)/sg13g2.map GDS_LEFS='$(ENGINE_LEFS)' \
 	  GDS_CELLS='$(ENGINE_GDS_CELLS)' GDS_DEF=$(ENGINE_DIR)/11_final.def GDS_TOP=$(ENGINE) \
-	  GDS_OUT=$(ENGINE_DIR)/$(ENGINE).gds klayout -b -r $(ENGINE_FLOW)/gds.py && test -s $(ENGINE_DIR)/$(ENGINE).gds)
+	  GDS_OUT=$(ENGINE_DIR)/$(ENGINE).gds klayout -b -r flow/scripts/gds.py && test -s $(ENGINE_DIR)/$(ENGINE).gds)
 
 # VIEWS
 # The top reads the engine's LEF and one Liberty view per corner from views/.

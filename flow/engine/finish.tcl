@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
-read_corner_stage 10_route
+read_corner_stage 10_route $::clock_layers
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 

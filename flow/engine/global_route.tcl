@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
-read_corner_stage 8_cts
+read_corner_stage 8_cts $::clock_layers
 estimate_parasitics -placement
 read_flow_sdc 1
 set block [ord::get_db_block]

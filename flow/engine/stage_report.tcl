@@ -1,41 +1,3 @@
-# AREAS
-# Standard cells without fill, and the macros apart.
-proc cell_areas {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set cells 0.0
-  set macros 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-      set macros [expr {$macros + $area}]
-    } elseif {![$master isFiller] && ![string match sg13g2_fill_* [$master getName]]} {
-      set cells [expr {$cells + $area}]
-      incr count
-    }
-  }
-  list $count $cells $macros
-}
-
-# HOLD BUFFERS
-# The resizer names every cell that it adds for hold with the prefix hold,
-# also where setup repair pads hold.
-proc hold_buffers {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]]} continue
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    incr count
-  }
-  list $count $area
-}
-
 # CLOCK ARRIVALS
 # The rising clock's arrival at every register clock pin and memory clock pin,
 # midway between early and late, and the late arrival for insertion. Clock
@@ -64,14 +26,6 @@ proc clock_sinks {} {
     }
   }
   list $registers $memories
-}
-
-proc clock_arrival {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin] ($corner)"
-  }
-  list [expr {($early + $late) / 2}] $late
 }
 
 # Writes the arrivals and returns a list of failures against the limits.
@@ -123,33 +77,3 @@ proc report_clock_arrivals {file corners} {
   return $failures
 }
 
-# TIMING
-proc report_corner_timing {file corners} {
-  set lines {}
-  foreach corner $corners {
-    lappend lines [format "%-5s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %9.3f ns" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
-  lassign [cell_areas] count cells macros
-  lappend lines [format "cells %d, cell area %.0f um2, macro area %.0f um2" $count $cells $macros]
-  lassign [hold_buffers] hold_count hold_area
-  if {$cells > 0} {
-    lappend lines [format "hold buffers %d, %.0f um2, %.2f%% of cell area" $hold_count $hold_area [expr {100 * $hold_area / $cells}]]
-  }
-  foreach line $lines {
-    puts "timing: $line"
-  }
-  set out [open $file w]
-  puts $out [join $lines \n]
-  foreach corner $corners {
-    with_output_to_variable ends { report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -format end }
-    with_output_to_variable hold { report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -format end }
-    with_output_to_variable path { report_checks -corner $corner -path_delay max -fields {slew cap fanout} -digits 3 }
-    puts $out "\nWORST SETUP ENDPOINTS, [string toupper $corner]\n$ends"
-    puts $out "\nWORST HOLD ENDPOINTS, [string toupper $corner]\n$hold"
-    puts $out "\nWORST SETUP PATH, [string toupper $corner]\n$path"
-  }
-  close $out
-  expr {100 * $hold_area / max($cells, 1.0)}
-}

@@ -1,40 +1,3 @@
-# AREAS
-# Standard cells without fill, and the engines and memories apart.
-proc cell_areas {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set cells 0.0
-  set macros 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-      set macros [expr {$macros + $area}]
-    } elseif {![$master isFiller] && ![string match sg13g2_fill_* [$master getName]]} {
-      set cells [expr {$cells + $area}]
-      incr count
-    }
-  }
-  list $count $cells $macros
-}
-
-# HOLD BUFFERS
-# The resizer names every cell that it adds for hold with the prefix hold.
-proc hold_buffers {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]]} continue
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    incr count
-  }
-  list $count $area
-}
-
 # Hold buffers that drive an engine pin, which the spine's own clock arrival should make needless.
 proc engine_hold_buffers {} {
   set count 0
@@ -50,14 +13,8 @@ proc engine_hold_buffers {} {
   return $count
 }
 
-# CLOCK ARRIVALS
-# The rising clock's arrival at a pin, midway between early and late, and the late arrival.
-proc clock_arrival {pin corner {clock clk}} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no rising $clock arrival at [get_full_name $pin] ($corner)"
-  }
-  list [expr {($early + $late) / 2}] $late
+proc engine_hold_note {} {
+  format "%d at engine inputs" [engine_hold_buffers]
 }
 
 # Register clock pins of one clock, without the engines, the memories and the clock gates.
@@ -188,38 +145,6 @@ proc report_tree {file engine_figures} {
     puts "clock: $line"
   }
   return $failures
-}
-
-# TIMING
-# Writes slack at both corners, the areas and the hold-buffer share, and returns the share.
-proc report_corner_timing {file} {
-  set lines {}
-  foreach corner {slow fast} {
-    lappend lines [format "%-5s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %9.3f ns" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
-  lassign [cell_areas] count cells macros
-  lappend lines [format "cells %d, cell area %.0f um2, macro area %.0f um2" $count $cells $macros]
-  lassign [hold_buffers] hold_count hold_area
-  set share [expr {100 * $hold_area / max($cells, 1.0)}]
-  lappend lines [format "hold buffers %d, %.0f um2, %.2f%% of cell area, %d at engine inputs" $hold_count $hold_area $share \
-    [engine_hold_buffers]]
-  foreach line $lines {
-    puts "timing: $line"
-  }
-  set out [open $file w]
-  puts $out [join $lines \n]
-  foreach corner {slow fast} {
-    with_output_to_variable ends { report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -format end }
-    with_output_to_variable hold { report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -format end }
-    with_output_to_variable path { report_checks -corner $corner -path_delay max -fields {slew cap fanout} -digits 3 }
-    puts $out "\nWORST SETUP ENDPOINTS, [string toupper $corner]\n$ends"
-    puts $out "\nWORST HOLD ENDPOINTS, [string toupper $corner]\n$hold"
-    puts $out "\nWORST SETUP PATH, [string toupper $corner]\n$path"
-  }
-  close $out
-  return $share
 }
 
 # Fails the stage on the listed failures, after its reports are written.

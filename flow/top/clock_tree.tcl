@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] tap_delay.tcl]
 
-read_corner_stage 6_detail_place
+read_corner_stage 6_detail_place $::tree_layers
 read_flow_sdc 0
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -269,7 +269,7 @@ estimate_parasitics -placement
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 set failures [report_tree $report_dir/8_cts_clock.txt $engine_figures]
-set hold_share [report_corner_timing $report_dir/8_cts_timing.txt]
+set hold_share [report_corner_timing $report_dir/8_cts_timing.txt {slow fast} engine_hold_note]
 if {$hold_share > $hold_buffer_limit} {
   lappend failures [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $hold_share $hold_buffer_limit]
 }

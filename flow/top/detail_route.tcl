@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
-read_corner_stage 9_groute
+read_corner_stage 9_groute $::tree_layers
 read_flow_sdc 1
 set report_dir $stage_dir/reports
 file mkdir $report_dir

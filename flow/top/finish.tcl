@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] tap_delay.tcl]
 
-read_corner_stage 10_route
+read_corner_stage 10_route $::tree_layers
 set engine_figures [engine_clock_figures $::env(ENGINE_CLOCK_REPORT)]
 set report_dir $stage_dir/reports
 file mkdir $report_dir
@@ -27,7 +27,7 @@ read_spef $stage_dir/11_final.spef
 read_flow_sdc 1
 read_spef $stage_dir/11_final.spef
 set failures [report_tree $report_dir/11_final_clock.txt $engine_figures]
-set hold_share [report_corner_timing $report_dir/11_final_timing.txt]
+set hold_share [report_corner_timing $report_dir/11_final_timing.txt {slow fast} engine_hold_note]
 if {$hold_share > $hold_buffer_limit} {
   lappend failures [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $hold_share $hold_buffer_limit]
 }

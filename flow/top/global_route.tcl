@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] tap_delay.tcl]
 
-read_corner_stage 8_cts
+read_corner_stage 8_cts $::tree_layers
 read_flow_sdc 1
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -105,7 +105,7 @@ write_stage 9_groute
 # REPORT
 estimate_parasitics -global_routing
 set failures [report_tree $report_dir/9_groute_clock.txt $engine_figures]
-set hold_share [report_corner_timing $report_dir/9_groute_timing.txt]
+set hold_share [report_corner_timing $report_dir/9_groute_timing.txt {slow fast} engine_hold_note]
 if {$hold_share > $hold_buffer_limit} {
   lappend failures [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $hold_share $hold_buffer_limit]
 }

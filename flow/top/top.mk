@@ -28,7 +28,7 @@ TOP_ENV = env STAGE_DIR=$(TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   MACRO_LEFS='$(TOP_MACRO_LEFS)' LIBS_slow='$(TOP_LIBS_slow)' \
   LIBS_typ='$(TOP_LIBS_typ)' LIBS_fast='$(TOP_LIBS_fast)' FLOW_SDC=$(TOP_FUNC_SDC) \
   RC_SETTINGS=$(RC_SETTINGS)
-TOP_TCL_COMMON := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/load.tcl $(TOP_FUNC_SDC) $(TOP_KIT)
+TOP_TCL_COMMON := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/load.tcl flow/scripts/stage.tcl $(TOP_FUNC_SDC) $(TOP_KIT)
 
 # STAGES
 # Where the engine flow is included too, its views are made first.
@@ -94,10 +94,10 @@ ENGINE_GDS ?= build/tdec_engine/tdec_engine.gds
 TOP_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 $(TOP_DIR)/12_gds.stamp: $(TOP_DIR)/11_final.stamp FORCE
-	$(call run_stage,$@,$< $(TOP_FLOW)/gds.py $(TOP_LEFS) $(TOP_GDS_CELLS) $(ENGINE_GDS),$(TOP_DIR)/$(TOP).gds,\
+	$(call run_stage,$@,$< flow/scripts/gds.py $(TOP_LEFS) $(TOP_GDS_CELLS) $(ENGINE_GDS),$(TOP_DIR)/$(TOP).gds,\
 	  env GDS_TECH=$(TOP_KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(TOP_KLAYOUT_TECH)/sg13g2.map GDS_LEFS='$(abspath $(TOP_LEFS))' \
 	  GDS_CELLS='$(TOP_GDS_CELLS)' GDS_BLOCKS='$(abspath $(ENGINE_GDS))' GDS_DEF=$(TOP_DIR)/$(TOP)_final.def GDS_TOP=$(TOP) \
-	  GDS_OUT=$(TOP_DIR)/$(TOP).gds klayout -b -r $(TOP_FLOW)/gds.py && test -s $(TOP_DIR)/$(TOP).gds)
+	  GDS_OUT=$(TOP_DIR)/$(TOP).gds klayout -b -r flow/scripts/gds.py && test -s $(TOP_DIR)/$(TOP).gds)
 
 # PICTURE
 top-picture-final: $(TOP_DIR)/11_final.stamp

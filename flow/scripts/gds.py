@@ -1,3 +1,5 @@
+# Streams a level's final DEF into GDS and merges the kit's cell and memory
+# layouts and, at the top, the engine's GDS (GDS_BLOCKS, empty for the engine).
 import os
 
 import pya
@@ -21,19 +23,20 @@ if top is None:
     raise RuntimeError(f"gds: no cell {top_name} in the DEF")
 
 # CELLS AND BLOCKS
-# The LEF views are replaced by the kit's layouts and the engine's GDS. The
-# engine's GDS holds its own copies of the kit's cells, so a cell read again
+# The LEF views are replaced by the kit's layouts and the blocks' GDS. A
+# block's GDS holds its own copies of the kit's cells, so a cell read again
 # replaces the one before it instead of doubling its shapes.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-for path in os.environ["GDS_CELLS"].split() + os.environ["GDS_BLOCKS"].split():
+blocks = os.environ.get("GDS_BLOCKS", "").split()
+for path in os.environ["GDS_CELLS"].split() + blocks:
     layout.read(path, merge)
 
 # CHECK
-# Every cell that the top places must have a layout. The kit's memory layouts
+# Every cell that the level places must have a layout. The kit's memory layouts
 # hold a few empty cells of their own, which are left alone.
 result = pya.Layout()
 result.dbu = layout.dbu
@@ -43,10 +46,10 @@ placed = {result.cell(index).name for index in result_top.each_child_cell()}
 empty = [name for name in placed if result.cell(name).bbox().empty()]
 if empty:
     raise RuntimeError("gds: no layout for " + " ".join(sorted(empty)))
-for block in os.environ["GDS_BLOCKS"].split():
+for block in blocks:
     name = os.path.splitext(os.path.basename(block))[0]
     if name not in placed:
-        raise RuntimeError(f"gds: the top places no {name}")
+        raise RuntimeError(f"gds: {top_name} places no {name}")
 
 result.write(os.environ["GDS_OUT"])
 print(f"gds: wrote {os.environ['GDS_OUT']} with {len(placed)} placed cells")

@@ -1,0 +1,132 @@
+# Procedures that the engine's and the top's stage scripts share. Each level's
+# load.tcl sources this file after its own config.tcl.
+
+# READING AND WRITING STAGES
+# Reads the technology, the cells and the level's macros, with the Liberty
+# views of one corner.
+proc read_kit {corner} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(LIBS_$corner) {
+    read_liberty $lib
+  }
+}
+
+proc write_stage {name} {
+  write_db $::stage_dir/$name.odb
+}
+
+# Reads a stage's database with the slow and fast views in one session, since
+# hold is repaired at both corners once the tree stands. The caller reads the
+# constraints after the wires, so that the port budgets find the mean arrival.
+proc read_corner_stage {name clock_layers} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $::env(LIBS_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::stage_dir/$name.odb
+  source $::env(RC_SETTINGS)
+  set_routing_layers -signal $::signal_layers -clock $clock_layers
+  set_dont_use $::layout_dont_use
+}
+
+proc read_flow_sdc {tree_built} {
+  set ::scan_en_free 1
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(FLOW_SDC)
+}
+
+# AREAS
+# Standard cells without fill, and the macros (memories and hardened blocks) apart.
+proc cell_areas {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![$master isFiller] && ![string match sg13g2_fill_* [$master getName]]} {
+      set cells [expr {$cells + $area}]
+      incr count
+    }
+  }
+  list $count $cells $macros
+}
+
+# HOLD BUFFERS
+# The resizer names every cell that it adds for hold with the prefix hold,
+# also where setup repair pads hold.
+proc hold_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr count
+  }
+  list $count $area
+}
+
+# CLOCK ARRIVALS
+# The rising clock's arrival at a pin, midway between early and late, and the late arrival.
+proc clock_arrival {pin corner {clock clk}} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at [get_full_name $pin] ($corner)"
+  }
+  list [expr {($early + $late) / 2}] $late
+}
+
+# TIMING
+# Writes slack at each corner, the areas and the hold-buffer share, and the
+# worst endpoints and path, and returns the share. A level may add a note to
+# the hold-buffer line: note_command is run and its result appended.
+proc report_corner_timing {file corners {note_command {}}} {
+  set lines {}
+  foreach corner $corners {
+    lappend lines [format "%-5s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %9.3f ns" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  lassign [cell_areas] count cells macros
+  lappend lines [format "cells %d, cell area %.0f um2, macro area %.0f um2" $count $cells $macros]
+  lassign [hold_buffers] hold_count hold_area
+  set share [expr {100 * $hold_area / max($cells, 1.0)}]
+  set hold_line [format "hold buffers %d, %.0f um2, %.2f%% of cell area" $hold_count $hold_area $share]
+  if {$note_command ne ""} {
+    append hold_line ", " [{*}$note_command]
+  }
+  lappend lines $hold_line
+  foreach line $lines {
+    puts "timing: $line"
+  }
+  set out [open $file w]
+  puts $out [join $lines \n]
+  foreach corner $corners {
+    with_output_to_variable ends { report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -format end }
+    with_output_to_variable hold { report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -format end }
+    with_output_to_variable path { report_checks -corner $corner -path_delay max -fields {slew cap fanout} -digits 3 }
+    puts $out "\nWORST SETUP ENDPOINTS, [string toupper $corner]\n$ends"
+    puts $out "\nWORST HOLD ENDPOINTS, [string toupper $corner]\n$hold"
+    puts $out "\nWORST SETUP PATH, [string toupper $corner]\n$path"
+  }
+  close $out
+  return $share
+}
