@@ -93,7 +93,8 @@ $(ENGINE_DIR)/12_gds.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
 	  GDS_OUT=$(ENGINE_DIR)/$(ENGINE).gds klayout -b -r flow/scripts/gds.py && test -s $(ENGINE_DIR)/$(ENGINE).gds)
 
 # VIEWS
-# The top reads the engine's LEF and one Liberty view per corner from views/.
+# The top reads the engine's LEF and one Liberty view per corner from views/,
+# and, from the routed engine, its clock arrivals at each corner.
 # They come from the newest stage that was built: the routed engine once its
 # final stage has run, else the placed one, which is all that CI builds.
 ENGINE_VIEW_STAGE ?= $(if $(wildcard $(ENGINE_DIR)/11_final.stamp),11_final,7_placed)
@@ -105,7 +106,8 @@ $(ENGINE_DIR)/views/lef.stamp: $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).stamp FORCE
 	  $(ENGINE_VIEW_ENV) VIEW=lef $(LAYOUT) $(ENGINE_FLOW)/views.tcl)
 
 $(ENGINE_DIR)/views/%.stamp: $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).stamp FORCE
-	$(call run_stage,$@,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_TCL_COMMON),$(ENGINE_DIR)/views/$(ENGINE)_$(CORNER_NAME_$*).lib,\
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_FLOW)/stage_report.tcl $(ENGINE_TCL_COMMON),\
+	  $(ENGINE_DIR)/views/$(ENGINE)_$(CORNER_NAME_$*).lib $(if $(filter 11_final,$(ENGINE_VIEW_STAGE)),$(ENGINE_DIR)/views/$(ENGINE)_$(CORNER_NAME_$*)_clock.txt),\
 	  $(ENGINE_VIEW_ENV) VIEW=$* CORNER_NAME=$(CORNER_NAME_$*) $(LAYOUT) $(ENGINE_FLOW)/views.tcl)
 
 ENGINE_VIEWS := $(ENGINE_DIR)/views/lef.stamp $(foreach corner,$(CORNERS),$(ENGINE_DIR)/views/$(corner).stamp)

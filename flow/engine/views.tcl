@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
 
 # Each corner's timing view is written in a session of its own, because with
 # several corners loaded every view takes the slow corner's clock to output.
@@ -14,6 +15,7 @@ if {$view eq "lef"} {
   exit
 }
 
+define_corners $view
 read_kit $view
 read_db $stage_dir/$view_stage.odb
 
@@ -46,3 +48,33 @@ if {[info exists ::env(VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$::env(CORNER_NAME) -cell_name $design $view_dir/${design}_$::env(CORNER_NAME).lib
+
+# CLOCK FIGURES FOR THE TOP
+# The routed engine's clock arrivals from its clk pin, in the same session and from the same
+# constraints as its timing view, so without the port's driving cell, whose delay and slew the
+# top's tree replaces with its own. The top's tree adds them to its tap arrivals.
+if {[info exists ::env(VIEW_SPEF)]} {
+  lassign [clock_sinks] registers memories
+  set lines {}
+  set lates {}
+  foreach group {registers memories} {
+    set middles {}
+    foreach pin [set $group] {
+      lassign [clock_arrival $pin $view] middle late
+      lappend middles $middle
+      lappend lates $late
+    }
+    if {![llength $middles]} {
+      error "views: no $group on the clock"
+    }
+    lappend lines [format "%s %s %d %.4f %.4f %.4f" $view $group [llength $middles] [tcl::mathfunc::min {*}$middles] \
+      [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}] [tcl::mathfunc::max {*}$middles]]
+  }
+  lappend lines [format "%s insertion %.4f ns" $view [tcl::mathfunc::max {*}$lates]]
+  set out [open $view_dir/${design}_$::env(CORNER_NAME)_clock.txt w]
+  puts $out [join $lines \n]
+  close $out
+  foreach line $lines {
+    puts "clock: $line"
+  }
+}

@@ -60,22 +60,30 @@ proc arrival_spread {pins corner {clock clk}} {
 }
 
 # ENGINE FIGURES
-# The engine's own arrivals from its clock pin, as its final stage reports them, per corner:
-# {min mean max late}.
-proc engine_clock_figures {file} {
-  set in [open $file]
-  set text [read $in]
-  close $in
+# The engine's own arrivals from its clk pin at each corner, as its view stage writes them in one
+# session a corner and without the port's driving cell: {min mean max late} per corner, with min
+# and max over its registers and memory clock pins and the mean over its registers.
+proc engine_clock_figures {files} {
+  set text ""
+  foreach file $files {
+    set in [open $file]
+    append text [read $in] \n
+    close $in
+  }
   set figures {}
   foreach corner {slow fast} {
-    if {![regexp -line "^$corner\\s+registers\\s+(\\d+)\\s+(\[0-9.\]+)\\s+(\[0-9.\]+)\\s+(\[0-9.\]+)" $text -> count low mean high]} {
-      error "no $corner register arrivals in $file"
+    set pattern "^$corner\\s+%s\\s+(\\d+)\\s+(\[0-9.\]+)\\s+(\[0-9.\]+)\\s+(\[0-9.\]+)\\s*$"
+    if {![regexp -line [format $pattern registers] $text -> count low mean high]} {
+      error "no $corner register arrivals in $files"
     }
-    if {![regexp -line "^$corner\\s+insertion (\[0-9.\]+) ns" $text -> late]} {
-      error "no $corner insertion in $file"
+    if {![regexp -line [format $pattern memories] $text -> memory_count memory_low memory_mean memory_high]} {
+      error "no $corner memory clock arrivals in $files"
     }
-    dict set figures $corner [list $low $mean $high $late]
-    set ::engine_register_count $count
+    if {![regexp -line "^$corner\\s+insertion (\[0-9.\]+) ns\\s*$" $text -> late]} {
+      error "no $corner insertion in $files"
+    }
+    dict set figures $corner [list [expr {min($low, $memory_low)}] $mean [expr {max($high, $memory_high)}] $late]
+    set ::engine_register_count [expr {$count + $memory_count}]
   }
   return $figures
 }
@@ -111,7 +119,7 @@ proc report_tree {file engine_figures} {
 
     set engine_sinks [list [tcl::mathfunc::min {*}$lows] [expr {$tap_mean + $engine_mean}] \
       [tcl::mathfunc::max {*}$highs] [tcl::mathfunc::max {*}$lates]]
-    lappend lines [format "%-6s %-22s %7d %8.3f %8.3f %8.3f %8.3f" $corner "engine registers" \
+    lappend lines [format "%-6s %-22s %7d %8.3f %8.3f %8.3f %8.3f" $corner "engine sinks" \
       [expr {4 * $::engine_register_count}] {*}$engine_sinks]
     set spine [arrival_spread $registers $corner]
     lappend lines [format "%-6s %-22s %7d %8.3f %8.3f %8.3f %8.3f" $corner "spine registers" [llength $registers] {*}$spine]

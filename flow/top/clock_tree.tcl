@@ -7,7 +7,7 @@ read_flow_sdc 0
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set engine_figures [engine_clock_figures $::env(ENGINE_CLOCK_REPORT)]
+set engine_figures [engine_clock_figures $::env(ENGINE_CLOCK_FIGURES)]
 
 # SINKS
 # Every sink leaves clk. The engines get the H-tree, the spine's registers its own tree below the

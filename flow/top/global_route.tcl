@@ -7,7 +7,7 @@ read_flow_sdc 1
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set db [ord::get_db]
-set engine_figures [engine_clock_figures $::env(ENGINE_CLOCK_REPORT)]
+set engine_figures [engine_clock_figures $::env(ENGINE_CLOCK_FIGURES)]
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 

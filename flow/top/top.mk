@@ -62,10 +62,10 @@ $(TOP_DIR)/7_def.stamp: $(TOP_DIR)/6_detail_place.stamp FORCE
 	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/write_def.tcl)
 
 # Stages after the tree read the slow and fast views together, and the engine's own clock
-# arrivals from its final stage, which the tree adds to its taps.
-ENGINE_CLOCK_REPORT ?= build/tdec_engine/reports/11_final_clock.txt
-TOP_ROUTE_ENV = $(TOP_ENV) ENGINE_CLOCK_REPORT=$(ENGINE_CLOCK_REPORT)
-TOP_ROUTE_COMMON := $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/tap_delay.tcl $(TOP_TCL_COMMON) $(TOP_LIBS_fast) $(ENGINE_CLOCK_REPORT)
+# arrivals from its clk pin, written with its views, which the tree adds to its taps.
+ENGINE_CLOCK_FIGURES ?= $(foreach corner,slow fast,$(ENGINE_ABSTRACT)/tdec_engine_$(CORNER_NAME_$(corner))_clock.txt)
+TOP_ROUTE_ENV = $(TOP_ENV) ENGINE_CLOCK_FIGURES='$(ENGINE_CLOCK_FIGURES)'
+TOP_ROUTE_COMMON := $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/tap_delay.tcl $(TOP_TCL_COMMON) $(TOP_LIBS_fast) $(ENGINE_CLOCK_FIGURES)
 
 $(TOP_DIR)/8_cts.stamp: $(TOP_DIR)/6_detail_place.stamp FORCE
 	$(call run_stage,$@,$< $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_COMMON),$(TOP_DIR)/8_cts.odb,\
