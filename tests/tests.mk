@@ -148,6 +148,80 @@ check-figures-bad: $(CHECK_ENGINE_STAGE)
 	  $(call layout_figure,hold,$(CHECKS_DIR)/hold_added.def,$(ENGINE_LEFS)) --limit $(HOLD_LIMIT_PERCENT),\
 	  ^FAIL hold buffers of $(ENGINE))
 
+# FLAT TIMING
+# The routed top and the routed engine's netlist, with each engine's parasitics read onto its
+# instance path, in both modes at the slow and the fast corner, one session each. Limits of the
+# specification: clk insertion at most 5.1 ns and skew at most 0.7 ns over both levels.
+FLAT_ENGINE_NETLIST ?= $(ENGINE_DIR)/11_final.v
+FLAT_ENGINE_SPEF ?= $(ENGINE_DIR)/11_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/$(TOP)_final.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/11_final.spef
+FLAT_STAGES ?= $(ENGINE_DIR)/11_final.stamp $(TOP_DIR)/11_final.stamp
+FLAT_ENGINES := u_engine0 u_engine1 u_engine2 u_engine3
+FLAT_MACROS := $(sort $(ENGINE_MACROS) $(TOP_MACROS))
+FLAT_LIBS_slow := $(CELL_LIB_slow) $(call macro_libs,$(FLAT_MACROS),slow)
+FLAT_LIBS_fast := $(CELL_LIB_fast) $(call macro_libs,$(FLAT_MACROS),fast)
+INSERTION_LIMIT_NS := 5.1
+SKEW_LIMIT_NS := 0.7
+flat_spefs = $(foreach engine,$(FLAT_ENGINES),$(engine)=$(1))
+
+# $(call flat_timing,MODE,CORNER,ENGINE_SPEFS,REPORT)
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LEFS='$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(FLAT_MACROS))' \
+  FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='$(FLAT_ENGINE_NETLIST) $(FLAT_TOP_NETLIST)' FLAT_TOP=$(TOP) \
+  FLAT_BLOCK=$(ENGINE) FLAT_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEFS='$(3)' FLAT_SDC=flow/constraints/$(TOP).$(1).sdc \
+  FLAT_REPORT=$(4) FLAT_INSERTION_LIMIT=$(INSERTION_LIMIT_NS) FLAT_SKEW_LIMIT=$(SKEW_LIMIT_NS) \
+  timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/flat_timing.tcl
+
+.PHONY: check-flat-timing check-flat-timing-bad
+check-flat-timing: $(FLAT_STAGES)
+	$(call own_check,$@,status=0; \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call flat_timing,$(mode),$(corner),$(call flat_spefs,$(FLAT_ENGINE_SPEF)),$(CHECKS_DIR)/flat_$(mode)_$(corner).txt) || status=1;)) \
+	  exit $$status)
+
+# Two broken inputs: u_engine2's parasitics left out, and every engine's capacitances multiplied
+# by 25.
+check-flat-timing-bad: $(FLAT_STAGES)
+	$(call bad_input_check,$@-missing,\
+	  $(call flat_timing,func,slow,$(filter-out u_engine2=%,$(call flat_spefs,$(FLAT_ENGINE_SPEF))),$(CHECKS_DIR)/flat_missing.txt),\
+	  ^FAIL flat timing func slow: no parasitics given for u_engine2)
+	$(call bad_input_check,$@-loaded,python3 tests/scale_spef.py $(FLAT_ENGINE_SPEF) $(CHECKS_DIR)/engine_loaded.spef --factor 25 && \
+	  $(call flat_timing,func,slow,$(call flat_spefs,$(CHECKS_DIR)/engine_loaded.spef),$(CHECKS_DIR)/flat_loaded.txt),\
+	  ^FAIL flat timing func slow: setup WNS -)
+
+# TREE REPORT
+# The final stage's tree table written again from the routed top: taps within 0.1 ns, insertion
+# at most 5.1 ns and skew at most 0.7 ns over both levels, at the slow and the fast corner.
+TREE_STAGE ?= $(TOP_DIR)/11_final.stamp
+TREE_CHECK = $(TOP_ROUTE_ENV) TREE_REPORT=$(1) $(2) timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/tree_report.tcl
+
+.PHONY: check-tree check-tree-bad
+check-tree: $(TREE_STAGE)
+	$(call own_check,$@,$(call TREE_CHECK,$(CHECKS_DIR)/tree.txt))
+
+# Two broken inputs: the wire to u_engine1's tap annotated at 0.2 ns, and the engine's slow
+# figures with a latest sink 0.8 ns later and an insertion of 4.5 ns, which fail skew and insertion.
+check-tree-bad: $(TREE_STAGE)
+	$(call bad_input_check,$@-tap,$(call TREE_CHECK,$(CHECKS_DIR)/tree_tap.txt,TREE_BEFORE_REPORT=tests/tap_wire_delay.tcl),\
+	  ^FAIL tree report: engine taps spread 0\.[0-9]+ ns at the slow corner)
+	$(call bad_input_check,$@-engine,python3 tests/break_clock_figures.py $(filter %slow_1p08V_125C_clock.txt,$(ENGINE_CLOCK_FIGURES)) \
+	  $(CHECKS_DIR)/engine_slow_clock.txt --corner slow --later-max 0.8 --insertion 4.5 && \
+	  $(call TREE_CHECK,$(CHECKS_DIR)/tree_engine.txt,ENGINE_CLOCK_FIGURES='$(CHECKS_DIR)/engine_slow_clock.txt \
+	  $(filter-out %slow_1p08V_125C_clock.txt,$(ENGINE_CLOCK_FIGURES))'),\
+	  ^FAIL tree report: skew [0-9.]+ ns at the slow corner)
+
+# The checks that need both levels routed. make signoff runs them.
+ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-bad
+
+.PHONY: routed-checks
+routed-checks:
+	@passed=0; failed=0; \
+	for check in $(ROUTED_CHECKS); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "routed checks: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
 # ALL
 # Every check runs, and the last line counts them.
 OWN_CHECKS := check-scan-engine check-scan-top check-scan-bad check-known-engine-rtl check-known-engine-netlist \

@@ -1,0 +1,314 @@
+# FLAT TIMING ACROSS BOTH LEVELS
+# Times the routed top with every engine as its own routed netlist, each engine's extracted
+# parasitics read onto its instance path, in one mode at one corner, so that the paths between
+# the spine and the engines and the clock arrivals inside the engines are timed with their wires
+# on both sides of the boundary. One corner per session, as sign-off times them.
+#
+# Settings, all from the environment:
+#   FLAT_MODE, FLAT_CORNER   names for the report
+#   FLAT_LEFS                technology, cell and memory LEFs
+#   FLAT_LIBS                the corner's Liberty files for cells and memories
+#   FLAT_NETLISTS            the block's netlist, then the top's
+#   FLAT_TOP, FLAT_BLOCK     the top module and the block's module
+#   FLAT_SPEF                the top's parasitics
+#   FLAT_BLOCK_SPEFS         instance=file for every instance of the block
+#   FLAT_SDC                 the mode's constraints of the top
+#   FLAT_REPORT              the report to write
+#   FLAT_INSERTION_LIMIT, FLAT_SKEW_LIMIT   clk insertion and skew over both levels, in ns
+#
+# Prints one PASS or FAIL line per judged figure and exits 1 on any failure.
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL: setting $name is missing"
+    exit 1
+  }
+  return $::env($name)
+}
+
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set top [setting FLAT_TOP]
+set block [setting FLAT_BLOCK]
+set insertion_limit [setting FLAT_INSERTION_LIMIT]
+set skew_limit [setting FLAT_SKEW_LIMIT]
+set report [setting FLAT_REPORT]
+set tag "$mode $corner"
+set failures {}
+set lines {}
+
+proc fail {text} {
+  lappend ::failures $text
+}
+
+proc ns {seconds} {
+  sta::time_sta_ui $seconds
+}
+
+# DESIGN
+foreach lef [setting FLAT_LEFS] {
+  read_lef $lef
+}
+foreach lib [setting FLAT_LIBS] {
+  read_liberty $lib
+}
+foreach netlist [setting FLAT_NETLISTS] {
+  read_verilog $netlist
+}
+link_design -hier $top
+
+# Linking with the hierarchy kept gives each further instance of the block a module of its own,
+# named after the block and the instance.
+set instances {}
+foreach cell [get_cells *] {
+  if {![get_property $cell is_hierarchical]} continue
+  set name [get_full_name $cell]
+  if {[string first / $name] >= 0} continue
+  set ref [get_property $cell ref_name]
+  if {$ref eq $block || $ref eq "${block}_$name"} {
+    lappend instances $name
+  }
+}
+set instances [lsort $instances]
+if {![llength $instances]} {
+  puts "FAIL: $tag: the top holds no instance of $block"
+  exit 1
+}
+set block_spefs [dict create]
+foreach entry [setting FLAT_BLOCK_SPEFS] {
+  if {![regexp {^([^=]+)=(.+)$} $entry -> name file]} {
+    puts "FAIL: $tag: unparsed entry '$entry' in FLAT_BLOCK_SPEFS"
+    exit 1
+  }
+  dict set block_spefs $name $file
+}
+foreach name $instances {
+  if {![dict exists $block_spefs $name]} {
+    fail "no parasitics given for $name"
+  }
+}
+foreach name [dict keys $block_spefs] {
+  if {$name ni $instances} {
+    fail "parasitics given for $name, which is no instance of $block"
+  }
+}
+
+# The wires are read once more after the constraints, because a load set after them is timed
+# wrongly until then.
+proc read_wires {} {
+  read_spef $::env(FLAT_SPEF)
+  dict for {name file} $::block_spefs {
+    if {$name in $::instances} {
+      read_spef -path $name $file
+    }
+  }
+}
+read_wires
+set ::clock_tree_built 1
+read_sdc [setting FLAT_SDC]
+set_propagated_clock [all_clocks]
+read_wires
+
+# ANNOTATION
+# Every driver whose net has a load must have extracted wires. Memory outputs that drive nothing
+# have no net and need none.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set missing {}
+set listed 0
+set count -1
+foreach line [split $text \n] {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    continue
+  }
+  if {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+    set section partial
+    if {$partial > 0} {
+      fail "$partial drivers are only partly annotated"
+    }
+    continue
+  }
+  if {![info exists section]} {
+    fail "unparsed annotation line '$line'"
+    continue
+  }
+  set pin [get_pins -quiet $line]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $line]
+  }
+  if {![llength $pin]} {
+    fail "unparsed annotation line '$line'"
+    continue
+  }
+  if {$section eq "unannotated"} {
+    incr listed
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend missing $line
+  }
+}
+if {$count < 0} {
+  fail "the annotation report gave no count of unannotated drivers"
+} elseif {$listed != $count} {
+  fail "the annotation report counts $count unannotated drivers and lists $listed"
+}
+if {[llength $missing]} {
+  fail "[llength $missing] loaded nets have no extracted wires, first [lindex $missing 0]"
+}
+lappend lines [format "annotation: %d unannotated drivers, %d of them with loads" $count [llength $missing]]
+
+# SLACK
+# worst_slack and total_negative_slack give ns, the path ends of find_timing_paths seconds. A
+# slack is judged at the 1 ps that the report shows, so a latch that borrows exactly (-0.000) passes.
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+set hold_tns [sta::total_negative_slack -min]
+set setup_count [sta::endpoint_violation_count max]
+set hold_count [sta::endpoint_violation_count min]
+lappend lines [format "setup WNS %.3f ns, TNS %.3f ns, %d endpoints failing" $setup_wns $setup_tns $setup_count]
+lappend lines [format "hold WNS %.3f ns, TNS %.3f ns, %d endpoints failing" $hold_wns $hold_tns $hold_count]
+proc negative {slack} {
+  expr {round($slack * 1000) < 0}
+}
+if {[negative $setup_wns]} {
+  fail [format "setup WNS %.3f ns, %d endpoints failing" $setup_wns $setup_count]
+}
+if {[negative $hold_wns]} {
+  fail [format "hold WNS %.3f ns, %d endpoints failing" $hold_wns $hold_count]
+}
+
+# Paths that cross each engine's boundary, and paths inside each engine alone.
+proc worst_through {pins delay} {
+  set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return ""
+  }
+  ns [[lindex $ends 0] slack]
+}
+proc worst_into {name delay} {
+  set ends [find_timing_paths -to [get_cells $name/*] -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return ""
+  }
+  ns [[lindex $ends 0] slack]
+}
+proc shown {value} {
+  if {$value eq ""} {
+    return "none"
+  }
+  format %.3f $value
+}
+foreach name $instances {
+  set boundary [get_pins $name/*]
+  set crossing_setup [worst_through $boundary max]
+  set crossing_hold [worst_through $boundary min]
+  if {$crossing_setup eq "" || $crossing_hold eq ""} {
+    fail "no timed path crosses the boundary of $name"
+  }
+  lappend lines [format "%s: across its boundary setup %s ns, hold %s ns; at its endpoints setup %s ns, hold %s ns" $name \
+    [shown $crossing_setup] [shown $crossing_hold] [shown [worst_into $name max]] [shown [worst_into $name min]]]
+}
+
+# CLOCK ARRIVALS OVER BOTH LEVELS
+# Every register clock pin and memory clock pin of clk, with clock gates left out since they drive
+# clocks. The arrival is midway between early and late, and insertion is the latest late arrival.
+proc arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 4 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "no rising clk arrival at [get_full_name $pin]"
+    return ""
+  }
+  list [expr {($early + $late) / 2}] $late
+}
+set sinks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [$pin instance]
+  set drives_clock 0
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $out]} {
+      set drives_clock 1
+    }
+  }
+  if {!$drives_clock} {
+    lappend sinks $pin
+  }
+}
+foreach cell [get_cells -hierarchical -filter "is_memory == 1 || is_macro == 1"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[sta::is_clock $pin] && $pin ni $sinks} {
+      lappend sinks $pin
+    }
+  }
+}
+set middles {}
+set lates {}
+set groups [dict create]
+foreach pin $sinks {
+  set found [arrival $pin]
+  if {$found eq ""} continue
+  lassign $found middle late
+  lappend middles $middle
+  lappend lates $late
+  set name [get_full_name $pin]
+  set group spine
+  foreach inst $instances {
+    if {[string match $inst/* $name]} {
+      set group $inst
+    }
+  }
+  dict lappend groups $group $middle
+}
+if {![llength $middles]} {
+  fail "no clk sinks found"
+} else {
+  set low [tcl::mathfunc::min {*}$middles]
+  set high [tcl::mathfunc::max {*}$middles]
+  set insertion [tcl::mathfunc::max {*}$lates]
+  set skew [expr {$high - $low}]
+  foreach group [lsort [dict keys $groups]] {
+    set values [dict get $groups $group]
+    lappend lines [format "clk sinks of %-10s %6d, arrival min %.3f mean %.3f max %.3f ns" $group [llength $values] \
+      [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values]]
+  }
+  lappend lines [format "clk over both levels: %d sinks, insertion %.3f ns, skew %.3f ns" [llength $middles] $insertion $skew]
+  if {$insertion > $insertion_limit} {
+    fail [format "clk insertion %.3f ns, limit %.2f ns" $insertion $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    fail [format "clk skew %.3f ns over both levels, limit %.2f ns" $skew $skew_limit]
+  }
+}
+
+# REPORT
+set out [open $report w]
+puts $out "Flat timing, mode $mode, corner $corner"
+puts $out [join $lines \n]
+foreach delay {max min} {
+  with_output_to_variable ends { report_checks -path_delay $delay -group_path_count 10 -sort_by_slack -format end }
+  with_output_to_variable path { report_checks -path_delay $delay -fields {slew cap fanout} -digits 3 }
+  set kind [expr {$delay eq "max" ? "SETUP" : "HOLD"}]
+  puts $out "\nWORST $kind ENDPOINTS\n$ends"
+  puts $out "\nWORST $kind PATH\n$path"
+  foreach name $instances {
+    with_output_to_variable path { report_checks -through [get_pins $name/*] -path_delay $delay -fields {cap} -digits 3 }
+    puts $out "\nWORST $kind PATH ACROSS $name\n$path"
+  }
+}
+close $out
+
+foreach line $lines {
+  puts "flat $tag: $line"
+}
+foreach failure $failures {
+  puts "FAIL flat timing $tag: $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts [format "PASS flat timing %s: setup %.3f ns, hold %.3f ns, clk insertion %.3f ns, skew %.3f ns" $tag $setup_wns \
+  $hold_wns $insertion $skew]
