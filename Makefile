@@ -33,15 +33,17 @@ define bench_runs
 	[ $$failed = 0 ]
 endef
 
-.PHONY: help model-test engine-bench top-bench bench signoff-function signoff-early signoff ci pictures
+.PHONY: help model-test engine-bench top-bench bench signoff-function signoff-early signoff routed-ci ci pictures
 
 help:
 	@echo "make bench           every testbench run in the simulator"
-	@echo "make ci              what CI runs: model self-test, sign-off of function, engine flow with its checks, early sign-off, own checks"
+	@echo "make ci              what CI runs: model self-test, sign-off of function, engine flow with its checks, early sign-off, own checks,"
+	@echo "                     both levels routed with flat timing and the tree report"
 	@echo "make engine-place    engine flow through placement (flow/engine/engine.mk lists its stages)"
 	@echo "make top-def         top flow through placement (flow/top/top.mk lists its stages)"
 	@echo "make pictures        layout pictures of both placed levels"
-	@echo "make signoff         both levels to GDS, the whole sign-off of each and the own checks"
+	@echo "make signoff         both levels to GDS, the whole sign-off of each and the own checks, flat timing and tree report"
+	@echo "make routed-checks   flat timing across both levels and the tree report on the routed layouts"
 
 model-test:
 	$(call bench_runs,tdec_model_tb,model/tdec_model_pkg.sv tb/tdec_model_tb.sv,selftest:1,model)
@@ -78,9 +80,17 @@ signoff:
 	  CHECK_ENGINE_STAGE=$(ENGINE_DIR)/11_final.stamp CHECK_ENGINE_NETLIST=$(ENGINE_DIR)/11_final.v \
 	  CHECK_ENGINE_DEF=$(ENGINE_DIR)/11_final.def CHECK_TOP_STAGE=$(TOP_DIR)/11_final.stamp \
 	  CHECK_TOP_NETLIST=$(TOP_DIR)/tdec_final.v CHECK_TOP_DEF=$(TOP_DIR)/tdec_final.def
+	$(MAKE) --no-print-directory routed-checks
+
+# Both levels through routing, and the checks that need them routed: flat timing and the tree
+# report, each with its bad inputs. The top is built again against the routed engine's views.
+routed-ci:
+	$(MAKE) --no-print-directory engine-final engine-views-final
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory routed-checks
 
 # Every step runs, and the last line counts them.
-CI_STEPS := model-test signoff-function engine-ci signoff-early own-checks
+CI_STEPS := model-test signoff-function engine-ci signoff-early own-checks routed-ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
