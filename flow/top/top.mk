@@ -99,6 +99,15 @@ $(TOP_DIR)/12_gds.stamp: $(TOP_DIR)/11_final.stamp FORCE
 	  GDS_CELLS='$(TOP_GDS_CELLS)' GDS_BLOCKS='$(abspath $(ENGINE_GDS))' GDS_DEF=$(TOP_DIR)/$(TOP)_final.def GDS_TOP=$(TOP) \
 	  GDS_OUT=$(TOP_DIR)/$(TOP).gds klayout -b -r flow/scripts/gds.py && test -s $(TOP_DIR)/$(TOP).gds)
 
+# ENGINE FEED POINTS
+# The points where the top's TopMetal2 straps feed the south engines, in the engine's own
+# coordinates, for the [power] table of the engine's sign-off configuration.
+.PHONY: engine-feed-points
+engine-feed-points: $(TOP_DIR)/11_final.stamp
+	python3 flow/scripts/engine_feed_points.py --def $(TOP_DIR)/$(TOP)_final.def --lef $(ENGINE_LEF) \
+	  --instance u_engine0 > $(TOP_DIR)/engine_feed_points.toml
+	@echo "engine feed points in $(TOP_DIR)/engine_feed_points.toml"
+
 # PICTURE
 top-picture-final: $(TOP_DIR)/11_final.stamp
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=4 PICTURE_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP_DIR)/$(TOP)_final.def \
