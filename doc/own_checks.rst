@@ -9,11 +9,13 @@ no sign-off check measures. Each script prints a PASS or FAIL line with its
 figure, and each has a bad-input target that runs it on a broken copy and
 passes only when the script fails there with the expected line.
 
-The checks read the placed views by default. ``CHECK_ENGINE_NETLIST``,
+The first twelve checks read the placed views by default. ``CHECK_ENGINE_NETLIST``,
 ``CHECK_ENGINE_DEF``, ``CHECK_TOP_NETLIST`` and ``CHECK_TOP_DEF`` point them
 at a later stage, with ``CHECK_ENGINE_STAGE`` and ``CHECK_TOP_STAGE`` naming
 the stage stamps that must be built first. With both stage variables empty
-the files are measured as they are.
+the files are measured as they are. Flat timing and the tree report need
+both levels routed, and read the final stage of each (``FLAT_*`` and
+``TREE_STAGE`` point them elsewhere).
 
 Targets
 -------
@@ -34,6 +36,12 @@ check-top-floorplan-bad                                                     ``ch
 check-figures               hold-buffer area, utilization, channels
 check-figures-bad                                                           ``check-figures``
 own-checks                  all of the above, counted on its last line
+check-flat-timing           flat timing across both levels, routed
+check-flat-timing-bad                                                       ``check-flat-timing``
+check-tree                  the tree report of the routed top
+check-tree-bad                                                              ``check-tree``
+routed-checks               the four routed targets, counted on its last
+                            line
 ==========================  ==============================================  ===========================
 
 Logs go to ``build/checks``, one for each target. A missing file, a parse
@@ -163,3 +171,77 @@ cells alone.
 
 The bad input is the engine DEF with 9,000 ``sg13g2_dlygate4sd3_1`` cells
 added, which fails with 26.4% of the standard-cell area.
+
+Flat timing across both levels
+------------------------------
+
+The sign-off command times the top with each engine as its Liberty view, so
+a path between the spine and an engine is timed against the engine's model,
+and the engines' clock arrivals are taken from it. ``flow/checks/flat_timing.tcl``
+times the whole subsystem flat instead: the routed top netlist with the
+routed engine netlist under each of the four instances, the top's extracted
+parasitics, and the engine's extracted parasitics read once for each
+instance onto its instance path (``read_spef -path``). It runs in the
+router's timer, one session for each mode (``func``, ``shift``, with the
+top's constraints of that mode) and corner (slow, fast), since with several
+corners in one session a view or a latency can take the wrong corner's
+figures. The constraints' port budgets then measure the mean clock arrival
+over the registers of both levels.
+
+Each session fails on:
+
+* an engine instance with no parasitics given, or parasitics given for a
+  name that is no instance of the engine;
+* any driver whose net has a load and no extracted wires, and any driver
+  whose wires are only partly annotated (memory outputs that drive nothing
+  have no net and are not counted);
+* an annotation report whose listed drivers do not match its count, or a
+  line it cannot read;
+* setup or hold slack below zero at the report's 1 ps (a latch that
+  borrows exactly shows -0.000 and passes);
+* ``clk`` insertion over 5.1 ns, or skew over 0.7 ns, over every register
+  clock pin (clock gates left out) and memory clock pin of both levels; the
+  arrival of a pin is midway between its early and late arrival.
+
+The report, ``build/checks/flat_MODE_CORNER.txt``, gives for each engine
+the worst setup and hold across its boundary and at its endpoints, the mean
+and spread of the clock arrivals of the spine and of each engine, the ten
+worst endpoints, the worst path, and the worst path across each engine.
+
+The boundary nets are joined: the load on a spine register that drives
+``u_engine1``'s input buffer rose from 0.02 to 0.04 pF when the engine's
+parasitics were read onto the instance. Crosstalk, IR drop on delay and
+``hclk`` insertion and skew are not judged here.
+
+The bad inputs are two: the same run with ``u_engine2``'s parasitics left
+out, which fails on that instance, and one with every capacitance of the
+engine's parasitics multiplied by 25 (``tests/scale_spef.py``), which fails
+on setup (-72.4 ns, 8,008 endpoints).
+
+Tree report
+-----------
+
+The top's final stage writes the tree table
+(``build/tdec/reports/11_final_clock.txt``) and fails on its limits;
+``flow/checks/tree_report.tcl`` writes it again from the routed top with the
+same procedures, so that it can also run on a broken copy. At the slow and
+the fast corner it gives the arrival at each of the five taps (the four
+engines' ``clk`` pins and the spine tap), the engines' sinks as each tap's
+arrival plus the engine's own arrivals from its ``clk`` pin, the spine's
+registers and memories, and insertion and skew over both levels. It fails
+when the engine taps spread by more than 0.1 ns, insertion passes 5.1 ns
+or skew passes 0.7 ns.
+
+The engine's own arrivals come from its view stage, in the session that
+writes each corner's timing view and from the same constraints, so without
+the port's driving cell, whose delay and slew the top's tree replaces. The
+table therefore composes the two levels, where flat timing measures them
+at once; on layout T5 the two agree within 0.03 ns at the slow corner
+(engines' mean 2.170 ns in the table, 2.190 to 2.205 ns flat).
+
+The bad inputs are two: the wire from the tap buffer to ``u_engine1``'s
+``clk`` pin set to 0.2 ns (``tests/tap_wire_delay.tcl``), which fails on the
+tap spread (0.200 ns at the slow corner), and the engine's slow figures
+with their latest sink 0.8 ns later and an insertion of 4.5 ns
+(``tests/break_clock_figures.py``), which fails on skew (0.901 ns) and
+insertion (5.553 ns).

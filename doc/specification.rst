@@ -602,9 +602,23 @@ end. The top has two chains of its own in the ``clk`` domain and one in the
 chain c of engine e). Chains never mix clocks. Clock gates
 (``sg13g2_slgcp_1`` behind a wrapper) are enabled by ``scan_en``.
 
+RTL freeze
+----------
+
+The RTL is frozen. Its last change is commit 66ee934, and the freeze was
+declared once both levels had passed their whole sign-off runs (engine
+layout B4, top layout T4) and flat timing across both levels had passed on
+the routed layouts; none of these runs called for an RTL change. Every file
+under ``rtl/`` stays as at that commit. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit message and
+in the design review, and goes through the whole sign-off of both levels
+again.
+
 Open items
 ----------
 
 * The A and B exchange convention and the permutation formula follow the
   plan's code facts. They are open until confirmed against the turbo code
-  clause of ETSI EN 301 545-2, which the project does not hold.
+  clause of the DVB-RCS2 lower layers standard (Second Generation DVB
+  Interactive Satellite System, Part 2: Lower Layers for Satellite), which
+  the project does not hold.
