@@ -411,6 +411,7 @@ The DISCARDED counter counts every payload beat that is not staged: the
 payload of a burst dropped with error 1 or 3, the extra beats of a long burst
 and beats with no burst open. The beats that a short burst staged before its
 end are not counted.
+
 * Table unavailable: a burst whose fetch meets a reset of the ``hclk`` domain
   is dropped with error 3.
 
