@@ -108,23 +108,23 @@ ignored, so every access reads or writes a whole word. Writes are taken with
 no wait state, and reads of registers and table words take two. Addresses not listed read as 0 and ignore writes, and
 ``ahb_hresp`` is always OKAY.
 
-==============  ======  ==========================================================
-offset          access  contents
-==============  ======  ==========================================================
-0x000 INFO      R       [5:0] ``WAVEFORM_ENTRIES``
-0x010 HOLD0     RW      [10:0] N, [25:16] P
-0x014 HOLD1     RW      [9:0] O1, [19:10] O2, [29:20] O3
-0x018 HOLD2     RW      [2:0] p, [14:8] Y mask, [22:16] W mask, [25:24] CRC mode
-0x01C COMMIT    W       [4:0] entry number. Copies HOLD0 to HOLD2 into the entry
-                        in one ``hclk`` cycle. A number not below
-                        ``WAVEFORM_ENTRIES`` is ignored. Reads 0.
-0x020 DONE      R       [15:0] status words sent, [31] snapshot taken
-0x024 DROPPED   R       [15:0] bursts dropped, [31] snapshot taken
-0x028 DISCARDED R       [15:0] input beats discarded, [31] snapshot taken
-0x400 + 16e     R       entry e in the HOLD0 layout
-0x404 + 16e     R       entry e in the HOLD1 layout
-0x408 + 16e     R       entry e in the HOLD2 layout
-==============  ======  ==========================================================
+================  ======  ==========================================================
+offset            access  contents
+================  ======  ==========================================================
+0x000 INFO        R       [5:0] ``WAVEFORM_ENTRIES``
+0x010 HOLD0       RW      [10:0] N, [25:16] P
+0x014 HOLD1       RW      [9:0] O1, [19:10] O2, [29:20] O3
+0x018 HOLD2       RW      [2:0] p, [14:8] Y mask, [22:16] W mask, [25:24] CRC mode
+0x01C COMMIT      W       [4:0] entry number. Copies HOLD0 to HOLD2 into the entry
+                          in one ``hclk`` cycle. A number not below
+                          ``WAVEFORM_ENTRIES`` is ignored. Reads 0.
+0x020 DONE        R       [15:0] status words sent, [31] snapshot taken
+0x024 DROPPED     R       [15:0] bursts dropped, [31] snapshot taken
+0x028 DISCARDED   R       [15:0] input beats discarded, [31] snapshot taken
+0x400 + 16e       R       entry e in the HOLD0 layout
+0x404 + 16e       R       entry e in the HOLD1 layout
+0x408 + 16e       R       entry e in the HOLD2 layout
+================  ======  ==========================================================
 
 CRC modes: 0 none, 1 CRC-16, 2 CRC-32. An entry e not below
 ``WAVEFORM_ENTRIES`` reads 0, and so does 0x40C + 16e.
