@@ -164,3 +164,14 @@ without fill, and the macros apart.
      - 0
      - 234,872 + 4 engines, 2 memories
      - `Top sign-off <r06_top_signoff.rst>`_
+   * - T5
+     - 3aa0e86
+     - ``tdec`` with ``tdec_engine`` (B4), from a clean checkout
+     - GDS, whole sign-off of both levels, SIGNOFF PASS; flat timing and tree report
+     - +0.855
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 233,816 + 4 engines, 2 memories
+     - `Whole sign-off from a clean checkout <r07_clean_signoff.rst>`_

@@ -10,15 +10,17 @@ engine (`tdec_engine`) hardened once and placed four times around a
 cross-shaped spine that holds the top level (`tdec`) and its two staging
 buffers.
 
-![Top level after routing, layout T4](runs/pictures/tdec_routed_t4.png)
+![Top level after routing, layout T5](runs/pictures/tdec_routed_t5.png)
 
-**Both levels are signed off.** The engine's whole sign-off run on its routed
-layout B4 gave SIGNOFF PASS (commit 99c90d1, [r05](runs/r05_engine_signoff.rst)),
-and the top's whole run on layout T4, with the four engines as hardened
-blocks, gave SIGNOFF PASS (commit d99cf33, [r06](runs/r06_top_signoff.rst)).
-Flat timing across both levels with extracted parasitics is not written yet,
-so spine-to-engine paths are timed against the engine's Liberty views only,
-and the RTL is not frozen; both stand in [signoff/pending](signoff/pending).
+**Both levels are signed off.** `make signoff` in a clean checkout of
+commit 3aa0e86 rebuilt both levels to GDS and gave SIGNOFF PASS for the
+engine (layout B4) and for the top (layout T5, the four engines as hardened
+blocks), and every own check passed on the routed layouts, flat timing
+across both levels and the tree report among them
+([r07](runs/r07_clean_signoff.rst)). The RTL is frozen at commit 66ee934
+(specification, RTL freeze): a later RTL change needs a reason from a
+report, a review or a failing test. [signoff/pending](signoff/pending) is
+empty.
 
 ## Targets and results
 
@@ -35,22 +37,37 @@ and the RTL is not frozen; both stand in [signoff/pending](signoff/pending).
 | engine mutants | 85% of 30, 70% of 20 in control | passed | d38083d | sign-off, mutants |
 | top mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | a05449b | sign-off, mutants |
 | engine coverage | 90% lines and branches | passed | d38083d | sign-off, coverage |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.906 ns, hold +0.082 ns | 99c90d1 | B4 |
-| engine clock insertion and skew | within 5.1 ns and 0.7 ns over both levels | 1.391 ns mean latency, 0.091 ns skew at the engine | 99c90d1 | B4 |
-| engine hold buffers | under 10% of cell area | 1.68% | 99c90d1 | B4 |
-| engine static IR drop | 1.5% | 0.047% (every TopMetal1 pin taken as a source, so a lower bound) | 99c90d1 | B4 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.845 ns, hold +0.128 ns | d99cf33 | T4 |
-| insertion over both levels, slow and fast | 5.1 ns | 2.508 ns, 1.083 ns | d99cf33 | T4 |
-| skew over both levels, slow and fast | 0.7 ns | 0.101 ns, 0.048 ns | d99cf33 | T4 |
-| engine tap spread, slow and fast | 0.1 ns | 0.014 ns, 0.005 ns | d99cf33 | T4 |
-| top hold buffers | under 10% of cell area | 1.84% | d99cf33 | T4 |
-| top static IR drop | 1.5% | 0.036% (pin shapes on TopMetal2 as ideal sources) | d99cf33 | T4 |
-| power, typical corner, whole subsystem | | 236.4 mW | d99cf33 | T4 |
-| flat timing across both levels | | not written yet | | |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.906 ns, hold +0.082 ns | 3aa0e86 | B4, r07 |
+| engine clock insertion and skew | within 5.1 ns and 0.7 ns over both levels | 1.391 ns mean latency, 0.091 ns skew at the engine | 3aa0e86 | B4, r07 |
+| engine hold buffers | under 10% of cell area | 1.68% | 3aa0e86 | B4 |
+| engine static IR drop | 1.5% | 0.048%, fed where the top's TopMetal2 straps cross its pins | 3aa0e86 | B4, r07 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.855 ns, hold +0.140 ns | 3aa0e86 | T5, r07 |
+| insertion over both levels, slow and fast | 5.1 ns | 2.387 ns, 1.035 ns (flat timing); 2.356 ns, 1.026 ns (tree report) | 3aa0e86 | T5, r07 |
+| skew over both levels, slow and fast | 0.7 ns | 0.101 ns, 0.063 ns (flat timing); 0.106 ns, 0.054 ns (tree report) | 3aa0e86 | T5, r07 |
+| engine tap spread, slow and fast | 0.1 ns | 0.014 ns, 0.005 ns | 3aa0e86 | T5, r07 |
+| spine against engines, mean clock arrival, slow and fast | same mean arrival | spine 2.196 ns against engines 2.190 to 2.205 ns; 0.923 ns against 0.943 to 0.948 ns (flat timing) | 3aa0e86 | T5, r07 |
+| top hold buffers | under 10% of cell area | 1.84% | 3aa0e86 | T5 |
+| top static IR drop | 1.5% | 0.036% (pin shapes on TopMetal2 as ideal sources); with the engine's 0.048%, at most 0.084% over both levels | 3aa0e86 | T5, r07 |
+| power, typical corner, whole subsystem | | 236.4 mW | 3aa0e86 | T5, r07 |
+| flat timing across both levels, both modes, slow and fast | no negative slack | setup -0.000 ns (a lockup latch that borrows exactly), register paths +0.72 ns; hold +0.294 ns slow, +0.106 ns fast | 3aa0e86 | T5, r07 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every open item with its
-figure.
+figure, and is empty.
+
+Not run or not met, with their reasons:
+
+- The kit's extra DRC rules and its density rules are not run, and no metal
+  fill is drawn: the sign-off configuration leaves the extra rules out at
+  this size, as at a release, and asks for no density check.
+- The cell count is about 109,700 at synthesis against the plan's 78,000
+  (`WAVEFORM_ENTRIES` = 8, the size nearest the plan; every accepted size
+  is above it, see r01), although the engine's area matches the plan.
+- The drop of both levels together is a sum of two runs, not one analysis
+  of both grids.
+- The tree report composes each engine's own arrivals with its tap, and
+  reads the engines' mean 0.03 ns earlier than flat timing at the slow
+  corner; flat timing is the measure.
 
 ## Documents
 
@@ -70,10 +87,13 @@ It runs the model's self-test, the sign-off command's lock, design, bench,
 coverage and mutants checks at both levels, the engine flow through placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies, the floorplan and scan targets, and equivalence of the
-placed netlist with the RTL), and the early sign-off of both placed levels.
+placed netlist with the RTL), the early sign-off of both placed levels, the
+project's own checks on the placed layouts, and then both levels through
+routing with flat timing across both levels and the tree report
+(`make routed-checks`), each own check with its bad inputs.
 `make signoff`, outside CI, rebuilds both levels to GDS and runs the whole
 sign-off of the engine, then of the top, and the project's own checks on the
-routed layouts. `make bench` runs every testbench run in the simulator, `make engine-place`
+routed layouts; in a clean checkout it took 44 minutes on 4 threads (r07). `make bench` runs every testbench run in the simulator, `make engine-place`
 and `make top-def` take each level through placement, and `make pictures`
 draws both levels.
 
