@@ -106,6 +106,15 @@ In flat timing the spine's registers meet the engines' mean arrival within
 0.009 ns at the slow corner (spine 2.196 ns, engines 2.190 to 2.205 ns) and
 0.025 ns at the fast corner (spine 0.923 ns, engines 0.943 to 0.948 ns).
 
+Recorded figures
+----------------
+
+The record check passed in both runs (within 2% of ``runs/signoff.csv``). A
+second run of the top's slack, clocks, drop and power checks with
+``--record`` then renewed the top's slack and power figures in
+``runs/signoff.csv`` to T5's (setup +0.855 ns, hold +0.140 ns, 236.4 mW);
+the engine's figures are B4's and did not move.
+
 Not run
 -------
 

@@ -7,11 +7,11 @@ tdec,core_area_um2,1.21644e+07
 tdec,die_area_um2,1.21906e+07
 tdec,excepted_endpoints,750
 tdec,exceptions,16
-tdec,hold_slack_ns,0.127905
+tdec,hold_slack_ns,0.14039
 tdec,max_delays_ns,9.615
 tdec,period_ns,9.615
-tdec,power_mw,236.399
-tdec,setup_slack_ns,0.844695
+tdec,power_mw,236.397
+tdec,setup_slack_ns,0.854885
 tdec,synth_cells,9329
 tdec,timed_endpoints,10783
 tdec,wire_length_um,925855
