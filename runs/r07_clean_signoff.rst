@@ -106,6 +106,15 @@ In flat timing the spine's registers meet the engines' mean arrival within
 0.009 ns at the slow corner (spine 2.196 ns, engines 2.190 to 2.205 ns) and
 0.025 ns at the fast corner (spine 0.923 ns, engines 0.943 to 0.948 ns).
 
+CI on a clean clone
+-------------------
+
+``.ci/run`` in a fresh clone of ddff478 (the code of 3aa0e86 with two
+document fixes), with an empty home folder, ended with ``ci: 6 passed, 0
+failed`` in 18 minutes on 4 threads. Its last step built both levels
+through routing again and gave the same flat timing and tree figures as the
+run above, so the layouts repeat.
+
 Recorded figures
 ----------------
 
