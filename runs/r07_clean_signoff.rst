@@ -127,9 +127,21 @@ the engine's figures are B4's and did not move.
 Not run
 -------
 
-The kit's extra DRC rules and its density rules were not run (the
-configuration sets ``extra_rules = false`` and asks for no density check),
-and no metal fill is drawn. The stricter antenna deck of the router's notes
+The kit's extra DRC rules and its density rules are not part of the
+configuration (it sets ``extra_rules = false`` and asks for no density
+check), and no metal fill is drawn. One trial, with the engine's
+configuration copied outside the project and ``density = true`` added, ran
+the drc check on B4's GDS and failed on minimum density, as a layout
+without fill must::
+
+    fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+    fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+    fail rule/M2Fil.h: 12 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+    fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.'
+
+The same global rule failed on Metal2 to Metal5, and the window rule on
+Metal1 (5 windows) and Metal2 to Metal5 (12 each). A fill step for Activ,
+GatPoly, Metal1 to Metal5 and the top metals is open at both levels. The stricter antenna deck of the router's notes
 ran on T3's GDS only (r04).
 
 .. image:: pictures/tdec_routed_t5.png

@@ -57,9 +57,11 @@ figure, and is empty.
 
 Not run or not met, with their reasons:
 
-- The kit's extra DRC rules and its density rules are not run, and no metal
-  fill is drawn: the sign-off configuration leaves the extra rules out at
-  this size, as at a release, and asks for no density check.
+- The kit's extra DRC rules and its density rules are not part of the
+  sign-off configuration (the extra rules are left out at this size, as at
+  a release), and no metal fill is drawn. A trial with density added failed
+  on B4 at minimum density on Activ, Metal1 to Metal5 and TopMetal1 (r07):
+  a fill step is open at both levels.
 - The cell count is about 109,700 at synthesis against the plan's 78,000
   (`WAVEFORM_ENTRIES` = 8, the size nearest the plan; every accepted size
   is above it, see r01), although the engine's area matches the plan.
