@@ -14,7 +14,10 @@
 #   FLAT_BLOCK_SPEFS         instance=file for every instance of the block
 #   FLAT_SDC                 the mode's constraints of the top
 #   FLAT_REPORT              the report to write
-#   FLAT_INSERTION_LIMIT, FLAT_SKEW_LIMIT   clk insertion and skew over both levels, in ns
+#   STAGE_DIR                the top's stage folder, which its settings read
+#
+# The limits on clk insertion and skew over both levels are the top flow's own
+# (insertion_limit, skew_limit in flow/top/config.tcl), which its tree report judges too.
 #
 # Prints one PASS or FAIL line per judged figure and exits 1 on any failure.
 
@@ -30,8 +33,8 @@ set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
 set top [setting FLAT_TOP]
 set block [setting FLAT_BLOCK]
-set insertion_limit [setting FLAT_INSERTION_LIMIT]
-set skew_limit [setting FLAT_SKEW_LIMIT]
+setting STAGE_DIR
+source [file join [file dirname [info script]] .. top config.tcl]
 set report [setting FLAT_REPORT]
 set tag "$mode $corner"
 set failures {}
