@@ -28,22 +28,36 @@ proc clock_sinks {} {
   list $registers $memories
 }
 
+# The middle and late arrivals of each group of sinks at one corner, as {pins middles lates}.
+proc sink_arrivals {corner} {
+  lassign [clock_sinks] registers memories
+  set found {}
+  foreach group {registers memories} {
+    set middles {}
+    set lates {}
+    foreach pin [set $group] {
+      lassign [clock_arrival $pin $corner] middle late
+      lappend middles $middle
+      lappend lates $late
+    }
+    dict set found $group [list [set $group] $middles $lates]
+  }
+  return $found
+}
+
 # Writes the arrivals and returns a list of failures against the limits.
 proc report_clock_arrivals {file corners} {
-  lassign [clock_sinks] registers memories
   set failures {}
   set lines [list [format "%-6s %-9s %6s %8s %8s %8s %10s" corner sinks count min mean max "late max"]]
   foreach corner $corners {
     set all_mid {}
     set all_late {}
-    foreach group {registers memories} {
-      set mid {}
-      foreach pin [set $group] {
-        lassign [clock_arrival $pin $corner] middle late
-        lappend mid $middle
-        lappend all_late $late
-        if {$group eq "memories"} {
-          lappend lines [format "%-6s %-9s %6s %8.3f %8s %8s %10.3f" $corner memory "" $middle "" [get_full_name $pin] $late]
+    dict for {group arrivals} [sink_arrivals $corner] {
+      lassign $arrivals pins mid late
+      set all_late [concat $all_late $late]
+      if {$group eq "memories"} {
+        foreach pin $pins middle $mid late_arrival $late {
+          lappend lines [format "%-6s %-9s %6s %8.3f %8s %8s %10.3f" $corner memory "" $middle "" [get_full_name $pin] $late_arrival]
         }
       }
       if {![llength $mid]} {

@@ -4,19 +4,7 @@ proc report_placed_timing {file} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  set cell_area 0.0
-  set macro_area 0.0
-  set cells 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
-    } else {
-      set cell_area [expr {$cell_area + $area}]
-      incr cells
-    }
-  }
+  lassign [cell_areas] cells cell_area macro_area
   set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 
   set summary [list \

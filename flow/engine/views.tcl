@@ -54,16 +54,11 @@ write_timing_model -library_name ${design}_$::env(CORNER_NAME) -cell_name $desig
 # constraints as its timing view, so without the port's driving cell, whose delay and slew the
 # top's tree replaces with its own. The top's tree adds them to its tap arrivals.
 if {[info exists ::env(VIEW_SPEF)]} {
-  lassign [clock_sinks] registers memories
   set lines {}
   set lates {}
-  foreach group {registers memories} {
-    set middles {}
-    foreach pin [set $group] {
-      lassign [clock_arrival $pin $view] middle late
-      lappend middles $middle
-      lappend lates $late
-    }
+  dict for {group arrivals} [sink_arrivals $view] {
+    lassign $arrivals pins middles late
+    set lates [concat $lates $late]
     if {![llength $middles]} {
       error "views: no $group on the clock"
     }
