@@ -7,6 +7,13 @@ read_flow_sdc 1
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
+# FILL
+# The rows are filled before routing, because the router must see the decap cells' Metal1.
+# Placed after routing they break rule M1.b.
+filler_placement $fill_masters
+global_connect
+check_placement
+
 # ROUTE
 set bottom_layer [lindex [split $signal_layers -] 0]
 detailed_route -output_drc $report_dir/10_route_drc.rpt -bottom_routing_layer $bottom_layer \

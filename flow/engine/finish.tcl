@@ -5,10 +5,6 @@ read_corner_stage 10_route $::clock_layers
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
-# FILL
-# Plain fill cells only, since the kit's decap cells break rule M1.b.
-filler_placement $fill_masters
-global_connect
 check_placement -verbose
 
 # HAND-OFF

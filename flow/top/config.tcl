@@ -82,7 +82,9 @@ set hold_buffer_limit 10.0               ;# percent of standard-cell area
 set layout_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_dlh* sg13g2_dllr* sg13g2_sdfbbp_1
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 set diode_master sg13g2_antennanp
-set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells fill the rows wherever they fit and plain fill cells take the gaps left over. They
+# carry most of the Activ and Metal1 that the kit's density rules ask of the rows.
+set fill_masters {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # GLOBAL ROUTING
 set layer_adjustments {Metal1 0.30 Metal2 0.30 Metal3 0.30 Metal4 0.30 Metal5 0.30}

@@ -6,6 +6,13 @@ read_flow_sdc 1
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
+# FILL
+# The rows are filled before routing, because the router must see the decap cells' Metal1.
+# Placed after routing they break rule M1.b.
+filler_placement $fill_masters
+global_connect
+check_placement
+
 # ROUTE
 # TopMetal1 is open to the router for the tree's inner nets alone, which the global routes already
 # hold to the clock layers. The router may still lift a signal net onto it to mend an antenna, so

@@ -7,10 +7,6 @@ set engine_figures [engine_clock_figures $::env(ENGINE_CLOCK_FIGURES)]
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
-# FILL
-# Plain fill cells only, since the kit's decap cells break rule M1.b.
-filler_placement $fill_masters
-global_connect
 check_placement -verbose
 
 # HAND-OFF
