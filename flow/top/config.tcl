@@ -18,6 +18,10 @@ set depuncturer_width 160.0              ;# column at the west edge, ahead of th
 set stage_gap 60.0                       ;# between the two staging buffers
 set pin_keepout 60.0                     ;# free depth in front of every macro pin edge
 set row_halo 3.78
+set output_stage_registers {u_collector.dout_* u_collector.skid_*}
+set output_stage_count 68                ;# dout_data, dout_valid, dout_last and their skid copies
+set output_stage_width 150.0             ;# region at the east end of the spine
+set output_stage_margin 20.0             ;# left to the port buffers at the edge
 set row_side_halo 3.84                   ;# 8 sites, so cell n-wells stay 1.8 um from the memories' (NW.b1)
 
 # PINS

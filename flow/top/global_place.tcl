@@ -4,6 +4,38 @@ read_stage 4_grid
 set block [ord::get_db_block]
 set scan_master [lindex $scan_masters 1]
 
+# OUTPUT STAGE
+# The output and skid registers of the collector sit at the east end of the spine, beside the
+# dout pins, so that the long way from the collector to the pins is a register-to-register path
+# and the output budget keeps only the last few microns. An inclusive region holds them there.
+set die [$block getDieArea]
+set spine_bottom [tcl::mathfunc::max {*}[lmap inst [instances_of $engine_master] {
+  expr {[lindex [inst_box $inst] 1] < [microns [$die yMax]] / 2 ? [lindex [inst_box $inst] 3] : 0}
+}]]
+set region_box [list [expr {[microns [$die xMax]] - $output_stage_width}] [expr {$spine_bottom + $row_halo}] \
+  [expr {[microns [$die xMax]] - $output_stage_margin}] [expr {$spine_bottom + $spine_height - $row_halo}]]
+set output_stage {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  foreach pattern $output_stage_registers {
+    if {[string match $pattern [$inst getName]]} {
+      lappend output_stage $inst
+      break
+    }
+  }
+}
+if {[llength $output_stage] != $output_stage_count} {
+  error "found [llength $output_stage] output stage registers, expected $output_stage_count"
+}
+set region [odb::dbRegion_create $block output_stage]
+odb::dbBox_create $region {*}[lmap value $region_box { expr {round($value * [$block getDbUnitsPerMicron])} }]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region output_stage]
+foreach inst $output_stage {
+  $group addInst $inst
+}
+puts "output stage: [llength $output_stage] registers in [format {%.1f %.1f %.1f %.1f} {*}$region_box]"
+
 # FIRST PLACEMENT
 global_placement -density $place_density
 
