@@ -25,7 +25,11 @@ set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # LINK PORTS
-# Both sides register every link signal. The top gets 55% of the period from the mean clock arrival.
+# Every link signal leaves a register. in_valid and in_data end at engine registers, and out_ready
+# is used unregistered by the engine's output stage (interface, Link rules). The top gets 55% of
+# the period, counted from the mean clock arrival at the engine's registers. at_mean_arrival gives
+# the clock pin of the register nearest that mean as the reference pin once the tree is built, and
+# the clock's ideal edge before it. The hand-off constraints are written with that pin resolved.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set link_inputs [get_ports {in_valid in_data[*] out_ready}]

@@ -23,7 +23,9 @@ set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # SCAN PORTS
-# The tester side gets 25% of the shift period from the mean clock arrival.
+# The tester side gets 25% of the shift period, counted from the mean clock arrival at the engine's
+# registers. at_mean_arrival gives the clock pin of the register nearest that mean as the reference
+# pin once the tree is built. The hand-off constraints are written with that pin resolved.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
