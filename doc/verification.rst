@@ -117,6 +117,11 @@ Limits of these tests
 * The scan shift simulation through every chain, the four-state check that
   no control output is unknown after reset, and the layout figures are the
   project's own checks, described in the Dehradun-TDEC own checks notes.
-  They have run on the placed layouts only.
+  CI runs them on the placed layouts, and ``make signoff`` runs them on the
+  routed layouts. Their twelve targets, bad inputs included, passed on the
+  routed engine B4 and top T5 at commit 3aa0e86 (r07).
 * Gate-level runs of the testbenches are the sign-off command's gatesim
-  check. It passed on the placed engine; the top's has not been run.
+  check, which runs them on the synthesized and the final netlists. It
+  passed on the engine's layout B4 (r05) and the top's layout T4 (r06), and
+  again on B4 and T5 in the whole sign-off of both levels at commit 3aa0e86
+  (r07).
