@@ -305,7 +305,10 @@ burst period in steady state, loads overlapped  34,562
 The engine bench prints ``FIGURE burst_cycles`` (first header beat accepted to
 last output byte accepted) and ``FIGURE decode_cycles`` (last couple accepted
 to first output byte accepted) for a 1,024-couple burst on an idle engine
-with ``out_ready`` held high.
+with ``out_ready`` held high. Its workload run measured a half-iteration of
+T + 2N + 12 cycles (D = 12) at commit d38083d, and 35,527 and 33,482 cycles
+for the two figures, which the engine's sign-off on layout B4 repeated
+(r05).
 
 Top level
 ---------
@@ -533,6 +536,8 @@ uncertainty and the capture flop's setup, about 1.0 ns remains for the wire,
 so every read bus goes straight into a capture register at the macro's pin
 edge. The memories' input hold times reach 1.06 ns, so each address, data,
 mask and enable pin gets about one delay cell, about 250 pins in an engine.
+In layout B4 hold repair left 754 cells, 196 of them delay cells and the
+rest ``sg13g2_buf_1`` or ``_2``, 1.68% of the cell area (r03).
 
 Recursion loop
 ~~~~~~~~~~~~~~
@@ -547,10 +552,12 @@ an adder out of the loop.
 Floorplan and clocking
 ----------------------
 
-The die is near-square, about 3,460 um by 3,520 um for the first pass. Four
-engines sit 2 x 2 around a cross-shaped spine: a 440 um horizontal spine
-across the middle (y from 1,540 to 1,980) holds the top logic and the staging
-buffers, and a 60 um channel separates the west and east engines in each half.
+The die is 3,460.32 um by 3,522.96 um in layout T5 (r07), that is two
+engine widths and the channel across and two engine heights and the spine
+up, each rounded up to whole sites and rows. Four engines sit 2 x 2 around
+a cross-shaped spine: a 440 um horizontal spine across the middle (y from
+1,540 to 1,980) holds the top logic and the staging buffers, and a 60 um
+channel separates the west and east engines in each half.
 
 ==============  ==================  ============  ================
 instance        origin (um)         orientation   port edge
@@ -561,9 +568,9 @@ instance        origin (um)         orientation   port edge
 ``u_engine3``   1,760, 1,980        R180          south
 ==============  ==================  ============  ================
 
-* Engine: about 1,700 x 1,540 um at 52% utilization (cells and macros over the
-  core). No memory is turned, so every memory's Metal4 supply stripes run
-  vertically under the engine's horizontal Metal5 straps. The two
+* Engine: 1,700 x 1,540 um (layout B4) at 52% utilization (cells and macros
+  over the core). No memory is turned, so every memory's Metal4 supply
+  stripes run vertically under the engine's horizontal Metal5 straps. The two
   forward-metric memories lie side by side along the outer edge, pin edge
   facing inward. The LLR and extrinsic memories lie along the port edge, pin
   edge facing inward, leaving about 540 um of that edge free on the channel
@@ -587,21 +594,26 @@ instance        origin (um)         orientation   port edge
   corners. The spine tap is delayed so that spine registers meet engine
   registers at the same mean arrival. SRAM clock pins are balanced with the
   registers, with no advance.
-* Power: static drop of 3% per rail, 1.5% inside an engine from its
-  TopMetal1 pins and 1.5% at the top from the feed points, which are both
-  ends of every TopMetal2 strap on the west and east edges.
-* Engine links: both sides register every link signal. The engine's input
-  and output delays are 55% of the period from the mean clock arrival, which
-  leaves 45% inside the engine. These are the engine's port budgets.
+* Power: static drop of 3% per rail, 1.5% inside an engine and 1.5% at the
+  top. The top is fed at both ends of every TopMetal2 strap, on the west and
+  east edges. An engine is fed where those straps cross its TopMetal1 supply
+  pins, 420 VDD and 448 VSS points in layout T5 (r07).
+* Engine links: valid and data leave the sender's registers, and ready
+  leaves a register at the receiver. The sender uses the ready it receives
+  unregistered to advance its output register (Dehradun-TDEC design review,
+  R15). The engine's input and output delays are 55% of the period from the
+  mean clock arrival, which leaves 45% inside the engine. These are the
+  engine's port budgets.
 
 Scan and test
 -------------
 
-Each engine has two chains, declared in its RTL, with a lockup latch at each
-end. The top has two chains of its own in the ``clk`` domain and one in the
-``hclk`` domain, and eight chains through the engines (``scan_in[2e+c]`` into
-chain c of engine e). Chains never mix clocks. Clock gates
-(``sg13g2_slgcp_1`` behind a wrapper) are enabled by ``scan_en``.
+Each engine has two chains on its scan ports, stitched by location after
+global placement (r02), with a lockup latch at each end. The top has two
+chains of its own in the ``clk`` domain and one in the ``hclk`` domain, and
+eight chains through the engines (``scan_in[2e+c]`` into chain c of engine
+e). Chains never mix clocks. Clock gates (``sg13g2_slgcp_1`` behind a
+wrapper) are enabled by ``scan_en``.
 
 RTL freeze
 ----------
@@ -613,7 +625,8 @@ the routed layouts; none of these runs called for an RTL change. Every file
 under ``rtl/`` stays as at that commit. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit message and
 in the design review, and goes through the whole sign-off of both levels
-again.
+again. The whole sign-off of both levels passed again from a clean checkout
+of commit 3aa0e86, on layouts B4 and T5, with the RTL unchanged (r07).
 
 Open items
 ----------
