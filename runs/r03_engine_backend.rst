@@ -194,3 +194,9 @@ Not checked
 * The SPEF of the final stage comes from one nominal extraction. Sign-off
   extracts its own corners.
 * Density rules were not checked.
+
+Later runs took up three of these. Flat timing on layout T5 measured
+0.101 ns of skew over both levels at the slow corner. With the points where
+the top's straps cross its pins as sources, the engine's drop is 0.048%. A
+density trial on B4's GDS failed on minimum density, as a layout without
+fill must. All three are in r07.

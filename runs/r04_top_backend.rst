@@ -216,3 +216,11 @@ Not checked
 * Cells and fill in the spine's first column sit at x = 0, and their n-well
   reaches 0.24 um west of the die in the GDS. The spine's rows start at the
   die's edge, which DRC at the top should look at.
+
+Later runs took up most of these. The whole sign-off of the top, with DRC on
+the kit's main rules, LVS, IR drop and the checks of the final netlist
+against the RTL, passed on T4 (r06) and on T5 (r07). Flat timing across both
+levels ran on T5, and since 7649606 the engine's arrivals from its clk pin
+are written in the session that writes each corner's timing view (r07). The n-well
+beyond the die's edge breaks no rule inside the block, and its distance to
+the chip's own cells is left to the chip.

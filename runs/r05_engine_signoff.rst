@@ -35,3 +35,6 @@ with. What the run does not cover: the kit's density rules, the inside of
 the memories, and the supply points, which it takes as every TopMetal1 pin
 of the engine, so its static drop of 0.047% is a lower bound until the top
 gives the points where its TopMetal2 straps feed those pins.
+
+The top's layout T5 gave those points, 420 for VDD and 448 for VSS, and with
+them the drop is 0.048% (0.572 mV), as r07 records.

@@ -67,3 +67,8 @@ engine's parasitics on its instance (the top is timed against the engine's
 Liberty views), the kit's density rules and extra DRC rules, and the inside
 of the memories. The static drop of each level is taken from its own supply
 pins as ideal sources, so the two levels' figures are not yet combined.
+
+Flat timing across both levels then passed on T5, and the engine's drop was
+taken again with the top's crossing points as its sources. The two levels'
+drops add up to at most 0.084%, a sum of two runs rather than one analysis
+of both grids (r07).

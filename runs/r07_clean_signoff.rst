@@ -141,8 +141,9 @@ without fill must::
 
 The same global rule failed on Metal2 to Metal5, and the window rule on
 Metal1 (5 windows) and Metal2 to Metal5 (12 each). A fill step for Activ,
-GatPoly, Metal1 to Metal5 and the top metals is open at both levels. The stricter antenna deck of the router's notes
-ran on T3's GDS only (r04).
+GatPoly, Metal1 to Metal5 and the top metals is open at both levels. The
+stricter antenna deck of the sign-off command's closing notes ran on T3's
+GDS only (r04).
 
 .. image:: pictures/tdec_routed_t5.png
    :width: 60%

@@ -119,7 +119,7 @@ without fill, and the macros apart.
      - 0
      - 0
      - 426,910 + 932,242 macros
-     - `Engine back end <r03_engine_backend.rst>`_, `Engine sign-off <r05_engine_signoff.rst>`_
+     - `Engine back end <r03_engine_backend.rst>`_, `Engine sign-off <r05_engine_signoff.rst>`_, rebuilt unchanged at 3aa0e86 in `Whole sign-off from a clean checkout <r07_clean_signoff.rst>`_
    * - T1
      - before d7f2a38
      - ``tdec``
