@@ -13,7 +13,8 @@ The first twelve checks read the placed views by default. ``CHECK_ENGINE_NETLIST
 ``CHECK_ENGINE_DEF``, ``CHECK_TOP_NETLIST`` and ``CHECK_TOP_DEF`` point them
 at a later stage, with ``CHECK_ENGINE_STAGE`` and ``CHECK_TOP_STAGE`` naming
 the stage stamps that must be built first. With both stage variables empty
-the files are measured as they are. Flat timing and the tree report need
+the files are measured as they are. ``make signoff`` points them at the final
+stage of both levels, where all twelve passed on B4 and T5 (r07). Flat timing and the tree report need
 both levels routed, and read the final stage of each (``FLAT_*`` and
 ``TREE_STAGE`` point them elsewhere).
 
