@@ -52,8 +52,8 @@ empty.
 | flat timing across both levels, both modes, slow and fast | no negative slack | setup -0.000 ns (a lockup latch that borrows exactly), register paths +0.72 ns; hold +0.294 ns slow, +0.106 ns fast | 3aa0e86 | T5, r07 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
-record. [signoff/pending](signoff/pending) lists every open item with its
-figure, and is empty.
+record. [signoff/pending](signoff/pending) lists every sign-off failure that
+is accepted as open, with its figure, and is empty.
 
 Not run or not met, with their reasons:
 
@@ -70,6 +70,19 @@ Not run or not met, with their reasons:
 - The tree report composes each engine's own arrivals with its tap, and
   reads the engines' mean 0.03 ns earlier than flat timing at the slow
   corner; flat timing is the measure.
+- The A and B exchange convention and the permutation formula are an open
+  item of the specification (Permutation, Open items). We assume that the
+  second encoder's couple j is natural couple
+  pi(j) = (P j + Q(j mod 4) + 3) mod N, with the offsets Q(r) of that
+  section, and that A and B are exchanged in the couples of even natural
+  index. If the DVB-RCS2 lower-layers standard differs in either, every
+  burst from a real demodulator decodes to wrong bits and fails its CRC,
+  while every test here still passes, because the model, the RTL and the
+  testbenches share the convention. Vectors from the standard's reference,
+  or a burst from a compliant encoder, run through the model and the engine
+  testbench would settle it. A change would reach the model as well as the
+  engines' stepping and exchange and the depuncturer's writes, which are
+  frozen RTL.
 
 ## Documents
 
