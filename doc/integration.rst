@@ -1,0 +1,516 @@
+Dehradun-TDEC integration notes
+===============================
+
+The subsystem ``tdec`` goes into the demodulator ASIC as one hardened block.
+The burst demodulator feeds it on the west edge and the packet framer takes
+its output on the east edge, the AHB-Lite fabric and the clocks and resets
+come in on the south edge, and the test controller reaches the scan ports on
+the north edge. The block holds four copies of the hardened engine
+``tdec_engine``, the spine logic with its two staging buffers, and a supply
+grid that ends in TopMetal2 straps. These notes give what the chip needs to
+know beyond the GDS, the DEF, the netlist and the parasitics. The ports'
+function is in the Dehradun-TDEC interface and the behaviour in the
+Dehradun-TDEC specification.
+
+The figures come from the run below unless a table names another, and
+every table names its run. The tables will be renewed after the next
+sign-off run.
+
+=====  =======  ===============  ======  ====================================
+run    commit   level            layout  what ran
+=====  =======  ===============  ======  ====================================
+r07    3aa0e86  ``tdec_engine``  B4      whole sign-off, SIGNOFF PASS
+r07    3aa0e86  ``tdec``         T5      whole sign-off, SIGNOFF PASS, flat
+                                         timing and tree report over both
+                                         levels, own checks on the routed
+                                         layouts
+=====  =======  ===============  ======  ====================================
+
+Outline
+-------
+
+===============  ========================  ==========  =================  =====
+block            width x height (um)       area (mm2)  read from          run
+===============  ========================  ==========  =================  =====
+``tdec``         3,460.32 x 3,522.96       12.19       final DEF of T5    r07
+``tdec_engine``  1,700.00 x 1,540.00       2.618       abstract of B4     r07
+===============  ========================  ==========  =================  =====
+
+The origin is the lower left corner and the core is the whole die. The
+engines are fixed at (0, 0) R0, (1,760, 0) MY, (0, 1,980) MX and
+(1,760, 1,980) R180. The outline's aspect ratio (width over height) is 0.982.
+
+Pins
+----
+
+Every signal pin of ``tdec`` lies on the die edge, 0.30 um wide and 1.00 um
+deep. Neighbouring pins are one track apart on alternate layers, so each
+layer holds a pin on every second track: 0.96 um apart on the south and
+north edges and 0.84 um apart on the west and east edges. The DEF gives the
+place of every pin.
+
+.. list-table:: Pins of ``tdec`` (final DEF of T5, r07)
+   :header-rows: 1
+   :widths: 40 8 18 26 8
+
+   * - ports
+     - edge
+     - layers
+     - span along the edge (um)
+     - pins
+   * - ``cin_valid``, ``cin_sop``, ``cin_data[29:0]``, ``cin_ready``
+     - west
+     - Metal3, Metal5
+     - y 1,583.40 to 1,596.84
+     - 33
+   * - ``dout_ready``, ``dout_valid``, ``dout_last``, ``dout_data[31:0]``
+     - east
+     - Metal3, Metal5
+     - y 1,752.66 to 1,766.94
+     - 35
+   * - ``ahb_*``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+     - south
+     - Metal2, Metal4
+     - x 1,706.88 to 1,752.96
+     - 97
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``, ``test_mode``, ``scan_en``
+     - north
+     - Metal2 (inputs), Metal4 (outputs)
+     - x 1,724.16 to 1,735.20
+     - 24
+
+=============  =====  =======  ========
+pin            edge   layer    x (um)
+=============  =====  =======  ========
+``clk``        south  Metal2   1,729.92
+``rst_n``      south  Metal4   1,730.40
+``hclk``       south  Metal2   1,730.88
+``hresetn``    south  Metal4   1,731.36
+=============  =====  =======  ========
+
+The south and north groups stand in the mouths of the 60 um channels
+between the engines (x 1,700 to 1,760), so the chip reaches them from
+outside the edge on Metal2 and Metal4 and needs free tracks in front of each
+group.
+
+The engine's abstract matters only to a flow that places the engine again.
+Its pins, in the engine's own R0 frame, are these:
+
+==============  =====  =========  =====================================================
+pins            edge   layer      place (um)
+==============  =====  =========  =====================================================
+50 signal pins  north  Metal4     x 1,318.56 to 1,553.76, 4.8 apart, 0.30 x 1.00
+VDD, 28 straps         TopMetal1  x = 46.08 + 60 k (k = 0 to 27), 3.0 wide, full height
+VSS, 28 straps         TopMetal1  x = 40.08 + 60 k (k = 0 to 27), 3.0 wide, full height
+==============  =====  =========  =====================================================
+
+Keep-outs and layers
+--------------------
+
+No layer is left free above the block, so chip wires must route around it.
+
+==================  ==============================================================
+layer               use inside ``tdec``
+==================  ==============================================================
+Metal1 to Metal5    cells, signal routing, the branches of the ``clk`` H-tree,
+                    the memories' Metal5 straps, and the engines, whose
+                    abstract blocks every layer up to TopMetal1 over the whole
+                    outline
+TopMetal1           the trunk and drops of the H-tree, the supply straps of
+                    the spine and the channels, the engines' supply pins
+TopMetal2           the supply straps across the whole die, which are the
+                    block's supply pins
+==================  ==============================================================
+
+The spine's rows run to the west and east edges of the die. In T3's GDS the
+n-well of the cells in the first column reached 0.24 um west of the die
+(r04), and the east edge was not measured. DRC of the block passes (r07),
+but the chip must keep its own wells and cells far enough from both edges to
+meet the kit's well spacing rules.
+
+Supply
+------
+
+.. list-table:: TopMetal2 straps (final DEF of T5, r07)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centre lines (um)
+     - width (um)
+     - pitch (um)
+     - ends (um)
+   * - VSS
+     - 35
+     - y = 20 + 100 k, k = 0 to 34
+     - 10.0
+     - 100
+     - x = 0 and 3,460.32
+   * - VDD
+     - 35
+     - y = 70 + 100 k, k = 0 to 34
+     - 10.0
+     - 100
+     - x = 0 and 3,460.32
+
+VDD and VSS straps alternate 50 um apart, with 40 um between them. Every
+strap runs the whole width of the die and is fed at both ends, on the west
+and east edges. The DEF's supply pins cover every strap over its whole
+length and again over 2 um at each end. The two nets alternate on one
+layer, so the chip must carry each strap out on TopMetal2 and join the
+straps of each net outside the block, on a layer that they cross.
+
+Each engine is fed by vias where the TopMetal2 straps cross its TopMetal1
+pins, 420 points for VDD and 448 for VSS.
+
+==================================================  ========  ================
+figure                                              value     run
+==================================================  ========  ================
+power, typical corner (1.20 V), top bench workload  236.4 mW  r07
+power of one engine in its own run                  56.6 mW   r07
+current in each rail, VDD and VSS                   197 mA    from r07's power
+current per strap, split evenly                     5.6 mA    from r07's power
+current per strap end, split evenly                 2.8 mA    from r07's power
+==================================================  ========  ================
+
+The kit allows 16 mA per um of TopMetal2 width as average DC current, 160 mA
+for a strap, far above these.
+
+========================  ===================================  ===========  =====  =====  ===
+level                     sources                              static drop  limit  share  run
+========================  ===================================  ===========  =====  =====  ===
+engine (B4)               420 VDD and 448 VSS crossing points  0.048%       1.5%   3.2%   r07
+top (T5)                  TopMetal2 pin shapes, ideal          0.036%       1.5%   2.4%   r07
+both, worst points added                                       0.084%       3%     2.8%   r07
+========================  ===================================  ===========  =====  =====  ===
+
+The engine's 0.048% is 0.572 mV. The figure for both levels adds the worst
+points of two runs, which need not coincide, and no run models both grids
+at once.
+
+The top's figure takes every TopMetal2 pin shape as an ideal source, and the
+pin shapes cover the whole straps, so it leaves out the drop along the straps
+from their ends. We estimate that drop by hand, and no run has measured it.
+A strap is 346 squares of TopMetal2 at 0.0145 ohm each (the kit's figure),
+5.0 ohm from end to end. With 5.6 mA spread evenly along it and both ends
+held, the middle of the die sits I R / 8 = 3.5 mV below the ends, 0.29% of
+1.20 V on each rail and about a fifth of the top's 1.5%. The chip's own drop
+up to the strap ends comes on top of that.
+
+Clocks
+------
+
+.. list-table:: ``clk`` over both levels (r07)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+     - measured by
+   * - insertion
+     - 2.387 ns
+     - 1.035 ns
+     - 5.1 ns
+     - flat timing
+   * - skew
+     - 0.101 ns
+     - 0.063 ns
+     - 0.7 ns
+     - flat timing
+   * - mean arrival, spine registers
+     - 2.196 ns
+     - 0.923 ns
+     -
+     - flat timing
+   * - mean arrival, each engine's registers
+     - 2.190 to 2.205 ns
+     - 0.943 to 0.948 ns
+     -
+     - flat timing
+   * - mean arrival, top registers
+     - 2.262 ns
+     -
+     -
+     - sign-off of T5, its own extraction
+   * - spread of the four engine taps
+     - 0.014 ns
+     - 0.005 ns
+     - 0.1 ns
+     - tree report
+
+.. list-table:: ``hclk`` (tree report of T5, r07)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - mean arrival, 801 registers
+     - 1.765 ns
+     - 0.748 ns
+   * - earliest to latest register
+     - 1.724 to 1.831 ns
+     - 0.730 to 0.774 ns
+   * - latest late arrival
+     - 1.939 ns
+     - 0.822 ns
+
+Flat timing does not judge ``hclk``, so its figures come from the tree report
+alone.
+
+The constraints count every port budget from the block's mean clock arrival.
+The demodulator's and framer's registers on ``cin_*`` and ``dout_*`` are
+therefore taken to be clocked at the same instant as the block's registers,
+about 2.2 ns after the edge at the ``clk`` pin at the slow corner and 0.92 ns
+at the fast corner. The chip's tree must reach the ``clk`` pin of ``tdec``
+that much earlier than it reaches those registers, at both corners. Any
+offset that remains comes straight out of the 3.8 ns budget of ``cin_*`` and
+the 4.8 ns of ``dout_*``. The AHB fabric is balanced in the same way against
+the mean arrival of ``hclk``, with 9.0 ns of its 20 ns period as budget.
+
+The specification lets the insertion inside the block grow to 5.1 ns. The
+chip can balance any insertion up to that figure by delaying the block's
+``clk`` pin, as long as the demodulator and the framer have at least as much
+insertion of their own. Otherwise it must delay those two instead. T5 uses
+2.387 ns at the slow corner, 47% of the target, so any insertion of about
+2.2 ns or more at the demodulator and framer can be matched at the block's
+pin. The arrival inside the block is 2.4 times longer at the slow corner than
+at the fast one, and the chip's delay must follow it across corners.
+
+Resets
+------
+
+.. list-table:: Resets (Dehradun-TDEC specification, Resets, and the constraints)
+   :header-rows: 1
+   :widths: 10 14 22 32 22
+
+   * - port
+     - asserted
+     - released
+     - clears
+     - timed as
+   * - ``rst_n``
+     - low, asynchronously, at any time
+     - at any time, through a two-flop synchronizer in the top and one in
+       each engine
+     - the control state of every ``clk`` unit: staging, dispatcher, order
+       queue, collector, counters and engines
+     - at most 9.615 ns from the pin to its synchronizers, no hold check
+   * - ``hresetn``
+     - low, asynchronously
+     - synchronously to ``hclk``, by the fabric
+     - the AHB slave, the holding registers of the table and the waveform
+       table
+     - an AHB input, 9.0 ns after the mean arrival of ``hclk``, with
+       recovery and removal timed
+
+Each reset must stay asserted for at least 200 ns with both clocks running,
+so that both crossings settle before either domain leaves reset. ``rst_n``
+leaves holding registers, data pipeline registers, saved metric banks and
+memories as they are, and bursts in flight are lost without a status word.
+While it is asserted ``cin_ready`` and ``dout_valid`` stay low. ``hresetn``
+does not touch bursts already staged or decoding, and a burst whose table
+fetch it meets is dropped with error 3. Both together reset the whole
+subsystem.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` must be low in operation, and the functional
+constraints hold both at 0. For shift both are high, which holds every
+internal reset inactive and enables every clock gate, and every clock runs at
+25 MHz (40 ns). The shift constraints give every port 10 ns (25% of the
+period) as budget from the mean clock arrival.
+
+.. list-table:: Scan chains (routed netlists of T5 and B4, traced by the scan check, r07)
+   :header-rows: 1
+
+   * - chain
+     - through
+     - clock
+     - scan flops
+     - lockup latches
+   * - 0
+     - ``u_engine0``, its chain 0
+     - ``clk``
+     - 1,296
+     - 2
+   * - 1
+     - ``u_engine0``, its chain 1
+     - ``clk``
+     - 1,295
+     - 2
+   * - 2
+     - ``u_engine1``, its chain 0
+     - ``clk``
+     - 1,296
+     - 2
+   * - 3
+     - ``u_engine1``, its chain 1
+     - ``clk``
+     - 1,295
+     - 2
+   * - 4
+     - ``u_engine2``, its chain 0
+     - ``clk``
+     - 1,296
+     - 2
+   * - 5
+     - ``u_engine2``, its chain 1
+     - ``clk``
+     - 1,295
+     - 2
+   * - 6
+     - ``u_engine3``, its chain 0
+     - ``clk``
+     - 1,296
+     - 2
+   * - 7
+     - ``u_engine3``, its chain 1
+     - ``clk``
+     - 1,295
+     - 2
+   * - 8
+     - spine
+     - ``clk``
+     - 739
+     - 0
+   * - 9
+     - spine
+     - ``clk``
+     - 739
+     - 0
+   * - 10
+     - spine
+     - ``hclk``
+     - 801
+     - 0
+   * - all
+     -
+     -
+     - 12,643
+     - 16
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks,
+and each has an even number of inverters, so data leaves as it entered. The
+longest chain takes 1,296 shift cycles, 51.84 us at 25 MHz.
+
+Each engine chain starts and ends on a lockup latch (``sg13g2_dllrq_1``),
+transparent while ``clk`` is low and placed at the engine's scan port. The
+latches add no shift cycle. ``scan_out[0]`` to ``scan_out[7]`` change after
+the falling edge of ``clk``, half a period after chains 8 to 10, so the
+tester must strobe them late in the cycle. The project's scan check drives
+data 5 ns after the rising edge and samples 5 ns before the next one. In
+flat timing at the slow corner the latch at an engine's scan input borrows
+exactly and shows as the worst setup, -0.000 ns, in the ``func`` mode (r07).
+
+=========================================  ==========  ==========  =====
+flat timing in shift                       slow        fast        run
+=========================================  ==========  ==========  =====
+setup                                      +4.265 ns   +7.424 ns   r07
+hold                                       +0.294 ns   +0.106 ns   r07
+=========================================  ==========  ==========  =====
+
+Constraints
+-----------
+
+.. list-table:: Modes of ``tdec``
+   :header-rows: 1
+   :widths: 8 20 18 14 40
+
+   * - mode
+     - file
+     - clocks
+     - ``test_mode``, ``scan_en``
+     - port budgets, from the mean clock arrival
+   * - func
+     - ``flow/constraints/tdec.func.sdc``
+     - ``clk`` 9.615 ns, ``hclk`` 20.0 ns
+     - 0, 0
+     - ``cin_*`` 3.8 ns, ``dout_*`` 4.8 ns, ``ahb_*`` and ``hresetn``
+       9.0 ns, scan ports 25% of their clock's period
+   * - shift
+     - ``flow/constraints/tdec.shift.sdc``
+     - ``clk`` and ``hclk`` 40 ns
+     - 1, 1
+     - every port 10 ns
+
+Both modes take 0.3 ns of setup and 0.05 ns of hold uncertainty, derates of
+0.95 (early) and 1.05 (late) on cells and nets, a fanout limit of 8, inputs
+driven by ``sg13g2_buf_2`` and outputs loaded with 20 fF. A chip wire that
+drives a pin more weakly or loads it more heavily must be buffered at the
+edge. ``scan_in[0]`` to ``scan_in[9]``, their outputs and ``scan_en`` are
+timed against ``clk``, and ``scan_in[10]`` and ``scan_out[10]`` against
+``hclk``. No mode times capture (``test_mode`` high, ``scan_en`` low) or the
+transitions of ``scan_en``, which both modes hold constant.
+
+.. list-table:: Timing exceptions of ``tdec``, the same in both modes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - exception
+     - reason
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - 0 in operation, 1 in shift. The layout flow lets ``scan_en`` go free
+       in ``func`` so that hold repair also pads the shift paths, and
+       sign-off times it at 0.
+   * - ``set_max_delay`` 9.615 ns ``-ignore_clock_latency`` from ``rst_n``
+     - ``rst_n`` is asynchronous and reaches only synchronizers. The bound
+       keeps its wire within one ``clk`` period, in shift as well.
+   * - ``set_false_path -hold`` from ``rst_n``
+     - An input with no clock has no hold check, and the synchronizers take
+       care of metastability.
+   * - ``set_max_delay`` 9.615 ns ``-ignore_clock_latency`` from ``clk`` to
+       ``hclk`` and from ``hclk`` to ``clk``
+     - The clocks are asynchronous. Every path between them ends in a
+       two-flop synchronizer or starts at a holding register that stays
+       stable while the toggles settle. The paths of ``scan_en`` into
+       ``hclk`` flops are among them.
+   * - ``set_false_path -hold`` between ``clk`` and ``hclk``, both ways
+     - The handshake keeps the data stable, and hold between asynchronous
+       clocks has no meaning.
+
+That is eight exceptions in each mode, the 16 that the sign-off record
+counts for the top. The engine's constraints
+(``flow/constraints/tdec_engine.func.sdc`` and ``.shift.sdc``) hold the
+same four for ``rst_n`` and its test controls in each mode, 8 in all, and
+give its link ports 55% and its scan ports 25% of the period.
+
+Fill and density
+----------------
+
+Fill is drawn at block level. Each level fills its own GDS, and the chip
+must not add fill over the block. Layouts B4 and T5 have filler cells but no
+drawn fill, and a density trial on B4's GDS failed on minimum density as a
+layout without fill must (r07). The densities of the filled block are to be
+completed from the fill run:
+
+* Activ: to be completed from the fill run
+* GatPoly: to be completed from the fill run
+* Metal1 to Metal5: to be completed from the fill run
+* TopMetal1: to be completed from the fill run
+* TopMetal2: to be completed from the fill run
+
+Open items
+----------
+
+Both levels passed their whole sign-off (r07). These points lie outside it
+or are open:
+
+* Fill and the kit's density rules, as above. The sign-off configuration
+  leaves out the kit's extra DRC rules as well.
+* The flow writes no abstract and no timing view of ``tdec``, so the chip
+  works from the DEF, the netlist, the parasitics and the GDS.
+* The drop along the TopMetal2 straps from their ends has not been
+  analysed, and the drop over both levels is a sum of two runs.
+* The A and B exchange convention and the permutation formula are open until
+  they are checked against the DVB-RCS2 lower-layers standard (Dehradun-TDEC
+  specification, Open items). A mismatch would fail every burst from a real
+  demodulator.
+* The stricter antenna deck of the sign-off command's closing notes ran on
+  T3's GDS only (r04), not on T5.
+* Flat timing does not judge crosstalk, IR drop on delay, or the insertion
+  and skew of ``hclk``.
+* Capture in test mode and the transitions of ``scan_en`` are not timed.
+* The distance from the spine's cells at the west and east edges to the
+  chip's own cells is for the chip to check.

@@ -91,6 +91,7 @@ Not run or not met, with their reasons:
 - [doc/design_review.rst](doc/design_review.rst): the faults found in the plan, their fixes and the tests that cover them.
 - [doc/verification.rst](doc/verification.rst): the testbenches, their runs and what they check.
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own checks beside the sign-off command, their limits and the bad inputs they fail on.
+- [doc/integration.rst](doc/integration.rst): the subsystem as a hardened block of the chip, with its outline, pins, layers, supply, clocks, resets, scan, constraints and open items.
 
 ## Building and testing
 
