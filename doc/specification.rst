@@ -442,7 +442,7 @@ answer data in holding registers that stay stable while the toggles settle.
   register number and toggles the request. The ``clk`` side copies the
   counter into its answer register and toggles the acknowledge.
 
-A side issues a new request only when the synchronized acknowledge equals its
+A side makes a new request only when the synchronized acknowledge equals its
 request, that is, when the last exchange has settled. Each reset clears its
 own domain's toggles and synchronizers, but no holding register. The state
 of each domain's reset is also passed through a two-flop synchronizer into
