@@ -578,8 +578,13 @@ instance        origin (um)         orientation   port edge
   band between the two rows. No macro pin edge lies within 60 um of another
   macro or the outline.
 * Spine, west to east: input register and depuncturer, both staging buffers,
-  table, AHB slave and dispatcher at the centre, collector and CRC, output
-  register.
+  table, AHB slave, dispatcher and collector at the centre, output register
+  at the east end. The collector stays by the engines' port groups, which
+  meet the spine at the channel mouths, so the four link groups stay short.
+  Its output and skid registers (68 flops) are held in a region 150 um wide
+  at the spine's east end, beside the ``dout_*`` pins, so the 1.3 mm from the
+  collector to the pins is a register-to-register path and not part of the
+  output budget.
 * Pins: ``cin_*`` on the west edge within the spine, ``dout_*`` on the east
   edge within the spine, clocks, resets and ``ahb_*`` on the south edge at the
   channel mouth, scan on the north edge.

@@ -108,6 +108,13 @@ engine-feed-points: $(TOP_DIR)/11_final.stamp
 	  --instance u_engine0 > $(TOP_DIR)/engine_feed_points.toml
 	@echo "engine feed points in $(TOP_DIR)/engine_feed_points.toml"
 
+# TOP FEED POINTS
+# Both ends of every TopMetal2 strap, for the [power] table of the top's sign-off configuration.
+.PHONY: top-feed-points
+top-feed-points: $(TOP_DIR)/11_final.stamp
+	python3 flow/scripts/top_feed_points.py --def $(TOP_DIR)/$(TOP)_final.def > $(TOP_DIR)/top_feed_points.toml
+	@echo "top feed points in $(TOP_DIR)/top_feed_points.toml"
+
 # PICTURE
 top-picture-final: $(TOP_DIR)/11_final.stamp
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=4 PICTURE_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP_DIR)/$(TOP)_final.def \
