@@ -71,11 +71,13 @@ signoff-early: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
 # Rebuilds both levels to GDS, runs the sign-off command on the engine and then
 # on the top, which needs the engine's passing run under build/signoff, and
 # the project's own checks on the routed layouts. It runs outside CI.
+# SIGNOFF_FLAGS passes --record, to renew runs/signoff.csv, or --release.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory engine-gds engine-views-final
-	signoff run signoff/tdec_engine.toml -j $(THREADS)
+	signoff run signoff/tdec_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory top-gds
-	signoff run signoff/tdec.toml -j $(THREADS)
+	signoff run signoff/tdec.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks \
 	  CHECK_ENGINE_STAGE=$(ENGINE_DIR)/11_final.stamp CHECK_ENGINE_NETLIST=$(ENGINE_DIR)/11_final.v \
 	  CHECK_ENGINE_DEF=$(ENGINE_DIR)/11_final.def CHECK_TOP_STAGE=$(TOP_DIR)/11_final.stamp \
