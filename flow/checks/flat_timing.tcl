@@ -21,147 +21,18 @@
 #
 # Prints one PASS or FAIL line per judged figure and exits 1 on any failure.
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL: setting $name is missing"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
-set top [setting FLAT_TOP]
-set block [setting FLAT_BLOCK]
 setting STAGE_DIR
 source [file join [file dirname [info script]] .. top config.tcl]
 set report [setting FLAT_REPORT]
 set tag "$mode $corner"
-set failures {}
 set lines {}
 
-proc fail {text} {
-  lappend ::failures $text
-}
-
-proc ns {seconds} {
-  sta::time_sta_ui $seconds
-}
-
-# DESIGN
-foreach lef [setting FLAT_LEFS] {
-  read_lef $lef
-}
-foreach lib [setting FLAT_LIBS] {
-  read_liberty $lib
-}
-foreach netlist [setting FLAT_NETLISTS] {
-  read_verilog $netlist
-}
-link_design -hier $top
-
-# Linking with the hierarchy kept gives each further instance of the block a module of its own,
-# named after the block and the instance.
-set instances {}
-foreach cell [get_cells *] {
-  if {![get_property $cell is_hierarchical]} continue
-  set name [get_full_name $cell]
-  if {[string first / $name] >= 0} continue
-  set ref [get_property $cell ref_name]
-  if {$ref eq $block || $ref eq "${block}_$name"} {
-    lappend instances $name
-  }
-}
-set instances [lsort $instances]
-if {![llength $instances]} {
-  puts "FAIL: $tag: the top holds no instance of $block"
-  exit 1
-}
-set block_spefs [dict create]
-foreach entry [setting FLAT_BLOCK_SPEFS] {
-  if {![regexp {^([^=]+)=(.+)$} $entry -> name file]} {
-    puts "FAIL: $tag: unparsed entry '$entry' in FLAT_BLOCK_SPEFS"
-    exit 1
-  }
-  dict set block_spefs $name $file
-}
-foreach name $instances {
-  if {![dict exists $block_spefs $name]} {
-    fail "no parasitics given for $name"
-  }
-}
-foreach name [dict keys $block_spefs] {
-  if {$name ni $instances} {
-    fail "parasitics given for $name, which is no instance of $block"
-  }
-}
-
-# The wires are read once more after the constraints, because a load set after them is timed
-# wrongly until then.
-proc read_wires {} {
-  read_spef $::env(FLAT_SPEF)
-  dict for {name file} $::block_spefs {
-    if {$name in $::instances} {
-      read_spef -path $name $file
-    }
-  }
-}
-read_wires
-set ::clock_tree_built 1
-read_sdc [setting FLAT_SDC]
-set_propagated_clock [all_clocks]
-read_wires
-
-# ANNOTATION
-# Every driver whose net has a load must have extracted wires. Memory outputs that drive nothing
-# have no net and need none.
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-set missing {}
-set listed 0
-set count -1
-foreach line [split $text \n] {
-  set line [string trim $line]
-  if {$line eq ""} continue
-  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
-    set section unannotated
-    continue
-  }
-  if {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
-    set section partial
-    if {$partial > 0} {
-      fail "$partial drivers are only partly annotated"
-    }
-    continue
-  }
-  if {![info exists section]} {
-    fail "unparsed annotation line '$line'"
-    continue
-  }
-  set pin [get_pins -quiet $line]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $line]
-  }
-  if {![llength $pin]} {
-    fail "unparsed annotation line '$line'"
-    continue
-  }
-  if {$section eq "unannotated"} {
-    incr listed
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend missing $line
-  }
-}
-if {$count < 0} {
-  fail "the annotation report gave no count of unannotated drivers"
-} elseif {$listed != $count} {
-  fail "the annotation report counts $count unannotated drivers and lists $listed"
-}
-if {[llength $missing]} {
-  fail "[llength $missing] loaded nets have no extracted wires, first [lindex $missing 0]"
-}
-lappend lines [format "annotation: %d unannotated drivers, %d of them with loads" $count [llength $missing]]
+read_flat_design
+lappend lines [check_annotation]
 
 # SLACK
 # worst_slack and total_negative_slack give ns, the path ends of find_timing_paths seconds. A
@@ -185,26 +56,6 @@ if {[negative $hold_wns]} {
 }
 
 # Paths that cross each engine's boundary, and paths inside each engine alone.
-proc worst_through {pins delay} {
-  set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    return ""
-  }
-  ns [[lindex $ends 0] slack]
-}
-proc worst_into {name delay} {
-  set ends [find_timing_paths -to [get_cells $name/*] -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    return ""
-  }
-  ns [[lindex $ends 0] slack]
-}
-proc shown {value} {
-  if {$value eq ""} {
-    return "none"
-  }
-  format %.3f $value
-}
 foreach name $instances {
   set boundary [get_pins $name/*]
   set crossing_setup [worst_through $boundary max]
@@ -219,14 +70,6 @@ foreach name $instances {
 # CLOCK ARRIVALS OVER BOTH LEVELS
 # Every register clock pin and memory clock pin of clk, with clock gates left out since they drive
 # clocks. The arrival is midway between early and late, and insertion is the latest late arrival.
-proc arrival {pin} {
-  with_output_to_variable text { report_arrival -digits 4 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    fail "no rising clk arrival at [get_full_name $pin]"
-    return ""
-  }
-  list [expr {($early + $late) / 2}] $late
-}
 set sinks {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set cell [$pin instance]
