@@ -188,8 +188,9 @@ check-flat-timing: $(FLAT_STAGES)
 	  $(call flat_timing,$(mode),$(corner),$(call flat_spefs,$(FLAT_ENGINE_SPEF)),$(CHECKS_DIR)/flat_$(mode)_$(corner).txt) || status=1;)) \
 	  exit $$status)
 
-# Two broken inputs: u_engine2's parasitics left out, and every engine's capacitances multiplied
-# by 25.
+# Three broken inputs: u_engine2's parasitics left out, every engine's capacitances multiplied by
+# 25, and u_engine1's lockup latch of chain 0 with its data net loaded 2,000 times over, so that it
+# borrows past its open phase.
 check-flat-timing-bad: $(FLAT_STAGES)
 	$(call bad_input_check,$@-missing,\
 	  $(call flat_timing,func,slow,$(filter-out u_engine2=%,$(call flat_spefs,$(FLAT_ENGINE_SPEF))),$(CHECKS_DIR)/flat_missing.txt),\
@@ -197,6 +198,11 @@ check-flat-timing-bad: $(FLAT_STAGES)
 	$(call bad_input_check,$@-loaded,python3 tests/scale_spef.py $(FLAT_ENGINE_SPEF) $(CHECKS_DIR)/engine_loaded.spef --factor 25 && \
 	  $(call flat_timing,func,slow,$(call flat_spefs,$(CHECKS_DIR)/engine_loaded.spef),$(CHECKS_DIR)/flat_loaded.txt),\
 	  ^FAIL flat timing func slow: setup WNS -)
+	$(call bad_input_check,$@-borrow,python3 tests/scale_spef.py $(FLAT_ENGINE_SPEF) $(CHECKS_DIR)/engine_late_latch.spef \
+	  --factor 2000 --pin scan_lockup_in_0:D && \
+	  $(call flat_timing,func,slow,$(filter-out u_engine1=%,$(call flat_spefs,$(FLAT_ENGINE_SPEF))) \
+	  u_engine1=$(CHECKS_DIR)/engine_late_latch.spef,$(CHECKS_DIR)/flat_late_latch.txt),\
+	  ^FAIL flat timing func slow: u_engine1/scan_lockup_in_0 borrows [0-9.]+ ns$(comma) beyond)
 
 # TREE REPORT
 # The final stage's tree table written again from the routed top: taps within 0.1 ns, insertion

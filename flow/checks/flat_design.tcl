@@ -143,20 +143,28 @@ proc check_annotation {} {
 }
 
 # PATHS
-proc worst_through {pins delay} {
-  set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    return ""
+# A latch whose data arrives after it opens borrows the difference and shows zero setup slack at
+# its data pin, so setup figures leave latch data pins out. The latch is judged by its borrow, and
+# the path that it launches carries the borrowed time on to a register or a port.
+proc latch_data_pins {} {
+  all_registers -level_sensitive -data_pins
+}
+
+proc worst_slack_of {options delay} {
+  set count [expr {$delay eq "max" ? [llength [latch_data_pins]] + 1 : 1}]
+  foreach end [find_timing_paths {*}$options -path_delay $delay -group_path_count $count -sort_by_slack] {
+    if {$delay eq "max" && [$end is_latch_check]} continue
+    return [ns [$end slack]]
   }
-  ns [[lindex $ends 0] slack]
+  return ""
+}
+
+proc worst_through {pins delay} {
+  worst_slack_of [list -through $pins] $delay
 }
 
 proc worst_into {name delay} {
-  set ends [find_timing_paths -to [get_cells $name/*] -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    return ""
-  }
-  ns [[lindex $ends 0] slack]
+  worst_slack_of [list -to [get_cells $name/*]] $delay
 }
 
 proc shown {value} {
