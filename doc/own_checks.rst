@@ -197,26 +197,78 @@ Each session fails on:
   have no net and are not counted);
 * an annotation report whose listed drivers do not match its count, or a
   line it cannot read;
-* setup or hold slack below zero at the report's 1 ps (a latch that
-  borrows exactly shows -0.000 and passes);
+* setup or hold slack below zero at the report's 1 ps, where setup counts
+  the paths that end at a register or a port (those that the lockup latches
+  launch among them) and leaves the latches' data pins out;
+* a latch that borrows more than its open phase, which is the clock's pulse
+  width less the latch's own setup;
 * ``clk`` insertion over 5.1 ns, or skew over 0.7 ns, over every register
   clock pin (clock gates left out) and memory clock pin of both levels; the
   arrival of a pin is midway between its early and late arrival.
 
+The scan lockup latches (``scan_lockup_in_*`` and ``scan_lockup_out_*`` in
+every engine) are open while ``clk`` is low. Data that reaches a latch after
+it opens borrows the difference: the timer then shows a slack of exactly
+zero at the latch's data pin and starts the path that the latch launches
+that much later. We judge a latch the same way. Its borrow must stay within
+its open phase, and the path it launches is timed to its register or port
+like any other, so it counts in the setup figure. The borrow, the pulse
+width and the latch's setup are read from the timer's borrowing report.
+Where the data would need more than the open phase, the timer holds the
+borrow at its limit and shows the rest as negative slack at the data pin,
+so the check adds the two.
+
 The report, ``build/checks/flat_MODE_CORNER.txt``, gives for each engine
-the worst setup and hold across its boundary and at its endpoints, the mean
-and spread of the clock arrivals of the spine and of each engine, the ten
-worst endpoints, the worst path, and the worst path across each engine.
+the worst setup and hold across its boundary and at its endpoints (setup
+again without latch data pins), the mean and spread of the clock arrivals
+of the spine and of each engine, every latch with its slack at the data
+pin, its borrow against its limit and the setup of the path it launches,
+the latch with the largest borrow with that path, the ten worst endpoints,
+the worst path, and the worst path across each engine.
+
+On layouts B4 and T5, ``make check-flat-timing`` at commit b2e5575 gave:
+
+======  ======  =========  =========  ===============================  ==========
+mode    corner  setup      hold       largest borrow                   its limit
+======  ======  =========  =========  ===============================  ==========
+func    slow    +0.702 ns  +0.294 ns  0.072 ns, ``u_engine1``,         4.687 ns
+                                      ``scan_lockup_in_0``
+func    fast    +1.492 ns  +0.106 ns  none                             4.754 ns
+shift   slow    +4.265 ns  +0.294 ns  none                             19.880 ns
+shift   fast    +7.424 ns  +0.106 ns  none                             19.947 ns
+======  ======  =========  =========  ===============================  ==========
+
+Before latches were reported this way the func slow setup figure was
+-0.000 ns, the zero slack of ``u_engine1``'s borrowing input latch. It is
+now +0.702 ns, the path that ``u_engine0``'s ``scan_lockup_out_1`` launches
+to ``scan_out[1]``, and the worst path between registers has
++0.725 ns, inside the engines. Two input latches borrow at the slow corner,
+0.072 ns and 0.037 ns (``u_engine3``, ``scan_lockup_in_1``), because their
+data comes from the top's ``scan_in`` ports, which give the tester a
+quarter of the period and then pass through two buffers of the spine. The
+paths these two launch have +3.356 ns and +3.465 ns. At the fast corner no
+latch borrows, and the nearest data arrives 1.186 ns before its latch opens.
+The limit is the pulse width (4.808 ns in ``func``, 20 ns in ``shift``)
+less the setup of the input latches, 0.120 ns slow and 0.053 ns fast. The
+output latches have a larger setup (0.268 ns slow) and borrow nothing.
 
 The boundary nets are joined: the load on a spine register that drives
 ``u_engine1``'s input buffer rose from 0.02 to 0.04 pF when the engine's
 parasitics were read onto the instance. Crosstalk, IR drop on delay and
 ``hclk`` insertion and skew are not judged here.
 
-The bad inputs are two: the same run with ``u_engine2``'s parasitics left
-out, which fails on that instance, and one with every capacitance of the
-engine's parasitics multiplied by 25 (``tests/scale_spef.py``), which fails
-on setup (-72.4 ns, 8,008 endpoints).
+The bad inputs are three, run at commit b2e5575:
+
+* ``u_engine2``'s parasitics left out, which fails on that instance;
+* every capacitance of the engine's parasitics multiplied by 25
+  (``tests/scale_spef.py``), which fails on setup (-72.4 ns, 8,004
+  endpoints);
+* ``u_engine1`` given a copy of the engine's parasitics in which the net
+  into ``scan_lockup_in_0`` is loaded 2,000 times over (0.71 fF to
+  1.42 pF, ``tests/scale_spef.py --pin scan_lockup_in_0:D``). Its delay cell
+  then takes 7.3 ns, and the check fails with that latch borrowing 6.582 ns
+  against 3.654 ns (the slow data edge raises the latch's setup to
+  1.154 ns). The path it launches fails setup too, at -1.210 ns.
 
 Tree report
 -----------
