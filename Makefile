@@ -44,6 +44,7 @@ help:
 	@echo "make pictures        layout pictures of both placed levels"
 	@echo "make signoff         both levels to GDS, the whole sign-off of each and the own checks, flat timing and tree report"
 	@echo "make routed-checks   flat timing across both levels and the tree report on the routed layouts"
+	@echo "make port-budgets    the engine's and the top's port budgets against flat timing, into doc/generated"
 
 model-test:
 	$(call bench_runs,tdec_model_tb,model/tdec_model_pkg.sv tb/tdec_model_tb.sv,selftest:1,model)

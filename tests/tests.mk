@@ -174,11 +174,13 @@ FLAT_LIBS_slow := $(CELL_LIB_slow) $(call macro_libs,$(FLAT_MACROS),slow)
 FLAT_LIBS_fast := $(CELL_LIB_fast) $(call macro_libs,$(FLAT_MACROS),fast)
 flat_spefs = $(foreach engine,$(FLAT_ENGINES),$(engine)=$(1))
 
-# $(call flat_timing,MODE,CORNER,ENGINE_SPEFS,REPORT)
-flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LEFS='$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(FLAT_MACROS))' \
+# $(call flat_design,MODE,CORNER,ENGINE_SPEFS)
+flat_design = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LEFS='$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(FLAT_MACROS))' \
   FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='$(FLAT_ENGINE_NETLIST) $(FLAT_TOP_NETLIST)' FLAT_TOP=$(TOP) \
-  FLAT_BLOCK=$(ENGINE) FLAT_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEFS='$(3)' FLAT_SDC=flow/constraints/$(TOP).$(1).sdc \
-  FLAT_REPORT=$(4) STAGE_DIR=$(TOP_DIR) \
+  FLAT_BLOCK=$(ENGINE) FLAT_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEFS='$(3)' FLAT_SDC=flow/constraints/$(TOP).$(1).sdc
+
+# $(call flat_timing,MODE,CORNER,ENGINE_SPEFS,REPORT)
+flat_timing = $(call flat_design,$(1),$(2),$(3)) FLAT_REPORT=$(4) STAGE_DIR=$(TOP_DIR) \
   timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/flat_timing.tcl
 
 .PHONY: check-flat-timing check-flat-timing-bad
@@ -203,6 +205,24 @@ check-flat-timing-bad: $(FLAT_STAGES)
 	  $(call flat_timing,func,slow,$(filter-out u_engine1=%,$(call flat_spefs,$(FLAT_ENGINE_SPEF))) \
 	  u_engine1=$(CHECKS_DIR)/engine_late_latch.spef,$(CHECKS_DIR)/flat_late_latch.txt),\
 	  ^FAIL flat timing func slow: u_engine1/scan_lockup_in_0 borrows [0-9.]+ ns$(comma) beyond)
+
+# PORT BUDGETS
+# The engine's link budgets and the top's own, each against what flat timing of the routed layouts
+# measures on the other side (engine) or inside (top), in func mode at the slow and fast corner.
+# The table is committed under doc/generated and is written again only by this target.
+PORT_BUDGET_TABLE := doc/generated/port_budgets.rst
+PORT_BUDGET_CORNERS := slow fast
+port_budget_figures = $(CHECKS_DIR)/port_budgets_$(1).txt
+
+.PHONY: port-budgets
+port-budgets: $(FLAT_STAGES)
+	@mkdir -p $(CHECKS_DIR) $(dir $(PORT_BUDGET_TABLE))
+	@$(foreach corner,$(PORT_BUDGET_CORNERS),log=$(CHECKS_DIR)/port_budgets_$(corner).log; \
+	  $(call flat_design,func,$(corner),$(call flat_spefs,$(FLAT_ENGINE_SPEF))) ENGINE_SIGNOFF=signoff/$(ENGINE).toml \
+	  BUDGET_FIGURES=$(call port_budget_figures,$(corner)) timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/port_budgets.tcl \
+	  > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; tail -n 1 $$log;)
+	@BUDGET_FIGURES='$(foreach corner,$(PORT_BUDGET_CORNERS),$(corner)=$(call port_budget_figures,$(corner)))' \
+	  BUDGET_STAMPS='$(FLAT_STAGES)' BUDGET_TABLE=$(PORT_BUDGET_TABLE) $(CHECK_LAYOUT) flow/checks/port_budget_table.tcl
 
 # TREE REPORT
 # The final stage's tree table written again from the routed top: taps within 0.1 ns, insertion
