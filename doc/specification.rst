@@ -544,6 +544,52 @@ logic remain. The second level's correction may be carried into the next
 step's addition as a third operand, which keeps the arithmetic exact and takes
 an adder out of the loop.
 
+Port budgets
+~~~~~~~~~~~~
+
+Every engine link signal leaves a register on one side and enters a
+register on the other, so a link path has one ``clk`` period, 9.615 ns. We
+split it at the engine's pin and count both parts from the mean clock
+arrival, which the tree makes the same for the spine and the engines. The
+top's side gets 55%, 5.288 ns, as the engine's input and output delay, and
+the engine keeps 4.327 ns, from which its own timing also pays the clock
+uncertainty. Scan ports get 25% outside, 2.404 ns, and the engine keeps
+7.211 ns. The top's own ports give the outside 3.8 ns (``cin_*``), 4.8 ns
+(``dout_*``) and 9 ns of the 20 ns ``hclk`` period (``ahb_*`` and
+``hresetn``).
+
+Flat timing of the routed layouts measures each part against its share
+(``make port-budgets``). For an engine input the top's use is the latest
+arrival at the engine's first load pin. For an engine output it is the time
+from the engine's driving cell to the top's register or port, with its setup
+or output delay, up to the mean arrival one period later. The wire across
+the boundary thus counts on the top's side, and the clock uncertainty
+(0.3 ns) on the engine's. For the top's own ports the top is the inside,
+and its use includes the uncertainty. The timer counts a port budget from
+the register nearest the mean, at its late arrival for inputs and its early
+arrival for outputs. At the slow corner these lie 0.10 to 0.14 ns from the
+mean, so flat timing's slack on the top's own ports is lower than the table
+shows by about that much. On ``ahb_haddr[6]``, for example, flat timing at
+commit b2e5575 gives +6.461 ns and the table +6.574 ns.
+
+The tables below are from ``make port-budgets`` at commit fc62379 on layouts
+B4 and T5, in func mode. Shift mode (40 ns) was not measured. ``scan_en`` is
+held low in func mode and has no timed path.
+
+* Every link group keeps its budget. The least slack is +1.159 ns at the
+  slow corner, from ``in_ready`` of ``u_engine0`` through the buffer chain
+  that enables the dispatcher's ``engine_in_data`` registers.
+* The scan groups are over budget at every instance, by up to 1.220 ns
+  (inputs) and 0.773 ns (outputs) at the slow corner. The top's own scan
+  ports give the tester the same 25%, so the spine's buffers come on top of
+  it. The lockup latches take up the difference, since an input latch opens
+  and an output latch launches half a period after the rising edge. Flat
+  timing judges these paths through the latches (Own checks, Flat timing
+  across both levels), and they pass.
+* The top's own ports keep at least +2.376 ns (``dout_ready``, slow).
+
+.. include:: generated/port_budgets.rst
+
 Floorplan and clocking
 ----------------------
 
