@@ -208,7 +208,7 @@ Each session fails on:
 
 The scan lockup latches (``scan_lockup_in_*`` and ``scan_lockup_out_*`` in
 every engine) are open while ``clk`` is low. Data that reaches a latch after
-it opens borrows the difference: the timer then shows a slack of exactly
+it opens borrows the difference. The timer then shows a slack of exactly
 zero at the latch's data pin and starts the path that the latch launches
 that much later. We judge a latch the same way. Its borrow must stay within
 its open phase, and the path it launches is timed to its register or port
@@ -247,7 +247,7 @@ to ``scan_out[1]``, and the worst path between registers has
 data comes from the top's ``scan_in`` ports, which give the tester a
 quarter of the period and then pass through two buffers of the spine. The
 paths these two launch have +3.356 ns and +3.465 ns. At the fast corner no
-latch borrows, and the nearest data arrives 1.186 ns before its latch opens.
+latch borrows, and the least slack at a latch's data pin is +1.186 ns.
 The limit is the pulse width (4.808 ns in ``func``, 20 ns in ``shift``)
 less the setup of the input latches, 0.120 ns slow and 0.053 ns fast. The
 output latches have a larger setup (0.268 ns slow) and borrow nothing.
