@@ -190,10 +190,10 @@ foreach name $instances {
 
 # TOP PORTS
 # Here the top is the inside, which the constraints charge the clock uncertainty. The use of an
-# input runs from the port to the register, setup included, counted from the mean arrival one
-# period before the capture; that of an output is the arrival at the port after the mean arrival.
-# Each group's budget is the constraints' input or output delay, which must be the same on all its
-# ports.
+# input runs from the port to the register, setup and uncertainty included, counted from the mean
+# arrival one period before the capture. The use of an output is its arrival at the port after the
+# mean arrival, plus the uncertainty. Each group's budget is the constraints' input or output
+# delay, which must be the same on all its ports.
 set top_groups {
   cin_*  {cin_*}           clk
   dout_* {dout_*}          clk
