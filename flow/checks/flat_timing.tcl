@@ -21,156 +21,50 @@
 #
 # Prints one PASS or FAIL line per judged figure and exits 1 on any failure.
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL: setting $name is missing"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
-set top [setting FLAT_TOP]
-set block [setting FLAT_BLOCK]
 setting STAGE_DIR
 source [file join [file dirname [info script]] .. top config.tcl]
 set report [setting FLAT_REPORT]
 set tag "$mode $corner"
-set failures {}
 set lines {}
 
-proc fail {text} {
-  lappend ::failures $text
-}
-
-proc ns {seconds} {
-  sta::time_sta_ui $seconds
-}
-
-# DESIGN
-foreach lef [setting FLAT_LEFS] {
-  read_lef $lef
-}
-foreach lib [setting FLAT_LIBS] {
-  read_liberty $lib
-}
-foreach netlist [setting FLAT_NETLISTS] {
-  read_verilog $netlist
-}
-link_design -hier $top
-
-# Linking with the hierarchy kept gives each further instance of the block a module of its own,
-# named after the block and the instance.
-set instances {}
-foreach cell [get_cells *] {
-  if {![get_property $cell is_hierarchical]} continue
-  set name [get_full_name $cell]
-  if {[string first / $name] >= 0} continue
-  set ref [get_property $cell ref_name]
-  if {$ref eq $block || $ref eq "${block}_$name"} {
-    lappend instances $name
-  }
-}
-set instances [lsort $instances]
-if {![llength $instances]} {
-  puts "FAIL: $tag: the top holds no instance of $block"
-  exit 1
-}
-set block_spefs [dict create]
-foreach entry [setting FLAT_BLOCK_SPEFS] {
-  if {![regexp {^([^=]+)=(.+)$} $entry -> name file]} {
-    puts "FAIL: $tag: unparsed entry '$entry' in FLAT_BLOCK_SPEFS"
-    exit 1
-  }
-  dict set block_spefs $name $file
-}
-foreach name $instances {
-  if {![dict exists $block_spefs $name]} {
-    fail "no parasitics given for $name"
-  }
-}
-foreach name [dict keys $block_spefs] {
-  if {$name ni $instances} {
-    fail "parasitics given for $name, which is no instance of $block"
-  }
-}
-
-# The wires are read once more after the constraints, because a load set after them is timed
-# wrongly until then.
-proc read_wires {} {
-  read_spef $::env(FLAT_SPEF)
-  dict for {name file} $::block_spefs {
-    if {$name in $::instances} {
-      read_spef -path $name $file
-    }
-  }
-}
-read_wires
-set ::clock_tree_built 1
-read_sdc [setting FLAT_SDC]
-set_propagated_clock [all_clocks]
-read_wires
-
-# ANNOTATION
-# Every driver whose net has a load must have extracted wires. Memory outputs that drive nothing
-# have no net and need none.
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-set missing {}
-set listed 0
-set count -1
-foreach line [split $text \n] {
-  set line [string trim $line]
-  if {$line eq ""} continue
-  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
-    set section unannotated
-    continue
-  }
-  if {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
-    set section partial
-    if {$partial > 0} {
-      fail "$partial drivers are only partly annotated"
-    }
-    continue
-  }
-  if {![info exists section]} {
-    fail "unparsed annotation line '$line'"
-    continue
-  }
-  set pin [get_pins -quiet $line]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $line]
-  }
-  if {![llength $pin]} {
-    fail "unparsed annotation line '$line'"
-    continue
-  }
-  if {$section eq "unannotated"} {
-    incr listed
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend missing $line
-  }
-}
-if {$count < 0} {
-  fail "the annotation report gave no count of unannotated drivers"
-} elseif {$listed != $count} {
-  fail "the annotation report counts $count unannotated drivers and lists $listed"
-}
-if {[llength $missing]} {
-  fail "[llength $missing] loaded nets have no extracted wires, first [lindex $missing 0]"
-}
-lappend lines [format "annotation: %d unannotated drivers, %d of them with loads" $count [llength $missing]]
+read_flat_design
+lappend lines [check_annotation]
 
 # SLACK
 # worst_slack and total_negative_slack give ns, the path ends of find_timing_paths seconds. A
-# slack is judged at the 1 ps that the report shows, so a latch that borrows exactly (-0.000) passes.
-set setup_wns [sta::worst_slack -max]
+# slack is judged at the 1 ps that the report shows. Setup leaves latch data pins out, since a
+# latch is judged by its borrow below. A search frees the path ends of the one before, so only
+# their figures are kept.
+set latches {}
+foreach pin [latch_data_pins] {
+  foreach end [find_timing_paths -to $pin -path_delay max] {
+    if {[$end is_latch_check]} {
+      lappend latches [list $pin [ns [$end slack]]]
+    }
+  }
+}
+set latch_tns 0.0
+set latch_count 0
+foreach latch $latches {
+  set slack [lindex $latch 1]
+  if {$slack < 0} {
+    set latch_tns [expr {$latch_tns + $slack}]
+    incr latch_count
+  }
+}
+set setup_wns [worst_slack_of {} max]
+if {$setup_wns eq ""} {
+  fail "no timed setup path ends at a register or a port"
+  set setup_wns 0.0
+}
 set hold_wns [sta::worst_slack -min]
-set setup_tns [sta::total_negative_slack -max]
+set setup_tns [expr {[sta::total_negative_slack -max] - $latch_tns}]
 set hold_tns [sta::total_negative_slack -min]
-set setup_count [sta::endpoint_violation_count max]
+set setup_count [expr {[sta::endpoint_violation_count max] - $latch_count}]
 set hold_count [sta::endpoint_violation_count min]
 lappend lines [format "setup WNS %.3f ns, TNS %.3f ns, %d endpoints failing" $setup_wns $setup_tns $setup_count]
 lappend lines [format "hold WNS %.3f ns, TNS %.3f ns, %d endpoints failing" $hold_wns $hold_tns $hold_count]
@@ -184,27 +78,64 @@ if {[negative $hold_wns]} {
   fail [format "hold WNS %.3f ns, %d endpoints failing" $hold_wns $hold_count]
 }
 
+# LATCHES
+# The borrow, the clock's pulse width and the latch's setup are read from the timer's borrowing
+# report. Past its open phase the timer holds the borrow at its limit and the slack at the data pin
+# goes negative, so the borrow that the data asks for is the two together.
+proc latch_borrow {pin} {
+  with_output_to_variable text { report_checks -to $pin -path_delay max -digits 4 }
+  set found {}
+  foreach {key pattern} {
+    open {nominal pulse width\s+([-0-9.]+)}
+    setup {library setup time\s+([-0-9.]+)}
+    borrow {actual time borrow\s+([-0-9.]+)}
+  } {
+    if {![regexp $pattern $text -> value]} {
+      fail "no $key in the borrowing report of [get_full_name $pin]"
+      return ""
+    }
+    dict set found $key $value
+  }
+  return $found
+}
+
+set latch_lines {}
+set largest ""
+set launched_worst ""
+foreach latch $latches {
+  lassign $latch pin slack
+  set cell [$pin instance]
+  set name [get_full_name $cell]
+  set found [latch_borrow $pin]
+  if {$found eq ""} continue
+  set borrow [expr {[dict get $found borrow] - min($slack, 0.0)}]
+  set open [dict get $found open]
+  set setup [expr {abs([dict get $found setup])}]
+  set limit [expr {$open - $setup}]
+  set launched [worst_through [get_pins -of_objects $cell -filter "direction == output"] max]
+  if {$launched eq ""} {
+    fail "$name launches no timed path"
+  } elseif {$launched_worst eq "" || $launched < $launched_worst} {
+    set launched_worst $launched
+  }
+  lappend latch_lines [format "%s: slack at its data pin %.3f ns, borrows %.3f ns of %.3f ns (open %.3f ns less setup %.3f ns),\
+ launches setup %s ns" $name $slack $borrow $limit $open $setup [shown $launched]]
+  if {round($borrow * 1000) > round($limit * 1000)} {
+    fail [format "%s borrows %.3f ns, beyond its open phase of %.3f ns less setup %.3f ns" $name $borrow $open $setup]
+  }
+  if {$largest eq "" || $borrow > [lindex $largest 1]} {
+    set largest [list $name $borrow $limit $pin]
+  }
+}
+if {![llength $latches]} {
+  lappend lines "latches: none timed"
+} elseif {$largest ne ""} {
+  lassign $largest name borrow limit
+  lappend lines [format "latches: %d timed, largest borrow %.3f ns of %.3f ns at %s, worst setup of the paths they launch %s ns" \
+    [llength $latches] $borrow $limit $name [shown $launched_worst]]
+}
+
 # Paths that cross each engine's boundary, and paths inside each engine alone.
-proc worst_through {pins delay} {
-  set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    return ""
-  }
-  ns [[lindex $ends 0] slack]
-}
-proc worst_into {name delay} {
-  set ends [find_timing_paths -to [get_cells $name/*] -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    return ""
-  }
-  ns [[lindex $ends 0] slack]
-}
-proc shown {value} {
-  if {$value eq ""} {
-    return "none"
-  }
-  format %.3f $value
-}
 foreach name $instances {
   set boundary [get_pins $name/*]
   set crossing_setup [worst_through $boundary max]
@@ -219,14 +150,6 @@ foreach name $instances {
 # CLOCK ARRIVALS OVER BOTH LEVELS
 # Every register clock pin and memory clock pin of clk, with clock gates left out since they drive
 # clocks. The arrival is midway between early and late, and insertion is the latest late arrival.
-proc arrival {pin} {
-  with_output_to_variable text { report_arrival -digits 4 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    fail "no rising clk arrival at [get_full_name $pin]"
-    return ""
-  }
-  list [expr {($early + $late) / 2}] $late
-}
 set sinks {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set cell [$pin instance]
@@ -291,6 +214,17 @@ if {![llength $middles]} {
 set out [open $report w]
 puts $out "Flat timing, mode $mode, corner $corner"
 puts $out [join $lines \n]
+if {[llength $latch_lines]} {
+  puts $out "\nLATCHES\n[join $latch_lines \n]"
+}
+if {$largest ne ""} {
+  set pin [lindex $largest 3]
+  with_output_to_variable path { report_checks -to $pin -path_delay max -fields {cap} -digits 3 }
+  puts $out "\nLATCH WITH THE LARGEST BORROW\n$path"
+  with_output_to_variable path { report_checks -through [get_pins -of_objects [$pin instance] -filter "direction == output"] \
+    -path_delay max -fields {cap} -digits 3 }
+  puts $out "\nPATH IT LAUNCHES\n$path"
+}
 foreach delay {max min} {
   with_output_to_variable ends { report_checks -path_delay $delay -group_path_count 10 -sort_by_slack -format end }
   with_output_to_variable path { report_checks -path_delay $delay -fields {slew cap fanout} -digits 3 }
