@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/engine/engine.mk
 include flow/top/top.mk
+include flow/handoff/handoff.mk
 include tools/simulate.mk
 include tests/tests.mk
 
@@ -44,6 +45,7 @@ help:
 	@echo "make pictures        layout pictures of both placed levels"
 	@echo "make signoff         both levels to GDS, the whole sign-off of each and the own checks, flat timing and tree report"
 	@echo "make routed-checks   flat timing across both levels and the tree report on the routed layouts"
+	@echo "make handoff         views of both routed levels for chip integration, checked, with their manifest in build/handoff"
 
 model-test:
 	$(call bench_runs,tdec_model_tb,model/tdec_model_pkg.sv tb/tdec_model_tb.sv,selftest:1,model)
