@@ -44,7 +44,7 @@ help:
 	@echo "make top-def         top flow through placement (flow/top/top.mk lists its stages)"
 	@echo "make pictures        layout pictures of both placed levels"
 	@echo "make signoff         both levels to GDS, the whole sign-off of each and the own checks, flat timing and tree report"
-	@echo "make routed-checks   flat timing across both levels and the tree report on the routed layouts"
+	@echo "make routed-checks   flat timing across both levels, the tree report and the Liberty check on the routed layouts"
 	@echo "make handoff         views of both routed levels for chip integration, checked, with their manifest in build/handoff"
 
 model-test:

@@ -4,6 +4,9 @@ endif
 ifndef TOP_DIR
 include flow/top/top.mk
 endif
+ifndef HANDOFF_DIR
+include flow/handoff/handoff.mk
+endif
 include tools/simulate.mk
 include tools/checks.mk
 
@@ -174,10 +177,13 @@ FLAT_LIBS_slow := $(CELL_LIB_slow) $(call macro_libs,$(FLAT_MACROS),slow)
 FLAT_LIBS_fast := $(CELL_LIB_fast) $(call macro_libs,$(FLAT_MACROS),fast)
 flat_spefs = $(foreach engine,$(FLAT_ENGINES),$(engine)=$(1))
 
+# $(call flat_design,CORNER,ENGINE_SPEFS)
+flat_design = FLAT_LEFS='$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(FLAT_MACROS))' FLAT_LIBS='$(FLAT_LIBS_$(1))' \
+  FLAT_NETLISTS='$(FLAT_ENGINE_NETLIST) $(FLAT_TOP_NETLIST)' FLAT_TOP=$(TOP) FLAT_BLOCK=$(ENGINE) \
+  FLAT_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEFS='$(2)'
+
 # $(call flat_timing,MODE,CORNER,ENGINE_SPEFS,REPORT)
-flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LEFS='$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(FLAT_MACROS))' \
-  FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='$(FLAT_ENGINE_NETLIST) $(FLAT_TOP_NETLIST)' FLAT_TOP=$(TOP) \
-  FLAT_BLOCK=$(ENGINE) FLAT_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEFS='$(3)' FLAT_SDC=flow/constraints/$(TOP).$(1).sdc \
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) $(call flat_design,$(2),$(3)) FLAT_SDC=flow/constraints/$(TOP).$(1).sdc \
   FLAT_REPORT=$(4) STAGE_DIR=$(TOP_DIR) \
   timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/flat_timing.tcl
 
@@ -219,8 +225,41 @@ check-tree-bad: $(TREE_STAGE)
 	  $(filter-out %slow_1p08V_125C_clock.txt,$(ENGINE_CLOCK_FIGURES))'),\
 	  ^FAIL tree report: skew [0-9.]+ ns at the slow corner)
 
+# LIBERTY AGAINST FLAT TIMING
+# The top's hand-off Liberty at the slow and the fast corner, each port's figures against those of
+# flat timing, under the constraints that the view was written from. A figure passes within 5% of
+# the flat one or 50 ps, whichever is larger.
+LIBERTY_TOLERANCE := 5 0.05
+LIBERTY_STAGES ?= $(FLAT_STAGES) $(HANDOFF_WORK)/$(TOP)/lib_slow.stamp $(HANDOFF_WORK)/$(TOP)/lib_fast.stamp
+top_liberty = $(TOP_HANDOFF)/$(TOP)_$(CORNER_NAME_$(1)).lib
+
+# $(call liberty_check,CORNER,LIBERTY,NAME)
+#   Measures the Liberty under a module with the top's ports, then the flat subsystem, whose run
+#   compares the two and writes build/checks/NAME.txt.
+liberty_side = LIBERTY_SIDE=$(1) LIBERTY_CORNER=$(2) LIBERTY_SDC=$(HANDOFF_WORK)/$(TOP)/$(TOP).$(2).sdc \
+  LIBERTY_FIGURES=$(CHECKS_DIR)/$(3)_$(1).txt
+liberty_check = $(call liberty_side,model,$(1),$(3)) LIBERTY_TOP=$(TOP) LIBERTY_PORTS_FROM=$(FLAT_TOP_NETLIST) \
+  LIBERTY_FILE=$(2) timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/liberty_check.tcl && \
+  $(call liberty_side,flat,$(1),$(3)) LIBERTY_MODEL_FIGURES=$(CHECKS_DIR)/$(3)_model.txt \
+  LIBERTY_TOLERANCE='$(LIBERTY_TOLERANCE)' LIBERTY_REPORT=$(CHECKS_DIR)/$(3).txt \
+  $(call flat_design,$(1),$(call flat_spefs,$(FLAT_ENGINE_SPEF))) \
+  timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/liberty_check.tcl
+
+.PHONY: check-liberty check-liberty-bad
+check-liberty: $(LIBERTY_STAGES)
+	$(call own_check,$@,status=0; \
+	  $(foreach corner,slow fast,($(call liberty_check,$(corner),$(call top_liberty,$(corner)),liberty_$(corner))) || status=1;) \
+	  exit $$status)
+
+# A copy of the slow Liberty with dout_valid's clock-to-output arcs scaled by 1.5.
+check-liberty-bad: $(LIBERTY_STAGES)
+	$(call bad_input_check,$@,python3 tests/scale_liberty_arc.py $(call top_liberty,slow) $(CHECKS_DIR)/liberty_scaled.lib \
+	  --pin dout_valid --factor 1.5 && \
+	  $(call liberty_check,slow,$(CHECKS_DIR)/liberty_scaled.lib,liberty_scaled),\
+	  ^FAIL liberty check slow: dout_valid late clk)
+
 # The checks that need both levels routed. make signoff runs them.
-ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-bad
+ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-bad check-liberty check-liberty-bad
 
 .PHONY: routed-checks
 routed-checks:
