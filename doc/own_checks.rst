@@ -4,8 +4,8 @@ Own checks
 The sign-off command judges function, timing, layout and the levels. A few
 targets of the specification fall outside it, and we check those with short
 scripts of our own: the scan shift through every chain, the state of the
-control outputs after reset, the top floorplan, and the layout figures that
-no sign-off check measures. Each script prints a PASS or FAIL line with its
+control outputs after reset, the top floorplan, the layout figures that
+no sign-off check measures, and the views that chip integration receives. Each script prints a PASS or FAIL line with its
 figure, and each has a bad-input target that runs it on a broken copy and
 passes only when the script fails there with the expected line.
 
@@ -13,9 +13,11 @@ The first twelve checks read the placed views by default. ``CHECK_ENGINE_NETLIST
 ``CHECK_ENGINE_DEF``, ``CHECK_TOP_NETLIST`` and ``CHECK_TOP_DEF`` point them
 at a later stage, with ``CHECK_ENGINE_STAGE`` and ``CHECK_TOP_STAGE`` naming
 the stage stamps that must be built first. With both stage variables empty
-the files are measured as they are. Flat timing and the tree report need
-both levels routed, and read the final stage of each (``FLAT_*`` and
-``TREE_STAGE`` point them elsewhere).
+the files are measured as they are. Flat timing, the tree report and the
+Liberty check need both levels routed, and read the final stage of each
+(``FLAT_*``, ``TREE_STAGE`` and ``LIBERTY_STAGES`` point them elsewhere).
+The Liberty check also reads the top's hand-off views, and ``make handoff``
+runs the check of the hand-off constraints.
 
 Targets
 -------
@@ -40,8 +42,12 @@ check-flat-timing           flat timing across both levels, routed
 check-flat-timing-bad                                                       ``check-flat-timing``
 check-tree                  the tree report of the routed top
 check-tree-bad                                                              ``check-tree``
-routed-checks               the four routed targets, counted on its last
+check-liberty               the top's Liberty against flat timing, routed
+check-liberty-bad                                                           ``check-liberty``
+routed-checks               the six routed targets, counted on its last
                             line
+check-handoff-sdc           the hand-off constraints, read alone
+check-handoff-sdc-bad                                                       ``check-handoff-sdc``
 ==========================  ==============================================  ===========================
 
 Logs go to ``build/checks``, one for each target. A missing file, a parse
@@ -245,3 +251,99 @@ tap spread (0.200 ns at the slow corner), and the engine's slow figures
 with their latest sink 0.8 ns later and an insertion of 4.5 ns
 (``tests/break_clock_figures.py``), which fails on skew (0.901 ns) and
 insertion (5.553 ns).
+
+Liberty against flat timing
+---------------------------
+
+A chip team times the subsystem with the top's Liberty views, and the
+sign-off command does not hold a block's views against its layout.
+``flow/checks/liberty_check.tcl`` measures every port of the top twice in
+the router at one corner: on the hand-off view of that corner, placed as a
+single cell under a module with the top's ports, and on the flat subsystem,
+read as flat timing reads it. Both sessions read the constraints that the
+view was written from (the ``func`` constraints without
+``set_driving_cell``, ``scan_en`` free), with clocks propagated, no clock
+uncertainty, and every port delay set to zero against one clock at a time.
+Each figure is then the arc itself:
+
+* for an output, the late and the early arrival counted from the launching
+  clock edge;
+* for an input, the setup figure (capture edge less the slack) and the hold
+  figure (the negated slack).
+
+The scan inputs feed transparent lockup latches, which lend time on to the
+paths behind them. Their setup figure is the latest input delay that every
+path from the port and from the latch still meets, found by bisection to
+0.1 ps. The bound on ``rst_n`` (``set_max_delay -ignore_clock_latency``) is
+taken off on both sides, because the view can only hold it as a clocked
+check against ``clk``.
+
+The check runs at the slow and the fast corner, one session for each side.
+A figure passes when the view and flat timing agree within 5% of the flat
+figure or 50 ps, whichever is larger, and the check fails on a figure that
+only one side has. The 5% is the on-chip variation derate that the
+constraints put on every delay, and 50 ps is the hold uncertainty, so a view
+within the limit misstates no arc by more than a margin that the top's
+timing already carries.
+
+The check of commit 2ab260e (``make routed-checks`` on layout T5) compared
+339 figures at each corner. Differences are the view's figure less the flat
+one:
+
+======  =========================  =========================  ============================  ==========================
+corner  setup                      hold                       late arrival                  early arrival
+======  =========================  =========================  ============================  ==========================
+slow    +0.001 ns, ``ahb_hsel``    +0.000 ns, ``scan_in[5]``  +0.004 ns, ``scan_out[4]``    -0.001 ns, ``scan_out[6]``
+fast    +0.002 ns, ``ahb_hready``  +0.000 ns, ``scan_in[0]``  +0.000 ns, ``ahb_hreadyout``  -0.000 ns, ``scan_out[6]``
+======  =========================  =========================  ============================  ==========================
+
+The view gives clock-to-output delays without the 5% derate and setup and
+hold figures with it. The check applies the constraints' derate on both
+sides, as the top's sign-off does to cell and net delays, and both kinds of
+figure then agree. ``rst_n`` shows -0.450 ns of setup against ``clk`` at the
+slow corner on both sides. The check took 148 s and its bad input 75 s, on
+two threads.
+
+The engine's views, the typical view, the arcs away from the measured point
+(no input slew, the constraints' 0.02 pF load), the pulse-width, period and
+clock-tree arcs and the pins' limits are not compared.
+
+The bad input is a copy of the slow view with both ``rising_edge`` arcs of
+``dout_valid`` scaled by 1.5 (``tests/scale_liberty_arc.py``). The check
+fails on ``dout_valid``, with a late arrival of 5.377 ns against 3.584 ns
+flat (+1.793 ns over its limit of 0.179 ns) and an early one of 4.667 ns
+against 3.112 ns.
+
+Hand-off constraints
+--------------------
+
+``make handoff`` writes each mode's constraints of both levels from the
+routed layout with every value resolved, so that they stand without any
+file of the project or of the sign-off command.
+``flow/handoff/sdc_check.tcl`` holds every command of such a file to a list
+of constraint commands, with only object queries in brackets and no dollar
+sign outside braced names, so a variable, a procedure or a sourced file
+fails. It then reads the file in a fresh router session from the hand-off
+netlist and the cells' and memories' Liberty views alone, and fails on any
+message printed while reading and on ``at_mean_arrival`` being defined
+before or after.
+
+At commit 2ab260e every file passed:
+
+=========================  ========  ===========  =========================
+file                       commands  clocks       port delays from a
+                                                  reference pin
+=========================  ========  ===========  =========================
+``tdec_engine.func.sdc``   193       clk          94
+``tdec_engine.shift.sdc``  193       clk          94
+``tdec.func.sdc``          579       clk, hclk    370
+``tdec.shift.sdc``         577       clk, hclk    368
+=========================  ========  ===========  =========================
+
+The check does not time the constraints, and does not compare them with the
+sign-off command's reading, which picks the reference register at each
+corner alone where the hand-off picks one for the three corners together.
+
+The bad input is a copy of the top's ``func`` file with
+``source /opt/signoff/sdc.tcl`` put first. The check fails on line 1, which
+runs ``source``, and again because reading defined ``at_mean_arrival``.

@@ -67,6 +67,9 @@ Not run or not met, with their reasons:
   is above it, see r01), although the engine's area matches the plan.
 - The drop of both levels together is a sum of two runs, not one analysis
   of both grids.
+- The extraction rules hold one nominal corner, so the hand-off gives one
+  extraction of each level for every corner, where the sign-off command
+  scales its capacitance for max and min RC (Hand-off views, notes).
 - The tree report composes each engine's own arrivals with its tap, and
   reads the engines' mean 0.03 ns earlier than flat timing at the slow
   corner; flat timing is the measure.
@@ -78,6 +81,7 @@ Not run or not met, with their reasons:
 - [doc/design_review.rst](doc/design_review.rst): the faults found in the plan, their fixes and the tests that cover them.
 - [doc/verification.rst](doc/verification.rst): the testbenches, their runs and what they check.
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own checks beside the sign-off command, their limits and the bad inputs they fail on.
+- [doc/handoff_manifest.rst](doc/handoff_manifest.rst): the views that chip integration receives from `make handoff`, with their sizes and hashes (generated).
 
 ## Building and testing
 
@@ -91,11 +95,19 @@ checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies, the floorplan and scan targets, and equivalence of the
 placed netlist with the RTL), the early sign-off of both placed levels, the
 project's own checks on the placed layouts, and then both levels through
-routing with flat timing across both levels and the tree report
-(`make routed-checks`), each own check with its bad inputs.
+routing with flat timing across both levels, the tree report and the check
+of the top's Liberty views against flat timing (`make routed-checks`), each
+own check with its bad inputs.
 `make signoff`, outside CI, rebuilds both levels to GDS and runs the whole
 sign-off of the engine, then of the top, and the project's own checks on the
-routed layouts; in a clean checkout it took 44 minutes on 4 threads (r07). `make bench` runs every testbench run in the simulator, `make engine-place`
+routed layouts; in a clean checkout it took 44 minutes on 4 threads (r07).
+`make handoff` builds both levels through their final stages and writes
+what chip integration receives into `build/handoff`: for each level the
+GDS, a LEF abstract, Liberty views at the slow, typical and fast corners,
+the netlist, the extracted parasitics and the constraints of each mode with
+every value resolved, each constraints file checked to read on its own, and
+a manifest with sizes and hashes. Beyond the final stages it took 15 s at
+commit 2ab260e. `make bench` runs every testbench run in the simulator, `make engine-place`
 and `make top-def` take each level through placement, and `make pictures`
 draws both levels.
 
