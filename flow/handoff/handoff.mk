@@ -99,12 +99,19 @@ check-handoff-sdc-bad: $(HANDOFF_WORK)/$(TOP)/netlist.stamp $(HANDOFF_WORK)/$(TO
 	  $(call handoff_sdc_check,$(CHECKS_DIR)/handoff_sourced.sdc,$(TOP_HANDOFF)/$(TOP).v,$(TOP)),\
 	  ^FAIL hand-off constraints handoff_sourced\.sdc: line 1 runs source)
 
+# The engine's views must come from its final stage. In a checkout without it, the default is the
+# placed stage, so these targets stop before anything is built.
+ifneq ($(filter handoff-views check-handoff-sdc check-handoff-sdc-bad,$(MAKECMDGOALS)),)
+ifneq ($(ENGINE_VIEW_STAGE),11_final)
+$(error the hand-off needs the routed engine's views, so run make handoff or set ENGINE_VIEW_STAGE=11_final)
+endif
+endif
+
 # MANIFEST
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.rst
 
 .PHONY: handoff handoff-views handoff-manifest
 handoff-views: $(HANDOFF_VIEWS)
-	$(if $(filter 11_final,$(ENGINE_VIEW_STAGE)),,$(error the hand-off needs the routed engine's views: ENGINE_VIEW_STAGE=11_final))
 
 handoff-manifest:
 	python3 flow/handoff/manifest.py --views $(HANDOFF_DIR) --levels $(ENGINE) $(TOP) \
