@@ -18,9 +18,9 @@ proc ns {seconds} {
 }
 
 # DESIGN
-# Reads the top and every instance of the block with their wires, in the mode and corner that the
-# settings name, and leaves the instances of the block in ::instances.
-proc read_flat_design {} {
+# Reads and links the top with every instance of the block, and leaves the instances in
+# ::instances and their parasitics files in ::block_spefs.
+proc link_flat_design {} {
   set top [setting FLAT_TOP]
   set block [setting FLAT_BLOCK]
   set tag "[setting FLAT_MODE] [setting FLAT_CORNER]"
@@ -71,8 +71,12 @@ proc read_flat_design {} {
     }
   }
 
-  # The wires are read once more after the constraints, because a load set after them is timed
-  # wrongly until then.
+}
+
+# The linked design with its wires and the mode's constraints. The wires are read once more after
+# the constraints, because a load set after them is timed wrongly until then.
+proc read_flat_design {} {
+  link_flat_design
   read_wires
   set ::clock_tree_built 1
   read_sdc [setting FLAT_SDC]
