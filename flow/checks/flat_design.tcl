@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. scripts stage.tcl]
+
 # SETTINGS AND FAILURES
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -181,10 +183,9 @@ proc shown {value} {
 # CLOCK ARRIVALS
 # The rising clk arrival at a pin: midway between early and late, and the late one.
 proc arrival {pin} {
-  with_output_to_variable text { report_arrival -digits 4 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    fail "no rising clk arrival at [get_full_name $pin]"
+  if {[catch {clock_arrival $pin ""} found]} {
+    fail $found
     return ""
   }
-  list [expr {($early + $late) / 2}] $late
+  return $found
 }

@@ -85,9 +85,11 @@ proc hold_buffers {} {
 }
 
 # CLOCK ARRIVALS
-# The rising clock's arrival at a pin, midway between early and late, and the late arrival.
+# The rising clock's arrival at a pin, midway between early and late, and the late arrival. A
+# session with one corner loaded gives an empty corner.
 proc clock_arrival {pin corner {clock clk}} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  with_output_to_variable text { report_arrival {*}$scene -digits 4 $pin }
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no rising $clock arrival at [get_full_name $pin] ($corner)"
   }
