@@ -3,9 +3,9 @@
 The top drops TopMetal1-to-TopMetal2 vias onto the engine's TopMetal1 supply pins wherever a
 TopMetal2 strap crosses them. This reads those vias from the routed top's DEF over one engine
 instance, turns them into the engine's own coordinates, and prints a sources line per supply net,
-each point on the engine's TopMetal1 pin. The engines are mirrored copies and the straps lie at a
-fixed pitch from the die's edge, so the north and the south engines are fed at different points:
-name the instance whose feed points to print.
+each point on the engine's TopMetal1 pin. The engines are mirrored copies, so the points of each
+instance are turned back into the engine's own coordinates: name the instance whose feed points to
+print.
 
     python3 flow/scripts/engine_feed_points.py --def TOP.def --lef ENGINE.lef --instance u_engine2
 """

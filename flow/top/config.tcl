@@ -46,6 +46,10 @@ set rail_width 0.44
 set supply_strap_layer TopMetal2         ;# horizontal, fed at both ends
 set supply_strap_width 10.0
 set supply_strap_pitch 100.0
+# Strap centres lie at 10 um and 60 um modulo the pitch, which the spine's centre line mirrors onto
+# themselves, so every engine, the north ones mirrored too, sees them at the same place in its own
+# coordinates and keeps its own TopMetal2 fill out of the same bands.
+set supply_strap_offset 10.0
 set spine_strap_layer TopMetal1          ;# vertical, down to the rails
 set spine_strap_width 4.0
 set spine_strap_spacing 16.0             ;# leaves room for a clock trunk between a pair

@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer $spine_strap_layer -width $spine_strap_width -s
   -pitch $spine_strap_pitch -offset $spine_strap_offset
 set supply_strap_spacing [expr {$supply_strap_pitch / 2 - $supply_strap_width}]
 add_pdn_stripe -grid core -layer $supply_strap_layer -width $supply_strap_width -spacing $supply_strap_spacing \
-  -pitch $supply_strap_pitch -offset [expr {$supply_strap_spacing / 2}] -extend_to_boundary
+  -pitch $supply_strap_pitch -offset $supply_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers [list Metal1 $spine_strap_layer]
 add_pdn_connect -grid core -layers [list $spine_strap_layer $supply_strap_layer]
 
