@@ -38,12 +38,13 @@ endef
 
 help:
 	@echo "make bench           every testbench run in the simulator"
-	@echo "make ci              what CI runs: model self-test, sign-off of function, engine flow with its checks, early sign-off, own checks,"
-	@echo "                     both levels routed with flat timing and the tree report"
+	@echo "make ci              what CI runs: model self-test, sign-off of function, engine flow with its checks, early sign-off,"
+	@echo "                     own checks on the placed layouts, then both levels routed with the routed checks"
 	@echo "make engine-place    engine flow through placement (flow/engine/engine.mk lists its stages)"
 	@echo "make top-def         top flow through placement (flow/top/top.mk lists its stages)"
 	@echo "make pictures        layout pictures of both placed levels"
-	@echo "make signoff         both levels to GDS, the whole sign-off of each and the own checks, flat timing and tree report"
+	@echo "make signoff         both levels to GDS, the whole sign-off of each, the own checks on the final stage and the routed checks"
+	@echo "make own-checks      scan shift, outputs after reset, top floorplan and layout figures, placed layouts by default"
 	@echo "make routed-checks   flat timing across both levels, the tree report and the Liberty check on the routed layouts"
 	@echo "make port-budgets    the engine's and the top's port budgets against flat timing, into doc/generated"
 	@echo "make handoff         views of both routed levels for chip integration, checked, with their manifest in build/handoff"
@@ -87,8 +88,9 @@ signoff:
 	  CHECK_TOP_NETLIST=$(TOP_DIR)/tdec_final.v CHECK_TOP_DEF=$(TOP_DIR)/tdec_final.def
 	$(MAKE) --no-print-directory routed-checks
 
-# Both levels through routing, and the checks that need them routed: flat timing and the tree
-# report, each with its bad inputs. The top is built again against the routed engine's views.
+# Both levels through routing, and the checks that need them routed: flat timing, the tree report
+# and the Liberty check, each with its bad inputs. The top is built again against the routed
+# engine's views.
 routed-ci:
 	$(MAKE) --no-print-directory engine-final engine-views-final
 	$(MAKE) --no-print-directory top-final

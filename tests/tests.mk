@@ -281,7 +281,7 @@ check-liberty-bad: $(LIBERTY_STAGES)
 	  $(call liberty_check,slow,$(CHECKS_DIR)/liberty_scaled.lib,liberty_scaled),\
 	  ^FAIL liberty check slow: dout_valid late clk)
 
-# The checks that need both levels routed. make signoff runs them.
+# The checks that need both levels routed. make signoff and CI's routed step run them.
 ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-bad check-liberty check-liberty-bad
 
 .PHONY: routed-checks

@@ -54,7 +54,7 @@ $(ENGINE_DIR)/7_placed.stamp: $(ENGINE_DIR)/6_stitch.stamp FORCE
 	  $(ENGINE_DIR)/7_placed.odb $(ENGINE_DIR)/7_placed.def $(ENGINE_DIR)/7_placed.v,\
 	  $(ENGINE_ENV) $(LAYOUT) $(ENGINE_FLOW)/detail_place.tcl)
 
-# Stages after the tree read the slow and fast views together, and take the
+# Stages from the tree on read the slow and fast views together, and take the
 # router's own options from LAYOUT_HOOKS, which the tool layer may set.
 LAYOUT_HOOKS ?= $(wildcard $(TOOLS_DIR)/layout_hooks.tcl)
 ENGINE_ROUTE_ENV = $(ENGINE_ENV) LAYOUT_HOOKS='$(LAYOUT_HOOKS)'
@@ -96,7 +96,7 @@ $(ENGINE_DIR)/12_gds.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
 # The top reads the engine's LEF and one Liberty view per corner from views/,
 # and, from the routed engine, its clock arrivals at each corner.
 # They come from the newest stage that was built: the routed engine once its
-# final stage has run, else the placed one, which is all that CI builds.
+# final stage has run, else the placed one, as in CI's steps before routing.
 ENGINE_VIEW_STAGE ?= $(if $(wildcard $(ENGINE_DIR)/11_final.stamp),11_final,7_placed)
 ENGINE_VIEW_ENV = $(ENGINE_ENV) VIEW_STAGE=$(ENGINE_VIEW_STAGE) \
   $(if $(filter 11_final,$(ENGINE_VIEW_STAGE)),VIEW_SPEF=$(ENGINE_DIR)/11_final.spef)

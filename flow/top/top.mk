@@ -61,7 +61,7 @@ $(TOP_DIR)/7_def.stamp: $(TOP_DIR)/6_detail_place.stamp FORCE
 	$(call run_stage,$@,$< $(TOP_FLOW)/write_def.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/$(TOP)_placed.def $(TOP_DIR)/$(TOP)_placed.v,\
 	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/write_def.tcl)
 
-# Stages after the tree read the slow and fast views together, and the engine's own clock
+# Stages from the tree on read the slow and fast views together, and the engine's own clock
 # arrivals from its clk pin, written with its views, which the tree adds to its taps.
 ENGINE_CLOCK_FIGURES ?= $(foreach corner,slow fast,$(ENGINE_ABSTRACT)/tdec_engine_$(CORNER_NAME_$(corner))_clock.txt)
 TOP_ROUTE_ENV = $(TOP_ENV) ENGINE_CLOCK_FIGURES='$(ENGINE_CLOCK_FIGURES)'
