@@ -1,4 +1,4 @@
-// Scan shift simulation through every chain of a placed netlist.
+// Scan shift simulation through every chain of a gate-level netlist.
 module scan_shift_tb;
 
 `ifdef TOP_LEVEL

@@ -19,7 +19,7 @@
 # The limits on clk insertion and skew over both levels are the top flow's own
 # (insertion_limit, skew_limit in flow/top/config.tcl), which its tree report judges too.
 #
-# Prints one PASS or FAIL line per judged figure and exits 1 on any failure.
+# Prints a FAIL line for each failure and exits 1, or one PASS line with the figures.
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
