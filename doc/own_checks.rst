@@ -1,5 +1,5 @@
-Own checks
-==========
+Dehradun-TDEC own checks
+========================
 
 The sign-off command judges function, timing, layout and the levels. A few
 targets of the specification fall outside it, and we check those with short
@@ -14,11 +14,16 @@ The first twelve checks read the placed views by default. ``CHECK_ENGINE_NETLIST
 at a later stage, with ``CHECK_ENGINE_STAGE`` and ``CHECK_TOP_STAGE`` naming
 the stage stamps that must be built first. With both stage variables empty
 the files are measured as they are. ``make signoff`` points them at the final
-stage of both levels, where all twelve passed on B4 and T5 (r07). Flat timing,
+stage of both levels, where all twelve passed on B4 and T5 (Whole sign-off
+from a clean checkout, Own checks on the routed layouts). Flat timing,
 the tree report and the Liberty check need both levels routed, and read the
-final stage of each (``FLAT_*``, ``TREE_STAGE`` and ``LIBERTY_STAGES`` point
-them elsewhere). The Liberty check also reads the top's hand-off views, and
-``make handoff`` runs the check of the hand-off constraints.
+final stage of each. The ``FLAT_*`` netlist and parasitics variables point
+flat timing, the port budgets and the Liberty check at other files, with
+``FLAT_STAGES`` and ``LIBERTY_STAGES`` naming the stamps that must be built
+first. The tree report always reads the top's final stage, and
+``TREE_STAGE`` names only its stamp. The Liberty check also reads the top's
+hand-off views, and ``make handoff`` runs the check of the hand-off
+constraints.
 
 Targets
 -------
@@ -58,7 +63,7 @@ line fails the target.
 Scan shift
 ----------
 
-``tests/scan_chains.py`` reads the flat netlist and follows each chain from
+``tests/scan_chains.py`` reads the gate-level netlists and follows each chain from
 ``scan_in[i]``: through buffers and inverters to the next scan flop's ``SCD``
 pin, from its ``Q`` to the next one, through the lockup latches, and through
 an engine instance by tracing that engine's own chain in its netlist. The
@@ -90,7 +95,7 @@ Control outputs after reset
 ---------------------------
 
 ``tests/reset_known_engine_tb.sv`` and ``tests/reset_known_top_tb.sv`` run on
-the RTL and on the placed netlists from an all-unknown state. They look at
+the RTL and on the netlists under test from an all-unknown state. They look at
 ``in_ready`` and ``out_valid`` (engine) and at ``cin_ready``, ``dout_valid``,
 ``dout_last``, ``ahb_hreadyout`` and ``ahb_hresp`` (top) 1 ns after every
 edge of either clock, from 2 ns after the resets first fall to the end of the
@@ -148,7 +153,7 @@ A placed DEF has no routed wires, so the routed-layer part has nothing to
 judge until routing, and the log says how many routed nets it saw. The
 engine's inside is left to the engine's own floorplan check.
 
-The bad inputs are two copies of the placed DEF. In the first ``u_engine1``
+The bad inputs are two copies of the top DEF under test. In the first ``u_engine1``
 is turned to R0 and moved 12 um east, and the check fails on its
 orientation, its place and the 72 um channel. In the second ``dout_valid``
 has a wire on TopMetal1, and the check fails on that net.
