@@ -75,12 +75,13 @@ header 1        [9:0] O1, [19:10] O2, [29:20] O3
 couple k        LLR memory word of couple k, as staged (bits 29:0)
 ==============  =====================================================
 
-The engine sends N/4 bytes per burst, as the specification's schedule gives
-them, and keeps ``in_ready`` as that schedule states. After ``rst_n`` rises,
-``in_ready`` stays low for at least two ``clk`` cycles (the synchronizer and
-the registered ready) and is high within eight in idle. After the last couple
-of a load it stays low until the decode has run its sixteen half-iterations,
-and it is high from the cycle after the first output byte is valid.
+The engine sends N/4 bytes per burst and keeps ``in_ready`` as the
+specification's schedule states (Dehradun-TDEC specification, Schedule). After
+``rst_n`` rises, ``in_ready`` stays low for at least two ``clk`` cycles (the
+synchronizer and the registered ready) and is high within eight in idle. After
+the last couple of a load it stays low until the decode has run its sixteen
+half-iterations, and it is high from the cycle after the first output byte is
+valid.
 
 Link rules
 ----------
@@ -170,10 +171,10 @@ descriptor before the last payload beat        the open burst is dropped (error 
 Throughput
 ----------
 
-``throughput_mbps`` is measured in steady state, as the specification's
-throughput section defines it: the 2N decoded bits of each burst whose status
-word leaves after the last status word of the first round of four bursts,
-divided by the time from that status word to the last one, at 104 MHz. The
-workload has at least three 1,024-couple bursts for each engine, offered as
-fast as ``cin_ready`` allows, with ``dout_ready`` high. The figure counted
-from the first input beat is printed too, for information.
+``throughput_mbps`` is measured in steady state, as the specification defines
+it (Dehradun-TDEC specification, Throughput): the 2N decoded bits of each
+burst whose status word leaves after the last status word of the first round
+of four bursts, divided by the time from that status word to the last one, at
+104 MHz. The workload has at least three 1,024-couple bursts for each engine,
+offered as fast as ``cin_ready`` allows, with ``dout_ready`` high. The figure
+counted from the first input beat is printed too, for information.

@@ -308,7 +308,7 @@ to first output byte accepted) for a 1,024-couple burst on an idle engine
 with ``out_ready`` held high. Its workload run measured a half-iteration of
 T + 2N + 12 cycles (D = 12) at commit d38083d, and 35,527 and 33,482 cycles
 for the two figures, which the engine's sign-off on layout B4 repeated
-(r05).
+(Engine sign-off).
 
 Top level
 ---------
@@ -537,7 +537,8 @@ so every read bus goes straight into a capture register at the macro's pin
 edge. The memories' input hold times reach 1.06 ns, so each address, data,
 mask and enable pin gets about one delay cell, about 250 pins in an engine.
 In layout B4 hold repair left 754 cells, 196 of them delay cells and the
-rest ``sg13g2_buf_1`` or ``_2``, 1.68% of the cell area (r03).
+rest ``sg13g2_buf_1`` or ``_2``, 1.68% of the cell area (Engine back end,
+Hold).
 
 Recursion loop
 ~~~~~~~~~~~~~~
@@ -589,8 +590,8 @@ held low in func mode and has no timed path.
   ports give the tester the same 25%, so the spine's buffers come on top of
   it. The lockup latches take up the difference, since an input latch opens
   and an output latch launches half a period after the rising edge. Flat
-  timing judges these paths through the latches (Own checks, Flat timing
-  across both levels), and they pass.
+  timing judges these paths through the latches (Dehradun-TDEC own checks,
+  Flat timing across both levels), and they pass.
 * The top's own ports keep at least +2.376 ns (``dout_ready``, slow).
 
 .. include:: generated/port_budgets.rst
@@ -598,7 +599,8 @@ held low in func mode and has no timed path.
 Floorplan and clocking
 ----------------------
 
-The die is 3,460.32 um by 3,522.96 um in layout T5 (r07), that is two
+The die is 3,460.32 um by 3,522.96 um in layout T5 (Whole sign-off from a
+clean checkout), that is two
 engine widths and the channel across and two engine heights and the spine
 up, each rounded up to whole sites and rows. Four engines sit 2 x 2 around
 a cross-shaped spine: a 440 um horizontal spine across the middle (y from
@@ -634,9 +636,10 @@ instance        origin (um)         orientation   port edge
 * Pins: ``cin_*`` on the west edge within the spine, ``dout_*`` on the east
   edge within the spine, clocks, resets and ``ahb_*`` on the south edge at the
   channel mouth, scan on the north edge.
-* Layers: engines route on Metal1 to Metal5 with their grid on Metal5 and
-  TopMetal1 (supply pins on TopMetal1). The top routes signals on Metal1 to
-  Metal5, adds TopMetal1 for the clock, and keeps TopMetal2 for power.
+* Layers: engines route signals on Metal2 to Metal5, over Metal1 rails, with
+  their grid's straps on Metal5 and TopMetal1 (supply pins on TopMetal1). The
+  top routes signals on Metal1 to Metal5, adds TopMetal1 for the clock, and
+  keeps TopMetal2 for power.
 * Clock: an H-tree on Metal5 and TopMetal1 from ``clk`` on the south edge up
   the south channel to the spine centre, along the spine, then 220 um north
   and south to the four engine clock pins, with a fifth tap for the spine.
@@ -648,7 +651,8 @@ instance        origin (um)         orientation   port edge
 * Power: static drop of 3% per rail, 1.5% inside an engine and 1.5% at the
   top. The top is fed at both ends of every TopMetal2 strap, on the west and
   east edges. An engine is fed where those straps cross its TopMetal1 supply
-  pins, 420 VDD and 448 VSS points in layout T5 (r07).
+  pins, 420 VDD and 448 VSS points in layout T5 (Whole sign-off from a clean
+  checkout).
 * Engine links: valid and data leave the sender's registers, and ready
   leaves a register at the receiver. The sender uses the ready it receives
   unregistered to advance its output register (Dehradun-TDEC design review,
@@ -660,11 +664,11 @@ Scan and test
 -------------
 
 Each engine has two chains on its scan ports, stitched by location after
-global placement (r02), with a lockup latch at each end. The top has two
-chains of its own in the ``clk`` domain and one in the ``hclk`` domain, and
-eight chains through the engines (``scan_in[2e+c]`` into chain c of engine
-e). Chains never mix clocks. Clock gates (``sg13g2_slgcp_1`` behind a
-wrapper) are enabled by ``scan_en``.
+global placement (Placement of both levels), with a lockup latch at each end.
+The top has two chains of its own in the ``clk`` domain and one in the
+``hclk`` domain, and eight chains through the engines (``scan_in[2e+c]`` into
+chain c of engine e). Chains never mix clocks. Clock gates (``sg13g2_slgcp_1``
+behind a wrapper) are enabled by ``scan_en``.
 
 RTL freeze
 ----------
@@ -677,7 +681,8 @@ under ``rtl/`` stays as at that commit. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit message and
 in the design review, and goes through the whole sign-off of both levels
 again. The whole sign-off of both levels passed again from a clean checkout
-of commit 3aa0e86, on layouts B4 and T5, with the RTL unchanged (r07).
+of commit 3aa0e86, on layouts B4 and T5, with the RTL unchanged (Whole
+sign-off from a clean checkout).
 
 Open items
 ----------

@@ -115,13 +115,14 @@ Limits of these tests
   dispatcher sends a whole burst, so the dispatcher's skid path is reached
   only through its own reset cases.
 * The scan shift simulation through every chain, the four-state check that
-  no control output is unknown after reset, and the layout figures are the
-  project's own checks, described in the Dehradun-TDEC own checks notes.
-  CI runs them on the placed layouts, and ``make signoff`` runs them on the
-  routed layouts. Their twelve targets, bad inputs included, passed on the
-  routed engine B4 and top T5 at commit 3aa0e86 (r07).
+  no control output is unknown after reset, the top floorplan check and the
+  layout figures are the project's own checks, described in Dehradun-TDEC
+  own checks. CI runs them on the placed layouts, and ``make signoff`` runs
+  them on the routed layouts. Their twelve targets, bad inputs included,
+  passed on the routed engine B4 and top T5 at commit 3aa0e86 (Whole sign-off
+  from a clean checkout, Own checks on the routed layouts).
 * Gate-level runs of the testbenches are the sign-off command's gatesim
   check, which runs them on the synthesized and the final netlists. It
-  passed on the engine's layout B4 (r05) and the top's layout T4 (r06), and
-  again on B4 and T5 in the whole sign-off of both levels at commit 3aa0e86
-  (r07).
+  passed on the engine's layout B4 (Engine sign-off) and the top's layout T4
+  (Top sign-off), and again on B4 and T5 in the whole sign-off of both levels
+  at commit 3aa0e86 (Whole sign-off from a clean checkout).
