@@ -8,9 +8,9 @@ come in on the south edge, and the test controller reaches the scan ports on
 the north edge. The block holds four copies of the hardened engine
 ``tdec_engine``, the spine logic with its two staging buffers, and a supply
 grid that ends in TopMetal2 straps. These notes give what the chip needs to
-know beyond the GDS, the DEF, the netlist and the parasitics. The ports'
-function is in the Dehradun-TDEC interface and the behaviour in the
-Dehradun-TDEC specification.
+know beyond the views that ``make handoff`` writes (Hand-off views) and the
+final DEF. The ports' function is in the Dehradun-TDEC interface and the
+behaviour in the Dehradun-TDEC specification.
 
 The figures come from the run below unless a table names another, and
 every table names its run. The tables will be renewed after the next
@@ -46,8 +46,8 @@ Pins
 Every signal pin of ``tdec`` lies on the die edge, 0.30 um wide and 1.00 um
 deep. Neighbouring pins are one track apart on alternate layers, so each
 layer holds a pin on every second track: 0.96 um apart on the south and
-north edges and 0.84 um apart on the west and east edges. The DEF gives the
-place of every pin.
+north edges and 0.84 um apart on the west and east edges. The final DEF and
+the LEF abstract give the place of every pin.
 
 .. list-table:: Pins of ``tdec`` (final DEF of T5, r07)
    :header-rows: 1
@@ -124,7 +124,8 @@ TopMetal2           the supply straps across the whole die, which are the
 
 The spine's rows run to the west and east edges of the die. In T3's GDS the
 n-well of the cells in the first column reached 0.24 um west of the die
-(r04), and the east edge was not measured. DRC of the block passes (r07),
+(Top back end, Not checked), and the east edge was not measured. DRC of the
+block passes (Whole sign-off from a clean checkout),
 but the chip must keep its own wells and cells far enough from both edges to
 meet the kit's well spacing rules.
 
@@ -479,28 +480,29 @@ give its link ports 55% and its scan ports 25% of the period.
 Fill and density
 ----------------
 
-Fill is drawn at block level. Each level fills its own GDS, and the chip
-must not add fill over the block. Layouts B4 and T5 have filler cells but no
-drawn fill, and a density trial on B4's GDS failed on minimum density as a
-layout without fill must (r07). The densities of the filled block are to be
-completed from the fill run:
-
-* Activ: to be completed from the fill run
-* GatPoly: to be completed from the fill run
-* Metal1 to Metal5: to be completed from the fill run
-* TopMetal1: to be completed from the fill run
-* TopMetal2: to be completed from the fill run
+Fill is to be drawn at block level, so each level will fill its own GDS and
+the chip must not add fill over the block. No fill step exists yet. Layouts B4
+and T5 have filler cells but no drawn fill, and a density trial on B4's GDS
+failed on minimum density as a layout without fill must (Whole sign-off from a
+clean checkout, Not run). Since commit ef84607 the flow fills the rows with
+decap cells ahead of detailed routing, which adds Activ and Metal1 but draws
+no metal fill, and no run record yet gives the densities of a layout built
+that way. The densities of the filled block on Activ, GatPoly, Metal1 to
+Metal5, TopMetal1 and TopMetal2 will be given here once a fill run exists.
 
 Open items
 ----------
 
-Both levels passed their whole sign-off (r07). These points lie outside it
-or are open:
+Both levels passed their whole sign-off (Whole sign-off from a clean
+checkout). These points lie outside it or are open:
 
 * Fill and the kit's density rules, as above. The sign-off configuration
   leaves out the kit's extra DRC rules as well.
-* The flow writes no abstract and no timing view of ``tdec``, so the chip
-  works from the DEF, the netlist, the parasitics and the GDS.
+* The hand-off gives one nominal extraction of each level for every corner,
+  where the sign-off command scales its capacitance for max and min RC
+  (Hand-off views, Notes). Of the top's timing views, only the slow and the
+  fast one are compared with flat timing (Dehradun-TDEC own checks, Liberty
+  against flat timing).
 * The drop along the TopMetal2 straps from their ends has not been
   analysed, and the drop over both levels is a sum of two runs.
 * The A and B exchange convention and the permutation formula are open until
@@ -508,7 +510,7 @@ or are open:
   specification, Open items). A mismatch would fail every burst from a real
   demodulator.
 * The stricter antenna deck of the sign-off command's closing notes ran on
-  T3's GDS only (r04), not on T5.
+  T3's GDS only (Top back end, Routing), not on T5.
 * Flat timing does not judge crosstalk, IR drop on delay, or the insertion
   and skew of ``hclk``.
 * Capture in test mode and the transitions of ``scan_en`` are not timed.
