@@ -15,12 +15,13 @@ buffers.
 **Both levels are signed off.** `make signoff` in a clean checkout of
 commit 3aa0e86 rebuilt both levels to GDS and gave SIGNOFF PASS for the
 engine (layout B4) and for the top (layout T5, the four engines as hardened
-blocks), and every own check passed on the routed layouts, flat timing
-across both levels and the tree report among them
-([r07](runs/r07_clean_signoff.rst)). The RTL is frozen at commit 66ee934
-(specification, RTL freeze): a later RTL change needs a reason from a
-report, a review or a failing test. [signoff/pending](signoff/pending) is
-empty.
+blocks), and every own check of that commit passed on the routed layouts,
+flat timing across both levels and the tree report among them
+([Whole sign-off from a clean checkout](runs/r07_clean_signoff.rst)). The
+RTL is frozen at commit 66ee934 (Dehradun-TDEC specification, RTL freeze),
+and a later RTL change needs a reason from a report, a review or a failing
+test. [signoff/pending](signoff/pending) holds one accepted failure, the
+top's outline aspect goal (see below).
 
 ## Targets and results
 
@@ -53,29 +54,36 @@ empty.
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every sign-off failure that
-is accepted as open, with its figure, and is empty.
+is accepted as open, with its figure.
 
 Not run or not met, with their reasons:
 
 - The kit's extra DRC rules and its density rules are not part of the
   sign-off configuration (the extra rules are left out at this size, as at
   a release), and no metal fill is drawn. A trial with density added failed
-  on B4 at minimum density on Activ, Metal1 to Metal5 and TopMetal1 (r07):
-  a fill step is open at both levels.
-- The cell count is about 109,700 at synthesis against the plan's 78,000
-  (`WAVEFORM_ENTRIES` = 8, the size nearest the plan; every accepted size
-  is above it, see r01), although the engine's area matches the plan.
+  on B4 at minimum density on Activ, Metal1 to Metal5 and TopMetal1 (Whole
+  sign-off from a clean checkout, Not run), so a fill step is open at both
+  levels.
+- The cell count is about 109,700 at synthesis against the plan's 78,000,
+  although the engine's area matches the plan. `WAVEFORM_ENTRIES` is 8, the
+  accepted size nearest the plan, and every accepted size is above it
+  (First synthesis and table size).
 - The drop of both levels together is a sum of two runs, not one analysis
   of both grids.
 - The extraction rules hold one nominal corner, so the hand-off gives one
   extraction of each level for every corner, where the sign-off command
-  scales its capacitance for max and min RC (Hand-off views, notes).
+  scales its capacitance for max and min RC (Hand-off views, Notes).
 - The tree report composes each engine's own arrivals with its tap, and
   reads the engines' mean 0.03 ns earlier than flat timing at the slow
   corner; flat timing is the measure.
+- The locked outline aspect goal of the top divides two figures that no
+  check of a block run measures, so it errors on every run and stands in
+  signoff/pending as accepted. The ratio that it would judge, read from the
+  final DEF, lies inside its bound (Dehradun-TDEC integration notes,
+  Outline).
 - The A and B exchange convention and the permutation formula are an open
-  item of the specification (Permutation, Open items). We assume that the
-  second encoder's couple j is natural couple
+  item of the specification (Dehradun-TDEC specification, Permutation and
+  Open items). We assume that the second encoder's couple j is natural couple
   pi(j) = (P j + Q(j mod 4) + 3) mod N, with the offsets Q(r) of that
   section, and that A and B are exchanged in the couples of even natural
   index. If the DVB-RCS2 lower-layers standard differs in either, every
@@ -89,13 +97,13 @@ Not run or not met, with their reasons:
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the algorithm bit for bit, the engine schedule, the top level, clocks and resets, sizes and margins, floorplan and clocking.
-- [doc/interface.rst](doc/interface.rst): ports, link rules, AHB registers and the outcome wherever requests meet.
-- [doc/design_review.rst](doc/design_review.rst): the faults found in the plan, their fixes and the tests that cover them.
-- [doc/verification.rst](doc/verification.rst): the testbenches, their runs and what they check.
-- [doc/own_checks.rst](doc/own_checks.rst): the project's own checks beside the sign-off command, their limits and the bad inputs they fail on.
-- [doc/integration.rst](doc/integration.rst): the subsystem as a hardened block of the chip, with its outline, pins, layers, supply, clocks, resets, scan, constraints and open items.
-- [doc/handoff_manifest.rst](doc/handoff_manifest.rst): the views that chip integration receives from `make handoff`, with their sizes and hashes (generated).
+- [Dehradun-TDEC specification](doc/specification.rst): the algorithm bit for bit, the engine schedule, the top level, clocks and resets, sizes and margins, floorplan and clocking.
+- [Dehradun-TDEC interface](doc/interface.rst): ports, link rules, AHB registers and the outcome wherever requests meet.
+- [Dehradun-TDEC design review](doc/design_review.rst): the faults found in the plan, their fixes and the tests that cover them.
+- [Dehradun-TDEC verification](doc/verification.rst): the testbenches, their runs and what they check.
+- [Dehradun-TDEC own checks](doc/own_checks.rst): the project's own checks beside the sign-off command, their limits and the bad inputs they fail on.
+- [Dehradun-TDEC integration notes](doc/integration.rst): the subsystem as a hardened block of the chip, with its outline, pins, layers, supply, clocks, resets, scan, constraints and open items.
+- [Hand-off views](doc/handoff_manifest.rst): the views that chip integration receives from `make handoff`, with their sizes and hashes, a generated file that `make handoff` writes as `build/handoff/MANIFEST.rst` and that is committed as a copy of it.
 
 ## Building and testing
 
@@ -114,7 +122,8 @@ of the top's Liberty views against flat timing (`make routed-checks`), each
 own check with its bad inputs.
 `make signoff`, outside CI, rebuilds both levels to GDS and runs the whole
 sign-off of the engine, then of the top, and the project's own checks on the
-routed layouts; in a clean checkout it took 44 minutes on 4 threads (r07).
+routed layouts; in a clean checkout it took 44 minutes on 4 threads (Whole
+sign-off from a clean checkout).
 `make handoff` builds both levels through their final stages and writes
 what chip integration receives into `build/handoff`: for each level the
 GDS, a LEF abstract, Liberty views at the slow, typical and fast corners,
@@ -123,12 +132,19 @@ every value resolved, each constraints file checked to read on its own, and
 a manifest with sizes and hashes. Beyond the final stages it took 15 s at
 commit 2ab260e. `make bench` runs every testbench run in the simulator, `make engine-place`
 and `make top-def` take each level through placement, and `make pictures`
-draws both levels.
+draws both placed levels.
 
-Required tools, all installed on the build machine: the sign-off command
-`signoff`, which judges the design (only its SIGNOFF PASS counts as signed
-off); the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), where every tool-specific command and
-version lives; OpenROAD for pictures and Verilator, which the sign-off
-command uses for the testbenches. The IHP SG13G2 kit is read in place from
-`$PDK_ROOT`.
+Required tools, all installed on the build machine:
+
+- the sign-off command `signoff`, which judges the design, and only its
+  SIGNOFF PASS counts as signed off
+- the synthesis, layout, simulation and equivalence tools named in
+  [tools/README.rst](tools/README.rst), where every tool-specific command
+  and version lives
+- KLayout, which streams each level's GDS and merges the kit's layouts and
+  the engine's GDS into it
+- OpenROAD, for the pictures
+- Verilator, which the sign-off command uses for the testbenches
+- Python 3, for the own checks' scripts and the hand-off manifest
+
+The IHP SG13G2 kit is read in place from `$PDK_ROOT`.
