@@ -199,4 +199,4 @@ Later runs took up three of these. Flat timing on layout T5 measured
 0.101 ns of skew over both levels at the slow corner. With the points where
 the top's straps cross its pins as sources, the engine's drop is 0.048%. A
 density trial on B4's GDS failed on minimum density, as a layout without
-fill must. All three are in r07.
+fill must. All three are recorded in Whole sign-off from a clean checkout.

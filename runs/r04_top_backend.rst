@@ -219,8 +219,10 @@ Not checked
 
 Later runs took up most of these. The whole sign-off of the top, with DRC on
 the kit's main rules, LVS, IR drop and the checks of the final netlist
-against the RTL, passed on T4 (r06) and on T5 (r07). Flat timing across both
+against the RTL, passed on T4 (Top sign-off) and on T5 (Whole sign-off from a
+clean checkout). Flat timing across both
 levels ran on T5, and since 7649606 the engine's arrivals from its clk pin
-are written in the session that writes each corner's timing view (r07). The n-well
+are written in the session that writes each corner's timing view (Whole
+sign-off from a clean checkout, What changed since T4). The n-well
 beyond the die's edge breaks no rule inside the block, and its distance to
 the chip's own cells is left to the chip.

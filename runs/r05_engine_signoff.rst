@@ -37,4 +37,5 @@ of the engine, so its static drop of 0.047% is a lower bound until the top
 gives the points where its TopMetal2 straps feed those pins.
 
 The top's layout T5 gave those points, 420 for VDD and 448 for VSS, and with
-them the drop is 0.048% (0.572 mV), as r07 records.
+them the drop is 0.048% (0.572 mV), as recorded in Whole sign-off from a
+clean checkout.

@@ -71,4 +71,4 @@ pins as ideal sources, so the two levels' figures are not yet combined.
 Flat timing across both levels then passed on T5, and the engine's drop was
 taken again with the top's crossing points as its sources. The two levels'
 drops add up to at most 0.084%, a sum of two runs rather than one analysis
-of both grids (r07).
+of both grids (Whole sign-off from a clean checkout).

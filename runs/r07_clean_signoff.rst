@@ -42,7 +42,8 @@ Engine (B4)
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS tdec_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-Setup +0.906 ns and hold +0.082 ns, skew 0.091 ns, 56.6 mW, as in r05.
+Setup +0.906 ns and hold +0.082 ns, skew 0.091 ns, 56.6 mW, as recorded in Engine
+sign-off.
 Static drop 0.048% (0.572 mV) with the real feed points.
 
 Top (T5)
@@ -143,7 +144,7 @@ The same global rule failed on Metal2 to Metal5, and the window rule on
 Metal1 (5 windows) and Metal2 to Metal5 (12 each). A fill step for Activ,
 GatPoly, Metal1 to Metal5 and the top metals is open at both levels. The
 stricter antenna deck of the sign-off command's closing notes ran on T3's
-GDS only (r04).
+GDS only (Top back end, Routing).
 
 .. image:: pictures/tdec_routed_t5.png
    :width: 60%
