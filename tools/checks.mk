@@ -2,8 +2,8 @@ ifndef CHECKS_MK
 CHECKS_MK := 1
 
 # OWN CHECKS
-# The commands of the project's own checks, for tests/tests.mk, with KIT_REF and SRAM_DIR of
-# flow/common.mk.
+# The commands of the project's own checks, for tests/tests.mk and the hand-off constraints check
+# of flow/handoff/handoff.mk, with KIT_REF and SRAM_DIR of flow/common.mk.
 #
 #   $(call netlist_simulate,TOP,FILES,PLUSARGS)
 #     Four-state simulation of gate-level netlists with the kit's cell models, the kit's SRAM

@@ -2,9 +2,12 @@ ifndef TOOLS_MK
 TOOLS_MK := 1
 
 # TOOL INTERFACE
-# Every command of the team's four tools stands in this file. Make files
-# elsewhere use only the variables and functions below, run from the
-# repository root, with THREADS and the kit's file lists of flow/common.mk.
+# Every command of the team's four tools stands in this folder: the flows'
+# commands here, the own checks' in checks.mk, the testbench runs in
+# simulate.mk and the recursion unit's run in recursion_unit.mk. Make files
+# elsewhere use only the variables and functions below and those of
+# checks.mk and simulate.mk, run from the repository root, with THREADS and
+# the kit's file lists of flow/common.mk.
 #
 #   $(call synthesize,TOP,FILES,SDC,OUT,BLACKBOXES,LIBERTY,LEF)
 #     Synthesis with tools/synth.tcl. LIBERTY lists the cell library first,
