@@ -16,6 +16,11 @@ stage           make target           what it does
 ``12_gds``      ``engine-gds``        GDS merged with the kit's cell and SRAM layouts
 ==============  ====================  =============================================
 
+The table gives the stages as B4 was built. Since commit ef84607 the rows
+are filled in ``10_route``, ahead of detailed routing and with decap cells
+wherever they fit, so that the router sees their Metal1. No run record
+covers a layout built that way.
+
 ``make engine-views`` writes the views from the final stage once it has been
 built, and from placement otherwise, so CI keeps its quick placed views
 (``engine-views-placed`` and ``engine-views-final`` pick one).

@@ -18,6 +18,12 @@ stage           make target           what it does
 ``12_gds``      ``top-gds``           GDS merged with the kit's layouts and the engine
 ==============  ====================  ===============================================
 
+The table gives the stages as T5 was built. Since commit ef84607 the rows
+are filled in ``10_route``, ahead of detailed routing and with decap cells
+wherever they fit, and since 5b768a5 the collector's output and skid
+registers are held at the spine's east end. No run record covers a layout
+built that way.
+
 ``make top-picture-final`` draws the final DEF. Run from the root
 ``Makefile``, these targets first bring the engine's stages up to date, so
 while the engine is still changing we build the top alone with
