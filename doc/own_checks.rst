@@ -4,10 +4,12 @@ Dehradun-TDEC own checks
 The sign-off command judges function, timing, layout and the levels. A few
 targets of the specification fall outside it, and we check those with short
 scripts of our own: the scan shift through every chain, the state of the
-control outputs after reset, the top floorplan, the layout figures that
-no sign-off check measures, and the views that chip integration receives. Each script prints a PASS or FAIL line with its
-figure, and each has a bad-input target that runs it on a broken copy and
-passes only when the script fails there with the expected line.
+control outputs after reset, the top floorplan, the layout figures that no
+sign-off check measures, timing and the clock tree over both levels at once,
+and the views that chip integration receives. Each script prints a PASS or
+FAIL line with its figure, and each has a bad-input target that runs it on a
+broken copy and passes only when the script fails there with the expected
+line.
 
 The first twelve checks read the placed views by default. ``CHECK_ENGINE_NETLIST``,
 ``CHECK_ENGINE_DEF``, ``CHECK_TOP_NETLIST`` and ``CHECK_TOP_DEF`` point them
