@@ -16,6 +16,11 @@ stage           make target           what it does
 ``12_gds``      ``engine-gds``        GDS merged with the kit's cell and SRAM layouts
 ==============  ====================  =============================================
 
+The table gives the stages as B4 was built. Since commit ef84607 the rows
+are filled in ``10_route``, ahead of detailed routing and with decap cells
+wherever they fit, so that the router sees their Metal1. No run record
+covers a layout built that way.
+
 ``make engine-views`` writes the views from the final stage once it has been
 built, and from placement otherwise, so CI keeps its quick placed views
 (``engine-views-placed`` and ``engine-views-final`` pick one).
@@ -199,4 +204,4 @@ Later runs took up three of these. Flat timing on layout T5 measured
 0.101 ns of skew over both levels at the slow corner. With the points where
 the top's straps cross its pins as sources, the engine's drop is 0.048%. A
 density trial on B4's GDS failed on minimum density, as a layout without
-fill must. All three are in r07.
+fill must. All three are recorded in Whole sign-off from a clean checkout.

@@ -18,6 +18,12 @@ stage           make target           what it does
 ``12_gds``      ``top-gds``           GDS merged with the kit's layouts and the engine
 ==============  ====================  ===============================================
 
+The table gives the stages as T5 was built. Since commit ef84607 the rows
+are filled in ``10_route``, ahead of detailed routing and with decap cells
+wherever they fit, and since 5b768a5 the collector's output and skid
+registers are held at the spine's east end. No run record covers a layout
+built that way.
+
 ``make top-picture-final`` draws the final DEF. Run from the root
 ``Makefile``, these targets first bring the engine's stages up to date, so
 while the engine is still changing we build the top alone with
@@ -219,8 +225,10 @@ Not checked
 
 Later runs took up most of these. The whole sign-off of the top, with DRC on
 the kit's main rules, LVS, IR drop and the checks of the final netlist
-against the RTL, passed on T4 (r06) and on T5 (r07). Flat timing across both
+against the RTL, passed on T4 (Top sign-off) and on T5 (Whole sign-off from a
+clean checkout). Flat timing across both
 levels ran on T5, and since 7649606 the engine's arrivals from its clk pin
-are written in the session that writes each corner's timing view (r07). The n-well
+are written in the session that writes each corner's timing view (Whole
+sign-off from a clean checkout, What changed since T4). The n-well
 beyond the die's edge breaks no rule inside the block, and its distance to
 the chip's own cells is left to the chip.
