@@ -30,7 +30,7 @@ set_max_fanout 8 [current_design]
 # Every port delay below counts from the mean clock arrival at the registers of its clock.
 # at_mean_arrival gives the clock pin of the register nearest that mean as the reference pin once
 # the tree is built, and the clock's ideal edge before it. The hand-off constraints are written
-# with that pin resolved, so they need neither this file nor the helper that it sources.
+# with that pin resolved, so they need neither this file nor the sign-off procedures that it sources.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set hclk_outside [at_mean_arrival hclk]

@@ -1,4 +1,5 @@
-# Writes worst and total slack, utilization and the ten worst setup paths.
+# Writes worst and total slack, the areas and utilization, the reset bound and the worst setup and
+# hold endpoints and paths.
 proc report_placed_timing {file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

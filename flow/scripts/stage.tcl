@@ -1,5 +1,5 @@
-# Procedures that the engine's and the top's stage scripts share. Each level's
-# load.tcl sources this file after its own config.tcl.
+# Procedures that the engine's and the top's stage scripts and the flat-timing checks share. Each
+# level's load.tcl sources this file after its own config.tcl, and flow/checks/flat_design.tcl sources it too.
 
 # READING AND WRITING STAGES
 # Reads the technology, the cells and the level's macros, with the Liberty
