@@ -578,21 +578,24 @@ mean, so flat timing's slack on the top's own ports is lower than the table
 shows by about that much. On ``ahb_haddr[6]``, for example, flat timing at
 commit b2e5575 gives +6.461 ns and the table +6.574 ns.
 
-The tables below are from ``make port-budgets`` at commit fc62379 on layouts
-B4 and T5, in func mode. Shift mode (40 ns) was not measured. ``scan_en`` is
-held low in func mode and has no timed path.
+The tables below are from ``make port-budgets`` on layouts B5 and T6 (the
+layouts of commit 1cd09bc, with decap rows, the output stage at the spine's
+east end and the mirrored strap grid), in func mode. Shift mode (40 ns) was
+not measured. ``scan_en`` is held low in func mode and has no timed path.
 
-* Every link group keeps its budget. The least slack is +1.159 ns at the
-  slow corner, from ``in_ready`` of ``u_engine0`` through the buffer chain
-  that enables the dispatcher's ``engine_in_data`` registers.
-* The scan groups are over budget at every instance, by up to 1.220 ns
-  (inputs) and 0.773 ns (outputs) at the slow corner. The top's own scan
+* Every link group keeps its budget. The least slack is +1.736 ns at the
+  slow corner, from ``in_ready`` of ``u_engine3`` to the dispatcher's
+  ``engine_in_data`` registers.
+* The scan groups are over budget at every instance, by up to 1.334 ns
+  (inputs) and 0.731 ns (outputs) at the slow corner. The top's own scan
   ports give the tester the same 25%, so the spine's buffers come on top of
   it. The lockup latches take up the difference, since an input latch opens
   and an output latch launches half a period after the rising edge. Flat
   timing judges these paths through the latches (Dehradun-TDEC own checks,
   Flat timing across both levels), and they pass.
-* The top's own ports keep at least +2.376 ns (``dout_ready``, slow).
+* The top's own ports keep at least +1.048 ns (``dout_ready`` into the
+  output stage at the east end, slow), which carries a hold pad because the
+  register sits at the pin.
 
 .. include:: generated/port_budgets.rst
 
