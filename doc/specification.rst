@@ -584,8 +584,8 @@ east end and the mirrored strap grid), in func mode. Shift mode (40 ns) was
 not measured. ``scan_en`` is held low in func mode and has no timed path.
 
 * Every link group keeps its budget. The least slack is +1.736 ns at the
-  slow corner, from ``in_ready`` of ``u_engine3`` to the dispatcher's
-  ``engine_in_data`` registers.
+  slow corner, at ``in_ready`` of ``u_engine3``, which the dispatcher uses
+  unregistered to advance its output register.
 * The scan groups are over budget at every instance, by up to 1.334 ns
   (inputs) and 0.731 ns (outputs) at the slow corner. The top's own scan
   ports give the tester the same 25%, so the spine's buffers come on top of
