@@ -82,15 +82,34 @@ $(ENGINE_DIR)/11_final.stamp: $(ENGINE_DIR)/10_route.stamp FORCE
 	  $(ENGINE_ROUTE_ENV) EXTRACTION_RULES=$(EXTRACTION_RULES) $(LAYOUT) $(ENGINE_FLOW)/finish.tcl)
 
 # GDS
-# KLayout streams the final DEF and merges the kit's cell and memory layouts.
+# KLayout streams the final DEF and merges the kit's cell and memory layouts. Fill is then
+# added to the GDS alone, in the engine's top cell, so the database, the DEF and the
+# parasitics stay as routed.
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 ENGINE_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(ENGINE_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+ENGINE_UNFILLED := $(ENGINE_DIR)/$(ENGINE)_unfilled.gds
+ENGINE_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+# The engine draws no TopMetal2, and the density deck asks 25% of it. Its TopMetal2 fill lies in
+# bands where the top's straps cross it: 10 um straps every 50 um, at y = 20 um and on from the
+# bottom of a south engine and, mirrored, at y = 0 um and on in a north one (the top's supply strap
+# width and pitch, the pair's offset, and the north engines at y = 1,980 um). The top's fill stage
+# fails if a band no longer lies under a strap or clear of them.
+ENGINE_STRAP_BANDS := 50 10 0 20
 
 $(ENGINE_DIR)/12_gds.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
-	$(call run_stage,$@,$< flow/scripts/gds.py $(ENGINE_LEFS) $(ENGINE_GDS_CELLS),$(ENGINE_DIR)/$(ENGINE).gds,\
+	$(call run_stage,$@,$< flow/scripts/gds.py $(ENGINE_LEFS) $(ENGINE_GDS_CELLS),$(ENGINE_UNFILLED),\
 	  env GDS_TECH=$(KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(KLAYOUT_TECH)/sg13g2.map GDS_LEFS='$(ENGINE_LEFS)' \
 	  GDS_CELLS='$(ENGINE_GDS_CELLS)' GDS_DEF=$(ENGINE_DIR)/11_final.def GDS_TOP=$(ENGINE) \
-	  GDS_OUT=$(ENGINE_DIR)/$(ENGINE).gds klayout -b -r flow/scripts/gds.py && test -s $(ENGINE_DIR)/$(ENGINE).gds)
+	  GDS_OUT=$(ENGINE_UNFILLED) klayout -b -r flow/scripts/gds.py && test -s $(ENGINE_UNFILLED))
+
+$(ENGINE_DIR)/13_fill.stamp: $(ENGINE_DIR)/12_gds.stamp FORCE
+	$(call run_stage,$@,$< flow/scripts/fill.py $(ENGINE_UNFILLED) $(ENGINE_DIR)/11_final.def,\
+	  $(ENGINE_DIR)/$(ENGINE).gds $(ENGINE_DIR)/reports/13_fill_density.txt,\
+	  env FILL_IN=$(ENGINE_UNFILLED) FILL_OUT=$(ENGINE_DIR)/$(ENGINE).gds FILL_TOP=$(ENGINE) \
+	  FILL_DEF=$(ENGINE_DIR)/11_final.def FILL_MACROS='$(ENGINE_MACROS)' FILL_LAYERS='$(ENGINE_FILL_LAYERS)' \
+	  FILL_STRAP_LAYER=TopMetal2 FILL_STRAPS='$(ENGINE_STRAP_BANDS)' \
+	  FILL_REPORT=$(ENGINE_DIR)/reports/13_fill_density.txt FILL_THREADS=$(THREADS) \
+	  klayout -b -r flow/scripts/fill.py && test -s $(ENGINE_DIR)/$(ENGINE).gds)
 
 # VIEWS
 # The top reads the engine's LEF and one Liberty view per corner from views/,
@@ -168,7 +187,7 @@ $(ENGINE_DIR)/checks/floorplan_bad.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
 # an include.
 .PHONY: engine-synth engine-floorplan engine-scan engine-grid engine-global engine-stitch engine-place engine-views
 .PHONY: engine-checks engine-equivalence engine-equivalence-final engine-floorplan-check engine-ci
-.PHONY: engine-cts engine-groute engine-route engine-final engine-gds engine-views-placed engine-views-final engine-picture-final
+.PHONY: engine-cts engine-groute engine-route engine-final engine-unfilled engine-gds engine-views-placed engine-views-final engine-picture-final
 engine-synth: $(ENGINE_DIR)/1_synth.stamp
 engine-floorplan: $(ENGINE_DIR)/2_floorplan.stamp
 engine-scan: $(ENGINE_DIR)/3_scan.stamp
@@ -180,7 +199,8 @@ engine-cts: $(ENGINE_DIR)/8_cts.stamp
 engine-groute: $(ENGINE_DIR)/9_groute.stamp
 engine-route: $(ENGINE_DIR)/10_route.stamp
 engine-final: $(ENGINE_DIR)/11_final.stamp
-engine-gds: $(ENGINE_DIR)/12_gds.stamp
+engine-unfilled: $(ENGINE_DIR)/12_gds.stamp
+engine-gds: $(ENGINE_DIR)/13_fill.stamp
 engine-views: $(ENGINE_VIEWS)
 engine-views-placed:
 	$(MAKE) --no-print-directory engine-views ENGINE_VIEW_STAGE=7_placed

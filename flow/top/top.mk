@@ -88,16 +88,29 @@ $(TOP_DIR)/11_final.stamp: $(TOP_DIR)/10_route.stamp FORCE
 	  $(TOP_ROUTE_ENV) EXTRACTION_RULES=$(TOP_EXTRACTION_RULES) $(LAYOUT) $(TOP_FLOW)/finish.tcl)
 
 # GDS
-# KLayout streams the final DEF and merges the kit's cell and memory layouts and the engine's GDS.
+# KLayout streams the final DEF and merges the kit's cell and memory layouts and the engine's
+# filled GDS. The top's own fill goes around the engines on every layer and over them on
+# TopMetal2 alone, because each engine carries its own fill below.
 TOP_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 ENGINE_GDS ?= build/tdec_engine/tdec_engine.gds
 TOP_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+TOP_UNFILLED := $(TOP_DIR)/$(TOP)_unfilled.gds
+TOP_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 
 $(TOP_DIR)/12_gds.stamp: $(TOP_DIR)/11_final.stamp FORCE
-	$(call run_stage,$@,$< flow/scripts/gds.py $(TOP_LEFS) $(TOP_GDS_CELLS) $(ENGINE_GDS),$(TOP_DIR)/$(TOP).gds,\
+	$(call run_stage,$@,$< flow/scripts/gds.py $(TOP_LEFS) $(TOP_GDS_CELLS) $(ENGINE_GDS),$(TOP_UNFILLED),\
 	  env GDS_TECH=$(TOP_KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(TOP_KLAYOUT_TECH)/sg13g2.map GDS_LEFS='$(abspath $(TOP_LEFS))' \
 	  GDS_CELLS='$(TOP_GDS_CELLS)' GDS_BLOCKS='$(abspath $(ENGINE_GDS))' GDS_DEF=$(TOP_DIR)/$(TOP)_final.def GDS_TOP=$(TOP) \
-	  GDS_OUT=$(TOP_DIR)/$(TOP).gds klayout -b -r flow/scripts/gds.py && test -s $(TOP_DIR)/$(TOP).gds)
+	  GDS_OUT=$(TOP_UNFILLED) klayout -b -r flow/scripts/gds.py && test -s $(TOP_UNFILLED))
+
+$(TOP_DIR)/13_fill.stamp: $(TOP_DIR)/12_gds.stamp FORCE
+	$(call run_stage,$@,$< flow/scripts/fill.py $(TOP_UNFILLED) $(TOP_DIR)/$(TOP)_final.def,\
+	  $(TOP_DIR)/$(TOP).gds $(TOP_DIR)/reports/13_fill_density.txt,\
+	  env FILL_IN=$(TOP_UNFILLED) FILL_OUT=$(TOP_DIR)/$(TOP).gds FILL_TOP=$(TOP) \
+	  FILL_DEF=$(TOP_DIR)/$(TOP)_final.def FILL_MACROS='$(TOP_MACROS)' FILL_BLOCKS=tdec_engine \
+	  FILL_LAYERS='$(TOP_FILL_LAYERS)' FILL_OVER_BLOCKS=TopMetal2 \
+	  FILL_REPORT=$(TOP_DIR)/reports/13_fill_density.txt FILL_THREADS=$(THREADS) \
+	  klayout -b -r flow/scripts/fill.py && test -s $(TOP_DIR)/$(TOP).gds)
 
 # ENGINE FEED POINTS
 # The points where the top's TopMetal2 straps feed the south engines, in the engine's own
@@ -115,7 +128,7 @@ top-picture-final: $(TOP_DIR)/11_final.stamp
 
 # TARGETS
 .PHONY: top-synth top-floorplan top-scan top-grid top-global-place top-detail-place top-def
-.PHONY: top-cts top-groute top-route top-final top-gds top-picture-final
+.PHONY: top-cts top-groute top-route top-final top-unfilled top-gds top-picture-final
 top-synth: $(TOP_DIR)/1_synth.stamp
 top-floorplan: $(TOP_DIR)/2_floorplan.stamp
 top-scan: $(TOP_DIR)/3_scan.stamp
@@ -127,4 +140,5 @@ top-cts: $(TOP_DIR)/8_cts.stamp
 top-groute: $(TOP_DIR)/9_groute.stamp
 top-route: $(TOP_DIR)/10_route.stamp
 top-final: $(TOP_DIR)/11_final.stamp
-top-gds: $(TOP_DIR)/12_gds.stamp
+top-unfilled: $(TOP_DIR)/12_gds.stamp
+top-gds: $(TOP_DIR)/13_fill.stamp
