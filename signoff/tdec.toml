@@ -102,3 +102,4 @@ reason = "every access is a word access and no register is wider than 30 bits; S
 # The extra rules take over an hour on a die of this size, and a release leaves them out.
 [decks]
 extra_rules = false
+density = true
