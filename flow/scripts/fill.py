@@ -42,7 +42,7 @@ STACK = list(METALS)
 # else the densest and then its leftovers. A layer without one takes every pattern in turn and
 # then its leftovers. Leftovers are the squares of a finer pattern cut to the free area, kept
 # where the cut piece is a rectangle of the minimum width. Fill shapes keep fill_space between
-# them, and edge from the die edge.
+# them, and edge from the die edge. Every space is the kit's rule plus 0.05 um.
 SPECS = {
     "Activ": dict(
         number=1, device=True, target=None, patterns=[(4.0, 4.0, 4.6, 4.6), (2.0, 2.0, 2.6, 2.6)],
@@ -159,7 +159,7 @@ def clock_routes(text, scale):
         at += 1
 
 
-clock_nets, row_heights = 0, set()
+clock_nets, row_positions = 0, set()
 with open(def_path) as def_file:
     scale, section, statement = 1.0, None, []
     for line in def_file:
@@ -170,7 +170,7 @@ with open(def_path) as def_file:
                 numbers = [float(word) / scale for word in re.findall(r"-?\d+", line)]
                 die = pya.Box(units(numbers[0]), units(numbers[1]), units(numbers[2]), units(numbers[3]))
             elif line.startswith("ROW "):
-                row_heights.add(units(float(line.split()[4]) / scale))
+                row_positions.add(units(float(line.split()[4]) / scale))
             elif line.startswith("NETS "):
                 section = "nets"
             continue
@@ -185,10 +185,10 @@ with open(def_path) as def_file:
                 clock_routes(text, scale)
 if die is None:
     raise RuntimeError(f"fill: no DIEAREA in {def_path}")
-if len(row_heights) < 2:
+if len(row_positions) < 2:
     raise RuntimeError(f"fill: no rows in {def_path}")
-row_origin = min(row_heights)
-row_pitch = min(b - a for a, b in zip(sorted(row_heights), sorted(row_heights)[1:]))
+row_origin = min(row_positions)
+row_pitch = min(b - a for a, b in zip(sorted(row_positions), sorted(row_positions)[1:]))
 if not clock_nets:
     raise RuntimeError(f"fill: no net marked USE CLOCK in {def_path}")
 log(f"{clock_nets} clock nets, {sum(map(len, clock_boxes.values()))} clock wire boxes")
@@ -246,7 +246,7 @@ if chip.width() > window + (window_columns - 1) * step:
 if chip.height() > window + (window_rows - 1) * step:
     grids["top"] = (chip.left, upper, tile_columns, 2)
 # The deck's corner takes two windows, the upper one clipped at the top edge.
-if "right" in grids and "top" in grids:
+if "right" in grids or "top" in grids:
     grids["corner"] = (right, upper, 2, 3)
 
 windows = [("base", column, row) for column in range(window_columns) for row in range(window_rows)]
@@ -258,7 +258,7 @@ if "corner" in grids:
     windows += [("corner", 0, 0), ("corner", 0, 1)]
 
 
-def tile_areas(*source_args):
+def tile_areas(sources):
     areas = {}
     for grid, (left, bottom, columns, rows) in grids.items():
         processor = pya.TilingProcessor()
@@ -267,10 +267,12 @@ def tile_areas(*source_args):
         processor.tile_size(WINDOW_STEP, WINDOW_STEP)
         processor.tile_origin(left * dbu, bottom * dbu)
         processor.tiles(columns, rows)
-        processor.input("shapes", *source_args)
+        for at, source_args in enumerate(sources):
+            processor.input(f"shapes{at}", *source_args)
         receiver = TileAreas()
         processor.output("areas", receiver)
-        processor.queue("_output(areas, to_f(shapes.area(_tile.bbox)))")
+        shapes = " + ".join(f"shapes{at}" for at in range(len(sources)))
+        processor.queue(f"_output(areas, to_f(({shapes}).area(_tile.bbox)))")
         processor.execute(f"density {grid}")
         areas[grid] = receiver.areas
     return areas
@@ -363,12 +365,12 @@ def layer_shapes(number, over_blocks):
 # them. FILL_STRAPS gives the pitch, the width and the centres of the bands in um.
 def strap_fill(box, obstacles, fill_space):
     pitch, width, centres = units(strap_values[0]), snap(strap_values[1]), [units(value) for value in strap_values[2:]]
-    step = width + snap(fill_space)
+    spacing = width + snap(fill_space)
     placed = raw(pya.Region())
     for centre in centres:
         low = centre - width // 2 + -(-(box.bottom - centre + width // 2) // pitch) * pitch
         for bottom in range(low, box.top - width + 1, pitch):
-            for left in range(box.left, box.right - width + 1, step):
+            for left in range(box.left, box.right - width + 1, spacing):
                 placed.insert(pya.Box(left, bottom, left + width, bottom + width))
     for shapes, space in obstacles:
         placed = raw(placed.not_interacting(raw(pya.Region(shapes)).sized(units(space))))
@@ -390,6 +392,7 @@ for name in layer_names:
         obstacles.append((raw(pya.Region(clock_boxes[name])), CLOCK_SPACE[name]))
     if spec["device"]:
         obstacles.append((outlines, 0.0))
+    # GatPoly fill over Activ fill would draw a transistor, so it keeps the space it keeps to Activ.
     if name == "GatPoly" and "Activ" in fills:
         obstacles.append((fills["Activ"], 1.15))
     if name in ("Metal1", "Metal2", "Metal3", "Metal4"):
@@ -493,8 +496,10 @@ for name in layer_names:
                             for at, (pattern, count) in enumerate(zip(patterns, counts)) if count)
 
     # density
-    drawn = tile_areas(layout, top.cell_index(), drawn_index) if drawn_index is not None else {grid: {} for grid in grids}
-    added = tile_areas(fill)
+    # Density counts the drawn layer and the fill that the blocks bring.
+    present = [index for index in (drawn_index, layout.find_layer(spec["number"], FILLER)) if index is not None]
+    drawn = tile_areas([(layout, top.cell_index(), index) for index in present]) if present else {grid: {} for grid in grids}
+    added = tile_areas([(fill,)])
     drawn_total, fill_total = sum(drawn["base"].values()), sum(added["base"].values())
     densities = window_densities(drawn, added)
     results.append((name, drawn_total / chip_area, (drawn_total + fill_total) / chip_area, min(densities), max(densities),
