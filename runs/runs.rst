@@ -175,3 +175,25 @@ without fill, and the macros apart.
      - 0
      - 233,816 + 4 engines, 2 memories
      - `Whole sign-off from a clean checkout <r07_clean_signoff.rst>`_
+   * - B5
+     - 1cd09bc
+     - ``tdec_engine``, rows filled with decap cells, drawn fill, from a clean checkout
+     - filled GDS, whole sign-off with density, SIGNOFF PASS
+     - +0.906
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 426,910 + 932,242 macros
+     - `Fill and density at both levels <r08_fill_signoff.rst>`_
+   * - T6
+     - 1cd09bc
+     - ``tdec`` with ``tdec_engine`` (B5), output stage at the east end, mirrored straps, from a clean checkout
+     - filled GDS, whole sign-off with density, SIGNOFF OPEN (locked outline aspect goal); flat timing, tree report, Liberty check
+     - +0.727
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 235,166 + 4 engines, 2 memories
+     - `Fill and density at both levels <r08_fill_signoff.rst>`_
