@@ -10,18 +10,32 @@ engine (`tdec_engine`) hardened once and placed four times around a
 cross-shaped spine that holds the top level (`tdec`) and its two staging
 buffers.
 
-![Top level after routing, layout T5](runs/pictures/tdec_routed_t5.png)
+![Top level after routing, layout T6](runs/pictures/tdec_routed_t6.png)
 
-**Both levels are signed off.** `make signoff` in a clean checkout of
-commit 3aa0e86 rebuilt both levels to GDS and gave SIGNOFF PASS for the
-engine (layout B4) and for the top (layout T5, the four engines as hardened
-blocks), and every own check of that commit passed on the routed layouts,
-flat timing across both levels and the tree report among them
-([Whole sign-off from a clean checkout](runs/r07_clean_signoff.rst)). The
-RTL is frozen at commit 66ee934 (Dehradun-TDEC specification, RTL freeze),
-and a later RTL change needs a reason from a report, a review or a failing
-test. [signoff/pending](signoff/pending) holds one accepted failure, the
-top's outline aspect goal (see below).
+## Status
+
+`make signoff` in a clean checkout of commit 1cd09bc rebuilt both levels to
+the filled GDS and ran the whole sign-off of each with the kit's density
+rules ([Fill and density at both levels](runs/r08_fill_signoff.rst)):
+
+- **Engine (layout B5): SIGNOFF PASS.**
+- **Top (layout T6): SIGNOFF OPEN, not signed off.** Its one open item is
+  the locked outline aspect goal, which divides `width_um` by `height_um`,
+  figures that no check of a block run measures, so the goal errors on
+  every run. The ratio it would judge, 3,460.32 / 3,522.96 = 0.982, lies
+  inside its bound of 0.95 to 1.05. The item stands in
+  [signoff/pending](signoff/pending) until the locked goal names the
+  placement check's `die_width_um` and `die_height_um`.
+- Every own check (12 of 12) and every routed check (6 of 6: flat timing
+  across both levels, the tree report and the Liberty check, each with its
+  bad inputs) passed on the routed layouts.
+
+`make handoff` then wrote the views that chip integration receives
+(`build/handoff`, listed in [Hand-off views](doc/handoff_manifest.rst)).
+The RTL is frozen at commit 66ee934 (Dehradun-TDEC specification, RTL
+freeze). Release 1.0 is not cut yet: `signoff run --release` has not run
+at either level, and the top cannot pass it while the locked goal stays
+open.
 
 ## Targets and results
 
@@ -31,26 +45,29 @@ top's outline aspect goal (see below).
 | burst on an idle engine, N = 1,024 | 36,000 cycles | 35,527 | d38083d | engine bench, workload |
 | last couple to first output byte | 33,792 cycles | 33,482 | d38083d | engine bench, workload |
 | half-iteration | 2N + 64 | T + 2N + 12 = 2,092 for N = 1,024 | d38083d | engine bench, workload |
-| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | dff9ba4 | top bench, workload |
+| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | 1cd09bc | top bench, workload, r08 |
 | recursion loop alone, slow corner, scan flops, 5% OCV | 9.615 ns | +0.569 ns | b58048d | U1 |
+| engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 1cd09bc | B5, r08 |
+| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.982 (goal open, see Status) | 1cd09bc | T6, r08 |
 | engine utilization | 52% | 52.7% | 2df4160 | P2 |
 | cells, four engines and the top | about 78,000 | about 109,700 at synthesis (`WAVEFORM_ENTRIES` = 8) | 2df4160 | S1 |
-| engine mutants | 85% of 30, 70% of 20 in control | passed | d38083d | sign-off, mutants |
-| top mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | a05449b | sign-off, mutants |
-| engine coverage | 90% lines and branches | passed | d38083d | sign-off, coverage |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.906 ns, hold +0.082 ns | 3aa0e86 | B4, r07 |
-| engine clock insertion and skew | within 5.1 ns and 0.7 ns over both levels | 1.391 ns mean latency, 0.091 ns skew at the engine | 3aa0e86 | B4, r07 |
-| engine hold buffers | under 10% of cell area | 1.68% | 3aa0e86 | B4 |
-| engine static IR drop | 1.5% | 0.048%, fed where the top's TopMetal2 straps cross its pins | 3aa0e86 | B4, r07 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.855 ns, hold +0.140 ns | 3aa0e86 | T5, r07 |
-| insertion over both levels, slow and fast | 5.1 ns | 2.387 ns, 1.035 ns (flat timing); 2.356 ns, 1.026 ns (tree report) | 3aa0e86 | T5, r07 |
-| skew over both levels, slow and fast | 0.7 ns | 0.101 ns, 0.063 ns (flat timing); 0.106 ns, 0.054 ns (tree report) | 3aa0e86 | T5, r07 |
-| engine tap spread, slow and fast | 0.1 ns | 0.014 ns, 0.005 ns | 3aa0e86 | T5, r07 |
-| spine against engines, mean clock arrival, slow and fast | same mean arrival | spine 2.196 ns against engines 2.190 to 2.205 ns; 0.923 ns against 0.943 to 0.948 ns (flat timing) | 3aa0e86 | T5, r07 |
-| top hold buffers | under 10% of cell area | 1.84% | 3aa0e86 | T5 |
-| top static IR drop | 1.5% | 0.036% (pin shapes on TopMetal2 as ideal sources); with the engine's 0.048%, at most 0.084% over both levels | 3aa0e86 | T5, r07 |
-| power, typical corner, whole subsystem | | 236.4 mW | 3aa0e86 | T5, r07 |
-| flat timing across both levels, both modes, slow and fast | no negative slack | setup -0.000 ns (a lockup latch that borrows exactly), register paths +0.72 ns; hold +0.294 ns slow, +0.106 ns fast | 3aa0e86 | T5, r07 |
+| engine mutants | 85% of 30, 70% of 20 in control | passed | 1cd09bc | B5, r08 |
+| top mutants | 85% of 30, 70% of 20 in control | passed | 1cd09bc | T6, r08 |
+| engine coverage | 90% lines and branches | passed | 1cd09bc | B5, r08 |
+| engine sign-off, density on | SIGNOFF PASS | SIGNOFF PASS, setup +0.906 ns, hold +0.082 ns | 1cd09bc | B5, r08 |
+| engine hold buffers | under 10% of cell area | 1.68% | 1cd09bc | B5 |
+| engine static IR drop | 1.5% | 0.045%, fed where the top's TopMetal2 straps cross its pins | 1cd09bc | B5, r08 |
+| top sign-off, density on | SIGNOFF PASS | SIGNOFF OPEN (locked goal), setup +0.727 ns, hold +0.106 ns | 1cd09bc | T6, r08 |
+| density, both levels | the kit's density rules | passed; engine Activ 39.4%, metals 37.8 to 42.4%, TopMetal2 29.1% | 1cd09bc | B5, T6, r08 |
+| insertion over both levels, slow and fast | 5.1 ns | 2.406 ns, 1.042 ns (flat timing); 2.382 ns, 1.033 ns (tree report) | 1cd09bc | T6, r08 |
+| skew over both levels, slow and fast | 0.7 ns | 0.110 ns, 0.055 ns (flat timing); 0.108 ns, 0.047 ns (tree report) | 1cd09bc | T6, r08 |
+| engine tap spread, slow and fast | 0.1 ns | 0.010 ns, 0.004 ns | 1cd09bc | T6, r08 |
+| spine against engines, mean clock arrival, slow | same mean arrival | spine 2.194 ns against engines 2.212 to 2.223 ns (flat timing) | 1cd09bc | T6, r08 |
+| top hold buffers | under 10% of cell area | 2.14% | 1cd09bc | T6 |
+| top static IR drop | 1.5% | 0.219%, fed at both ends of every TopMetal2 strap; with the engine's 0.045%, 0.264% over both levels | 1cd09bc | T6, r08 |
+| power, typical corner, whole subsystem | | 237.1 mW | 1cd09bc | T6, r08 |
+| flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.713 ns slow, +1.506 ns fast, latches judged by their borrow (largest 0.140 ns); hold +0.299 ns slow, +0.108 ns fast | 1cd09bc | T6, r08 |
+| top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 1cd09bc | T6, r08 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every sign-off failure that
@@ -58,12 +75,19 @@ is accepted as open, with its figure.
 
 Not run or not met, with their reasons:
 
-- The kit's extra DRC rules and its density rules are not part of the
-  sign-off configuration (the extra rules are left out at this size, as at
-  a release), and no metal fill is drawn. A trial with density added failed
-  on B4 at minimum density on Activ, Metal1 to Metal5 and TopMetal1 (Whole
-  sign-off from a clean checkout, Not run), so a fill step is open at both
-  levels.
+- The top is not signed off while the locked outline aspect goal stays
+  open (see Status).
+- `signoff run --release` has not run at either level, so release 1.0 is
+  not cut.
+- The extraction does not see fill, which lies in the GDS alone, so the
+  timing figures leave out the coupling of the floating fill to the wires
+  (Fill, Extraction and timing). The kit's extra DRC rules stay off, as at
+  a release of this size.
+- The engine's scan port budgets give the top 25% of the period, but the
+  top's own scan ports give the tester 25% too, so the spine's buffers come
+  on top and the scan groups are over the engine's budget by up to 1.33 ns
+  (Dehradun-TDEC specification, Port budgets). The lockup latches take up
+  the difference and flat timing passes the paths through them.
 - The cell count is about 109,700 at synthesis against the plan's 78,000,
   although the engine's area matches the plan. `WAVEFORM_ENTRIES` is 8, the
   accepted size nearest the plan, and every accepted size is above it
@@ -74,13 +98,8 @@ Not run or not met, with their reasons:
   extraction of each level for every corner, where the sign-off command
   scales its capacitance for max and min RC (Hand-off views, Notes).
 - The tree report composes each engine's own arrivals with its tap, and
-  reads the engines' mean 0.03 ns earlier than flat timing at the slow
+  reads the engines' mean up to 0.03 ns off flat timing at the slow
   corner; flat timing is the measure.
-- The locked outline aspect goal of the top divides two figures that no
-  check of a block run measures, so it errors on every run and stands in
-  signoff/pending as accepted. The ratio that it would judge, read from the
-  final DEF, lies inside its bound (Dehradun-TDEC integration notes,
-  Outline).
 - The A and B exchange convention and the permutation formula are an open
   item of the specification (Dehradun-TDEC specification, Permutation and
   Open items). We assume that the second encoder's couple j is natural couple
@@ -102,6 +121,7 @@ Not run or not met, with their reasons:
 - [Dehradun-TDEC design review](doc/design_review.rst): the faults found in the plan, their fixes and the tests that cover them.
 - [Dehradun-TDEC verification](doc/verification.rst): the testbenches, their runs and what they check.
 - [Dehradun-TDEC own checks](doc/own_checks.rst): the project's own checks beside the sign-off command, their limits and the bad inputs they fail on.
+- [Fill](doc/fill.rst): what the fill stage draws at each level, its keep-outs and the densities it reaches.
 - [Dehradun-TDEC integration notes](doc/integration.rst): the subsystem as a hardened block of the chip, with its outline, pins, layers, supply, clocks, resets, scan, constraints and open items.
 - [Hand-off views](doc/handoff_manifest.rst): the views that chip integration receives from `make handoff`, with their sizes and hashes, a generated file that `make handoff` writes as `build/handoff/MANIFEST.rst` and that is committed as a copy of it.
 
@@ -120,10 +140,12 @@ project's own checks on the placed layouts, and then both levels through
 routing with flat timing across both levels, the tree report and the check
 of the top's Liberty views against flat timing (`make routed-checks`), each
 own check with its bad inputs.
-`make signoff`, outside CI, rebuilds both levels to GDS and runs the whole
-sign-off of the engine, then of the top, and the project's own checks on the
-routed layouts; in a clean checkout it took 44 minutes on 4 threads (Whole
-sign-off from a clean checkout).
+`make signoff`, outside CI, rebuilds both levels to the filled GDS and runs
+the whole sign-off of the engine, then of the top, and the project's own
+checks on the routed layouts; in a clean checkout it took 105 minutes on 4
+threads, beside other runs (Fill and density at both levels).
+`make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and
+`SIGNOFF_FLAGS=--release` applies the release bars.
 `make handoff` builds both levels through their final stages and writes
 what chip integration receives into `build/handoff`: for each level the
 GDS, a LEF abstract, Liberty views at the slow, typical and fast corners,
