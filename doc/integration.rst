@@ -13,17 +13,18 @@ final DEF. The ports' function is in the Dehradun-TDEC interface and the
 behaviour in the Dehradun-TDEC specification.
 
 The figures come from the run below unless a table names another, and
-every table names its run. The tables will be renewed after the next
-sign-off run.
+every table names its run.
 
 =====  =======  ===============  ======  ====================================
 run    commit   level            layout  what ran
 =====  =======  ===============  ======  ====================================
-r07    3aa0e86  ``tdec_engine``  B4      whole sign-off, SIGNOFF PASS
-r07    3aa0e86  ``tdec``         T5      whole sign-off, SIGNOFF PASS, flat
-                                         timing and tree report over both
-                                         levels, own checks on the routed
-                                         layouts
+r08    1cd09bc  ``tdec_engine``  B5      whole sign-off with fill and density,
+                                         SIGNOFF PASS
+r08    1cd09bc  ``tdec``         T6      whole sign-off with fill and density,
+                                         SIGNOFF OPEN (locked outline aspect
+                                         goal), flat timing, tree report and
+                                         Liberty check, own checks on the
+                                         routed layouts
 =====  =======  ===============  ======  ====================================
 
 Outline
@@ -32,8 +33,8 @@ Outline
 ===============  ========================  ==========  =================  =====
 block            width x height (um)       area (mm2)  read from          run
 ===============  ========================  ==========  =================  =====
-``tdec``         3,460.32 x 3,522.96       12.19       final DEF of T5    r07
-``tdec_engine``  1,700.00 x 1,540.00       2.618       abstract of B4     r07
+``tdec``         3,460.32 x 3,522.96       12.19       final DEF of T6    r08
+``tdec_engine``  1,700.00 x 1,540.00       2.618       abstract of B5     r08
 ===============  ========================  ==========  =================  =====
 
 The origin is the lower left corner and the core is the whole die. The
@@ -49,7 +50,7 @@ layer holds a pin on every second track: 0.96 um apart on the south and
 north edges and 0.84 um apart on the west and east edges. The final DEF and
 the LEF abstract give the place of every pin.
 
-.. list-table:: Pins of ``tdec`` (final DEF of T5, r07)
+.. list-table:: Pins of ``tdec`` (final DEF of T6, r08)
    :header-rows: 1
    :widths: 40 8 18 26 8
 
@@ -132,7 +133,7 @@ meet the kit's well spacing rules.
 Supply
 ------
 
-.. list-table:: TopMetal2 straps (final DEF of T5, r07)
+.. list-table:: TopMetal2 straps (final DEF of T6, r08)
    :header-rows: 1
 
    * - net
@@ -142,14 +143,14 @@ Supply
      - pitch (um)
      - ends (um)
    * - VSS
-     - 35
-     - y = 20 + 100 k, k = 0 to 34
+     - 36
+     - y = 10 + 100 k, k = 0 to 35
      - 10.0
      - 100
      - x = 0 and 3,460.32
    * - VDD
      - 35
-     - y = 70 + 100 k, k = 0 to 34
+     - y = 60 + 100 k, k = 0 to 34
      - 10.0
      - 100
      - x = 0 and 3,460.32
@@ -162,16 +163,20 @@ layer, so the chip must carry each strap out on TopMetal2 and join the
 straps of each net outside the block, on a layer that they cross.
 
 Each engine is fed by vias where the TopMetal2 straps cross its TopMetal1
-pins, 420 points for VDD and 448 for VSS.
+pins, 420 points for VDD and 448 for VSS. The strap centres lie at 10 um
+modulo 50 um, a set that the spine's centre line mirrors onto itself, so
+the mirrored north engines are fed at the same points as the south ones,
+and each engine's TopMetal2 fill rows lie between the straps in all four
+placements (Fill, TopMetal2 at the engine).
 
 ==================================================  ========  ================
 figure                                              value     run
 ==================================================  ========  ================
-power, typical corner (1.20 V), top bench workload  236.4 mW  r07
-power of one engine in its own run                  56.6 mW   r07
-current in each rail, VDD and VSS                   197 mA    from r07's power
-current per strap, split evenly                     5.6 mA    from r07's power
-current per strap end, split evenly                 2.8 mA    from r07's power
+power, typical corner (1.20 V), top bench workload  237.1 mW  r08
+power of one engine in its own run                  56.6 mW   r08
+current in each rail, VDD and VSS                   197 mA    from r08's power
+current per strap, split evenly                     5.6 mA    from r08's power
+current per strap end, split evenly                 2.8 mA    from r08's power
 ==================================================  ========  ================
 
 The kit allows 16 mA per um of TopMetal2 width as average DC current, 160 mA
@@ -180,28 +185,22 @@ for a strap, far above these.
 ========================  ===================================  ===========  =====  =====  ===
 level                     sources                              static drop  limit  share  run
 ========================  ===================================  ===========  =====  =====  ===
-engine (B4)               420 VDD and 448 VSS crossing points  0.048%       1.5%   3.2%   r07
-top (T5)                  TopMetal2 pin shapes, ideal          0.036%       1.5%   2.4%   r07
-both, worst points added                                       0.084%       3%     2.8%   r07
+engine (B5)               420 VDD and 448 VSS crossing points  0.045%       1.5%   3.0%   r08
+top (T6)                  both ends of each TopMetal2 strap    0.219%       1.5%   14.6%  r08
+both, worst points added                                       0.264%       3%     8.8%   r08
 ========================  ===================================  ===========  =====  =====  ===
 
-The engine's 0.048% is 0.572 mV. The figure for both levels adds the worst
-points of two runs, which need not coincide, and no run models both grids
-at once.
-
-The top's figure takes every TopMetal2 pin shape as an ideal source, and the
-pin shapes cover the whole straps, so it leaves out the drop along the straps
-from their ends. We estimate that drop by hand, and no run has measured it.
-A strap is 346 squares of TopMetal2 at 0.0145 ohm each (the kit's figure),
-5.0 ohm from end to end. With 5.6 mA spread evenly along it and both ends
-held, the middle of the die sits I R / 8 = 3.5 mV below the ends, 0.29% of
-1.20 V on each rail and about a fifth of the top's 1.5%. The chip's own drop
-up to the strap ends comes on top of that.
+The engine's 0.045% is 0.539 mV and the top's 0.219% is 2.62 mV (VDD; VSS
+0.144%). The top's run feeds the grid at the 140 strap ends and draws the
+engines' current through the straps, so it holds the drop along the straps
+that an earlier estimate by hand put at 3.5 mV. The figure for both levels
+adds the worst points of two runs, which need not coincide, and no run
+models both grids at once.
 
 Clocks
 ------
 
-.. list-table:: ``clk`` over both levels (r07)
+.. list-table:: ``clk`` over both levels (r08)
    :header-rows: 1
 
    * - figure
@@ -210,51 +209,51 @@ Clocks
      - limit
      - measured by
    * - insertion
-     - 2.387 ns
-     - 1.035 ns
+     - 2.406 ns
+     - 1.042 ns
      - 5.1 ns
      - flat timing
    * - skew
-     - 0.101 ns
-     - 0.063 ns
+     - 0.110 ns
+     - 0.055 ns
      - 0.7 ns
      - flat timing
    * - mean arrival, spine registers
-     - 2.196 ns
-     - 0.923 ns
+     - 2.194 ns
+     - 0.940 ns
      -
      - flat timing
    * - mean arrival, each engine's registers
-     - 2.190 to 2.205 ns
-     - 0.943 to 0.948 ns
+     - 2.212 to 2.223 ns
+     - 0.951 to 0.955 ns
      -
      - flat timing
    * - mean arrival, top registers
-     - 2.262 ns
+     - 2.283 ns
      -
      -
-     - sign-off of T5, its own extraction
+     - sign-off of T6, its own extraction
    * - spread of the four engine taps
-     - 0.014 ns
-     - 0.005 ns
+     - 0.010 ns
+     - 0.004 ns
      - 0.1 ns
      - tree report
 
-.. list-table:: ``hclk`` (tree report of T5, r07)
+.. list-table:: ``hclk`` (tree report of T6, r08)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - mean arrival, 801 registers
-     - 1.765 ns
-     - 0.748 ns
+     - 1.776 ns
+     - 0.752 ns
    * - earliest to latest register
-     - 1.724 to 1.831 ns
-     - 0.730 to 0.774 ns
+     - 1.718 to 1.921 ns
+     - 0.726 to 0.807 ns
    * - latest late arrival
-     - 1.939 ns
-     - 0.822 ns
+     - 2.035 ns
+     - 0.857 ns
 
 Flat timing does not judge ``hclk``, so its figures come from the tree report
 alone.
@@ -272,8 +271,8 @@ the mean arrival of ``hclk``, with 9.0 ns of its 20 ns period as budget.
 The specification lets the insertion inside the block grow to 5.1 ns. The
 chip can balance any insertion up to that figure by delaying the block's
 ``clk`` pin, as long as the demodulator and the framer have at least as much
-insertion of their own. Otherwise it must delay those two instead. T5 uses
-2.387 ns at the slow corner, 47% of the target, so any insertion of about
+insertion of their own. Otherwise it must delay those two instead. T6 uses
+2.406 ns at the slow corner, 47% of the target, so any insertion of about
 2.2 ns or more at the demodulator and framer can be matched at the block's
 pin. The arrival inside the block is 2.4 times longer at the slow corner than
 at the fast one, and the chip's delay must follow it across corners.
@@ -323,7 +322,7 @@ internal reset inactive and enables every clock gate, and every clock runs at
 25 MHz (40 ns). The shift constraints give every port 10 ns (25% of the
 period) as budget from the mean clock arrival.
 
-.. list-table:: Scan chains (routed netlists of T5 and B4, traced by the scan check, r07)
+.. list-table:: Scan chains (routed netlists of T6 and B5, traced by the scan check, r08)
    :header-rows: 1
 
    * - chain
@@ -402,14 +401,15 @@ latches add no shift cycle. ``scan_out[0]`` to ``scan_out[7]`` change after
 the falling edge of ``clk``, half a period after chains 8 to 10, so the
 tester must strobe them late in the cycle. The project's scan check drives
 data 5 ns after the rising edge and samples 5 ns before the next one. In
-flat timing at the slow corner the latch at an engine's scan input borrows
-exactly and shows as the worst setup, -0.000 ns, in the ``func`` mode (r07).
+flat timing at the slow corner the latches at the engines' scan inputs
+borrow up to 0.140 ns of their 4.688 ns open phase in the ``func`` mode, and
+the paths they launch keep +0.747 ns (r08).
 
 =========================================  ==========  ==========  =====
 flat timing in shift                       slow        fast        run
 =========================================  ==========  ==========  =====
-setup                                      +4.265 ns   +7.424 ns   r07
-hold                                       +0.294 ns   +0.106 ns   r07
+setup                                      +3.675 ns   +7.181 ns   r08
+hold                                       +0.299 ns   +0.108 ns   r08
 =========================================  ==========  ==========  =====
 
 Constraints
@@ -480,37 +480,57 @@ give its link ports 55% and its scan ports 25% of the period.
 Fill and density
 ----------------
 
-Fill is to be drawn at block level, so each level will fill its own GDS and
-the chip must not add fill over the block. No fill step exists yet. Layouts B4
-and T5 have filler cells but no drawn fill, and a density trial on B4's GDS
-failed on minimum density as a layout without fill must (Whole sign-off from a
-clean checkout, Not run). Since commit ef84607 the flow fills the rows with
-decap cells ahead of detailed routing, which adds Activ and Metal1 but draws
-no metal fill, and no run record yet gives the densities of a layout built
-that way. The densities of the filled block on Activ, GatPoly, Metal1 to
-Metal5, TopMetal1 and TopMetal2 will be given here once a fill run exists.
+Each level fills its own GDS (Fill), so the chip must not add fill over the
+block. The rows hold decap cells, and the fill stage draws Activ, GatPoly,
+Metal1 to Metal5, TopMetal1 and TopMetal2 fill as plain shapes on the kit's
+filler datatype in each level's top cell. The block meets the kit's density
+rules on its own: the sign-off command's drc ran them at both levels and
+passed (r08).
+
+=========  ===========  ===================  =====
+layer      top, global  top, 800 um windows  run
+=========  ===========  ===================  =====
+Activ      39.36%       34.50 to 41.99%      r08
+GatPoly    27.83%       19.85 to 37.13%      r08
+Metal1     41.40%       38.09 to 44.36%      r08
+Metal2     38.02%       26.36 to 44.88%      r08
+Metal3     39.80%       28.16 to 45.60%      r08
+Metal4     42.35%       31.95 to 46.80%      r08
+Metal5     42.67%       34.11 to 46.67%      r08
+TopMetal1  38.44%       35.79 to 39.74%      r08
+TopMetal2  48.26%       44.14 to 49.68%      r08
+=========  ===========  ===================  =====
+
+The extraction does not see fill, so the delivered parasitics and every
+timing figure leave out the coupling of the floating fill to the wires.
+TopMetal2 over each engine holds floating fill rows between the straps, so
+no TopMetal2 is free above the block.
 
 Open items
 ----------
 
-Both levels passed their whole sign-off (Whole sign-off from a clean
-checkout). These points lie outside it or are open:
+The engine passed its whole sign-off and the top's verdict is OPEN
+(Fill and density at both levels). These points lie outside it or are
+open:
 
-* Fill and the kit's density rules, as above. The sign-off configuration
-  leaves out the kit's extra DRC rules as well.
+* The top's locked outline aspect goal errors on every run, because it
+  divides figures that no check of a block run measures. Its ratio, 0.982,
+  lies inside the bound. Release 1.0 is not cut and ``--release`` has not
+  run.
+* The kit's extra DRC rules are left out at both levels, as at a release of
+  this size, and the extraction does not see fill.
 * The hand-off gives one nominal extraction of each level for every corner,
   where the sign-off command scales its capacitance for max and min RC
   (Hand-off views, Notes). Of the top's timing views, only the slow and the
   fast one are compared with flat timing (Dehradun-TDEC own checks, Liberty
   against flat timing).
-* The drop along the TopMetal2 straps from their ends has not been
-  analysed, and the drop over both levels is a sum of two runs.
+* The drop over both levels is a sum of two runs.
 * The A and B exchange convention and the permutation formula are open until
   they are checked against the DVB-RCS2 lower-layers standard (Dehradun-TDEC
   specification, Open items). A mismatch would fail every burst from a real
   demodulator.
 * The stricter antenna deck of the sign-off command's closing notes ran on
-  T3's GDS only (Top back end, Routing), not on T5.
+  T3's GDS only (Top back end, Routing), not on T6.
 * Flat timing does not judge crosstalk, IR drop on delay, or the insertion
   and skew of ``hclk``.
 * Capture in test mode and the transitions of ``scan_en`` are not timed.
