@@ -75,18 +75,22 @@ signoff-early: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
 # Rebuilds both levels to GDS, runs the sign-off command on the engine and then
 # on the top, which needs the engine's passing run under build/signoff, and
 # the project's own checks on the routed layouts. It runs outside CI.
-# SIGNOFF_FLAGS passes --record, to renew runs/signoff.csv, or --release.
+# SIGNOFF_FLAGS passes --record, to renew runs/signoff.csv, or --release. A failed top run still
+# lets the own checks run, and the target fails at its end.
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED := $(SIGNOFF_DIR)/signoff.failed
 signoff:
+	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory engine-gds engine-views-final
 	signoff run signoff/tdec_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory top-gds
-	signoff run signoff/tdec.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tdec.toml -j $(THREADS) $(SIGNOFF_FLAGS) || echo tdec >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks \
 	  CHECK_ENGINE_STAGE=$(ENGINE_DIR)/11_final.stamp CHECK_ENGINE_NETLIST=$(ENGINE_DIR)/11_final.v \
 	  CHECK_ENGINE_DEF=$(ENGINE_DIR)/11_final.def CHECK_TOP_STAGE=$(TOP_DIR)/11_final.stamp \
 	  CHECK_TOP_NETLIST=$(TOP_DIR)/tdec_final.v CHECK_TOP_DEF=$(TOP_DIR)/tdec_final.def
 	$(MAKE) --no-print-directory routed-checks
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the sign-off of $$(cat $(SIGNOFF_FAILED)) failed"; exit 1; fi
 
 # Both levels through routing, and the checks that need them routed: flat timing, the tree report
 # and the Liberty check, each with its bad inputs. The top is built again against the routed
