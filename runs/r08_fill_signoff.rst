@@ -38,7 +38,7 @@ What changed since B4 and T5
   whole pin shapes (44b3da4).
 * The constraints say where every port delay counts from. Flat timing
   reports lockup latches by their borrow, the Liberty check and the port
-  budget tables are new, and the duplicated helpers of both flows were
+  budget tables are new, and the duplicated procedures of both flows were
   merged; each rebuild of a layout from those changes alone gave
   byte-identical DEFs and reports.
 * The top is layout T6.
