@@ -197,3 +197,14 @@ without fill, and the macros apart.
      - 0
      - 235,166 + 4 engines, 2 memories
      - `Fill and density at both levels <r08_fill_signoff.rst>`_
+   * - B5, T6
+     - 1a87bca
+     - both levels, release 1.0, from a clean checkout
+     - filled GDS, release runs: engine SIGNOFF PASS, top SIGNOFF FAIL on the locked outline aspect goal alone; own and routed checks, hand-off views
+     - +0.906, +0.727
+     - 0
+     - +0.082, +0.106
+     - 0
+     - 0
+     - as B5 and T6
+     - `Release run from a clean checkout <r09_release_run.rst>`_

@@ -33,9 +33,27 @@ rules ([Fill and density at both levels](runs/r08_fill_signoff.rst)):
 `make handoff` then wrote the views that chip integration receives
 (`build/handoff`, listed in [Hand-off views](doc/handoff_manifest.rst)).
 The RTL is frozen at commit 66ee934 (Dehradun-TDEC specification, RTL
-freeze). Release 1.0 is not cut yet: `signoff run --release` has not run
-at either level, and the top cannot pass it while the locked goal stays
-open.
+freeze).
+
+## Release 1.0
+
+Release 1.0 is commit 1a87bca, tagged `v1.0`. It builds the same layouts as
+1cd09bc, and the figures below come from that commit's run. The release run
+in a clean checkout of 1a87bca ([Release run from a clean
+checkout](runs/r09_release_run.rst)) gave:
+
+- the engine: SIGNOFF PASS under `--release`, signed off;
+- the top: SIGNOFF FAIL under `--release`, **not signed off**, on the locked
+  outline aspect goal alone, since a release allows no open item;
+- own checks 12 of 12 and routed checks 6 of 6 again, and `make handoff`
+  with every view byte-identical to those of 1cd09bc.
+
+The hand-off views come from `make handoff` on the routed, filled
+databases: GDS, LEF, Liberty at three corners, netlists, parasitics and
+stand-alone constraints of each mode, for both levels, with the manifest in
+[doc/handoff_manifest.rst](doc/handoff_manifest.rst) and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst). What is open is
+listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 
 ## Targets and results
 
@@ -77,8 +95,8 @@ Not run or not met, with their reasons:
 
 - The top is not signed off while the locked outline aspect goal stays
   open (see Status).
-- `signoff run --release` has not run at either level, so release 1.0 is
-  not cut.
+- Release 1.0 is cut with the top not signed off: its release run fails on
+  the locked outline aspect goal alone.
 - The extraction does not see fill, which lies in the GDS alone, so the
   timing figures leave out the coupling of the floating fill to the wires
   (Fill, Extraction and timing). The kit's extra DRC rules stay off, as at
