@@ -515,8 +515,9 @@ open:
 
 * The top's locked outline aspect goal errors on every run, because it
   divides figures that no check of a block run measures. Its ratio, 0.982,
-  lies inside the bound. Release 1.0 is not cut and ``--release`` has not
-  run.
+  lies inside the bound. Release 1.0 (commit 1a87bca) is cut with the top
+  not signed off: its release run fails on this goal alone (Release run
+  from a clean checkout).
 * The kit's extra DRC rules are left out at both levels, as at a release of
   this size, and the extraction does not see fill.
 * The hand-off gives one nominal extraction of each level for every corner,
