@@ -360,9 +360,8 @@ def layer_shapes(number, over_blocks):
 
 
 # A block below the top's straps has none of that metal itself, yet its density deck asks for
-# it. Its fill then lies in bands where the top's straps cross it in any of its placements:
-# under the straps of its own placement it merges with them, and elsewhere it lies clear of
-# them. FILL_STRAPS gives the pitch, the width and the centres of the bands in um.
+# it. Its fill then lies in rows of squares that stay clear of the top's straps in every one of
+# its placements. FILL_STRAPS gives the pitch, the square width and the centres of the rows in um.
 def strap_fill(box, obstacles, fill_space):
     pitch, width, centres = units(strap_values[0]), snap(strap_values[1]), [units(value) for value in strap_values[2:]]
     spacing = width + snap(fill_space)

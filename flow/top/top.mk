@@ -89,8 +89,8 @@ $(TOP_DIR)/11_final.stamp: $(TOP_DIR)/10_route.stamp FORCE
 
 # GDS
 # KLayout streams the final DEF and merges the kit's cell and memory layouts and the engine's
-# filled GDS. The top's own fill goes around the engines on every layer and over them on
-# TopMetal2 alone, because each engine carries its own fill below.
+# filled GDS. The top's own fill goes around the engines on every layer. It may go over them on
+# TopMetal2 alone, where the engines' own TopMetal2 rows leave room, which they now do nowhere.
 TOP_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 ENGINE_GDS ?= build/tdec_engine/tdec_engine.gds
 TOP_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
