@@ -46,6 +46,7 @@ help:
 	@echo "make signoff         both levels to GDS, the whole sign-off of each, the own checks on the final stage and the routed checks"
 	@echo "make own-checks      scan shift, outputs after reset, top floorplan and layout figures, placed layouts by default"
 	@echo "make routed-checks   flat timing across both levels, the tree report and the Liberty check on the routed layouts"
+	@echo "make gds-checks      the kit's antenna deck, in a stricter copy, on the filled top GDS"
 	@echo "make port-budgets    the engine's and the top's port budgets against flat timing, into doc/generated"
 	@echo "make handoff         views of both routed levels for chip integration, checked, with their manifest in build/handoff"
 
@@ -74,7 +75,7 @@ signoff-early: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
 # WHOLE SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on the engine and then
 # on the top, which needs the engine's passing run under build/signoff, and
-# the project's own checks on the routed layouts. It runs outside CI.
+# the project's own checks on the routed layouts and the filled GDS. It runs outside CI.
 # SIGNOFF_FLAGS passes --record, to renew runs/signoff.csv, or --release. A failed top run still
 # lets the own checks run, and the target fails at its end.
 SIGNOFF_FLAGS ?=
@@ -90,6 +91,7 @@ signoff:
 	  CHECK_ENGINE_DEF=$(ENGINE_DIR)/11_final.def CHECK_TOP_STAGE=$(TOP_DIR)/11_final.stamp \
 	  CHECK_TOP_NETLIST=$(TOP_DIR)/tdec_final.v CHECK_TOP_DEF=$(TOP_DIR)/tdec_final.def
 	$(MAKE) --no-print-directory routed-checks
+	$(MAKE) --no-print-directory gds-checks
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the sign-off of $$(cat $(SIGNOFF_FAILED)) failed"; exit 1; fi
 
 # Both levels through routing, and the checks that need them routed: flat timing, the tree report

@@ -288,6 +288,44 @@ ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-b
 routed-checks:
 	$(call run_checks,$(ROUTED_CHECKS),routed checks)
 
+# ANTENNAS ON THE MERGED GDS
+# The router checks antennas against the engine's abstract, which carries no antenna figures, and
+# the kit's deck credits a net with its driver's diffusion even where only a higher metal joins
+# them. The deck is therefore run on the filled top GDS in a stricter copy, written at run time,
+# that holds every net without a diode of more than 0.16 um2 to the ratio of 200.
+ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK := $(CHECKS_DIR)/antenna_strict.drc
+ANTENNA_THREADS ?= 4
+ANTENNA_SECONDS ?= 5400
+
+$(ANTENNA_DECK): $(ANTENNA_KIT_DECKS)/antenna.drc
+	@mkdir -p $(CHECKS_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $< > $@.new
+	test $$(diff $< $@.new | grep -c '^>') = 4 && mv $@.new $@
+
+# $(call antenna_check,GDS,TOPCELL,NAME)
+antenna_check = timeout $(ANTENNA_SECONDS) klayout -b -r $(ANTENNA_DECK) -rd input=$(1) -rd topcell=$(2) \
+  -rd report=$(abspath $(CHECKS_DIR))/$(3).lyrdb -rd threads=$(ANTENNA_THREADS) && \
+  python3 tests/antenna_report.py $(CHECKS_DIR)/$(3).lyrdb --name $(3)
+
+.PHONY: check-antenna-top check-antenna-bad gds-checks
+check-antenna-top: $(TOP_DIR)/13_fill.stamp $(ANTENNA_DECK)
+	$(call own_check,$@,$(call antenna_check,$(TOP_DIR)/$(TOP).gds,$(TOP),antenna_top))
+
+# One inverter with a long Metal2 wire on its input.
+check-antenna-bad: $(ANTENNA_DECK)
+	$(call bad_input_check,$@,ANTENNA_CELLS=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  ANTENNA_OUT=$(CHECKS_DIR)/antenna_bad.gds klayout -b -r tests/antenna_layout.py && \
+	  $(call antenna_check,$(CHECKS_DIR)/antenna_bad.gds,antenna_bad,antenna_bad),\
+	  ^FAIL antenna antenna_bad: [0-9]+ markers)
+
+# The checks that need the filled GDS. make signoff runs them.
+GDS_CHECKS := check-antenna-top check-antenna-bad
+
+gds-checks:
+	$(call run_checks,$(GDS_CHECKS),GDS checks)
+
 # ALL
 # Every check runs, and the last line counts them.
 OWN_CHECKS := check-scan-engine check-scan-top check-scan-bad check-known-engine-rtl check-known-engine-netlist \
