@@ -20,7 +20,7 @@ handoff_copy = $(call run_stage,$(1),$(2) $(3),$(4),mkdir -p $(dir $(4)) && cp $
 # ENGINE
 # The engine's LEF and Liberty views are those that the top is built against, from its view
 # stage, so they must come from the routed engine.
-$(HANDOFF_WORK)/$(ENGINE)/gds.stamp: $(ENGINE_DIR)/12_gds.stamp FORCE
+$(HANDOFF_WORK)/$(ENGINE)/gds.stamp: $(ENGINE_DIR)/13_fill.stamp FORCE
 	$(call handoff_copy,$@,$<,$(ENGINE_DIR)/$(ENGINE).gds,$(ENGINE_HANDOFF)/$(ENGINE).gds)
 
 $(HANDOFF_WORK)/$(ENGINE)/lef.stamp: $(ENGINE_DIR)/views/lef.stamp FORCE
@@ -44,8 +44,8 @@ $(HANDOFF_WORK)/$(ENGINE)/sdc_%.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
 
 # TOP
 # The top's GDS is assembled with the engine's, which must be streamed first.
-$(HANDOFF_WORK)/$(TOP)/gds.stamp: $(ENGINE_DIR)/12_gds.stamp $(TOP_DIR)/12_gds.stamp FORCE
-	$(call handoff_copy,$@,$(TOP_DIR)/12_gds.stamp,$(TOP_DIR)/$(TOP).gds,$(TOP_HANDOFF)/$(TOP).gds)
+$(HANDOFF_WORK)/$(TOP)/gds.stamp: $(ENGINE_DIR)/13_fill.stamp $(TOP_DIR)/13_fill.stamp FORCE
+	$(call handoff_copy,$@,$(TOP_DIR)/13_fill.stamp,$(TOP_DIR)/$(TOP).gds,$(TOP_HANDOFF)/$(TOP).gds)
 
 TOP_VIEW_ENV = $(TOP_ENV) VIEW_DIR=$(TOP_HANDOFF) VIEW_WORK=$(HANDOFF_WORK)/$(TOP)
 
