@@ -56,6 +56,9 @@ routed-checks               the six routed targets, counted on its last
                             line
 check-handoff-sdc           the hand-off constraints, read alone
 check-handoff-sdc-bad                                                       ``check-handoff-sdc``
+check-antenna-top           the kit's antenna deck, stricter, filled GDS
+check-antenna-bad                                                           ``check-antenna-top``
+gds-checks                  the two antenna targets, counted
 ==========================  ==============================================  ===========================
 
 Logs go to ``build/checks``, one for each target. A missing file, a parse
@@ -407,3 +410,25 @@ corner alone where the hand-off picks one for the three corners together.
 The bad input is a copy of the top's ``func`` file with
 ``source /opt/signoff/sdc.tcl`` put first. The check fails on line 1, which
 runs ``source``, and again because reading defined ``at_mean_arrival``.
+
+Antennas on the merged GDS
+--------------------------
+
+The router checks antennas against the engine's abstract, which carries no
+antenna figures, so a net that crosses an engine's edge is judged without the
+gates or the wire on the other side. The kit's antenna deck reads the merged
+GDS, but it credits a net with its driver's diffusion even where only a
+higher metal joins them. ``check-antenna-top`` therefore runs a copy of the
+kit's deck, written into ``build/checks`` at run time, in which every net
+without a diode of more than 0.16 um2 is held to the ratio of 200 (Ant.b),
+on the filled top GDS (``build/tdec/tdec.gds``), and fails on any marker.
+The copy must differ from the kit's deck in exactly four lines, or it is not
+written. ``make signoff`` runs it after the routed checks.
+
+On layout T6 (commit 9cc5a24) the check found no marker in 31 rules, in
+1,498 s on four threads.
+
+The bad input is one ``sg13g2_inv_1`` with a 600 um Metal2 wire on its input
+and no diode (``tests/antenna_layout.py``), a ratio of about 700. The check
+fails there with 12 markers in 6 rules (Ant.b from Metal2 to TopMetal2, two
+markers each).
