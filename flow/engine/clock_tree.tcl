@@ -109,9 +109,4 @@ if {$hold_share > $hold_buffer_limit} {
 with_output_to_variable tree { report_cts }
 puts $tree
 
-foreach failure $failures {
-  puts "FAIL: $failure"
-}
-if {[llength $failures]} {
-  exit 1
-}
+finish_stage $failures

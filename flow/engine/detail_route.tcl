@@ -42,9 +42,4 @@ puts "route: $antennas antenna violations"
 if {$antennas} {
   lappend failures "$antennas antenna violations"
 }
-foreach failure $failures {
-  puts "FAIL: $failure"
-}
-if {[llength $failures]} {
-  exit 1
-}
+finish_stage $failures

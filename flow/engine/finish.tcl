@@ -33,9 +33,4 @@ foreach corner {slow fast} {
     lappend failures "hold fails at the $corner corner"
   }
 }
-foreach failure $failures {
-  puts "FAIL: $failure"
-}
-if {[llength $failures]} {
-  exit 1
-}
+finish_stage $failures

@@ -63,9 +63,4 @@ set hold_share [report_corner_timing $report_dir/9_groute_timing.txt {slow fast}
 if {$hold_share > $hold_buffer_limit} {
   lappend failures [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $hold_share $hold_buffer_limit]
 }
-foreach failure $failures {
-  puts "FAIL: $failure"
-}
-if {[llength $failures]} {
-  exit 1
-}
+finish_stage $failures

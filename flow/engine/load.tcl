@@ -1,15 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] .. scripts stage.tcl]
 
-# Reads a stage's database with the flow's constraints and wire values.
-proc read_stage {name} {
-  read_kit slow
-  read_db $::stage_dir/$name.odb
-  set ::scan_en_free 1
-  read_sdc $::env(FLOW_SDC)
-  source $::env(RC_SETTINGS)
-}
-
 # LAYOUT HOOKS
 # Options that only the router's own commands take come from the tool layer.
 # Without it the plain commands run, and the stage reports judge the result.

@@ -15,6 +15,15 @@ proc read_kit {corner} {
   }
 }
 
+# Reads a stage's database with the flow's constraints and wire values.
+proc read_stage {name} {
+  read_kit slow
+  read_db $::stage_dir/$name.odb
+  set ::scan_en_free 1
+  read_sdc $::env(FLOW_SDC)
+  source $::env(RC_SETTINGS)
+}
+
 proc write_stage {name} {
   write_db $::stage_dir/$name.odb
 }
@@ -131,4 +140,14 @@ proc report_corner_timing {file corners {note_command {}}} {
   }
   close $out
   return $share
+}
+
+# Fails the stage on the listed failures, after its reports are written.
+proc finish_stage {failures} {
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+  if {[llength $failures]} {
+    exit 1
+  }
 }

@@ -154,13 +154,3 @@ proc report_tree {file engine_figures} {
   }
   return $failures
 }
-
-# Fails the stage on the listed failures, after its reports are written.
-proc finish_stage {failures} {
-  foreach failure $failures {
-    puts "FAIL: $failure"
-  }
-  if {[llength $failures]} {
-    exit 1
-  }
-}

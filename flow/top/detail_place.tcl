@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_stage 5_global_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $stage_dir/reports
 file mkdir $reports
 

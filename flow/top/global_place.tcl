@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_stage 4_grid
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set scan_master [lindex $scan_masters 1]
 

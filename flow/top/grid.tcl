@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_stage 3_scan
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # SUPPLY NETS

@@ -1,16 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] .. scripts stage.tcl]
 
-# Reads a stage's database with the flow's constraints and wire values.
-proc read_stage {name} {
-  read_kit slow
-  read_db $::stage_dir/$name.odb
-  set ::scan_en_free 1
-  read_sdc $::env(FLOW_SDC)
-  source $::env(RC_SETTINGS)
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
-}
-
 proc microns {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
