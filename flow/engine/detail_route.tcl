@@ -22,24 +22,5 @@ detailed_route -output_drc $report_dir/10_route_drc.rpt -bottom_routing_layer $b
 write_stage 10_route
 
 # CHECKS
-set failures {}
-set markers 0
-if {[file exists $report_dir/10_route_drc.rpt]} {
-  set in [open $report_dir/10_route_drc.rpt]
-  foreach line [split [read $in] \n] {
-    if {[string match {violation type:*} [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $in
-}
-puts "route: $markers markers left by the router"
-if {$markers} {
-  lappend failures "$markers routing markers, listed in $report_dir/10_route_drc.rpt"
-}
-set antennas [check_antennas -report_file $report_dir/10_route_antennas.txt]
-puts "route: $antennas antenna violations"
-if {$antennas} {
-  lappend failures "$antennas antenna violations"
-}
+set failures [route_failures $report_dir/10_route_drc.rpt $report_dir/10_route_antennas.txt]
 finish_stage $failures

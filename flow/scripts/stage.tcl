@@ -142,6 +142,34 @@ proc report_corner_timing {file corners {note_command {}}} {
   return $share
 }
 
+# ROUTING CHECKS
+# Counts the markers that the router left in its report, checks antennas on the
+# routed wires, and returns the failures.
+proc route_failures {drc_report antenna_report} {
+  set failures {}
+  set markers 0
+  if {[file exists $drc_report]} {
+    set in [open $drc_report]
+    foreach line [split [read $in] \n] {
+      if {[string match {violation type:*} [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $in
+  }
+  puts "route: $markers markers left by the router"
+  if {$markers} {
+    lappend failures "$markers routing markers, listed in $drc_report"
+  }
+  set antennas [check_antennas -report_file $antenna_report]
+  puts "route: $antennas antenna violations"
+  if {$antennas} {
+    lappend failures "$antennas antenna violations"
+  }
+  return $failures
+}
+
+# VERDICT
 # Fails the stage on the listed failures, after its reports are written.
 proc finish_stage {failures} {
   foreach failure $failures {
