@@ -32,21 +32,8 @@ detailed_placement
 check_placement -verbose
 puts "antenna: $diodes port diodes"
 
-# ROUTE
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $report_dir/9_groute_congestion.rpt -verbose
-
-# REPAIR
-# Timing is repaired on the global routes, with the placement kept legal and
-# the touched routes updated.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion.rpt
+# ROUTE AND REPAIR
+global_route_and_repair $report_dir/9_groute_congestion.rpt
 
 # ANTENNAS
 repair_antennas $diode_master -ratio_margin $antenna_ratio_margin

@@ -142,6 +142,22 @@ proc report_corner_timing {file corners {note_command {}}} {
   return $share
 }
 
+# GLOBAL ROUTE
+# Routes with the level's layer adjustments, then repairs timing on the global
+# routes, with the placement kept legal and the touched routes updated.
+proc global_route_and_repair {congestion_report} {
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $congestion_report -verbose
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $::hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+}
+
 # ROUTING CHECKS
 # Counts the markers that the router left in its report, checks antennas on the
 # routed wires, and returns the failures.
