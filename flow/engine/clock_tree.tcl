@@ -102,10 +102,7 @@ estimate_parasitics -placement
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 set failures [report_clock_arrivals $report_dir/8_cts_clock.txt {slow fast}]
-set hold_share [report_corner_timing $report_dir/8_cts_timing.txt {slow fast}]
-if {$hold_share > $hold_buffer_limit} {
-  lappend failures [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $hold_share $hold_buffer_limit]
-}
+lappend failures {*}[report_corner_timing $report_dir/8_cts_timing.txt {slow fast}]
 with_output_to_variable tree { report_cts }
 puts $tree
 

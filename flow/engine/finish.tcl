@@ -21,16 +21,6 @@ read_spef $stage_dir/11_final.spef
 read_flow_sdc 1
 read_spef $stage_dir/11_final.spef
 set failures [report_clock_arrivals $report_dir/11_final_clock.txt {slow fast}]
-set hold_share [report_corner_timing $report_dir/11_final_timing.txt {slow fast}]
-if {$hold_share > $hold_buffer_limit} {
-  lappend failures [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $hold_share $hold_buffer_limit]
-}
-foreach corner {slow fast} {
-  if {[sta::worst_slack -max -corner $corner] < 0} {
-    lappend failures "setup fails at the $corner corner"
-  }
-  if {[sta::worst_slack -min -corner $corner] < 0} {
-    lappend failures "hold fails at the $corner corner"
-  }
-}
+lappend failures {*}[report_corner_timing $report_dir/11_final_timing.txt {slow fast}]
+lappend failures {*}[slack_failures {slow fast}]
 finish_stage $failures

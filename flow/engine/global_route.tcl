@@ -46,8 +46,5 @@ write_stage 9_groute
 # REPORT
 estimate_parasitics -global_routing
 set failures [report_clock_arrivals $report_dir/9_groute_clock.txt {slow fast}]
-set hold_share [report_corner_timing $report_dir/9_groute_timing.txt {slow fast}]
-if {$hold_share > $hold_buffer_limit} {
-  lappend failures [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $hold_share $hold_buffer_limit]
-}
+lappend failures {*}[report_corner_timing $report_dir/9_groute_timing.txt {slow fast}]
 finish_stage $failures

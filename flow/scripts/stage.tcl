@@ -107,8 +107,9 @@ proc clock_arrival {pin corner {clock clk}} {
 
 # TIMING
 # Writes slack at each corner, the areas and the hold-buffer share, and the
-# worst endpoints and path, and returns the share. A level may add a note to
-# the hold-buffer line: note_command is run and its result appended.
+# worst endpoints and path. Returns a failure where the hold buffers take more
+# than hold_buffer_limit percent of cell area. A level may add a note to the
+# hold-buffer line: note_command is run and its result appended.
 proc report_corner_timing {file corners {note_command {}}} {
   set lines {}
   foreach corner $corners {
@@ -139,7 +140,24 @@ proc report_corner_timing {file corners {note_command {}}} {
     puts $out "\nWORST SETUP PATH, [string toupper $corner]\n$path"
   }
   close $out
-  return $share
+  if {$share > $::hold_buffer_limit} {
+    return [list [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $share $::hold_buffer_limit]]
+  }
+  return {}
+}
+
+# One failure for each corner where setup or hold fails.
+proc slack_failures {corners} {
+  set failures {}
+  foreach corner $corners {
+    if {[sta::worst_slack -max -corner $corner] < 0} {
+      lappend failures "setup fails at the $corner corner"
+    }
+    if {[sta::worst_slack -min -corner $corner] < 0} {
+      lappend failures "hold fails at the $corner corner"
+    }
+  }
+  return $failures
 }
 
 # GLOBAL ROUTE

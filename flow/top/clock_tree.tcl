@@ -269,8 +269,5 @@ estimate_parasitics -placement
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 set failures [report_tree $report_dir/8_cts_clock.txt $engine_figures]
-set hold_share [report_corner_timing $report_dir/8_cts_timing.txt {slow fast} engine_hold_note]
-if {$hold_share > $hold_buffer_limit} {
-  lappend failures [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $hold_share $hold_buffer_limit]
-}
+lappend failures {*}[report_corner_timing $report_dir/8_cts_timing.txt {slow fast} engine_hold_note]
 finish_stage $failures

@@ -92,10 +92,7 @@ write_stage 9_groute
 # REPORT
 estimate_parasitics -global_routing
 set failures [report_tree $report_dir/9_groute_clock.txt $engine_figures]
-set hold_share [report_corner_timing $report_dir/9_groute_timing.txt {slow fast} engine_hold_note]
-if {$hold_share > $hold_buffer_limit} {
-  lappend failures [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $hold_share $hold_buffer_limit]
-}
+lappend failures {*}[report_corner_timing $report_dir/9_groute_timing.txt {slow fast} engine_hold_note]
 if {$violations} {
   lappend failures "$violations nets over the antenna ratio"
 }
