@@ -5,7 +5,6 @@ read_corner_stage 7_placed $::clock_layers
 estimate_parasitics -placement
 read_flow_sdc 0
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # MEMORY CLOCK PINS
 # The tree builder gives macro clock pins a short branch of their own, which
@@ -53,37 +52,13 @@ proc leaf_nets {} {
     }
     if {$driver eq "" || !$registers || $loads == 0 || $loads >= $::fanout_limit} continue
     if {[sta::is_clock [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]} {
-      lappend leaves [list $net $driver $loads]
+      lappend leaves $net
     }
   }
   return $leaves
 }
 
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-foreach iterm $memory_clocks {
-  lassign [pin_center $iterm] x y
-  set best ""
-  set best_distance 1e9
-  foreach leaf [leaf_nets] {
-    lassign $leaf net driver loads
-    lassign [pin_center $driver] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  $iterm connect $best
-  puts [format "clock: %s/%s joins %s, driver %.0f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] $best_distance]
-}
+join_nearest_leaf $memory_clocks leaf_nets
 detailed_placement
 
 # REPAIR

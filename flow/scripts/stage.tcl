@@ -160,6 +160,45 @@ proc slack_failures {corners} {
   return $failures
 }
 
+# CLOCK TREE
+proc centre_of {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Hangs each memory clock pin on the leaf net whose driver is nearest.
+# leaves_command lists the leaf nets, and it runs again for every pin, since a
+# leaf that has taken a memory pin no longer holds registers alone.
+proc join_nearest_leaf {iterms leaves_command} {
+  foreach iterm $iterms {
+    lassign [centre_of [$iterm getBBox]] x y
+    set best ""
+    set best_distance 1e9
+    foreach net [{*}$leaves_command] {
+      lassign [centre_of [[net_driver $net] getBBox]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    puts [format "clock: %s/%s joins %s, driver %.0f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] $best_distance]
+  }
+}
+
 # GLOBAL ROUTE
 # Routes with the level's layer adjustments, then repairs timing on the global
 # routes, with the placement kept legal and the touched routes updated.

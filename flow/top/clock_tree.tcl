@@ -39,10 +39,6 @@ foreach iterm [concat [dict values $engine_pins] $memory_pins $register_pins] {
 puts "clock: [llength $register_pins] spine registers, [llength $memory_pins] memory clock pins, 4 engines"
 
 # GEOMETRY
-proc centre_of {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
 set engine0_box [inst_box [$block findInst u_engine0]]
 set channel_centre [expr {[lindex $engine0_box 2] + $channel_width / 2}]
 set spine_centre [expr {[lindex $engine0_box 3] + $spine_height / 2}]
@@ -201,33 +197,7 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-foreach iterm $memory_pins {
-  lassign [centre_of [$iterm getBBox]] x y
-  set best ""
-  set best_distance 1e9
-  foreach net [leaf_nets $spine_net] {
-    lassign [centre_of [[net_driver $net] getBBox]] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  $iterm connect $best
-  puts [format "clock: %s/%s joins %s, driver %.0f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] $best_distance]
-}
+join_nearest_leaf $memory_pins [list leaf_nets $spine_net]
 detailed_placement
 
 # TAP DELAYS
