@@ -82,12 +82,7 @@ proc report_clock_arrivals {file corners} {
       lappend failures [format "insertion %.3f ns at the %s corner, limit %.2f ns" $insertion $corner $::insertion_limit]
     }
   }
-  set out [open $file w]
-  puts $out [join $lines \n]
-  close $out
-  foreach line $lines {
-    puts "clock: $line"
-  }
+  write_report $file clock $lines
   return $failures
 }
 

@@ -105,6 +105,18 @@ proc clock_arrival {pin corner {clock clk}} {
   list [expr {($early + $late) / 2}] $late
 }
 
+# REPORTS
+# Writes a report's lines to its file and to the log, each line in the log
+# with the tag in front.
+proc write_report {file tag lines} {
+  set out [open $file w]
+  puts $out [join $lines \n]
+  close $out
+  foreach line $lines {
+    puts "$tag: $line"
+  }
+}
+
 # TIMING
 # Writes slack at each corner, the areas and the hold-buffer share, and the
 # worst endpoints and path. Returns a failure where the hold buffers take more

@@ -146,11 +146,6 @@ proc report_tree {file engine_figures} {
       lappend failures [format "insertion %.3f ns at the %s corner, limit %.2f ns" $insertion $corner $::insertion_limit]
     }
   }
-  set out [open $file w]
-  puts $out [join $lines \n]
-  close $out
-  foreach line $lines {
-    puts "clock: $line"
-  }
+  write_report $file clock $lines
   return $failures
 }
