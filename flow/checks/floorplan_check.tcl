@@ -1,22 +1,5 @@
 source [file join [file dirname [info script]] .. engine config.tcl]
-
-set failures {}
-proc fail {text} {
-  lappend ::failures $text
-}
-
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc microns {box} {
-  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $::dbu} }
-}
+source [file join [file dirname [info script]] floorplan_design.tcl]
 
 # OUTLINE AND UTILIZATION
 lassign [microns [$block getDieArea]] die_left die_bottom die_right die_top
@@ -217,10 +200,6 @@ proc repeater_kind {inst} {
   return ""
 }
 
-proc repeater_output {inst} {
-  [$inst findITerm [expr {[repeater_kind $inst] eq "buffer" ? "X" : "Y"}]] getNet
-}
-
 # The scan data sinks that a net reaches, each with its inversion count.
 proc scan_sinks {net {inversions 0}} {
   set sinks {}
@@ -239,27 +218,6 @@ proc scan_sinks {net {inversions 0}} {
     }
   }
   return $sinks
-}
-
-# What drives a net, as {port NAME inversions} or {pin INST/PIN inversions},
-# through buffers and inverters.
-proc source_of {net {inversions 0}} {
-  if {$net eq "NULL"} {
-    return [list none "" $inversions]
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set kind [repeater_kind $inst]
-    if {$kind ne ""} {
-      return [source_of [[$inst findITerm A] getNet] [expr {$inversions + ($kind eq "inverter")}]]
-    }
-    return [list pin [$inst getName]/[[$iterm getMTerm] getName] $inversions]
-  }
-  foreach port [$net getBTerms] {
-    return [list port [$port getName] $inversions]
-  }
-  return [list none "" $inversions]
 }
 
 set clock_net [[$block findBTerm clk] getNet]

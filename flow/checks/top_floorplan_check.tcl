@@ -1,23 +1,6 @@
 source [file join [file dirname [info script]] .. top config.tcl]
-
-set failures {}
-proc fail {text} {
-  lappend ::failures $text
-}
-
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] floorplan_design.tcl]
 set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-
-proc microns {box} {
-  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $::dbu} }
-}
 
 proc level {layer_name} {
   set layer [$::tech findLayer $layer_name]
@@ -200,10 +183,6 @@ proc repeater_kind {inst} {
   return ""
 }
 
-proc repeater_output {inst} {
-  [$inst findITerm [expr {[repeater_kind $inst] eq "buffer" ? "X" : "Y"}]] getNet
-}
-
 # Clock nets run from the clock ports through buffers, inverters and clock gates.
 set clock_nets [dict create]
 set pending {}
@@ -300,25 +279,6 @@ proc scan_sinks {net {inversions 0}} {
     }
   }
   return $sinks
-}
-
-proc source_of {net {inversions 0}} {
-  if {$net eq "NULL"} {
-    return [list none "" $inversions]
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set kind [repeater_kind $inst]
-    if {$kind ne ""} {
-      return [source_of [[$inst findITerm A] getNet] [expr {$inversions + ($kind eq "inverter")}]]
-    }
-    return [list pin [$inst getName]/[[$iterm getMTerm] getName] $inversions]
-  }
-  foreach port [$net getBTerms] {
-    return [list port [$port getName] $inversions]
-  }
-  return [list none "" $inversions]
 }
 
 proc clock_port {net} {

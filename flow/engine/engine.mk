@@ -173,11 +173,11 @@ $(ENGINE_DIR)/equivalence_final.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
 ENGINE_FLOORPLAN_CHECK = $(ENGINE_ENV) $(LAYOUT) flow/checks/floorplan_check.tcl
 
 $(ENGINE_DIR)/checks/floorplan.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
-	$(call run_stage,$@,$< flow/checks/floorplan_check.tcl $(ENGINE_FLOW)/config.tcl,,\
+	$(call run_stage,$@,$< flow/checks/floorplan_check.tcl flow/checks/floorplan_design.tcl $(ENGINE_FLOW)/config.tcl,,\
 	  CHECK_DEF=$(ENGINE_DIR)/7_placed.def $(ENGINE_FLOORPLAN_CHECK))
 
 $(ENGINE_DIR)/checks/floorplan_bad.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
-	$(call run_stage,$@,$< flow/checks/floorplan_check.tcl flow/checks/turn_memory.tcl $(ENGINE_FLOW)/config.tcl,,\
+	$(call run_stage,$@,$< flow/checks/floorplan_check.tcl flow/checks/floorplan_design.tcl flow/checks/turn_memory.tcl $(ENGINE_FLOW)/config.tcl,,\
 	  tclsh flow/checks/turn_memory.tcl $(ENGINE_DIR)/7_placed.def $(ENGINE_DIR)/checks/turned.def u_llr_ram.u_macro && \
 	  ! CHECK_DEF=$(ENGINE_DIR)/checks/turned.def $(ENGINE_FLOORPLAN_CHECK) > $(ENGINE_DIR)/checks/turned.log 2>&1 && \
 	  grep 'FAIL: u_llr_ram.u_macro is placed R90' $(ENGINE_DIR)/checks/turned.log)
