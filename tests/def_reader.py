@@ -1,4 +1,9 @@
+import os
 import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts"))
+import def_text
 
 
 class LayoutError(Exception):
@@ -72,25 +77,21 @@ def read_def(path, masters, sites):
         text = source.read()
     found = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
     layout.design = found.group(1) if found else None
-    found = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
-    if not found:
+    layout.units = def_text.units(text)
+    if layout.units is None:
         raise LayoutError(f"{path} has no UNITS line")
-    layout.units = int(found.group(1))
-    found = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
-    if not found:
+    die = def_text.die_area(text)
+    if die is None:
         raise LayoutError(f"{path} has no rectangular DIEAREA")
-    layout.die = tuple(int(value) / layout.units for value in found.groups())
+    layout.die = tuple(value / layout.units for value in die)
 
-    for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
-                           text, re.M):
-        site, x, y, across, up, step_x, step_y = row.groups()
+    for site, x, y, across, up, step_x, step_y in def_text.rows(text):
         if site not in sites:
             raise LayoutError(f"row site {site} is in no LEF")
         width, height = sites[site]
-        x, y = int(x) / layout.units, int(y) / layout.units
-        across, up = int(across), int(up)
-        right = x + (across - 1) * int(step_x) / layout.units + width
-        top = y + (up - 1) * int(step_y) / layout.units + height
+        x, y = x / layout.units, y / layout.units
+        right = x + (across - 1) * step_x / layout.units + width
+        top = y + (up - 1) * step_y / layout.units + height
         layout.rows.append((x, y, right, top))
 
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)

@@ -103,7 +103,7 @@ $(ENGINE_DIR)/12_gds.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
 	  GDS_OUT=$(ENGINE_UNFILLED) klayout -b -r flow/scripts/gds.py && test -s $(ENGINE_UNFILLED))
 
 $(ENGINE_DIR)/13_fill.stamp: $(ENGINE_DIR)/12_gds.stamp FORCE
-	$(call run_stage,$@,$< flow/scripts/fill.py $(ENGINE_UNFILLED) $(ENGINE_DIR)/11_final.def,\
+	$(call run_stage,$@,$< flow/scripts/fill.py flow/scripts/def_text.py $(ENGINE_UNFILLED) $(ENGINE_DIR)/11_final.def,\
 	  $(ENGINE_DIR)/$(ENGINE).gds $(ENGINE_DIR)/reports/13_fill_density.txt,\
 	  env FILL_IN=$(ENGINE_UNFILLED) FILL_OUT=$(ENGINE_DIR)/$(ENGINE).gds FILL_TOP=$(ENGINE) \
 	  FILL_DEF=$(ENGINE_DIR)/11_final.def FILL_MACROS='$(ENGINE_MACROS)' FILL_LAYERS='$(ENGINE_FILL_LAYERS)' \

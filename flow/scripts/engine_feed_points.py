@@ -12,10 +12,12 @@ print.
 import argparse
 import re
 
+import def_text
+
 
 def read_def(path, instance, via_layers):
     text = open(path).read()
-    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    units = def_text.units(text)
     placed = re.search(rf"^\s*- {re.escape(instance)} (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.M)
     if not placed:
         raise SystemExit(f"engine_feed_points: no placed instance {instance} in {path}")
@@ -26,10 +28,8 @@ def read_def(path, instance, via_layers):
             vias.add(match.group(1))
     if not vias:
         raise SystemExit(f"engine_feed_points: no {via_layers[0]}-{via_layers[1]} via in {path}")
-    start, end = text.index("\nSPECIALNETS"), text.index("\nEND SPECIALNETS")
     points = {}
-    for block in re.split(r"\n\s*- ", text[start:end])[1:]:
-        net = block.split()[0]
+    for net, block in def_text.statements(text, "SPECIALNETS"):
         for via in re.finditer(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", block):
             if via.group(3) in vias:
                 points.setdefault(net, []).append((int(via.group(1)) / units, int(via.group(2)) / units))

@@ -2,12 +2,16 @@
 # filler datatype in the level's top cell.
 import os
 import re
+import sys
 import time
 
 try:
     import pya
 except ImportError:
     import klayout.db as pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_text
 
 start = time.time()
 
@@ -102,7 +106,6 @@ def snap(value):
 # Every net marked USE CLOCK, its wire segments with their width, its patches and
 # its vias, as boxes on their metal.
 clock_boxes = {name: [] for name in METALS}
-die = None
 
 
 def add_box(layer, left, bottom, right, top_edge):
@@ -159,34 +162,21 @@ def clock_routes(text, scale):
         at += 1
 
 
-clock_nets, row_positions = 0, set()
 with open(def_path) as def_file:
-    scale, section, statement = 1.0, None, []
-    for line in def_file:
-        if section is None:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                scale = float(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [float(word) / scale for word in re.findall(r"-?\d+", line)]
-                die = pya.Box(units(numbers[0]), units(numbers[1]), units(numbers[2]), units(numbers[3]))
-            elif line.startswith("ROW "):
-                row_positions.add(units(float(line.split()[4]) / scale))
-            elif line.startswith("NETS "):
-                section = "nets"
-            continue
-        if line.startswith("END NETS"):
-            break
-        statement.append(line)
-        if line.rstrip().endswith(";"):
-            text = " ".join(statement)
-            statement = []
-            if re.search(r"\+\s*USE\s+CLOCK\b", text):
-                clock_nets += 1
-                clock_routes(text, scale)
-if die is None:
-    raise RuntimeError(f"fill: no DIEAREA in {def_path}")
+    def_source = def_file.read()
+scale = def_text.units(def_source)
+die_box = def_text.die_area(def_source)
+if scale is None or die_box is None:
+    raise RuntimeError(f"fill: no UNITS or no DIEAREA in {def_path}")
+die = pya.Box(*(units(value / scale) for value in die_box))
+row_positions = {units(row[2] / scale) for row in def_text.rows(def_source)}
 if len(row_positions) < 2:
     raise RuntimeError(f"fill: no rows in {def_path}")
+clock_nets = 0
+for net, text in def_text.statements(def_source, "NETS"):
+    if re.search(r"\+\s*USE\s+CLOCK\b", text):
+        clock_nets += 1
+        clock_routes(text, scale)
 row_origin = min(row_positions)
 row_pitch = min(b - a for a, b in zip(sorted(row_positions), sorted(row_positions)[1:]))
 if not clock_nets:

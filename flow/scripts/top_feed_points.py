@@ -9,6 +9,8 @@ so without these points the drop analysis would feed every strap along its full 
 import argparse
 import re
 
+import def_text
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -16,12 +18,10 @@ def main():
     parser.add_argument("--layer", default="TopMetal2")
     args = parser.parse_args()
     text = open(args.def_path).read()
-    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
-    start, end = text.index("\nSPECIALNETS"), text.index("\nEND SPECIALNETS")
+    units = def_text.units(text)
     stripe = re.compile(rf"{re.escape(args.layer)} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
     points = {}
-    for block in re.split(r"\n\s*- ", text[start:end])[1:]:
-        net = block.split()[0]
+    for net, block in def_text.statements(text, "SPECIALNETS"):
         for match in stripe.finditer(block):
             width, x1, y1 = (int(value) for value in match.group(1, 2, 3))
             x2 = x1 if match.group(4) == "*" else int(match.group(4))

@@ -104,7 +104,7 @@ $(TOP_DIR)/12_gds.stamp: $(TOP_DIR)/11_final.stamp FORCE
 	  GDS_OUT=$(TOP_UNFILLED) klayout -b -r flow/scripts/gds.py && test -s $(TOP_UNFILLED))
 
 $(TOP_DIR)/13_fill.stamp: $(TOP_DIR)/12_gds.stamp FORCE
-	$(call run_stage,$@,$< flow/scripts/fill.py $(TOP_UNFILLED) $(TOP_DIR)/$(TOP)_final.def,\
+	$(call run_stage,$@,$< flow/scripts/fill.py flow/scripts/def_text.py $(TOP_UNFILLED) $(TOP_DIR)/$(TOP)_final.def,\
 	  $(TOP_DIR)/$(TOP).gds $(TOP_DIR)/reports/13_fill_density.txt,\
 	  env FILL_IN=$(TOP_UNFILLED) FILL_OUT=$(TOP_DIR)/$(TOP).gds FILL_TOP=$(TOP) \
 	  FILL_DEF=$(TOP_DIR)/$(TOP)_final.def FILL_MACROS='$(TOP_MACROS)' FILL_BLOCKS=tdec_engine \
