@@ -9,6 +9,9 @@ TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_DIR := $(KIT_REF)/sg13g2_sram
 RC_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # Corners are named by their role. The SRAM views of the fast corner are
 # characterized at -55 C, the cells at -40 C.
@@ -23,9 +26,10 @@ SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
 
-# $(call macro_libs,MACROS,CORNER) and $(call macro_lefs,MACROS)
+# $(call macro_libs,MACROS,CORNER), $(call macro_lefs,MACROS) and $(call macro_gds,MACROS)
 macro_libs = $(foreach macro,$(1),$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$(2)).lib)
 macro_lefs = $(foreach macro,$(1),$(SRAM_DIR)/lef/$(macro).lef)
+macro_gds = $(foreach macro,$(1),$(SRAM_DIR)/gds/$(macro).gds)
 
 # Synthesis maps every register to the one flop that has a scan twin, and
 # leaves latches, clock gates, hold cells and three-state drivers to the RTL
@@ -65,6 +69,30 @@ define run_stage
 	    tail -n 40 $(basename $(1)).log; echo "$(notdir $(basename $(1))): FAILED"; exit 1; \
 	  fi; \
 	fi
+endef
+
+# GDS AND FILL
+# KLayout streams a level's final DEF and merges the kit's cell and memory layouts and the GDS of
+# the blocks that the level places. Fill is then added to the GDS alone, in the level's top cell,
+# so the database, the DEF and the parasitics stay as routed.
+#
+# $(eval $(call gds_stages,DIR,TOP,DEF,LEFS,MACROS,BLOCK_GDS,FILL_SETTINGS))
+#   Defines DIR/12_gds.stamp, which writes DIR/TOP_unfilled.gds, and DIR/13_fill.stamp, which
+#   writes DIR/TOP.gds and DIR/reports/13_fill_density.txt. FILL_SETTINGS holds the level's own
+#   variables of flow/scripts/fill.py, FILL_LAYERS among them.
+define gds_stages
+$(1)/12_gds.stamp: $(1)/11_final.stamp FORCE
+	$$(call run_stage,$$@,$$< flow/scripts/gds.py $(4) $(CELL_GDS) $(call macro_gds,$(5)) $(6),$(1)/$(2)_unfilled.gds,\
+	  env GDS_TECH=$(KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(KLAYOUT_TECH)/sg13g2.map GDS_LEFS='$(abspath $(4))' \
+	  GDS_CELLS='$(CELL_GDS) $(call macro_gds,$(5))' GDS_BLOCKS='$(abspath $(6))' GDS_DEF=$(3) GDS_TOP=$(2) \
+	  GDS_OUT=$(1)/$(2)_unfilled.gds klayout -b -r flow/scripts/gds.py && test -s $(1)/$(2)_unfilled.gds)
+
+$(1)/13_fill.stamp: $(1)/12_gds.stamp FORCE
+	$$(call run_stage,$$@,$$< flow/scripts/fill.py flow/scripts/def_text.py $(1)/$(2)_unfilled.gds $(3),\
+	  $(1)/$(2).gds $(1)/reports/13_fill_density.txt,\
+	  env FILL_IN=$(1)/$(2)_unfilled.gds FILL_OUT=$(1)/$(2).gds FILL_TOP=$(2) FILL_DEF=$(3) \
+	  FILL_MACROS='$(5)' $(7) FILL_REPORT=$(1)/reports/13_fill_density.txt FILL_THREADS=$$(THREADS) \
+	  klayout -b -r flow/scripts/fill.py && test -s $(1)/$(2).gds)
 endef
 
 .PHONY: FORCE

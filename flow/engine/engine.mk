@@ -74,7 +74,6 @@ $(ENGINE_DIR)/10_route.stamp: $(ENGINE_DIR)/9_groute.stamp FORCE
 
 # The final stage writes the database and the DEF before extraction, which
 # drops the router's patches.
-EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 ENGINE_FINAL := $(ENGINE_DIR)/11_final.odb $(ENGINE_DIR)/11_final.def $(ENGINE_DIR)/11_final.v $(ENGINE_DIR)/11_final.spef
 
 $(ENGINE_DIR)/11_final.stamp: $(ENGINE_DIR)/10_route.stamp FORCE
@@ -82,12 +81,6 @@ $(ENGINE_DIR)/11_final.stamp: $(ENGINE_DIR)/10_route.stamp FORCE
 	  $(ENGINE_ROUTE_ENV) EXTRACTION_RULES=$(EXTRACTION_RULES) $(LAYOUT) $(ENGINE_FLOW)/finish.tcl)
 
 # GDS
-# KLayout streams the final DEF and merges the kit's cell and memory layouts. Fill is then
-# added to the GDS alone, in the engine's top cell, so the database, the DEF and the
-# parasitics stay as routed.
-KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
-ENGINE_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(ENGINE_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
-ENGINE_UNFILLED := $(ENGINE_DIR)/$(ENGINE)_unfilled.gds
 ENGINE_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 # The engine draws no TopMetal2, and the density deck asks 25% of it. Its TopMetal2 fill lies in
 # two rows of 10 um squares between each pair of the top's straps, which are 10 um wide with their
@@ -96,20 +89,8 @@ ENGINE_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 # row no longer lies clear of them.
 ENGINE_STRAP_BANDS := 50 10 28 42
 
-$(ENGINE_DIR)/12_gds.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
-	$(call run_stage,$@,$< flow/scripts/gds.py $(ENGINE_LEFS) $(ENGINE_GDS_CELLS),$(ENGINE_UNFILLED),\
-	  env GDS_TECH=$(KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(KLAYOUT_TECH)/sg13g2.map GDS_LEFS='$(ENGINE_LEFS)' \
-	  GDS_CELLS='$(ENGINE_GDS_CELLS)' GDS_DEF=$(ENGINE_DIR)/11_final.def GDS_TOP=$(ENGINE) \
-	  GDS_OUT=$(ENGINE_UNFILLED) klayout -b -r flow/scripts/gds.py && test -s $(ENGINE_UNFILLED))
-
-$(ENGINE_DIR)/13_fill.stamp: $(ENGINE_DIR)/12_gds.stamp FORCE
-	$(call run_stage,$@,$< flow/scripts/fill.py flow/scripts/def_text.py $(ENGINE_UNFILLED) $(ENGINE_DIR)/11_final.def,\
-	  $(ENGINE_DIR)/$(ENGINE).gds $(ENGINE_DIR)/reports/13_fill_density.txt,\
-	  env FILL_IN=$(ENGINE_UNFILLED) FILL_OUT=$(ENGINE_DIR)/$(ENGINE).gds FILL_TOP=$(ENGINE) \
-	  FILL_DEF=$(ENGINE_DIR)/11_final.def FILL_MACROS='$(ENGINE_MACROS)' FILL_LAYERS='$(ENGINE_FILL_LAYERS)' \
-	  FILL_STRAP_LAYER=TopMetal2 FILL_STRAPS='$(ENGINE_STRAP_BANDS)' \
-	  FILL_REPORT=$(ENGINE_DIR)/reports/13_fill_density.txt FILL_THREADS=$(THREADS) \
-	  klayout -b -r flow/scripts/fill.py && test -s $(ENGINE_DIR)/$(ENGINE).gds)
+$(eval $(call gds_stages,$(ENGINE_DIR),$(ENGINE),$(ENGINE_DIR)/11_final.def,$(ENGINE_LEFS),$(ENGINE_MACROS),,\
+  FILL_LAYERS='$(ENGINE_FILL_LAYERS)' FILL_STRAP_LAYER=TopMetal2 FILL_STRAPS='$(ENGINE_STRAP_BANDS)'))
 
 # VIEWS
 # The top reads the engine's LEF and one Liberty view per corner from views/,

@@ -80,37 +80,21 @@ $(TOP_DIR)/10_route.stamp: $(TOP_DIR)/9_groute.stamp FORCE
 	  $(TOP_ROUTE_ENV) $(LAYOUT) $(TOP_FLOW)/detail_route.tcl)
 
 # The final stage writes the database and the DEF before extraction.
-TOP_EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 TOP_FINAL := $(TOP_DIR)/11_final.odb $(TOP_DIR)/$(TOP)_final.def $(TOP_DIR)/$(TOP)_final.v $(TOP_DIR)/11_final.spef
 
 $(TOP_DIR)/11_final.stamp: $(TOP_DIR)/10_route.stamp FORCE
-	$(call run_stage,$@,$< $(TOP_FLOW)/finish.tcl $(TOP_ROUTE_COMMON) $(TOP_EXTRACTION_RULES),$(TOP_FINAL),\
-	  $(TOP_ROUTE_ENV) EXTRACTION_RULES=$(TOP_EXTRACTION_RULES) $(LAYOUT) $(TOP_FLOW)/finish.tcl)
+	$(call run_stage,$@,$< $(TOP_FLOW)/finish.tcl $(TOP_ROUTE_COMMON) $(EXTRACTION_RULES),$(TOP_FINAL),\
+	  $(TOP_ROUTE_ENV) EXTRACTION_RULES=$(EXTRACTION_RULES) $(LAYOUT) $(TOP_FLOW)/finish.tcl)
 
 # GDS
-# KLayout streams the final DEF and merges the kit's cell and memory layouts and the engine's
-# filled GDS. The top's own fill goes around the engines on every layer. It may go over them on
-# TopMetal2 alone, where the engines' own TopMetal2 rows leave room, which they now do nowhere.
-TOP_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+# The engine's filled GDS is merged too. The top's own fill goes around the engines on every layer.
+# It may go over them on TopMetal2 alone, where the engines' own TopMetal2 rows leave room, which
+# they now do nowhere.
 ENGINE_GDS ?= build/tdec_engine/tdec_engine.gds
-TOP_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
-TOP_UNFILLED := $(TOP_DIR)/$(TOP)_unfilled.gds
 TOP_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 
-$(TOP_DIR)/12_gds.stamp: $(TOP_DIR)/11_final.stamp FORCE
-	$(call run_stage,$@,$< flow/scripts/gds.py $(TOP_LEFS) $(TOP_GDS_CELLS) $(ENGINE_GDS),$(TOP_UNFILLED),\
-	  env GDS_TECH=$(TOP_KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(TOP_KLAYOUT_TECH)/sg13g2.map GDS_LEFS='$(abspath $(TOP_LEFS))' \
-	  GDS_CELLS='$(TOP_GDS_CELLS)' GDS_BLOCKS='$(abspath $(ENGINE_GDS))' GDS_DEF=$(TOP_DIR)/$(TOP)_final.def GDS_TOP=$(TOP) \
-	  GDS_OUT=$(TOP_UNFILLED) klayout -b -r flow/scripts/gds.py && test -s $(TOP_UNFILLED))
-
-$(TOP_DIR)/13_fill.stamp: $(TOP_DIR)/12_gds.stamp FORCE
-	$(call run_stage,$@,$< flow/scripts/fill.py flow/scripts/def_text.py $(TOP_UNFILLED) $(TOP_DIR)/$(TOP)_final.def,\
-	  $(TOP_DIR)/$(TOP).gds $(TOP_DIR)/reports/13_fill_density.txt,\
-	  env FILL_IN=$(TOP_UNFILLED) FILL_OUT=$(TOP_DIR)/$(TOP).gds FILL_TOP=$(TOP) \
-	  FILL_DEF=$(TOP_DIR)/$(TOP)_final.def FILL_MACROS='$(TOP_MACROS)' FILL_BLOCKS=tdec_engine \
-	  FILL_LAYERS='$(TOP_FILL_LAYERS)' FILL_OVER_BLOCKS=TopMetal2 \
-	  FILL_REPORT=$(TOP_DIR)/reports/13_fill_density.txt FILL_THREADS=$(THREADS) \
-	  klayout -b -r flow/scripts/fill.py && test -s $(TOP_DIR)/$(TOP).gds)
+$(eval $(call gds_stages,$(TOP_DIR),$(TOP),$(TOP_DIR)/$(TOP)_final.def,$(TOP_LEFS),$(TOP_MACROS),$(ENGINE_GDS),\
+  FILL_LAYERS='$(TOP_FILL_LAYERS)' FILL_BLOCKS=tdec_engine FILL_OVER_BLOCKS=TopMetal2))
 
 # ENGINE FEED POINTS
 # The points where the top's TopMetal2 straps feed the south engines, in the engine's own
