@@ -15,6 +15,15 @@ proc read_kit {corner} {
   }
 }
 
+# Reads a stage's database with the flow's constraints and wire values.
+proc read_stage {name} {
+  read_kit slow
+  read_db $::stage_dir/$name.odb
+  set ::scan_en_free 1
+  read_sdc $::env(FLOW_SDC)
+  source $::env(RC_SETTINGS)
+}
+
 proc write_stage {name} {
   write_db $::stage_dir/$name.odb
 }
@@ -96,10 +105,23 @@ proc clock_arrival {pin corner {clock clk}} {
   list [expr {($early + $late) / 2}] $late
 }
 
+# REPORTS
+# Writes a report's lines to its file and to the log, each line in the log
+# with the tag in front.
+proc write_report {file tag lines} {
+  set out [open $file w]
+  puts $out [join $lines \n]
+  close $out
+  foreach line $lines {
+    puts "$tag: $line"
+  }
+}
+
 # TIMING
 # Writes slack at each corner, the areas and the hold-buffer share, and the
-# worst endpoints and path, and returns the share. A level may add a note to
-# the hold-buffer line: note_command is run and its result appended.
+# worst endpoints and path. Returns a failure where the hold buffers take more
+# than hold_buffer_limit percent of cell area. A level may add a note to the
+# hold-buffer line: note_command is run and its result appended.
 proc report_corner_timing {file corners {note_command {}}} {
   set lines {}
   foreach corner $corners {
@@ -130,5 +152,115 @@ proc report_corner_timing {file corners {note_command {}}} {
     puts $out "\nWORST SETUP PATH, [string toupper $corner]\n$path"
   }
   close $out
-  return $share
+  if {$share > $::hold_buffer_limit} {
+    return [list [format "hold buffers take %.2f%% of cell area, limit %.0f%%" $share $::hold_buffer_limit]]
+  }
+  return {}
+}
+
+# One failure for each corner where setup or hold fails.
+proc slack_failures {corners} {
+  set failures {}
+  foreach corner $corners {
+    if {[sta::worst_slack -max -corner $corner] < 0} {
+      lappend failures "setup fails at the $corner corner"
+    }
+    if {[sta::worst_slack -min -corner $corner] < 0} {
+      lappend failures "hold fails at the $corner corner"
+    }
+  }
+  return $failures
+}
+
+# CLOCK TREE
+proc centre_of {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Hangs each memory clock pin on the leaf net whose driver is nearest.
+# leaves_command lists the leaf nets, and it runs again for every pin, since a
+# leaf that has taken a memory pin no longer holds registers alone.
+proc join_nearest_leaf {iterms leaves_command} {
+  foreach iterm $iterms {
+    lassign [centre_of [$iterm getBBox]] x y
+    set best ""
+    set best_distance 1e9
+    foreach net [{*}$leaves_command] {
+      lassign [centre_of [[net_driver $net] getBBox]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    puts [format "clock: %s/%s joins %s, driver %.0f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] $best_distance]
+  }
+}
+
+# GLOBAL ROUTE
+# Routes with the level's layer adjustments, then repairs timing on the global
+# routes, with the placement kept legal and the touched routes updated.
+proc global_route_and_repair {congestion_report} {
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $congestion_report -verbose
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $::hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+}
+
+# ROUTING CHECKS
+# Counts the markers that the router left in its report, checks antennas on the
+# routed wires, and returns the failures.
+proc route_failures {drc_report antenna_report} {
+  set failures {}
+  set markers 0
+  if {[file exists $drc_report]} {
+    set in [open $drc_report]
+    foreach line [split [read $in] \n] {
+      if {[string match {violation type:*} [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $in
+  }
+  puts "route: $markers markers left by the router"
+  if {$markers} {
+    lappend failures "$markers routing markers, listed in $drc_report"
+  }
+  set antennas [check_antennas -report_file $antenna_report]
+  puts "route: $antennas antenna violations"
+  if {$antennas} {
+    lappend failures "$antennas antenna violations"
+  }
+  return $failures
+}
+
+# VERDICT
+# Fails the stage on the listed failures, after its reports are written.
+proc finish_stage {failures} {
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+  if {[llength $failures]} {
+    exit 1
+  }
 }
