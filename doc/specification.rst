@@ -580,14 +580,15 @@ commit b2e5575 gives +6.461 ns and the table +6.574 ns.
 
 The tables below are from ``make port-budgets`` on layouts B5 and T6 (the
 layouts of commit 1cd09bc, with decap rows, the output stage at the spine's
-east end and the mirrored strap grid), in func mode. Shift mode (40 ns) was
-not measured. ``scan_en`` is held low in func mode and has no timed path.
+east end and the mirrored strap grid). Every group is measured in func mode,
+and the scan groups in shift mode (40 ns) as well. ``scan_en`` is held by
+case analysis in both modes and has no timed path.
 
 * Every link group keeps its budget. The least slack is +1.736 ns at the
   slow corner, at ``in_ready`` of ``u_engine3``, which the dispatcher uses
   unregistered to advance its output register.
-* The scan groups are over budget at every instance, by up to 1.334 ns
-  (inputs) and 0.731 ns (outputs) at the slow corner. The top's own scan
+* The scan groups are over budget at every instance and in both modes, by up
+  to 1.334 ns (inputs) and 0.731 ns (outputs) at the slow corner. The top's own scan
   ports give the tester the same 25%, so the spine's buffers come on top of
   it. The lockup latches take up the difference, since an input latch opens
   and an output latch launches half a period after the rising edge. Flat

@@ -210,21 +210,30 @@ check-flat-timing-bad: $(FLAT_STAGES)
 	  ^FAIL flat timing func slow: u_engine1/scan_lockup_in_0 borrows [0-9.]+ ns$(comma) beyond)
 
 # PORT BUDGETS
-# The engine's link budgets and the top's own, each against what flat timing of the routed layouts
-# measures on the other side (engine) or inside (top), in func mode at the slow and fast corner.
+# The engine's port budgets and the top's own, each against what flat timing of the routed layouts
+# measures on the other side (engine) or inside (top), at the slow and fast corner. Func mode
+# measures every engine group and the top's own ports, shift mode the engines' scan groups.
 # The table is committed under doc/generated and is written again only by this target.
 PORT_BUDGET_TABLE := doc/generated/port_budgets.rst
+PORT_BUDGET_MODES := func shift
 PORT_BUDGET_CORNERS := slow fast
-port_budget_figures = $(CHECKS_DIR)/port_budgets_$(1).txt
+PORT_BUDGET_GROUPS_func := in_* out_* scan_*
+PORT_BUDGET_GROUPS_shift := scan_*
+PORT_BUDGET_TOP_PORTS_func := 1
+PORT_BUDGET_TOP_PORTS_shift := 0
+port_budget_figures = $(CHECKS_DIR)/port_budgets_$(1)_$(2).txt
 
 .PHONY: port-budgets
 port-budgets: $(FLAT_STAGES)
 	@mkdir -p $(CHECKS_DIR) $(dir $(PORT_BUDGET_TABLE))
-	@$(foreach corner,$(PORT_BUDGET_CORNERS),log=$(CHECKS_DIR)/port_budgets_$(corner).log; \
-	  $(call flat_design,func,$(corner),$(call flat_spefs,$(FLAT_ENGINE_SPEF))) ENGINE_SIGNOFF=signoff/$(ENGINE).toml \
-	  BUDGET_FIGURES=$(call port_budget_figures,$(corner)) timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/port_budgets.tcl \
-	  > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; tail -n 1 $$log;)
-	@BUDGET_FIGURES='$(foreach corner,$(PORT_BUDGET_CORNERS),$(corner)=$(call port_budget_figures,$(corner)))' \
+	@$(foreach mode,$(PORT_BUDGET_MODES),$(foreach corner,$(PORT_BUDGET_CORNERS),\
+	  log=$(CHECKS_DIR)/port_budgets_$(mode)_$(corner).log; \
+	  $(call flat_design,$(mode),$(corner),$(call flat_spefs,$(FLAT_ENGINE_SPEF))) ENGINE_SIGNOFF=signoff/$(ENGINE).toml \
+	  BUDGET_GROUPS='$(PORT_BUDGET_GROUPS_$(mode))' BUDGET_TOP_PORTS=$(PORT_BUDGET_TOP_PORTS_$(mode)) \
+	  BUDGET_FIGURES=$(call port_budget_figures,$(mode),$(corner)) timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) \
+	  flow/checks/port_budgets.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; tail -n 1 $$log;))
+	@BUDGET_FIGURES='$(foreach mode,$(PORT_BUDGET_MODES),$(foreach corner,$(PORT_BUDGET_CORNERS),\
+	  $(mode):$(corner)=$(call port_budget_figures,$(mode),$(corner))))' \
 	  BUDGET_STAMPS='$(FLAT_STAGES)' BUDGET_TABLE=$(PORT_BUDGET_TABLE) $(CHECK_LAYOUT) flow/checks/port_budget_table.tcl
 
 # TREE REPORT

@@ -6,36 +6,49 @@ proc stop {text} {
 }
 
 # FIGURES
-# One file a corner, corner=file, in the order of the table's columns.
+# One file a mode and corner, mode:corner=file, in the order of the tables and their columns. Every
+# mode must be measured at the same corners.
+set modes {}
 set corners {}
 foreach entry [setting BUDGET_FIGURES] {
-  if {![regexp {^([^=]+)=(.+)$} $entry -> corner path]} {
+  if {![regexp {^([^:=]+):([^=]+)=(.+)$} $entry -> mode corner path]} {
     stop "unparsed entry '$entry' in BUDGET_FIGURES"
   }
   if {![file exists $path]} {
-    stop "no figures for the $corner corner ($path)"
+    stop "no figures for $mode mode at the $corner corner ($path)"
   }
-  lappend corners $corner
+  if {$mode ni $modes} {
+    lappend modes $mode
+  }
+  if {$corner ni $corners} {
+    lappend corners $corner
+  }
+  dict lappend mode_corners $mode $corner
   set file [open $path]
   foreach line [split [read $file] \n] {
     if {$line eq ""} continue
     switch [lindex $line 0] {
+      mode {
+        if {[lindex $line 1] ne $mode} {
+          stop "$path holds figures of [lindex $line 1] mode, not $mode"
+        }
+      }
       clock {
         lassign $line - clock period mean
-        dict set periods $clock $corner $period
-        dict set means $clock $corner $mean
+        dict set periods [list $clock $mode] $corner $period
+        dict set means [list $clock $mode] $corner $mean
       }
       ports {
         lassign $line - pattern direction share names
-        dict set groups [list $pattern $direction] $corner [list $share $names]
+        dict set groups [list $mode $pattern $direction] $corner [list $share $names]
       }
       engine {
         lassign $line - name pattern direction budget use slack port
-        dict set engine_rows [list $name $pattern $direction] $corner [list $budget $use $slack $port]
+        dict set engine_rows [list $mode $name $pattern $direction] $corner [list $budget $use $slack $port]
       }
       top {
         lassign $line - label patterns direction clock budget inside use slack port
-        dict set top_rows [list $label $patterns $direction $clock] $corner [list $budget $inside $use $slack $port]
+        dict set top_rows [list $mode $label $patterns $direction $clock] $corner [list $budget $inside $use $slack $port]
       }
       default {
         stop "unparsed line '$line' in $path"
@@ -43,6 +56,11 @@ foreach entry [setting BUDGET_FIGURES] {
     }
   }
   close $file
+}
+dict for {mode measured} $mode_corners {
+  if {$measured ne $corners} {
+    stop "$mode mode is measured at the corners [join $measured {, }], not [join $corners {, }]"
+  }
 }
 
 # Every row must be there at every corner, with the same budget.
@@ -60,9 +78,9 @@ foreach table {periods groups engine_rows top_rows} {
     }
   }
 }
-dict for {clock values} $periods {
+dict for {key values} $periods {
   if {[llength [lsort -unique [dict values $values]]] > 1} {
-    stop "the $clock period differs between corners"
+    stop "the period of $key differs between corners"
   }
 }
 
@@ -101,57 +119,72 @@ proc rst_table {title header rows} {
   join $lines \n
 }
 
-set clk_period [lindex [dict values [dict get $periods clk]] 0]
+proc period {clock mode} {
+  lindex [dict values [dict get $::periods [list $clock $mode]]] 0
+}
+
 set columns {}
 foreach corner $corners {
   lappend columns "$corner use" "$corner slack"
 }
 
 set rows {}
-dict for {clock values} $means {
-  lappend rows [concat [list $clock [format %.3f [lindex [dict values [dict get $periods $clock]] 0]]] \
+dict for {key values} $means {
+  lassign $key clock mode
+  lappend rows [concat [list $clock $mode [format %.3f [period $clock $mode]]] \
     [lmap corner $corners {format %.3f [dict get $values $corner]}]]
 }
 set clock_table [rst_table "Clock periods and mean arrivals over the registers of both levels (ns)" \
-  [concat {clock period} [lmap corner $corners {string cat "mean, $corner"}]] $rows]
+  [concat {clock mode period} [lmap corner $corners {string cat "mean, $corner"}]] $rows]
 
 set rows {}
 dict for {key values} $groups {
-  lassign $key pattern direction
+  lassign $key mode pattern direction
   lassign [dict get $values [lindex $corners 0]] share names
+  set clk_period [period clk $mode]
   set outside [expr {$share / 100.0 * $clk_period}]
-  lappend rows [list [literal [list $pattern]] $direction [literal [lsort $names]] \
+  lappend rows [list [literal [list $pattern]] $mode $direction [literal [lsort $names]] \
     [format "%.3f (%g%%)" $outside $share] [format "%.3f (%g%%)" [expr {$clk_period - $outside}] [expr {100 - $share}]]]
 }
-set split_table [rst_table "Split of the engine link budgets in func mode (ns)" \
-  {group direction ports "top side" "engine"} $rows]
+set split_table [rst_table "Split of the engine port budgets (ns)" \
+  {group mode direction ports "top side" "engine"} $rows]
 
-set rows {}
-dict for {key values} $engine_rows {
-  lassign $key name pattern direction
-  set row [list "``$name``" [literal [list $pattern]] $direction [format %.3f [lindex [dict get $values [lindex $corners 0]] 0]]]
-  foreach corner $corners {
-    lassign [dict get $values $corner] budget use slack
-    lappend row [format %.3f $use] [signed $slack]
+set engine_tables {}
+foreach table_mode $modes {
+  set rows {}
+  dict for {key values} $engine_rows {
+    lassign $key mode name pattern direction
+    if {$mode ne $table_mode} continue
+    set row [list "``$name``" [literal [list $pattern]] $direction [format %.3f [lindex [dict get $values [lindex $corners 0]] 0]]]
+    foreach corner $corners {
+      lassign [dict get $values $corner] budget use slack
+      lappend row [format %.3f $use] [signed $slack]
+    }
+    lappend rows $row
   }
-  lappend rows $row
+  lappend engine_tables [rst_table "Top-side use of the engine budgets in flat timing, $table_mode mode (ns)" \
+    [concat {instance group direction budget} $columns] $rows]
 }
-set engine_table [rst_table "Top-side use of the engine budgets in flat timing, func mode (ns)" \
-  [concat {instance group direction budget} $columns] $rows]
 
-set rows {}
-dict for {key values} $top_rows {
-  lassign $key label patterns direction clock
-  lassign [dict get $values [lindex $corners 0]] budget inside
-  set row [list [literal $patterns] $direction "``$clock``" [format %.3f $budget] [format %.3f $inside]]
-  foreach corner $corners {
-    lassign [dict get $values $corner] budget inside use slack
-    lappend row [format %.3f $use] [signed $slack]
+set top_tables {}
+foreach table_mode $modes {
+  set rows {}
+  dict for {key values} $top_rows {
+    lassign $key mode label patterns direction clock
+    if {$mode ne $table_mode} continue
+    lassign [dict get $values [lindex $corners 0]] budget inside
+    set row [list [literal $patterns] $direction "``$clock``" [format %.3f $budget] [format %.3f $inside]]
+    foreach corner $corners {
+      lassign [dict get $values $corner] budget inside use slack
+      lappend row [format %.3f $use] [signed $slack]
+    }
+    lappend rows $row
   }
-  lappend rows $row
+  if {[llength $rows]} {
+    lappend top_tables [rst_table "Inside use of the top's own port budgets in flat timing, $table_mode mode (ns)" \
+      [concat {ports direction clock outside inside} $columns] $rows]
+  }
 }
-set top_table [rst_table "Inside use of the top's own port budgets in flat timing, func mode (ns)" \
-  [concat {ports direction clock outside inside} $columns] $rows]
 
 # FILE
 set stages {}
@@ -164,12 +197,9 @@ foreach stamp [setting BUDGET_STAMPS] {
   close $file
 }
 set out [open [setting BUDGET_TABLE] w]
-puts $out ".. Generated by make port-budgets, which runs flow/checks/port_budgets.tcl at each corner and"
+puts $out ".. Generated by make port-budgets, which runs flow/checks/port_budgets.tcl in each mode at each corner and"
 puts $out "   flow/checks/port_budget_table.tcl. Do not edit. Digests of the final stages read: [join $stages {, }]."
 puts $out ""
-puts $out $clock_table
-puts $out $split_table
-puts $out $engine_table
-puts -nonewline $out $top_table
+puts -nonewline $out [join [concat [list $clock_table $split_table] $engine_tables $top_tables] \n]
 close $out
-puts "port budget table: [setting BUDGET_TABLE] written for the corners [join $corners {, }]"
+puts "port budget table: [setting BUDGET_TABLE] written for the modes [join $modes {, }] at the corners [join $corners {, }]"

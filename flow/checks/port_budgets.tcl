@@ -1,21 +1,26 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
+set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
+set tag "$mode $corner"
 set figures_file [setting BUDGET_FIGURES]
 set engine_signoff [setting ENGINE_SIGNOFF]
+set measured_groups [setting BUDGET_GROUPS]
+set top_ports [expr {[setting BUDGET_TOP_PORTS] eq "1"}]
 
 read_flat_design
 check_annotation
 if {[llength $failures]} {
   foreach failure $failures {
-    puts "FAIL port budgets $corner: $failure"
+    puts "FAIL port budgets $tag: $failure"
   }
   exit 1
 }
 
 # ENGINE SHARES
-# The share of the period outside the engine for each port group, from the [[timing.port]] tables
-# of the engine's sign-off configuration that hold in func mode. Only the maximum counts here.
+# The share of the period outside the engine for each port group in BUDGET_GROUPS, from the
+# [[timing.port]] tables of the engine's sign-off configuration that hold in this mode. Only the
+# maximum counts here.
 set tables {}
 set in_table 0
 set file [open $engine_signoff]
@@ -41,12 +46,12 @@ if {$in_table} {
 set shares [dict create]
 foreach table $tables {
   if {![dict exists $table input_pct] || ![dict exists $table output_pct]} continue
-  if {[dict exists $table modes] && "func" ni [regexp -all -inline {[a-z_]+} [dict get $table modes]]} continue
+  if {[dict exists $table modes] && $mode ni [regexp -all -inline {[a-z_]+} [dict get $table modes]]} continue
   set limits {}
   foreach key {input_pct output_pct} {
     set values [regexp -all -inline {[-0-9.]+} [dict get $table $key]]
     if {[llength $values] != 2} {
-      puts "FAIL port budgets $corner: unparsed $key '[dict get $table $key]' in $engine_signoff"
+      puts "FAIL port budgets $tag: unparsed $key '[dict get $table $key]' in $engine_signoff"
       exit 1
     }
     lappend limits [lindex $values 1]
@@ -55,10 +60,13 @@ foreach table $tables {
     dict set shares [string trim $pattern \"] $limits
   }
 }
-if {![dict size $shares]} {
-  puts "FAIL port budgets $corner: no port budgets for func mode in $engine_signoff"
-  exit 1
+foreach group $measured_groups {
+  if {![dict exists $shares $group]} {
+    puts "FAIL port budgets $tag: no budget for $group in $mode mode in $engine_signoff"
+    exit 1
+  }
 }
+set shares [dict filter $shares script {pattern limits} {expr {$pattern in $measured_groups}}]
 
 # PATH FIGURES
 # A search frees the path ends of the one before, so every figure is taken at once.
@@ -124,6 +132,7 @@ proc port_names {pins} {
 }
 
 set out [open $figures_file w]
+puts $out [list mode $mode]
 foreach clock {clk hclk} {
   set period($clock) [get_property [get_clocks $clock] period]
   set mean($clock) [mean_clock_arrival $clock]
@@ -193,11 +202,14 @@ foreach name $instances {
 # input runs from the port to the register, setup and uncertainty included, counted from the mean
 # arrival one period before the capture. The use of an output is its arrival at the port after the
 # mean arrival, plus the uncertainty. Each group's budget is the constraints' input or output
-# delay, which must be the same on all its ports.
+# delay, which must be the same on all its ports. They are measured where BUDGET_TOP_PORTS is 1.
 set top_groups {
   cin_*  {cin_*}           clk
   dout_* {dout_*}          clk
   AHB    {ahb_* hresetn}   hclk
+}
+if {!$top_ports} {
+  set top_groups {}
 }
 foreach {label patterns clock} $top_groups {
   foreach direction {input output} {
@@ -241,10 +253,10 @@ foreach {label patterns clock} $top_groups {
 close $out
 
 foreach failure $failures {
-  puts "FAIL port budgets $corner: $failure"
+  puts "FAIL port budgets $tag: $failure"
 }
 if {[llength $failures]} {
   file delete $figures_file
   exit 1
 }
-puts "port budgets $corner: figures in $figures_file"
+puts "port budgets $tag: figures in $figures_file"
