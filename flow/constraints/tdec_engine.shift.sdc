@@ -23,16 +23,18 @@ set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # SCAN PORTS
-# The tester side gets 25% of the shift period, counted from the mean clock arrival at the engine's
-# registers. at_mean_arrival gives the clock pin of the register nearest that mean as the reference
-# pin once the tree is built. The hand-off constraints are written with that pin resolved.
+# The top side gets 37.5% of the shift period both ways, counted from the mean clock arrival at the
+# engine's registers: the tester's 25% and the spine's buffers, with room to spare. Inputs then reach
+# their lockup latch before it opens. at_mean_arrival gives the clock pin of the register nearest
+# that mean as the reference pin once the tree is built. The hand-off constraints are written with
+# that pin resolved.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max [expr {0.25 * $period}] $scan_inputs
+set_input_delay {*}$outside -max [expr {0.375 * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max [expr {0.25 * $period}] $scan_outputs
+set_output_delay {*}$outside -max [expr {0.375 * $period}] $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
 
 # LINK PORTS
