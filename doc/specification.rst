@@ -559,10 +559,47 @@ split it at the engine's pin and count both parts from the mean clock
 arrival, which the tree makes the same for the spine and the engines. The
 top's side gets 55%, 5.288 ns, as the engine's input and output delay, and
 the engine keeps 4.327 ns, from which its own timing also pays the clock
-uncertainty. Scan ports get 25% outside, 2.404 ns, and the engine keeps
-7.211 ns. The top's own ports give the outside 3.8 ns (``cin_*``), 4.8 ns
-(``dout_*``) and 9 ns of the 20 ns ``hclk`` period (``ahb_*`` and
-``hresetn``).
+uncertainty. The scan ports are split as derived below. The top's own ports
+give the outside 3.8 ns (``cin_*``), 4.8 ns (``dout_*``) and 9 ns of the
+20 ns ``hclk`` period (``ahb_*`` and ``hresetn``).
+
+The top's own scan ports give the tester 25% of the period in both modes
+(2.404 ns in func mode and 10 ns in shift), and the spine's buffers to and
+from the engines come on top of it. Each engine chain starts and ends on a
+lockup latch that is open while ``clk`` is low. A scan output therefore
+leaves the engine only after the falling edge, and the engine needs more
+than half the period for it. A scan input reaches its latch through a hold
+delay cell, and it may arrive after the latch opens, because the latch
+stays open until the next rising edge and the data borrows from that phase.
+The engine's limit for an input is then set by the path that the latch
+launches into the first scan flop. In shift mode the latch opens 20 ns
+after the rising edge, which leaves room enough for the input to arrive
+before it, so the input does not borrow there. We take the top's use from
+flat timing, and the engine's limit (the outside delay at which its own
+slack would reach zero) from its own timing, both at the slow corner, and
+put each split near the middle of the room between them. The fast
+corner leaves more room on both sides.
+
+.. table:: Split of the engine's scan budgets at the slow corner (ns)
+
+   =====  =========  =========  ==============  ==============  ==========  =============
+   mode   direction  top's use  engine's limit  top side        top margin  engine margin
+   =====  =========  =========  ==============  ==============  ==========  =============
+   func   input      3.738      7.426           5.288 (55%)     +1.551      +2.138
+   func   output     3.135      4.009           3.558 (37%)     +0.423      +0.451
+   shift  input      11.334     18.812          15.000 (37.5%)  +3.666      +3.812
+   shift  output     10.731     19.201          15.000 (37.5%)  +4.269      +4.201
+   =====  =========  =========  ==============  ==============  ==========  =============
+
+In func mode the input latches borrow at the engine's own level, 1.669 ns of
+their 4.695 ns at the slow corner, so sign-off shows zero setup slack at
+their data pins at every corner, and its figure ``setup_slack_ns`` is 0. The
+engine's own logic keeps +0.906 ns, as before. The layout flow times the
+scan ports at 25% both ways. Its repair sizes the engine for the worst slack,
+and with the shares above the latch paths set that slack, which no sizing
+raises much because each latch sits at its port. A build with the shares
+in the flow left flat timing at +0.458 ns instead of +0.713 ns at the slow
+corner in func mode.
 
 Flat timing of the routed layouts measures each part against its share
 (``make port-budgets``). For an engine input the top's use is the latest
@@ -578,22 +615,25 @@ mean, so flat timing's slack on the top's own ports is lower than the table
 shows by about that much. On ``ahb_haddr[6]``, for example, flat timing at
 commit b2e5575 gives +6.461 ns and the table +6.574 ns.
 
-The tables below are from ``make port-budgets`` on layouts B5 and T6 (the
-layouts of commit 1cd09bc, with decap rows, the output stage at the spine's
-east end and the mirrored strap grid). Every group is measured in func mode,
-and the scan groups in shift mode (40 ns) as well. ``scan_en`` is held by
-case analysis in both modes and has no timed path.
+The tables below are from ``make port-budgets`` at commit ff1135f, on
+layouts B5 and T6 (the layouts of commit 1cd09bc, with decap rows, the
+output stage at the spine's east end and the mirrored strap grid), rebuilt
+with the scan budgets of that commit. The layout flow sees the same
+constraints as before, so the engine's netlist, DEF and parasitics equal
+B5's, although its final stage digest follows the constraints file. Every group is measured in func
+mode, and the scan groups in shift mode (40 ns) as well. ``scan_en`` is held
+by case analysis in both modes and has no timed path.
 
 * Every link group keeps its budget. The least slack is +1.736 ns at the
   slow corner, at ``in_ready`` of ``u_engine3``, which the dispatcher uses
   unregistered to advance its output register.
-* The scan groups are over budget at every instance and in both modes, by up
-  to 1.334 ns (inputs) and 0.731 ns (outputs) at the slow corner. The top's own scan
-  ports give the tester the same 25%, so the spine's buffers come on top of
-  it. The lockup latches take up the difference, since an input latch opens
-  and an output latch launches half a period after the rising edge. Flat
-  timing judges these paths through the latches (Dehradun-TDEC own checks,
-  Flat timing across both levels), and they pass.
+* Every scan group keeps its budget in both modes. The least slack is
+  +0.423 ns at the slow corner in func mode, at the outputs of
+  ``u_engine0``, and +1.551 ns at the inputs of ``u_engine2``. In shift mode
+  it is +3.666 ns. With 25% at every scan port the groups were over budget by
+  up to 1.334 ns (inputs) and 0.731 ns (outputs), in both modes. Flat timing
+  judges these paths through the latches (Dehradun-TDEC own checks, Flat
+  timing across both levels), and they pass unchanged.
 * The top's own ports keep at least +1.048 ns (``dout_ready`` into the
   output stage at the east end, slow), which carries a hold pad because the
   register sits at the pin.
