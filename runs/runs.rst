@@ -208,3 +208,14 @@ without fill, and the macros apart.
      - 0
      - as B5 and T6
      - `Release run from a clean checkout <r09_release_run.rst>`_
+   * - B5, T6
+     - 9cc5a24
+     - both levels, rebuilt on a new machine with an empty build folder
+     - filled GDS, whole sign-off of both levels (engine SIGNOFF PASS, top SIGNOFF OPEN on the locked outline aspect goal), every figure as at 1cd09bc; the stricter antenna deck and the kit's extra DRC rules on T6, no marker
+     - +0.906, +0.727
+     - 0
+     - +0.082, +0.106
+     - 0
+     - 0
+     - as B5 and T6
+     - `Rebuild on a new machine, antennas and extra rules on T6 <r10_new_machine.rst>`_
