@@ -172,7 +172,10 @@ with its density rules, on the filled GDS::
     tdec         PASS  drc   3 of 3 items passed   ran 590 KLayout rules, density
     tdec         PASS  lvs  11 of 11 items passed
 
-The kit's extra rules stay off at both levels, as at a release of this size.
+The engine's 862 rules include the kit's extra rules, which its ordinary run
+has always included. The top's configuration left them out until commit
+3217c75, which turned them on after a trial on T6 (Rebuild on a new machine,
+antennas and extra rules on T6).
 
 Time
 ----

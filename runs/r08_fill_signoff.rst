@@ -133,7 +133,8 @@ Not run or not checked
   coupling of the floating fill to signal and clock wires. Clock wires keep
   1 um from fill (6 um on the top metals) to keep that small on the trees;
   signal wires keep the rule's 0.42 um.
-* The kit's extra DRC rules stay off at both levels, as at a release.
+* The kit's extra DRC rules ran at the engine (862 rules with density) but
+  not at the top (590 rules), whose configuration left them out.
 * ``signoff run --release`` was not run at either level.
 * The drops of both levels are two runs, 0.264% added, not one analysis.
 
