@@ -302,7 +302,7 @@ routed-checks:
 # the kit's deck credits a net with its driver's diffusion even where only a higher metal joins
 # them. The deck is therefore run on the filled top GDS in a stricter copy, written at run time,
 # that holds every net without a diode of more than 0.16 um2 to the ratio of 200.
-ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_KIT_DECKS := $(KLAYOUT_TECH)/drc/rule_decks
 ANTENNA_DECK := $(CHECKS_DIR)/antenna_strict.drc
 ANTENNA_THREADS ?= 4
 ANTENNA_SECONDS ?= 5400
@@ -324,7 +324,7 @@ check-antenna-top: $(TOP_DIR)/13_fill.stamp $(ANTENNA_DECK)
 
 # One inverter with a long Metal2 wire on its input.
 check-antenna-bad: $(ANTENNA_DECK)
-	$(call bad_input_check,$@,ANTENNA_CELLS=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(call bad_input_check,$@,ANTENNA_CELLS=$(CELL_GDS) \
 	  ANTENNA_OUT=$(CHECKS_DIR)/antenna_bad.gds klayout -b -r tests/antenna_layout.py && \
 	  $(call antenna_check,$(CHECKS_DIR)/antenna_bad.gds,antenna_bad,antenna_bad),\
 	  ^FAIL antenna antenna_bad: [0-9]+ markers)
