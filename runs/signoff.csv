@@ -26,7 +26,7 @@ tdec_engine,hold_slack_ns,0.081724
 tdec_engine,max_delays_ns,9.615
 tdec_engine,period_ns,9.615
 tdec_engine,power_mw,56.6485
-tdec_engine,setup_slack_ns,0.906115
+tdec_engine,setup_slack_ns,0
 tdec_engine,synth_cells,25069
 tdec_engine,timed_endpoints,11094
 tdec_engine,wire_length_um,1.26046e+06
