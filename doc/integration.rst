@@ -25,6 +25,11 @@ r08    1cd09bc  ``tdec``         T6      whole sign-off with fill and density,
                                          goal), flat timing, tree report and
                                          Liberty check, own checks on the
                                          routed layouts
+r11    4039a99  both             B5, T6  whole sign-off of both levels with
+                                         density and the extra DRC rules,
+                                         the same layouts and figures, the
+                                         new scan budgets and the antenna
+                                         check on the filled top GDS
 =====  =======  ===============  ======  ====================================
 
 Outline
@@ -403,7 +408,9 @@ tester must strobe them late in the cycle. The project's scan check drives
 data 5 ns after the rising edge and samples 5 ns before the next one. In
 flat timing at the slow corner the latches at the engines' scan inputs
 borrow up to 0.140 ns of their 4.688 ns open phase in the ``func`` mode, and
-the paths they launch keep +0.747 ns (r08).
+the paths they launch keep +0.747 ns (r08). At the engine's own level,
+against the engine's budgets, the input latches borrow up to 1.669 ns in
+``func`` mode at the slow corner, and the paths they launch keep +2.138 ns.
 
 =========================================  ==========  ==========  =====
 flat timing in shift                       slow        fast        run
@@ -475,7 +482,11 @@ That is eight exceptions in each mode, the 16 that the sign-off record
 counts for the top. The engine's constraints
 (``flow/constraints/tdec_engine.func.sdc`` and ``.shift.sdc``) hold the
 same four for ``rst_n`` and its test controls in each mode, 8 in all, and
-give its link ports 55% and its scan ports 25% of the period.
+give its link ports 55% of the period. Its scan inputs give the top 55% and
+its scan outputs 37% in func mode, and its scan ports 37.5% of the 40 ns
+shift period both ways (Dehradun-TDEC specification, Port budgets). The
+layout flow times the scan ports at 25%, so that repair is not held to the
+latch paths.
 
 Fill and density
 ----------------
@@ -518,8 +529,9 @@ open:
   lies inside the bound. Release 1.0 (commit 1a87bca) is cut with the top
   not signed off: its release run fails on this goal alone (Release run
   from a clean checkout).
-* The kit's extra DRC rules are left out at both levels, as at a release of
-  this size, and the extraction does not see fill.
+* The extraction does not see fill. A release run leaves out the kit's
+  extra DRC rules, as the sign-off command does above 10,000 cells; the
+  ordinary runs of both levels include them, and passed at commit 4039a99.
 * The hand-off gives one nominal extraction of each level for every corner,
   where the sign-off command scales its capacitance for max and min RC
   (Hand-off views, Notes). Of the top's timing views, only the slow and the
@@ -530,8 +542,10 @@ open:
   they are checked against the DVB-RCS2 lower-layers standard (Dehradun-TDEC
   specification, Open items). A mismatch would fail every burst from a real
   demodulator.
-* The stricter antenna deck of the sign-off command's closing notes ran on
-  T3's GDS only (Top back end, Routing), not on T6.
+* The kit's antenna deck, in a stricter copy that holds every net without a
+  diode to the ratio of 200, runs on the filled top GDS at the end of
+  ``make signoff`` and found no marker on T6 at commit 4039a99. It was seen
+  to fail on one flat cell only, not on an antenna across an engine's edge.
 * Flat timing does not judge crosstalk, IR drop on delay, or the insertion
   and skew of ``hclk``.
 * Capture in test mode and the transitions of ``scan_en`` are not timed.

@@ -615,13 +615,14 @@ mean, so flat timing's slack on the top's own ports is lower than the table
 shows by about that much. On ``ahb_haddr[6]``, for example, flat timing at
 commit b2e5575 gives +6.461 ns and the table +6.574 ns.
 
-The tables below are from ``make port-budgets`` at commit ff1135f, on
-layouts B5 and T6 (the layouts of commit 1cd09bc, with decap rows, the
-output stage at the spine's east end and the mirrored strap grid), rebuilt
-with the scan budgets of that commit. The layout flow sees the same
-constraints as before, so the engine's netlist, DEF and parasitics equal
-B5's, although its final stage digest follows the constraints file. Every group is measured in func
-mode, and the scan groups in shift mode (40 ns) as well. ``scan_en`` is held
+The tables below are from ``make port-budgets`` on the build of the whole
+run at commit 4039a99 (Scan budgets, extra rules and antennas in a whole
+run), on layouts B5 and T6 (the layouts of commit 1cd09bc, with decap rows,
+the output stage at the spine's east end and the mirrored strap grid). The
+layout flow sees the same constraints as before the scan budgets changed
+(ff1135f), so the engine's netlist, DEF and parasitics equal B5's, although
+its final stage digest follows the constraints file. Every group is
+measured in func mode, and the scan groups in shift mode (40 ns) as well. ``scan_en`` is held
 by case analysis in both modes and has no timed path.
 
 * Every link group keeps its budget. The least slack is +1.736 ns at the

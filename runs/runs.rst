@@ -219,3 +219,14 @@ without fill, and the macros apart.
      - 0
      - as B5 and T6
      - `Rebuild on a new machine, antennas and extra rules on T6 <r10_new_machine.rst>`_
+   * - B5, T6
+     - 4039a99
+     - both levels, new scan budgets, extra DRC rules at the top, from a clean checkout
+     - filled GDS, whole sign-off of both levels (engine SIGNOFF PASS, top SIGNOFF OPEN on the locked outline aspect goal), own, routed and GDS checks, hand-off views
+     - 0 (latch borrow; +0.906 on flop paths), +0.727
+     - 0
+     - +0.082, +0.106
+     - 0
+     - 0
+     - as B5 and T6
+     - `Scan budgets, extra rules and antennas in a whole run <r11_scan_budgets.rst>`_

@@ -14,9 +14,11 @@ buffers.
 
 ## Status
 
-`make signoff` in a clean checkout of commit 1cd09bc rebuilt both levels to
+`make signoff` in a clean checkout of commit 4039a99 rebuilt both levels to
 the filled GDS and ran the whole sign-off of each with the kit's density
-rules ([Fill and density at both levels](runs/r08_fill_signoff.rst)):
+rules and its extra DRC rules, then the own checks, the routed checks and
+the antenna check on the merged GDS ([Scan budgets, extra rules and
+antennas in a whole run](runs/r11_scan_budgets.rst)):
 
 - **Engine (layout B5): SIGNOFF PASS.**
 - **Top (layout T6): SIGNOFF OPEN, not signed off.** Its one open item is
@@ -26,9 +28,10 @@ rules ([Fill and density at both levels](runs/r08_fill_signoff.rst)):
   inside its bound of 0.95 to 1.05. The item stands in
   [signoff/pending](signoff/pending) until the locked goal names the
   placement check's `die_width_um` and `die_height_um`.
-- Every own check (12 of 12) and every routed check (6 of 6: flat timing
+- Every own check (12 of 12), every routed check (6 of 6: flat timing
   across both levels, the tree report and the Liberty check, each with its
-  bad inputs) passed on the routed layouts.
+  bad inputs) and both GDS checks (the kit's antenna deck in a stricter
+  copy on the filled top GDS, and its bad input) passed.
 
 `make handoff` then wrote the views that chip integration receives
 (`build/handoff`, listed in [Hand-off views](doc/handoff_manifest.rst)).
@@ -38,7 +41,7 @@ freeze).
 ## Release 1.0
 
 Release 1.0 is commit 1a87bca, tagged `v1.0`. It builds the same layouts as
-1cd09bc, and the figures below come from that commit's run. The release run
+1cd09bc and 4039a99. The release run
 in a clean checkout of 1a87bca ([Release run from a clean
 checkout](runs/r09_release_run.rst)) gave:
 
@@ -47,6 +50,13 @@ checkout](runs/r09_release_run.rst)) gave:
   outline aspect goal alone, since a release allows no open item;
 - own checks 12 of 12 and routed checks 6 of 6 again, and `make handoff`
   with every view byte-identical to those of 1cd09bc.
+
+Since release 1.0 the engine's scan ports have budgets that the top keeps,
+the top's sign-off runs the kit's extra DRC rules, the antenna deck runs on
+the merged GDS, and the flow scripts of both levels share their repeated
+procedures. None of it changed a layout, a netlist or a Liberty view; the
+engine's hand-off constraints carry the new scan budgets. No release has
+been cut from these commits.
 
 The hand-off views come from `make handoff` on the routed, filled
 databases: GDS, LEF, Liberty at three corners, netlists, parasitics and
@@ -63,29 +73,31 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 | burst on an idle engine, N = 1,024 | 36,000 cycles | 35,527 | d38083d | engine bench, workload |
 | last couple to first output byte | 33,792 cycles | 33,482 | d38083d | engine bench, workload |
 | half-iteration | 2N + 64 | T + 2N + 12 = 2,092 for N = 1,024 | d38083d | engine bench, workload |
-| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | 1cd09bc | top bench, workload, r08 |
+| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | 4039a99 | top bench, workload, r11 |
 | recursion loop alone, slow corner, scan flops, 5% OCV | 9.615 ns | +0.569 ns | b58048d | U1 |
-| engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 1cd09bc | B5, r08 |
-| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.982 (goal open, see Status) | 1cd09bc | T6, r08 |
+| engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 4039a99 | B5, r11 |
+| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.982 (goal open, see Status) | 4039a99 | T6, r11 |
 | engine utilization | 52% | 52.7% | 2df4160 | P2 |
 | cells, four engines and the top | about 78,000 | about 109,700 at synthesis (`WAVEFORM_ENTRIES` = 8) | 2df4160 | S1 |
-| engine mutants | 85% of 30, 70% of 20 in control | passed | 1cd09bc | B5, r08 |
-| top mutants | 85% of 30, 70% of 20 in control | passed | 1cd09bc | T6, r08 |
-| engine coverage | 90% lines and branches | passed | 1cd09bc | B5, r08 |
-| engine sign-off, density on | SIGNOFF PASS | SIGNOFF PASS, setup +0.906 ns, hold +0.082 ns | 1cd09bc | B5, r08 |
+| engine mutants | 85% of 30, 70% of 20 in control | passed | 4039a99 | B5, r11 |
+| top mutants | 85% of 30, 70% of 20 in control | passed | 4039a99 | T6, r11 |
+| engine coverage | 90% lines and branches | passed | 4039a99 | B5, r11 |
+| engine sign-off, density and extra rules on | SIGNOFF PASS | SIGNOFF PASS; setup 0 at the scan-input lockup latches, which borrow 1.669 ns of 4.695 ns, +0.906 ns on every flop path; hold +0.082 ns | 4039a99 | B5, r11 |
 | engine hold buffers | under 10% of cell area | 1.68% | 1cd09bc | B5 |
-| engine static IR drop | 1.5% | 0.045%, fed where the top's TopMetal2 straps cross its pins | 1cd09bc | B5, r08 |
-| top sign-off, density on | SIGNOFF PASS | SIGNOFF OPEN (locked goal), setup +0.727 ns, hold +0.106 ns | 1cd09bc | T6, r08 |
-| density, both levels | the kit's density rules | passed; engine Activ 39.4%, metals 37.8 to 42.4%, TopMetal2 29.1% | 1cd09bc | B5, T6, r08 |
-| insertion over both levels, slow and fast | 5.1 ns | 2.406 ns, 1.042 ns (flat timing); 2.382 ns, 1.033 ns (tree report) | 1cd09bc | T6, r08 |
-| skew over both levels, slow and fast | 0.7 ns | 0.110 ns, 0.055 ns (flat timing); 0.108 ns, 0.047 ns (tree report) | 1cd09bc | T6, r08 |
-| engine tap spread, slow and fast | 0.1 ns | 0.010 ns, 0.004 ns | 1cd09bc | T6, r08 |
+| engine static IR drop | 1.5% | 0.045%, fed where the top's TopMetal2 straps cross its pins | 4039a99 | B5, r11 |
+| top sign-off, density and extra rules on | SIGNOFF PASS | SIGNOFF OPEN (locked goal), setup +0.727 ns, hold +0.106 ns | 4039a99 | T6, r11 |
+| density, both levels | the kit's density rules | passed; engine Activ 39.4%, metals 37.8 to 42.4%, TopMetal2 29.1% | 4039a99 | B5, T6, r11 |
+| insertion over both levels, slow and fast | 5.1 ns | 2.406 ns, 1.042 ns (flat timing); 2.382 ns, 1.033 ns (tree report) | 4039a99 | T6, r11 |
+| skew over both levels, slow and fast | 0.7 ns | 0.110 ns, 0.055 ns (flat timing); 0.108 ns, 0.047 ns (tree report) | 4039a99 | T6, r11 |
+| engine tap spread, slow and fast | 0.1 ns | 0.010 ns, 0.004 ns | 4039a99 | T6, r11 |
 | spine against engines, mean clock arrival, slow | same mean arrival | spine 2.194 ns against engines 2.212 to 2.223 ns (flat timing) | 1cd09bc | T6, r08 |
 | top hold buffers | under 10% of cell area | 2.14% | 1cd09bc | T6 |
-| top static IR drop | 1.5% | 0.219%, fed at both ends of every TopMetal2 strap; with the engine's 0.045%, 0.264% over both levels | 1cd09bc | T6, r08 |
-| power, typical corner, whole subsystem | | 237.1 mW | 1cd09bc | T6, r08 |
-| flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.713 ns slow, +1.506 ns fast, latches judged by their borrow (largest 0.140 ns); hold +0.299 ns slow, +0.108 ns fast | 1cd09bc | T6, r08 |
-| top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 1cd09bc | T6, r08 |
+| top static IR drop | 1.5% | 0.219%, fed at both ends of every TopMetal2 strap; with the engine's 0.045%, 0.264% over both levels | 4039a99 | T6, r11 |
+| power, typical corner, whole subsystem | | 237.1 mW | 4039a99 | T6, r11 |
+| flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.713 ns slow, +1.506 ns fast, latches judged by their borrow (largest 0.140 ns); hold +0.299 ns slow, +0.108 ns fast | 4039a99 | T6, r11 |
+| top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 4039a99 | T6, r11 |
+| engine port budgets, top's side, flat timing, slow | no negative slack | links +1.736 ns; scan +1.551 ns (inputs) and +0.423 ns (outputs) in func mode, +3.666 ns in shift | 4039a99 | B5, T6, r11 |
+| antennas on the merged top GDS, the kit's deck in a stricter copy | no marker | no marker in 31 rules | 4039a99 | T6, r11 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every sign-off failure that
@@ -99,13 +111,24 @@ Not run or not met, with their reasons:
   the locked outline aspect goal alone.
 - The extraction does not see fill, which lies in the GDS alone, so the
   timing figures leave out the coupling of the floating fill to the wires
-  (Fill, Extraction and timing). The kit's extra DRC rules stay off, as at
-  a release of this size.
-- The engine's scan port budgets give the top 25% of the period, but the
-  top's own scan ports give the tester 25% too, so the spine's buffers come
-  on top and the scan groups are over the engine's budget by up to 1.33 ns
-  (Dehradun-TDEC specification, Port budgets). The lockup latches take up
-  the difference and flat timing passes the paths through them.
+  (Fill, Extraction and timing).
+- A release run leaves out the kit's extra DRC rules at both levels, as the
+  sign-off command does above 10,000 cells; the ordinary runs include them.
+- The engine's scan inputs give the top 55% of the period and its scan
+  outputs 37% in func mode, and 37.5% each way in shift, which the top
+  keeps by at least +0.423 ns (Dehradun-TDEC specification, Port budgets).
+  In func mode the input lockup latches borrow at the engine's own level,
+  so its sign-off shows zero setup slack at their data pins. The layout
+  flow times the scan ports at 25%, so that repair is not held to the
+  latch paths, and only the sign-off and flat timing judge the new shares.
+- The antenna check on the merged GDS was seen to fail on one flat cell; no
+  broken copy with an antenna across an engine's edge was tried.
+- The duplicates tool still pairs a few short runs of plain commands in
+  the two levels' stage scripts, the engines' four instances in the top's
+  RTL (a generate loop would rename them away from `u_engine0` to
+  `u_engine3`), the three SRAM wrappers, and a few testbench tasks that
+  the sign-off testbenches and the own checks' benches both hold. The RTL
+  pairs stay because the RTL is frozen; the testbench pairs were not merged.
 - The cell count is about 109,700 at synthesis against the plan's 78,000,
   although the engine's area matches the plan. `WAVEFORM_ENTRIES` is 8, the
   accepted size nearest the plan, and every accepted size is above it
@@ -157,14 +180,18 @@ placed netlist with the RTL), the early sign-off of both placed levels, the
 project's own checks on the placed layouts, and then both levels through
 routing with flat timing across both levels, the tree report and the check
 of the top's Liberty views against flat timing (`make routed-checks`), each
-own check with its bad inputs.
+own check with its bad inputs. `.ci/run` in a clean clone of 4039a99 with an
+empty home folder ended with "ci: 6 passed, 0 failed" after 25 minutes on 4
+threads, beside a whole sign-off run.
 `make signoff`, outside CI, rebuilds both levels to the filled GDS and runs
-the whole sign-off of the engine, then of the top, and the project's own
-checks on the routed layouts; in a clean checkout it took 105 minutes on 4
-threads, beside other runs (Fill and density at both levels).
+the whole sign-off of the engine, then of the top, the project's own checks
+on the routed layouts and the antenna check on the filled top GDS
+(`make gds-checks`); in a clean checkout of 4039a99 it took 149 minutes
+on 4 threads, beside other runs (Scan budgets, extra rules and antennas in a
+whole run).
 `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and
 `SIGNOFF_FLAGS=--release` applies the release bars.
-`make handoff` builds both levels through their final stages and writes
+`make handoff` builds both levels through their fill stages and writes
 what chip integration receives into `build/handoff`: for each level the
 GDS, a LEF abstract, Liberty views at the slow, typical and fast corners,
 the netlist, the extracted parasitics and the constraints of each mode with
@@ -181,8 +208,8 @@ Required tools, all installed on the build machine:
 - the synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), where every tool-specific command
   and version lives
-- KLayout, which streams each level's GDS and merges the kit's layouts and
-  the engine's GDS into it
+- KLayout, which streams each level's GDS, merges the kit's layouts and
+  the engine's GDS into it, draws the fill and runs the kit's antenna deck
 - OpenROAD, for the pictures
 - Verilator, which the sign-off command uses for the testbenches
 - Python 3, for the own checks' scripts and the hand-off manifest
