@@ -425,8 +425,9 @@ on the filled top GDS (``build/tdec/tdec.gds``), and fails on any marker.
 The copy must differ from the kit's deck in exactly four lines, or it is not
 written. ``make signoff`` runs it after the routed checks.
 
-On layout T6 (commit 9cc5a24) the check found no marker in 31 rules, in
-1,498 s on four threads.
+On layout T6 the check found no marker in 31 rules, in 1,498 s on four
+threads at commit 9cc5a24, and again in the whole run at commit 4039a99
+(1,674 s).
 
 The bad input is one ``sg13g2_inv_1`` with a 600 um Metal2 wire on its input
 and no diode (``tests/antenna_layout.py``), a ratio of about 700. The check
