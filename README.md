@@ -180,9 +180,9 @@ placed netlist with the RTL), the early sign-off of both placed levels, the
 project's own checks on the placed layouts, and then both levels through
 routing with flat timing across both levels, the tree report and the check
 of the top's Liberty views against flat timing (`make routed-checks`), each
-own check with its bad inputs. `.ci/run` in a clean clone of 4039a99 with an
-empty home folder ended with "ci: 6 passed, 0 failed" after 25 minutes on 4
-threads, beside a whole sign-off run.
+own check with its bad inputs. `.ci/run` in clean clones of 4039a99 and 4eee34e
+with an empty home folder ended with "ci: 6 passed, 0 failed" after 25 and
+27 minutes on 4 threads.
 `make signoff`, outside CI, rebuilds both levels to the filled GDS and runs
 the whole sign-off of the engine, then of the top, the project's own checks
 on the routed layouts and the antenna check on the filled top GDS
