@@ -16,6 +16,8 @@ CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 # Corners are named by their role. The SRAM views of the fast corner are
 # characterized at -55 C, the cells at -40 C.
 CORNERS := slow typ fast
+# The final stage's extraction at every corner: slow with max RC, typical nominal, fast with min RC.
+corner_spefs = $(foreach corner,$(CORNERS),$(1).$(corner).spef)
 CELL_LIB_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_typ := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib

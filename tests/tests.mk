@@ -167,20 +167,22 @@ check-figures-bad: $(CHECK_ENGINE_STAGE)
 # instance path, in both modes at the slow and the fast corner, one session each. Its limits on
 # clk insertion and skew are the top flow's settings, which the tree report judges too.
 FLAT_ENGINE_NETLIST ?= $(ENGINE_DIR)/11_final.v
-FLAT_ENGINE_SPEF ?= $(ENGINE_DIR)/11_final.spef
+# The SPEF stems: each corner reads STEM.CORNER.spef, on the RC that sign-off gives the corner.
+FLAT_ENGINE_SPEF ?= $(ENGINE_DIR)/11_final
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/$(TOP)_final.v
-FLAT_TOP_SPEF ?= $(TOP_DIR)/11_final.spef
+FLAT_TOP_SPEF ?= $(TOP_DIR)/11_final
 FLAT_STAGES ?= $(ENGINE_DIR)/11_final.stamp $(TOP_DIR)/11_final.stamp
 FLAT_ENGINES := u_engine0 u_engine1 u_engine2 u_engine3
 FLAT_MACROS := $(sort $(ENGINE_MACROS) $(TOP_MACROS))
 FLAT_LIBS_slow := $(CELL_LIB_slow) $(call macro_libs,$(FLAT_MACROS),slow)
 FLAT_LIBS_fast := $(CELL_LIB_fast) $(call macro_libs,$(FLAT_MACROS),fast)
 flat_spefs = $(foreach engine,$(FLAT_ENGINES),$(engine)=$(1))
+flat_engine_spef = $(FLAT_ENGINE_SPEF).$(1).spef
 
 # $(call flat_design,MODE,CORNER,ENGINE_SPEFS)
 flat_design = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LEFS='$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(FLAT_MACROS))' \
   FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='$(FLAT_ENGINE_NETLIST) $(FLAT_TOP_NETLIST)' FLAT_TOP=$(TOP) \
-  FLAT_BLOCK=$(ENGINE) FLAT_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEFS='$(3)' FLAT_SDC=flow/constraints/$(TOP).$(1).sdc
+  FLAT_BLOCK=$(ENGINE) FLAT_SPEF=$(FLAT_TOP_SPEF).$(2).spef FLAT_BLOCK_SPEFS='$(3)' FLAT_SDC=flow/constraints/$(TOP).$(1).sdc
 
 # $(call flat_timing,MODE,CORNER,ENGINE_SPEFS,REPORT)
 flat_timing = $(call flat_design,$(1),$(2),$(3)) FLAT_REPORT=$(4) STAGE_DIR=$(TOP_DIR) \
@@ -190,7 +192,7 @@ flat_timing = $(call flat_design,$(1),$(2),$(3)) FLAT_REPORT=$(4) STAGE_DIR=$(TO
 check-flat-timing: $(FLAT_STAGES)
 	$(call own_check,$@,status=0; \
 	  $(foreach mode,func shift,$(foreach corner,slow fast,\
-	  $(call flat_timing,$(mode),$(corner),$(call flat_spefs,$(FLAT_ENGINE_SPEF)),$(CHECKS_DIR)/flat_$(mode)_$(corner).txt) || status=1;)) \
+	  $(call flat_timing,$(mode),$(corner),$(call flat_spefs,$(call flat_engine_spef,$(corner))),$(CHECKS_DIR)/flat_$(mode)_$(corner).txt) || status=1;)) \
 	  exit $$status)
 
 # Three broken inputs: u_engine2's parasitics left out, every engine's capacitances multiplied by
@@ -198,14 +200,14 @@ check-flat-timing: $(FLAT_STAGES)
 # borrows past its open phase.
 check-flat-timing-bad: $(FLAT_STAGES)
 	$(call bad_input_check,$@-missing,\
-	  $(call flat_timing,func,slow,$(filter-out u_engine2=%,$(call flat_spefs,$(FLAT_ENGINE_SPEF))),$(CHECKS_DIR)/flat_missing.txt),\
+	  $(call flat_timing,func,slow,$(filter-out u_engine2=%,$(call flat_spefs,$(call flat_engine_spef,slow))),$(CHECKS_DIR)/flat_missing.txt),\
 	  ^FAIL flat timing func slow: no parasitics given for u_engine2)
-	$(call bad_input_check,$@-loaded,python3 tests/scale_spef.py $(FLAT_ENGINE_SPEF) $(CHECKS_DIR)/engine_loaded.spef --factor 25 && \
+	$(call bad_input_check,$@-loaded,python3 tests/scale_spef.py $(call flat_engine_spef,slow) $(CHECKS_DIR)/engine_loaded.spef --factor 25 && \
 	  $(call flat_timing,func,slow,$(call flat_spefs,$(CHECKS_DIR)/engine_loaded.spef),$(CHECKS_DIR)/flat_loaded.txt),\
 	  ^FAIL flat timing func slow: setup WNS -)
-	$(call bad_input_check,$@-borrow,python3 tests/scale_spef.py $(FLAT_ENGINE_SPEF) $(CHECKS_DIR)/engine_late_latch.spef \
+	$(call bad_input_check,$@-borrow,python3 tests/scale_spef.py $(call flat_engine_spef,slow) $(CHECKS_DIR)/engine_late_latch.spef \
 	  --factor 2000 --pin scan_lockup_in_0:D && \
-	  $(call flat_timing,func,slow,$(filter-out u_engine1=%,$(call flat_spefs,$(FLAT_ENGINE_SPEF))) \
+	  $(call flat_timing,func,slow,$(filter-out u_engine1=%,$(call flat_spefs,$(call flat_engine_spef,slow))) \
 	  u_engine1=$(CHECKS_DIR)/engine_late_latch.spef,$(CHECKS_DIR)/flat_late_latch.txt),\
 	  ^FAIL flat timing func slow: u_engine1/scan_lockup_in_0 borrows [0-9.]+ ns$(comma) beyond)
 
@@ -228,7 +230,7 @@ port-budgets: $(FLAT_STAGES)
 	@mkdir -p $(CHECKS_DIR) $(dir $(PORT_BUDGET_TABLE))
 	@$(foreach mode,$(PORT_BUDGET_MODES),$(foreach corner,$(PORT_BUDGET_CORNERS),\
 	  log=$(CHECKS_DIR)/port_budgets_$(mode)_$(corner).log; \
-	  $(call flat_design,$(mode),$(corner),$(call flat_spefs,$(FLAT_ENGINE_SPEF))) ENGINE_SIGNOFF=signoff/$(ENGINE).toml \
+	  $(call flat_design,$(mode),$(corner),$(call flat_spefs,$(call flat_engine_spef,$(corner)))) ENGINE_SIGNOFF=signoff/$(ENGINE).toml \
 	  BUDGET_GROUPS='$(PORT_BUDGET_GROUPS_$(mode))' BUDGET_TOP_PORTS=$(PORT_BUDGET_TOP_PORTS_$(mode)) \
 	  BUDGET_FIGURES=$(call port_budget_figures,$(mode),$(corner)) timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) \
 	  flow/checks/port_budgets.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; tail -n 1 $$log;))
@@ -274,7 +276,7 @@ liberty_check = $(call liberty_side,model,$(1),$(3)) LIBERTY_TOP=$(TOP) LIBERTY_
   LIBERTY_FILE=$(2) timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/liberty_check.tcl && \
   $(call liberty_side,flat,$(1),$(3)) LIBERTY_MODEL_FIGURES=$(CHECKS_DIR)/$(3)_model.txt \
   LIBERTY_TOLERANCE='$(LIBERTY_TOLERANCE)' LIBERTY_REPORT=$(CHECKS_DIR)/$(3).txt \
-  $(call flat_design,func,$(1),$(call flat_spefs,$(FLAT_ENGINE_SPEF))) \
+  $(call flat_design,func,$(1),$(call flat_spefs,$(call flat_engine_spef,$(1)))) \
   timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/liberty_check.tcl
 
 .PHONY: check-liberty check-liberty-bad

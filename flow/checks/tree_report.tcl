@@ -12,10 +12,9 @@ source [file join [file dirname [info script]] .. top load.tcl]
 source [file join [file dirname [info script]] .. top clock_report.tcl]
 
 read_corner_stage 11_final $::tree_layers
-set spef $stage_dir/11_final.spef
-read_spef $spef
+read_corner_spefs $stage_dir/11_final {slow fast}
 read_flow_sdc 1
-read_spef $spef
+read_corner_spefs $stage_dir/11_final {slow fast}
 if {[info exists ::env(TREE_BEFORE_REPORT)] && $::env(TREE_BEFORE_REPORT) ne ""} {
   source $::env(TREE_BEFORE_REPORT)
 }

@@ -31,7 +31,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells 
 foreach query $unmatched {
   lappend failures "constraint matches nothing: $query"
 }
-source $::env(RC_SETTINGS)
+set_corner_rc {}
 estimate_parasitics -placement
 
 # UNCONSTRAINED ENDPOINTS

@@ -74,7 +74,8 @@ $(ENGINE_DIR)/10_route.stamp: $(ENGINE_DIR)/9_groute.stamp FORCE
 
 # The final stage writes the database and the DEF before extraction, which
 # drops the router's patches.
-ENGINE_FINAL := $(ENGINE_DIR)/11_final.odb $(ENGINE_DIR)/11_final.def $(ENGINE_DIR)/11_final.v $(ENGINE_DIR)/11_final.spef
+ENGINE_FINAL := $(ENGINE_DIR)/11_final.odb $(ENGINE_DIR)/11_final.def $(ENGINE_DIR)/11_final.v $(ENGINE_DIR)/11_final.spef \
+  $(call corner_spefs,$(ENGINE_DIR)/11_final)
 
 $(ENGINE_DIR)/11_final.stamp: $(ENGINE_DIR)/10_route.stamp FORCE
 	$(call run_stage,$@,$< $(ENGINE_FLOW)/finish.tcl $(ENGINE_ROUTE_COMMON) $(EXTRACTION_RULES),$(ENGINE_FINAL),\
@@ -99,7 +100,7 @@ $(eval $(call gds_stages,$(ENGINE_DIR),$(ENGINE),$(ENGINE_DIR)/11_final.def,$(EN
 # final stage has run, else the placed one, as in CI's steps before routing.
 ENGINE_VIEW_STAGE ?= $(if $(wildcard $(ENGINE_DIR)/11_final.stamp),11_final,7_placed)
 ENGINE_VIEW_ENV = $(ENGINE_ENV) VIEW_STAGE=$(ENGINE_VIEW_STAGE) \
-  $(if $(filter 11_final,$(ENGINE_VIEW_STAGE)),VIEW_SPEF=$(ENGINE_DIR)/11_final.spef)
+  $(if $(filter 11_final,$(ENGINE_VIEW_STAGE)),VIEW_SPEF_STEM=$(ENGINE_DIR)/11_final)
 
 $(ENGINE_DIR)/views/lef.stamp: $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).stamp FORCE
 	$(call run_stage,$@,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_TCL_COMMON),$(ENGINE_DIR)/views/$(ENGINE).lef,\

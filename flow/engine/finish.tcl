@@ -13,13 +13,14 @@ write_def $stage_dir/11_final.def
 write_verilog -remove_cells $fill_masters $stage_dir/11_final.v
 
 # TIMING
+# The wires are read once more after the constraints, because a load set after them is timed
+# wrongly until then.
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $stage_dir/11_final.spef
-# The wires are read once more after the constraints, because a load set
-# after them is timed wrongly until then.
-read_spef $stage_dir/11_final.spef
+write_corner_spefs $stage_dir/11_final {slow typ fast}
+read_corner_spefs $stage_dir/11_final {slow fast}
 read_flow_sdc 1
-read_spef $stage_dir/11_final.spef
+read_corner_spefs $stage_dir/11_final {slow fast}
 set failures [report_clock_arrivals $report_dir/11_final_clock.txt {slow fast}]
 lappend failures {*}[report_corner_timing $report_dir/11_final_timing.txt {slow fast}]
 lappend failures {*}[slack_failures {slow fast}]

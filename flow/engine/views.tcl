@@ -37,12 +37,12 @@ close $sdc_out
 # extracted wires and its built tree, and the wires are read once more after
 # the constraints, because a load set after them is timed wrongly until then.
 set scan_en_free 1
-source $::env(RC_SETTINGS)
-if {[info exists ::env(VIEW_SPEF)]} {
+set_corner_rc $view
+if {[info exists ::env(VIEW_SPEF_STEM)]} {
   set clock_tree_built 1
-  read_spef $::env(VIEW_SPEF)
+  read_corner_spefs $::env(VIEW_SPEF_STEM) $view
   read_sdc $view_sdc
-  read_spef $::env(VIEW_SPEF)
+  read_corner_spefs $::env(VIEW_SPEF_STEM) $view
 } else {
   read_sdc $view_sdc
   estimate_parasitics -placement
@@ -53,7 +53,7 @@ write_timing_model -library_name ${design}_$::env(CORNER_NAME) -cell_name $desig
 # The routed engine's clock arrivals from its clk pin, in the same session and from the same
 # constraints as its timing view, so without the port's driving cell, whose delay and slew the
 # top's tree replaces with its own. The top's tree adds them to its tap arrivals.
-if {[info exists ::env(VIEW_SPEF)]} {
+if {[info exists ::env(VIEW_SPEF_STEM)]} {
   set lines {}
   set lates {}
   dict for {group arrivals} [sink_arrivals $view] {

@@ -14,6 +14,12 @@ TOP_HANDOFF := $(HANDOFF_DIR)/$(TOP)
 # constraints are written with them resolved, so their file counts as an input.
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
+# Each corner's SPEF is named by the corner and its RC, as sign-off times it.
+HANDOFF_RC_slow := rcmax
+HANDOFF_RC_typ := rcnom
+HANDOFF_RC_fast := rcmin
+handoff_spef = $(HANDOFF_DIR)/$(1)/$(1)_$(CORNER_NAME_$(2))_$(HANDOFF_RC_$(2)).spef
+
 # $(call handoff_copy,STAMP,INPUTS,FILE,TARGET)
 handoff_copy = $(call run_stage,$(1),$(2) $(3),$(4),mkdir -p $(dir $(4)) && cp $(3) $(4))
 
@@ -32,10 +38,10 @@ $(HANDOFF_WORK)/$(ENGINE)/lib_%.stamp: $(ENGINE_DIR)/views/%.stamp FORCE
 $(HANDOFF_WORK)/$(ENGINE)/netlist.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
 	$(call handoff_copy,$@,$<,$(ENGINE_DIR)/11_final.v,$(ENGINE_HANDOFF)/$(ENGINE).v)
 
-$(HANDOFF_WORK)/$(ENGINE)/spef.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
-	$(call handoff_copy,$@,$<,$(ENGINE_DIR)/11_final.spef,$(ENGINE_HANDOFF)/$(ENGINE)_nominal.spef)
+$(HANDOFF_WORK)/$(ENGINE)/spef_%.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
+	$(call handoff_copy,$@,$<,$(ENGINE_DIR)/11_final.$*.spef,$(call handoff_spef,$(ENGINE),$*))
 
-ENGINE_HANDOFF_SDC_INPUTS := flow/handoff/write_sdc.tcl $(SIGNOFF_SDC) $(ENGINE_LEFS) $(foreach corner,$(CORNERS),$(ENGINE_LIBS_$(corner)))
+ENGINE_HANDOFF_SDC_INPUTS := flow/handoff/write_sdc.tcl flow/scripts/stage.tcl $(SIGNOFF_SDC) $(ENGINE_LEFS) $(foreach corner,$(CORNERS),$(ENGINE_LIBS_$(corner)))
 
 $(HANDOFF_WORK)/$(ENGINE)/sdc_%.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
 	$(call run_stage,$@,$< flow/constraints/$(ENGINE).$*.sdc $(ENGINE_HANDOFF_SDC_INPUTS),$(ENGINE_HANDOFF)/$(ENGINE).$*.sdc,\
@@ -63,10 +69,10 @@ $(HANDOFF_WORK)/$(TOP)/netlist.stamp: $(ENGINE_DIR)/11_final.stamp $(TOP_DIR)/11
 	$(call run_stage,$@,$(TOP_DIR)/11_final.stamp $(TOP_DIR)/$(TOP)_final.v $(ENGINE_DIR)/11_final.v,$(TOP_HANDOFF)/$(TOP).v,\
 	  mkdir -p $(TOP_HANDOFF) && cat $(TOP_DIR)/$(TOP)_final.v $(ENGINE_DIR)/11_final.v > $(TOP_HANDOFF)/$(TOP).v)
 
-$(HANDOFF_WORK)/$(TOP)/spef.stamp: $(TOP_DIR)/11_final.stamp FORCE
-	$(call handoff_copy,$@,$<,$(TOP_DIR)/11_final.spef,$(TOP_HANDOFF)/$(TOP)_nominal.spef)
+$(HANDOFF_WORK)/$(TOP)/spef_%.stamp: $(TOP_DIR)/11_final.stamp FORCE
+	$(call handoff_copy,$@,$<,$(TOP_DIR)/11_final.$*.spef,$(call handoff_spef,$(TOP),$*))
 
-TOP_HANDOFF_SDC_INPUTS := flow/handoff/write_sdc.tcl $(SIGNOFF_SDC) $(TOP_LEFS) $(foreach corner,$(CORNERS),$(TOP_LIBS_$(corner)))
+TOP_HANDOFF_SDC_INPUTS := flow/handoff/write_sdc.tcl flow/scripts/stage.tcl $(SIGNOFF_SDC) $(TOP_LEFS) $(foreach corner,$(CORNERS),$(TOP_LIBS_$(corner)))
 
 $(HANDOFF_WORK)/$(TOP)/sdc_%.stamp: $(TOP_DIR)/11_final.stamp FORCE
 	$(call run_stage,$@,$< flow/constraints/$(TOP).$*.sdc $(TOP_HANDOFF_SDC_INPUTS),$(TOP_HANDOFF)/$(TOP).$*.sdc,\
@@ -74,7 +80,7 @@ $(HANDOFF_WORK)/$(TOP)/sdc_%.stamp: $(TOP_DIR)/11_final.stamp FORCE
 	  HANDOFF_SDC=$(TOP_HANDOFF)/$(TOP).$*.sdc $(LAYOUT) flow/handoff/write_sdc.tcl)
 
 HANDOFF_VIEWS := $(foreach level,$(ENGINE) $(TOP),\
-  $(foreach view,gds lef netlist spef $(addprefix lib_,$(CORNERS)) $(addprefix sdc_,$(HANDOFF_MODES)),\
+  $(foreach view,gds lef netlist $(addprefix spef_,$(CORNERS)) $(addprefix lib_,$(CORNERS)) $(addprefix sdc_,$(HANDOFF_MODES)),\
   $(HANDOFF_WORK)/$(level)/$(view).stamp))
 
 # CONSTRAINTS CHECK
@@ -115,7 +121,7 @@ handoff-views: $(HANDOFF_VIEWS)
 
 handoff-manifest:
 	python3 flow/handoff/manifest.py --views $(HANDOFF_DIR) --levels $(ENGINE) $(TOP) \
-	  $(foreach corner,$(CORNERS),--corner $(corner)=$(CORNER_NAME_$(corner))) --modes $(HANDOFF_MODES) \
+	  $(foreach corner,$(CORNERS),--corner $(corner)=$(CORNER_NAME_$(corner)):$(HANDOFF_RC_$(corner))) --modes $(HANDOFF_MODES) \
 	  --out $(HANDOFF_MANIFEST)
 
 # Both levels are built through their final stages with the engine's routed views, as for the

@@ -12,28 +12,33 @@ Notes
 -----
 
 - The GDS is streamed from the final DEF with the kit's cell and memory layouts merged in, and
-  at the top with the engine's GDS. No metal fill is drawn yet.
+  at the top with the engine's GDS, and then filled (active, poly and every metal). The fill lies
+  in the GDS alone, so the LEF, the netlists and the SPEF do not see it.
 - The LEF is an abstract of the final database, with every pin on its layer, the supply pins
   (the engine's on TopMetal1, the top's on TopMetal2) and every occupied layer obstructed.
 - Each Liberty view is written in a router session of its own, timed with the extracted wires
   and the built clock tree, from the func constraints without set_driving_cell and with scan_en
-  free, so the scan arcs are included. Delays are given without the 5% on-chip variation derate
+  free, so the scan arcs are included, and with the corner's SPEF. Delays are given without the 5% on-chip variation derate
   and timing checks with it, so the chip applies the same derate to cell and net delays only, as
   the SDC here does. The top's slow and fast views are compared with flat timing by the own
   check ``check-liberty``.
 - The netlists are the final ones without fill cells. The top's file holds both ``{top}`` and
   ``{block}``, which it places four times.
-- The project's extraction rules hold one nominal corner, so each level has one extraction from
-  its final stage, listed for the slow, typical and fast corners alike. The sign-off command
-  times slow with max RC and fast with min RC from the same rules, with the capacitance scaled by
-  1.12 and 0.88, and no such scaling is applied here. The engine's SPEF is read onto each engine
-  instance of the top with ``read_spef -path``.
+- Each level has one SPEF per corner from its final stage, named by corner and RC: the router's
+  extraction with the kit's nominal rules and each via at the technology LEF's resistance, with
+  its capacitance unit scaled by 1.12 at slow (max RC), 1.0 at typical (nominal RC) and 0.88 at
+  fast (min RC), as the sign-off command derives its corners. The Liberty views are timed on the
+  same files. The engine's SPEF is read onto each engine instance of the top with
+  ``read_spef -path``.
 - Each SDC holds one mode's constraints as sign-off reads them, read on the routed database with
   its wires and written back with every value resolved. Port delays refer by ``-reference_pin``
   to the register clock pin nearest the mean clock arrival at the slow, typical and fast corners
   together. No file of the project or of the sign-off command is needed to read them, and
   ``check-handoff-sdc`` reads each one from the hand-off netlist alone.
 """
+
+
+RC_NAMES = {"rcmax": "max RC", "rcnom": "nominal RC", "rcmin": "min RC"}
 
 
 def sha256(path):
@@ -53,10 +58,10 @@ def expected_views(level, corners, modes):
         f"{level}.gds": ("GDS", ""),
         f"{level}.lef": ("LEF", ""),
         f"{level}.v": ("netlist", ""),
-        f"{level}_nominal.spef": ("SPEF", "slow, typ, fast (nominal RC)"),
     }
-    for corner, name in corners:
+    for corner, name, rc in corners:
         views[f"{level}_{name}.lib"] = ("Liberty", corner)
+        views[f"{level}_{name}_{rc}.spef"] = ("SPEF", f"{corner}, {RC_NAMES[rc]}")
     for mode in modes:
         views[f"{level}.{mode}.sdc"] = ("SDC", mode)
     return views
@@ -76,11 +81,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder with one subfolder for each level")
     parser.add_argument("--levels", nargs="+", required=True, help="the block first, then the top")
-    parser.add_argument("--corner", action="append", required=True, help="role=name, such as slow=slow_1p08V_125C")
+    parser.add_argument("--corner", action="append", required=True, help="role=name:rc, such as slow=slow_1p08V_125C:rcmax")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    corners = [tuple(entry.split("=", 1)) for entry in arguments.corner]
+    corners = []
+    for entry in arguments.corner:
+        role, _, rest = entry.partition("=")
+        name, _, rc = rest.partition(":")
+        if not (role and name and rc in RC_NAMES):
+            parser.error(f"--corner {entry}: give role=name:rc, rc one of {', '.join(RC_NAMES)}")
+        corners.append((role, name, rc))
 
     rows = [("level", "view", "corner or mode", "file", "bytes", "SHA-256")]
     problems = []

@@ -32,11 +32,10 @@ close $sdc_out
 
 # The wires are read once more after the constraints, because a load set
 # after them is timed wrongly until then.
-set spef $stage_dir/11_final.spef
 set scan_en_free 1
 set clock_tree_built 1
-source $::env(RC_SETTINGS)
-read_spef $spef
+set_corner_rc $view
+read_corner_spefs $stage_dir/11_final $view
 read_sdc $view_sdc
-read_spef $spef
+read_corner_spefs $stage_dir/11_final $view
 write_timing_model -library_name ${design}_$::env(CORNER_NAME) -cell_name $design $view_dir/${design}_$::env(CORNER_NAME).lib

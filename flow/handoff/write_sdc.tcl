@@ -12,15 +12,15 @@ foreach corner {slow typ fast} {
   }
 }
 read_db $::env(STAGE_DIR)/11_final.odb
-source $::env(RC_SETTINGS)
+source [file join [file dirname [info script]] .. scripts stage.tcl]
+set_corner_rc {slow typ fast}
 
 # The wires are read once more after the constraints, because a load set after them is timed
 # wrongly until then.
-set spef $::env(STAGE_DIR)/11_final.spef
-read_spef $spef
+read_corner_spefs $::env(STAGE_DIR)/11_final {slow typ fast}
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
-read_spef $spef
+read_corner_spefs $::env(STAGE_DIR)/11_final {slow typ fast}
 set sdc $::env(HANDOFF_SDC)
 write_sdc -no_timestamp $sdc
 

@@ -15,13 +15,13 @@ proc read_kit {corner} {
   }
 }
 
-# Reads a stage's database with the flow's constraints and wire values.
+# Reads a stage's database with the flow's constraints and the slow corner's wire values.
 proc read_stage {name} {
   read_kit slow
   read_db $::stage_dir/$name.odb
   set ::scan_en_free 1
   read_sdc $::env(FLOW_SDC)
-  source $::env(RC_SETTINGS)
+  set_corner_rc {}
 }
 
 proc write_stage {name} {
@@ -44,7 +44,7 @@ proc read_corner_stage {name clock_layers} {
     }
   }
   read_db $::stage_dir/$name.odb
-  source $::env(RC_SETTINGS)
+  set_corner_rc {slow fast}
   set_routing_layers -signal $::signal_layers -clock $clock_layers
   set_dont_use $::layout_dont_use
 }
@@ -53,6 +53,123 @@ proc read_flow_sdc {tree_built} {
   set ::scan_en_free 1
   set ::clock_tree_built $tree_built
   read_sdc $::env(FLOW_SDC)
+}
+
+# RC CORNERS
+# Sign-off times the slow corner with max RC and the fast one with min RC: the nominal extraction
+# with its capacitance scaled by the factors below, and every via at the technology LEF's
+# resistance. The flow estimates and extracts on the same corners. A session with one corner
+# loaded ({} below) has the slow Liberty views and takes the slow factor.
+set ::rc_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc rc_scale {corner} {
+  dict get $::rc_capacitance_scale [expr {$corner eq "" ? "slow" : $corner}]
+}
+
+# Via resistances in ohms a cut, from the technology LEF.
+proc lef_via_resistances {} {
+  set in [open $::env(TECH_LEF)]
+  set text [read $in]
+  close $in
+  set found {}
+  set layer {}
+  set cut 0
+  foreach line [split $text \n] {
+    set words [regexp -all -inline {[^\s;]+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1]; set cut 0 }
+      TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+      RESISTANCE {
+        if {$cut && $layer ne ""} {
+          dict set found $layer [lindex $words 1]
+        }
+      }
+      END { set layer {} }
+    }
+  }
+  if {![dict size $found]} {
+    error "no via resistance in $::env(TECH_LEF)"
+  }
+  return $found
+}
+
+# The platform's wire values for estimates, with each corner's capacitance scale and the LEF's vias.
+# The platform's script also writes its via values into the database, which the extraction reads,
+# so the LEF's are put back there at the end.
+proc set_corner_rc {corners} {
+  set vias [lef_via_resistances]
+  set in [open $::env(RC_SETTINGS)]
+  set lines [split [read $in] \n]
+  close $in
+  if {![llength $corners]} {
+    set corners {{}}
+  }
+  foreach corner $corners {
+    set scene [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach line $lines {
+      set line [string trim [regsub {#.*} $line {}]]
+      if {$line eq ""} continue
+      set command [lindex $line 0]
+      if {$command ni {set_layer_rc set_wire_rc}} {
+        error "unexpected line in $::env(RC_SETTINGS): $line"
+      }
+      set options [lrange $line 1 end]
+      set flags {}
+      set values {}
+      foreach word $options {
+        if {[string match -* $word] && ![string is double -strict $word]} {
+          lappend flags $word
+        } else {
+          dict set values [lindex $flags end] $word
+          set flags [lrange $flags 0 end-1]
+        }
+      }
+      if {[dict exists $values -via]} {
+        set via [dict get $values -via]
+        if {![dict exists $vias $via]} {
+          error "no LEF resistance for via layer $via"
+        }
+        # The session's resistance unit is the kilohm.
+        dict set values -resistance [expr {[dict get $vias $via] * 1e-3}]
+      } elseif {[dict exists $values -capacitance]} {
+        dict set values -capacitance [expr {[dict get $values -capacitance] * [rc_scale $corner]}]
+      }
+      set arguments $flags
+      dict for {option value} $values {
+        lappend arguments $option $value
+      }
+      $command {*}$arguments {*}$scene
+    }
+  }
+  set tech [ord::get_db_tech]
+  dict for {via ohms} $vias {
+    set layer [$tech findLayer $via]
+    if {$layer ne "NULL"} {
+      $layer setResistance $ohms
+    }
+  }
+}
+
+# Writes the nominal extraction once for each corner, named STEM.CORNER.spef, with the corner's
+# capacitance scale in its unit, as sign-off derives its corners.
+proc write_corner_spefs {stem corners} {
+  set in [open $stem.spef]
+  set text [read $in]
+  close $in
+  foreach corner $corners {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [rc_scale $corner] PF" scaled]} {
+      error "no *C_UNIT 1 PF line in $stem.spef"
+    }
+    set out [open $stem.$corner.spef w]
+    puts -nonewline $out $scaled
+    close $out
+  }
+}
+
+proc read_corner_spefs {stem corners} {
+  foreach corner $corners {
+    read_spef -corner $corner $stem.$corner.spef
+  }
 }
 
 # AREAS

@@ -19,9 +19,10 @@ write_verilog -remove_cells $fill_masters $stage_dir/${design}_final.v
 # wrongly until then.
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $stage_dir/11_final.spef
-read_spef $stage_dir/11_final.spef
+write_corner_spefs $stage_dir/11_final {slow typ fast}
+read_corner_spefs $stage_dir/11_final {slow fast}
 read_flow_sdc 1
-read_spef $stage_dir/11_final.spef
+read_corner_spefs $stage_dir/11_final {slow fast}
 set failures [report_tree $report_dir/11_final_clock.txt $engine_figures]
 lappend failures {*}[report_corner_timing $report_dir/11_final_timing.txt {slow fast} engine_hold_note]
 lappend failures {*}[slack_failures {slow fast}]

@@ -80,7 +80,8 @@ $(TOP_DIR)/10_route.stamp: $(TOP_DIR)/9_groute.stamp FORCE
 	  $(TOP_ROUTE_ENV) $(LAYOUT) $(TOP_FLOW)/detail_route.tcl)
 
 # The final stage writes the database and the DEF before extraction.
-TOP_FINAL := $(TOP_DIR)/11_final.odb $(TOP_DIR)/$(TOP)_final.def $(TOP_DIR)/$(TOP)_final.v $(TOP_DIR)/11_final.spef
+TOP_FINAL := $(TOP_DIR)/11_final.odb $(TOP_DIR)/$(TOP)_final.def $(TOP_DIR)/$(TOP)_final.v $(TOP_DIR)/11_final.spef \
+  $(call corner_spefs,$(TOP_DIR)/11_final)
 
 $(TOP_DIR)/11_final.stamp: $(TOP_DIR)/10_route.stamp FORCE
 	$(call run_stage,$@,$< $(TOP_FLOW)/finish.tcl $(TOP_ROUTE_COMMON) $(EXTRACTION_RULES),$(TOP_FINAL),\
