@@ -43,17 +43,10 @@ set_output_delay {*}$outside -min 0.0 $link_outputs
 # The top's scan ports give the tester 25% of the period, and the spine's buffers come on top of it.
 # A scan input enters a lockup latch that stays open until the next rising edge, so the top gets
 # 55% and the input borrows through the latch. A scan output leaves a lockup latch that opens on
-# the falling edge, so the engine keeps 63% and the top gets 37%.
-# Repair sizes the whole engine for its worst slack, which these latch paths would then hold down,
-# although no sizing gains them much. The layout flow (scan_en_free set) therefore keeps 25% on
-# both sides of these ports, and sign-off times the shares above.
-if {[info exists ::scan_en_free] && $::scan_en_free} {
-  set scan_input_share 0.25
-  set scan_output_share 0.25
-} else {
-  set scan_input_share 0.55
-  set scan_output_share 0.37
-}
+# the falling edge, so the engine keeps 63% and the top gets 37%. The layout is built and signed
+# off against the same shares.
+set scan_input_share 0.55
+set scan_output_share 0.37
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max [expr {$scan_input_share * $period}] $scan_inputs
