@@ -16,8 +16,9 @@ set_timing_derate -late -net_delay 1.05
 # TEST CONTROLS
 # Shift mode holds test_mode high, which keeps every internal reset inactive.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode holds scan_en high, which opens the clock gates and selects the scan input of every flop.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here. The tester switches it before and after each capture, so it is timed
+# as an input of both clocks below, into every flop's scan enable and every clock gate's test
+# enable, and the capture itself is timed at the shift clock.
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -49,6 +50,14 @@ set_input_delay {*}$hclk_outside -max $port_delay $hclk_inputs
 set_input_delay {*}$hclk_outside -min 0.0 $hclk_inputs
 set_output_delay {*}$hclk_outside -max $port_delay $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
+
+# SCAN ENABLE
+# scan_en gets the tester's share against each clock, so that its paths into either domain are
+# timed in that domain. Its paths into the other one count as crossings below.
+set_input_delay {*}$clk_outside -max $port_delay [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$hclk_outside -max $port_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]
 
 # RESETS
 # rst_n is asserted at any time and released through synchronizers, so no clock times it. The bound keeps its

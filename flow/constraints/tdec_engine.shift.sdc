@@ -12,10 +12,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Shift holds the internal resets off and opens every clock gate.
+# Test mode holds the internal resets off and opens every clock gate.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here. The tester switches it before and after each capture, so it is timed
+# as a scan input below, into every flop's scan enable and every clock gate's test enable, and the
+# capture itself is timed at the shift clock.
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
