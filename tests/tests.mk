@@ -292,8 +292,37 @@ check-liberty-bad: $(LIBERTY_STAGES)
 	  $(call liberty_check,slow,$(CHECKS_DIR)/liberty_scaled.lib,liberty_scaled),\
 	  ^FAIL liberty check slow: dout_valid late clk)
 
+# ENGINE LOCKUP LATCHES
+# The routed engine alone under its sign-off constraints, in both modes at the slow and the fast
+# corner, one session each: every lockup latch's borrow against its open phase, and the worst
+# setup of the paths that it launches.
+ENGINE_LATCH_STAGE ?= $(ENGINE_DIR)/11_final.stamp
+ENGINE_LATCH_LIBS_slow := $(CELL_LIB_slow) $(call macro_libs,$(ENGINE_MACROS),slow)
+ENGINE_LATCH_LIBS_fast := $(CELL_LIB_fast) $(call macro_libs,$(ENGINE_MACROS),fast)
+
+# $(call engine_latches,MODE,CORNER,SPEF,REPORT)
+engine_latches = LATCH_MODE=$(1) LATCH_CORNER=$(2) LATCH_LEFS='$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(ENGINE_MACROS))' \
+  LATCH_LIBS='$(ENGINE_LATCH_LIBS_$(2))' LATCH_NETLIST=$(ENGINE_DIR)/11_final.v LATCH_TOP=$(ENGINE) LATCH_SPEF=$(3) \
+  LATCH_SDC=flow/constraints/$(ENGINE).$(1).sdc LATCH_REPORT=$(4) timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/engine_latches.tcl
+
+.PHONY: check-engine-latches check-engine-latches-bad
+check-engine-latches: $(ENGINE_LATCH_STAGE)
+	$(call own_check,$@,status=0; \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call engine_latches,$(mode),$(corner),$(ENGINE_DIR)/11_final.$(corner).spef,$(CHECKS_DIR)/engine_latches_$(mode)_$(corner).txt) || status=1;)) \
+	  exit $$status)
+
+# The lockup latch of chain 0 with its data net loaded 2,000 times over, so that it borrows past
+# its open phase.
+check-engine-latches-bad: $(ENGINE_LATCH_STAGE)
+	$(call bad_input_check,$@,python3 tests/scale_spef.py $(ENGINE_DIR)/11_final.slow.spef $(CHECKS_DIR)/engine_latch_loaded.spef \
+	  --factor 2000 --pin scan_lockup_in_0:D && \
+	  $(call engine_latches,func,slow,$(CHECKS_DIR)/engine_latch_loaded.spef,$(CHECKS_DIR)/engine_latches_loaded.txt),\
+	  ^FAIL engine latches func slow: scan_lockup_in_0 borrows [0-9.]+ ns$(comma) beyond)
+
 # The checks that need both levels routed. make signoff and CI's routed step run them.
-ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-bad check-liberty check-liberty-bad
+ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-bad check-liberty check-liberty-bad \
+  check-engine-latches check-engine-latches-bad
 
 .PHONY: routed-checks
 routed-checks:

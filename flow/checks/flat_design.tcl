@@ -180,6 +180,83 @@ proc shown {value} {
   format %.3f $value
 }
 
+# LATCHES
+# The borrow, the clock's pulse width and the latch's setup are read from the timer's borrowing
+# report. Past its open phase the timer holds the borrow at its limit and the slack at the data pin
+# goes negative, so the borrow that the data asks for is the two together.
+proc latch_borrow {pin} {
+  with_output_to_variable text { report_checks -to $pin -path_delay max -digits 4 }
+  set found {}
+  foreach {key pattern} {
+    open {nominal pulse width\s+([-0-9.]+)}
+    setup {library setup time\s+([-0-9.]+)}
+    borrow {actual time borrow\s+([-0-9.]+)}
+  } {
+    if {![regexp $pattern $text -> value]} {
+      fail "no $key in the borrowing report of [get_full_name $pin]"
+      return ""
+    }
+    dict set found $key $value
+  }
+  return $found
+}
+
+# Every latch that is timed at its data pin, each as the pin and its slack.
+proc timed_latches {} {
+  set latches {}
+  foreach pin [latch_data_pins] {
+    foreach end [find_timing_paths -to $pin -path_delay max] {
+      if {[$end is_latch_check]} {
+        lappend latches [list $pin [ns [$end slack]]]
+      }
+    }
+  }
+  return $latches
+}
+
+# Sets the variable named by lines_name to one line a latch, fails a latch that borrows past its
+# open phase or launches no timed path, and returns the summary line.
+proc report_latches {latches lines_name} {
+  upvar 1 $lines_name latch_lines
+  set latch_lines {}
+  set largest ""
+  set launched_worst ""
+  foreach latch $latches {
+    lassign $latch pin slack
+    set cell [$pin instance]
+    set name [get_full_name $cell]
+    set found [latch_borrow $pin]
+    if {$found eq ""} continue
+    set borrow [expr {[dict get $found borrow] - min($slack, 0.0)}]
+    set open [dict get $found open]
+    set setup [expr {abs([dict get $found setup])}]
+    set limit [expr {$open - $setup}]
+    set launched [worst_through [get_pins -of_objects $cell -filter "direction == output"] max]
+    if {$launched eq ""} {
+      fail "$name launches no timed path"
+    } elseif {$launched_worst eq "" || $launched < $launched_worst} {
+      set launched_worst $launched
+    }
+    lappend latch_lines [format "%s: slack at its data pin %.3f ns, borrows %.3f ns of %.3f ns (open %.3f ns less setup %.3f ns),\
+ launches setup %s ns" $name $slack $borrow $limit $open $setup [shown $launched]]
+    if {round($borrow * 1000) > round($limit * 1000)} {
+      fail [format "%s borrows %.3f ns, beyond its open phase of %.3f ns less setup %.3f ns" $name $borrow $open $setup]
+    }
+    if {$largest eq "" || $borrow > [lindex $largest 1]} {
+      set largest [list $name $borrow $limit $pin]
+    }
+  }
+  if {![llength $latches]} {
+    return "latches: none timed"
+  }
+  if {$largest eq ""} {
+    return "latches: no borrow read"
+  }
+  lassign $largest name borrow limit
+  format "latches: %d timed, largest borrow %.3f ns of %.3f ns at %s, worst setup of the paths they launch %s ns" \
+    [llength $latches] $borrow $limit $name [shown $launched_worst]
+}
+
 # CLOCK ARRIVALS
 # The rising clk arrival at a pin: midway between early and late, and the late one.
 proc arrival {pin} {

@@ -39,14 +39,7 @@ lappend lines [check_annotation]
 # slack is judged at the 1 ps that the report shows. Setup leaves latch data pins out, since a
 # latch is judged by its borrow below. A search frees the path ends of the one before, so only
 # their figures are kept.
-set latches {}
-foreach pin [latch_data_pins] {
-  foreach end [find_timing_paths -to $pin -path_delay max] {
-    if {[$end is_latch_check]} {
-      lappend latches [list $pin [ns [$end slack]]]
-    }
-  }
-}
+set latches [timed_latches]
 set latch_tns 0.0
 set latch_count 0
 foreach latch $latches {
@@ -79,61 +72,7 @@ if {[negative $hold_wns]} {
 }
 
 # LATCHES
-# The borrow, the clock's pulse width and the latch's setup are read from the timer's borrowing
-# report. Past its open phase the timer holds the borrow at its limit and the slack at the data pin
-# goes negative, so the borrow that the data asks for is the two together.
-proc latch_borrow {pin} {
-  with_output_to_variable text { report_checks -to $pin -path_delay max -digits 4 }
-  set found {}
-  foreach {key pattern} {
-    open {nominal pulse width\s+([-0-9.]+)}
-    setup {library setup time\s+([-0-9.]+)}
-    borrow {actual time borrow\s+([-0-9.]+)}
-  } {
-    if {![regexp $pattern $text -> value]} {
-      fail "no $key in the borrowing report of [get_full_name $pin]"
-      return ""
-    }
-    dict set found $key $value
-  }
-  return $found
-}
-
-set latch_lines {}
-set largest ""
-set launched_worst ""
-foreach latch $latches {
-  lassign $latch pin slack
-  set cell [$pin instance]
-  set name [get_full_name $cell]
-  set found [latch_borrow $pin]
-  if {$found eq ""} continue
-  set borrow [expr {[dict get $found borrow] - min($slack, 0.0)}]
-  set open [dict get $found open]
-  set setup [expr {abs([dict get $found setup])}]
-  set limit [expr {$open - $setup}]
-  set launched [worst_through [get_pins -of_objects $cell -filter "direction == output"] max]
-  if {$launched eq ""} {
-    fail "$name launches no timed path"
-  } elseif {$launched_worst eq "" || $launched < $launched_worst} {
-    set launched_worst $launched
-  }
-  lappend latch_lines [format "%s: slack at its data pin %.3f ns, borrows %.3f ns of %.3f ns (open %.3f ns less setup %.3f ns),\
- launches setup %s ns" $name $slack $borrow $limit $open $setup [shown $launched]]
-  if {round($borrow * 1000) > round($limit * 1000)} {
-    fail [format "%s borrows %.3f ns, beyond its open phase of %.3f ns less setup %.3f ns" $name $borrow $open $setup]
-  }
-  if {$largest eq "" || $borrow > [lindex $largest 1]} {
-    set largest [list $name $borrow $limit $pin]
-  }
-}
-if {![llength $latches]} {
-  lappend lines "latches: none timed"
-} elseif {$largest ne ""} {
-  lassign $largest name borrow limit
-  lappend lines [format "latches: %d timed, largest borrow %.3f ns of %.3f ns at %s, worst setup of the paths they launch %s ns" \
-    [llength $latches] $borrow $limit $name [shown $launched_worst]]
-}
+lappend lines [report_latches $latches latch_lines]
 
 # Paths that cross each engine's boundary, and paths inside each engine alone.
 foreach name $instances {
