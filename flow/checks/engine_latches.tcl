@@ -35,13 +35,21 @@ read_spef [setting LATCH_SPEF]
 
 # LATCHES
 set latches [timed_latches]
-set summary [report_latches $latches latch_lines]
+set summary [report_latches $latches latch_lines largest]
 if {![llength $latches]} {
   fail "no latch is timed"
 }
 
 set out [open [setting LATCH_REPORT] w]
 puts $out "engine latches $tag\n$summary\n[join $latch_lines \n]"
+if {$largest ne ""} {
+  set pin [lindex $largest 3]
+  with_output_to_variable path { report_checks -to $pin -path_delay max -digits 3 }
+  puts $out "\nLATCH WITH THE LARGEST BORROW\n$path"
+  with_output_to_variable path { report_checks -through [get_pins -of_objects [$pin instance] -filter "direction == output"] \
+    -path_delay max -digits 3 }
+  puts $out "\nPATH IT LAUNCHES\n$path"
+}
 close $out
 foreach failure $::failures {
   puts "FAIL engine latches $tag: $failure"

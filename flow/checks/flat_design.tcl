@@ -214,10 +214,11 @@ proc timed_latches {} {
   return $latches
 }
 
-# Sets the variable named by lines_name to one line a latch, fails a latch that borrows past its
-# open phase or launches no timed path, and returns the summary line.
-proc report_latches {latches lines_name} {
-  upvar 1 $lines_name latch_lines
+# Sets the variable named by lines_name to one line a latch and the one named by largest_name to
+# the latch with the largest borrow (name, borrow, limit, data pin) or "", fails a latch that
+# borrows past its open phase or launches no timed path, and returns the summary line.
+proc report_latches {latches lines_name largest_name} {
+  upvar 1 $lines_name latch_lines $largest_name largest
   set latch_lines {}
   set largest ""
   set launched_worst ""

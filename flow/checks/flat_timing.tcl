@@ -72,7 +72,7 @@ if {[negative $hold_wns]} {
 }
 
 # LATCHES
-lappend lines [report_latches $latches latch_lines]
+lappend lines [report_latches $latches latch_lines largest]
 
 # Paths that cross each engine's boundary, and paths inside each engine alone.
 foreach name $instances {
