@@ -1,7 +1,9 @@
 # CLOCKS
-# Every clock shifts at 25 MHz. The bounds on crossings and on rst_n keep the functional clk period.
+# The tester drives clk and hclk in phase at 25 MHz for shift and capture. The two clocks are
+# therefore related, and the paths between the domains, which func mode bounds as crossings, are
+# timed here as ordinary paths. The bound on rst_n keeps the functional clk period.
 set shift_period 40.0
-set crossing_bound 9.615
+set reset_bound 9.615
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name hclk -period $shift_period [get_ports hclk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
@@ -17,8 +19,8 @@ set_timing_derate -late -net_delay 1.05
 # Shift mode holds test_mode high, which keeps every internal reset inactive.
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is not held here. The tester switches it before and after each capture, so it is timed
-# as an input of both clocks below, into every flop's scan enable and every clock gate's test
-# enable, and the capture itself is timed at the shift clock.
+# as a scan input below, into every flop's scan enable and every clock gate's test enable, and the
+# capture itself is timed at the shift clock.
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -52,25 +54,14 @@ set_output_delay {*}$hclk_outside -max $port_delay $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
 
 # SCAN ENABLE
-# scan_en gets the tester's share against each clock, so that its paths into either domain are
-# timed in that domain. Its paths into the other one count as crossings below.
+# scan_en is timed against clk into both domains, as the clocks are in phase.
 set_input_delay {*}$clk_outside -max $port_delay [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
-set_input_delay {*}$hclk_outside -max $port_delay -add_delay [get_ports scan_en]
-set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]
 
 # RESETS
 # rst_n is asserted at any time and released through synchronizers, so no clock times it. The bound keeps its
 # wire to the synchronizers within one functional clk period.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # An input with no clock has no hold check. Its synchronizers take care of metastability.
 set_false_path -hold -from [get_ports rst_n]
 
-# CROSSINGS
-# The functional paths between clk and hclk stay asynchronous in shift, since no chain mixes the two clocks.
-# Each ends in a synchronizer or starts at a stable holding register, so it is bounded instead of timed.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# Between asynchronous clocks a hold check has no meaning. The handshake keeps the data stable instead.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

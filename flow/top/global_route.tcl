@@ -3,6 +3,18 @@ source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] tap_delay.tcl]
 
 read_corner_stage 8_cts $::tree_layers
+
+# CAPTURE HOLD
+# Shift and capture run clk and hclk in phase from one tester clock, so the paths between the two
+# domains, which func mode bounds as crossings, need hold there. They are repaired under the shift
+# constraints first. The first set_mode then drops those constraints, and func mode is read anew.
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set_mode func
 read_flow_sdc 1
 estimate_parasitics -placement
 set block [ord::get_db_block]

@@ -10,6 +10,7 @@ TOP_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/
 TOP_RTL ?= $(filter %_pkg.sv,$(TOP_SOURCES)) $(filter-out %_pkg.sv,$(TOP_SOURCES))
 TOP_MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist
 TOP_FUNC_SDC := flow/constraints/$(TOP).func.sdc
+TOP_SHIFT_SDC := flow/constraints/$(TOP).shift.sdc
 
 # The engine's abstract, a LEF and one Liberty view per corner, as the engine
 # flow writes it.
@@ -27,8 +28,8 @@ TOP_KIT := $(TOP_LEFS) $(TOP_LIBS_slow) $(RC_SETTINGS)
 TOP_ENV = env STAGE_DIR=$(TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   MACRO_LEFS='$(TOP_MACRO_LEFS)' LIBS_slow='$(TOP_LIBS_slow)' \
   LIBS_typ='$(TOP_LIBS_typ)' LIBS_fast='$(TOP_LIBS_fast)' FLOW_SDC=$(TOP_FUNC_SDC) \
-  RC_SETTINGS=$(RC_SETTINGS)
-TOP_TCL_COMMON := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/load.tcl flow/scripts/stage.tcl $(TOP_FUNC_SDC) $(TOP_KIT)
+  SHIFT_SDC=$(TOP_SHIFT_SDC) RC_SETTINGS=$(RC_SETTINGS)
+TOP_TCL_COMMON := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/load.tcl flow/scripts/stage.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_KIT)
 
 # STAGES
 # Where the engine flow is included too, its views are made first.
