@@ -11,8 +11,9 @@ NOTES = """\
 Notes
 -----
 
-- The GDS is streamed from the final DEF with the kit's cell and memory layouts merged in, and
-  at the top with the engine's GDS. No metal fill is drawn yet.
+- The GDS is the fill stage's output: the final DEF streamed with the kit's cell and memory
+  layouts merged in, and at the top with the engine's GDS, then metal and active fill drawn in
+  the level's own top cell.
 - The LEF is an abstract of the final database, with every pin on its layer, the supply pins
   (the engine's on TopMetal1, the top's on TopMetal2) and every occupied layer obstructed.
 - Each Liberty view is written in a router session of its own, timed with the extracted wires
