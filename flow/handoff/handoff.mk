@@ -108,7 +108,12 @@ endif
 endif
 
 # MANIFEST
+# HANDOFF_RELEASE=1 asks for a release manifest, which the manifest script writes only from a tree
+# without uncommitted changes.
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.rst
+HANDOFF_RELEASE ?=
+HANDOFF_RELEASE_FLAG := $(if $(filter-out 0,$(HANDOFF_RELEASE)),--release)
+HANDOFF_TREE_CHECK := $(if $(HANDOFF_RELEASE_FLAG),python3 flow/handoff/manifest.py --release --tree-only &&)
 
 .PHONY: handoff handoff-views handoff-manifest
 handoff-views: $(HANDOFF_VIEWS)
@@ -116,12 +121,13 @@ handoff-views: $(HANDOFF_VIEWS)
 handoff-manifest:
 	python3 flow/handoff/manifest.py --views $(HANDOFF_DIR) --levels $(ENGINE) $(TOP) \
 	  $(foreach corner,$(CORNERS),--corner $(corner)=$(CORNER_NAME_$(corner))) --modes $(HANDOFF_MODES) \
-	  --out $(HANDOFF_MANIFEST)
+	  $(HANDOFF_RELEASE_FLAG) --out $(HANDOFF_MANIFEST)
 
 # Both levels are built through their final stages with the engine's routed views, as for the
-# whole sign-off, then the views are written and checked, and the manifest comes last.
+# whole sign-off, then the views are written and checked, and the manifest comes last. A release
+# hand-off judges the tree before it builds anything, and the manifest judges it again at the end.
 handoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory handoff-views check-handoff-sdc check-handoff-sdc-bad handoff-manifest \
+	$(HANDOFF_TREE_CHECK) $(MAKE) --no-print-directory handoff-views check-handoff-sdc check-handoff-sdc-bad handoff-manifest \
 	  ENGINE_VIEW_STAGE=11_final && \
 	echo "handoff: views and manifest in $(HANDOFF_DIR), $$(( $$(date +%s) - start )) s"
