@@ -6,6 +6,7 @@ include flow/top/top.mk
 include flow/handoff/handoff.mk
 include tools/simulate.mk
 include tests/tests.mk
+include flow/handoff/power.mk
 
 SIM_DIR := build/sim
 SIGNOFF_DIR := build/signoff-runs
@@ -49,6 +50,9 @@ help:
 	@echo "make gds-checks      the kit's antenna deck, in a stricter copy, on the filled top GDS"
 	@echo "make port-budgets    the engine's and the top's port budgets against flat timing, into doc/generated"
 	@echo "make handoff         views of both routed levels for chip integration, checked, with their manifest in build/handoff"
+	@echo "                     (HANDOFF_RELEASE=1: a release manifest, refused from a tree with uncommitted changes)"
+	@echo "make power-split     the power check's split by group and kind at both levels, from the sign-off output folders,"
+	@echo "                     into doc/generated (POWER_ENGINE_SIGNOFF, POWER_TOP_SIGNOFF)"
 
 model-test:
 	$(call bench_runs,tdec_model_tb,model/tdec_model_pkg.sv tb/tdec_model_tb.sv,selftest:1,model)
