@@ -1,0 +1,98 @@
+Releases
+========
+
+A release of Dehradun-TDEC is one commit of the main line whose release run
+is recorded. The release run is ``make signoff THREADS=4
+SIGNOFF_FLAGS=--release`` and then ``make handoff HANDOFF_RELEASE=1``, both
+in a fresh clone of the commit with an empty home folder and an empty build
+folder. Under ``--release`` the sign-off command allows no open item, and
+``HANDOFF_RELEASE=1`` writes the hand-off manifest only from a tree without
+uncommitted changes, so the views are known to come from the commit alone.
+The run record and the manifest are committed after the run.
+
+Git tags do not travel with the repository, so each release below is named
+by its commit. A commit after the last one listed here belongs to no
+release, whatever its own run records say.
+
+Release 1.0
+-----------
+
+=====================  =======================================================
+commit                 1a87bca (``1a87bca8c961e3dc84884facac10d22967ed92a6``)
+date                   2026-12-23
+release run            Release run from a clean checkout, recorded with the
+                       hand-off manifest in commit b31aeb8
+layouts                engine B5, top T6, as built at 1cd09bc
+RTL                    frozen at 66ee934
+=====================  =======================================================
+
+What it signs off
+~~~~~~~~~~~~~~~~~
+
+=======================================  ===================================================
+item                                     result of the release run
+=======================================  ===================================================
+engine (``tdec_engine``, B5)             SIGNOFF PASS under ``--release``, signed off
+top (``tdec``, T6)                       SIGNOFF FAIL under ``--release``, not signed off,
+                                         on the locked outline aspect goal alone
+own checks                               12 of 12 passed
+routed checks                            6 of 6 passed, flat timing across both levels,
+                                         the tree report and the Liberty check among them
+hand-off views                           18 views, each with the SHA-256 sum of the views
+                                         of 1cd09bc, manifest written from a clean tree
+=======================================  ===================================================
+
+The engine is released signed off. The top is released without sign-off.
+Its one failure is the locked outline aspect goal, which divided
+``width_um`` by ``height_um``, figures that no check of a block run
+measures, so the goal errored on every run. The ratio it was meant to judge
+is 3,460.32 / 3,522.96 = 0.982, inside its bound of 0.95 to 1.05. Every
+recorded figure of both levels lay within 2% of runs/signoff.csv, which
+held the figures of 1cd09bc.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.0 is the first release. It holds the frozen RTL, the engine with
+decap rows and drawn fill (B5), and the top with its output stage at the
+east end, its TopMetal2 straps mirrored onto themselves by the spine's
+centre line, and drawn fill (T6), all as signed off from a clean checkout of
+1cd09bc (Fill and density at both levels). No design input changed between
+1cd09bc and 1a87bca. The commit itself lets ``make signoff`` run the own
+checks and the routed checks after a failed top run, and fail at its end.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The top is not signed off while the locked outline aspect goal errors.
+  The locked limits were renewed in 8a76c35 to divide ``die_width_um`` by
+  ``die_height_um``, and a run of the lock, placement, bench and goals
+  checks on T6 then passed the goal at 0.982. No whole or release run has
+  judged it since.
+* A release run leaves out the kit's extra DRC rules at both levels, as the
+  sign-off command does above 10,000 cells. The ordinary run of 4039a99 ran
+  them at both levels on the same layouts and passed (Scan budgets, extra
+  rules and antennas in a whole run).
+* The kit's antenna deck on the filled top GDS was not part of the release
+  run. It found no marker on the same layouts at 9cc5a24 and at 4039a99.
+* The engine's constraints in the release give the top 25% of the period
+  at every scan port. We found after the release that the top's side of
+  those ports needs more, and was over budget by up to 1.334 ns (inputs)
+  and 0.731 ns (outputs) at the slow corner (Dehradun-TDEC specification,
+  Port budgets). Flat timing across both levels judges these paths through
+  the lockup latches and passed on the same layouts, so the fault lies in
+  the engine's hand-off constraints of release 1.0, which hold the old
+  budgets. The new budgets came in with ff1135f.
+* The extraction does not see fill, so the timing figures and the
+  delivered parasitics leave out the coupling of the floating fill.
+* The hand-off gives one nominal extraction of each level for every corner,
+  where the sign-off command scales its capacitance for max and min RC
+  (Hand-off views, Notes).
+* The notes of the release manifest say that no metal fill is drawn,
+  although the hand-off GDS of both levels carries the fill stage's fill.
+  The manifest script's note was corrected after the release.
+* The static drop over both levels is the sum of two runs, not one
+  analysis of both grids.
+* The A and B exchange convention and the permutation formula are not yet
+  confirmed against the DVB-RCS2 lower-layers standard (Dehradun-TDEC
+  specification, Open items).

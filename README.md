@@ -40,7 +40,7 @@ freeze).
 
 ## Release 1.0
 
-Release 1.0 is commit 1a87bca, tagged `v1.0`. It builds the same layouts as
+Release 1.0 is commit 1a87bca. It builds the same layouts as
 1cd09bc and 4039a99. The release run
 in a clean checkout of 1a87bca ([Release run from a clean
 checkout](runs/r09_release_run.rst)) gave:
@@ -57,6 +57,8 @@ the merged GDS, and the flow scripts of both levels share their repeated
 procedures. None of it changed a layout, a netlist or a Liberty view; the
 engine's hand-off constraints carry the new scan budgets. No release has
 been cut from these commits.
+
+Every release, with its commit, release run, sign-off and open items, is listed in [Releases](doc/releases.rst).
 
 The hand-off views come from `make handoff` on the routed, filled
 databases: GDS, LEF, Liberty at three corners, netlists, parasitics and
@@ -164,6 +166,7 @@ Not run or not met, with their reasons:
 - [Dehradun-TDEC own checks](doc/own_checks.rst): the project's own checks beside the sign-off command, their limits and the bad inputs they fail on.
 - [Fill](doc/fill.rst): what the fill stage draws at each level, its keep-outs and the densities it reaches.
 - [Dehradun-TDEC integration notes](doc/integration.rst): the subsystem as a hardened block of the chip, with its outline, pins, layers, supply, clocks, resets, scan, constraints and open items.
+- [Releases](doc/releases.rst): each release with its commit, release run, what it signs off and what stays open.
 - [Hand-off views](doc/handoff_manifest.rst): the views that chip integration receives from `make handoff`, with their sizes and hashes, a generated file that `make handoff` writes as `build/handoff/MANIFEST.rst` and that is committed as a copy of it.
 
 ## Building and testing
@@ -197,7 +200,10 @@ GDS, a LEF abstract, Liberty views at the slow, typical and fast corners,
 the netlist, the extracted parasitics and the constraints of each mode with
 every value resolved, each constraints file checked to read on its own, and
 a manifest with sizes and hashes. Beyond the final stages it took 15 s at
-commit 2ab260e. `make bench` runs every testbench run in the simulator, `make engine-place`
+commit 2ab260e. `make handoff HANDOFF_RELEASE=1` writes a release manifest,
+and stops before it builds anything while the tree has uncommitted or
+untracked files.
+`make bench` runs every testbench run in the simulator, `make engine-place`
 and `make top-def` take each level through placement, and `make pictures`
 draws both placed levels.
 
