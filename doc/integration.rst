@@ -174,15 +174,17 @@ the mirrored north engines are fed at the same points as the south ones,
 and each engine's TopMetal2 fill rows lie between the straps in all four
 placements (Fill, TopMetal2 at the engine).
 
-==================================================  ========  ================
-figure                                              value     run
-==================================================  ========  ================
-power, typical corner (1.20 V), top bench workload  237.1 mW  r08
-power of one engine in its own run                  56.6 mW   r08
-current in each rail, VDD and VSS                   197 mA    from r08's power
-current per strap, split evenly                     5.6 mA    from r08's power
-current per strap end, split evenly                 2.8 mA    from r08's power
-==================================================  ========  ================
+======================================  ========================  ================
+figure                                  value                     run
+======================================  ========================  ================
+power, typical corner (1.20 V)          237.1 mW                  r11
+power of one engine in its own run      56.65 mW                  r11
+current in each rail, VDD and VSS       197.6 mA                  from r11's power
+current per strap, split evenly         5.6 mA (VDD), 5.5 (VSS)   from r11's power
+current per strap end, split evenly     2.8 mA (VDD), 2.7 (VSS)   from r11's power
+======================================  ========================  ================
+
+The power and its split are given under Power below.
 
 The kit allows 16 mA per um of TopMetal2 width as average DC current, 160 mA
 for a strap, far above these.
@@ -201,6 +203,81 @@ engines' current through the straps, so it holds the drop along the straps
 that an earlier estimate by hand put at 3.5 mV. The figure for both levels
 adds the worst points of two runs, which need not coincide, and no run
 models both grids at once.
+
+Power
+-----
+
+The sign-off command computes the power of each level at the typical
+corner (1.20 V, 25 C) in the func mode, from the final netlist, the
+extracted parasitics and the activity of every pin in the level's
+``workload`` testbench run with seed 1. At the top each engine counts with
+the power of its own run, as the sign-off command does for a hardened
+block. The figures below come from run r11 at commit 4039a99 (Power split,
+which ``make power-split`` writes from the sign-off output folders).
+
+.. list-table:: Workload of the power check (r11)
+   :header-rows: 1
+
+   * - level
+     - bench run
+     - clocks
+     - simulated
+     - energy
+   * - ``tdec_engine``
+     - two bursts of 1,024 couples at rate 1/3
+     - ``clk`` 9.616 ns, 70,257 cycles
+     - 675.6 us
+     - 38.27 uJ
+   * - ``tdec``
+     - twelve bursts through the four engines
+     - ``clk`` 9.615 ns, 112,960 cycles; ``hclk`` 20 ns, 54,305 cycles
+     - 1,086.1 us
+     - 257.53 uJ
+
+.. list-table:: Power by group, typical corner (r11, mW)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - pad
+     - total
+   * - ``tdec_engine``
+     - 3.54
+     - 14.41
+     - 11.96
+     - 26.74
+     - 0
+     - 56.65
+   * - ``tdec``
+     - 3.17
+     - 6.59
+     - 0.30
+     - 227.05
+     - 0
+     - 237.11
+
+The engine's macro group is its four memories: 7.89 mW for each
+forward-metric memory, 6.26 mW for the extrinsic memory and 4.71 mW for the
+LLR memory. The top's macro group is the four engines at 56.65 mW each,
+226.59 mW in all, and the two staging memories at 0.23 mW each. The top's
+own cells, its clock tree included, take 10.06 mW, so the engines draw
+95.6% of the subsystem's power.
+
+By kind, the engine's 56.65 mW are 45.34 mW internal, 11.23 mW switching
+and 0.08 mW leakage. The top's own instances give 8.60 mW internal,
+1.85 mW switching and 0.07 mW leakage, and the engines' 226.59 mW come on
+top of these.
+
+Since each engine counts with its own run, the engines stand at the
+activity of the engine bench, and not at the activity they have in the
+top's workload. Both benches keep the engines decoding for most of the run
+(the engine bench loads its second burst while the first is read out, and
+the top bench reaches its steady state after the first round of four
+bursts), but no run measured the engines at the top's activity. The activity comes from runs without cell delays, so
+glitch power is left out.
 
 Clocks
 ------
@@ -528,7 +605,8 @@ open:
   divides figures that no check of a block run measures. Its ratio, 0.982,
   lies inside the bound. Release 1.0 (commit 1a87bca) is cut with the top
   not signed off: its release run fails on this goal alone (Release run
-  from a clean checkout).
+  from a clean checkout, and Releases for what else that release leaves
+  open).
 * The extraction does not see fill. A release run leaves out the kit's
   extra DRC rules, as the sign-off command does above 10,000 cells; the
   ordinary runs of both levels include them, and passed at commit 4039a99.
@@ -538,6 +616,8 @@ open:
   fast one are compared with flat timing (Dehradun-TDEC own checks, Liberty
   against flat timing).
 * The drop over both levels is a sum of two runs.
+* The top's power takes each engine at the activity of the engine bench,
+  not at its activity in the top's workload (Power).
 * The A and B exchange convention and the permutation formula are open until
   they are checked against the DVB-RCS2 lower-layers standard (Dehradun-TDEC
   specification, Open items). A mismatch would fail every burst from a real

@@ -95,7 +95,7 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 | spine against engines, mean clock arrival, slow | same mean arrival | spine 2.194 ns against engines 2.212 to 2.223 ns (flat timing) | 1cd09bc | T6, r08 |
 | top hold buffers | under 10% of cell area | 2.14% | 1cd09bc | T6 |
 | top static IR drop | 1.5% | 0.219%, fed at both ends of every TopMetal2 strap; with the engine's 0.045%, 0.264% over both levels | 4039a99 | T6, r11 |
-| power, typical corner, whole subsystem | | 237.1 mW | 4039a99 | T6, r11 |
+| power, typical corner, whole subsystem | | 237.1 mW, of which the four engines 226.6 mW (see Power) | 4039a99 | T6, r11 |
 | flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.713 ns slow, +1.506 ns fast, latches judged by their borrow (largest 0.140 ns); hold +0.299 ns slow, +0.108 ns fast | 4039a99 | T6, r11 |
 | top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 4039a99 | T6, r11 |
 | engine port budgets, top's side, flat timing, slow | no negative slack | links +1.736 ns; scan +1.551 ns (inputs) and +0.423 ns (outputs) in func mode, +3.666 ns in shift | 4039a99 | B5, T6, r11 |
@@ -137,6 +137,9 @@ Not run or not met, with their reasons:
   (First synthesis and table size).
 - The drop of both levels together is a sum of two runs, not one analysis
   of both grids.
+- The top's power takes each engine at the 56.65 mW of the engine's own
+  workload run, not at the activity of the engines in the top's workload
+  (see Power).
 - The extraction rules hold one nominal corner, so the hand-off gives one
   extraction of each level for every corner, where the sign-off command
   scales its capacitance for max and min RC (Hand-off views, Notes).
@@ -157,6 +160,29 @@ Not run or not met, with their reasons:
   engines' stepping and exchange and the depuncturer's writes, which are
   frozen RTL.
 
+## Power
+
+The sign-off's power check takes each level's final netlist with its
+extracted parasitics at the typical corner (1.20 V, 25 C) in func mode, and
+the activity of every pin from the level's `workload` testbench run with
+seed 1 (the `[power]` setting of both sign-off configurations). The
+engine's run decodes two bursts of 1,024 couples at rate 1/3 in 70,257
+cycles, and the top's run twelve bursts in 112,960 cycles of `clk` and
+54,305 of `hclk`. Whole run r11 at commit 4039a99 gave, in mW
+([Power split](doc/generated/power_split.rst), from `make power-split`):
+
+| level | clock | sequential | combinational | macro | pad | total | of which leakage |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| engine (B5) | 3.54 | 14.41 | 11.96 | 26.74, its four memories | 0 | 56.65 | 0.08 |
+| top (T6) | 3.17 | 6.59 | 0.30 | 227.05: four engines 226.59, two staging memories 0.46 | 0 | 237.11 | 0.07, the engines' leakage not included |
+
+At the top each engine counts with the 56.65 mW of its own run, as the
+sign-off command does for a hardened block, so the engines stand at the
+activity of the engine bench and not at the activity they have in the
+top's workload. The top's own cells, its clock tree included, take
+10.06 mW. The activity comes from a run without cell delays, so glitch
+power is left out.
+
 ## Documents
 
 - [Dehradun-TDEC specification](doc/specification.rst): the algorithm bit for bit, the engine schedule, the top level, clocks and resets, sizes and margins, floorplan and clocking.
@@ -167,6 +193,7 @@ Not run or not met, with their reasons:
 - [Fill](doc/fill.rst): what the fill stage draws at each level, its keep-outs and the densities it reaches.
 - [Dehradun-TDEC integration notes](doc/integration.rst): the subsystem as a hardened block of the chip, with its outline, pins, layers, supply, clocks, resets, scan, constraints and open items.
 - [Releases](doc/releases.rst): each release with its commit, release run, what it signs off and what stays open.
+- [Power split](doc/generated/power_split.rst): the power check's split by group, kind and macro at both levels, a generated file that `make power-split` writes from the sign-off output folders.
 - [Hand-off views](doc/handoff_manifest.rst): the views that chip integration receives from `make handoff`, with their sizes and hashes, a generated file that `make handoff` writes as `build/handoff/MANIFEST.rst` and that is committed as a copy of it.
 
 ## Building and testing
@@ -203,7 +230,12 @@ a manifest with sizes and hashes. Beyond the final stages it took 15 s at
 commit 2ab260e. `make handoff HANDOFF_RELEASE=1` writes a release manifest,
 and stops before it builds anything while the tree has uncommitted or
 untracked files.
-`make bench` runs every testbench run in the simulator, `make engine-place`
+`make power-split` writes the Power split from the sign-off output folders
+in `build/signoff`, or from those that `POWER_ENGINE_SIGNOFF` and
+`POWER_TOP_SIGNOFF` name, with the run named in `POWER_RUN`. It fails on a
+missing group or a line that it cannot read, as `make power-split-bad-group`
+and `make power-split-bad-line` show on broken copies of the engine's
+reports. `make bench` runs every testbench run in the simulator, `make engine-place`
 and `make top-def` take each level through placement, and `make pictures`
 draws both placed levels.
 
