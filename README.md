@@ -79,7 +79,7 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 | recursion loop alone, slow corner, scan flops, 5% OCV | 9.615 ns | +0.569 ns | b58048d | U1 |
 | engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 4039a99 | B5, r11 |
 | top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.982 (goal open, see Status) | 4039a99 | T6, r11 |
-| engine utilization | 52% | 52.7% | 2df4160 | P2 |
+| engine utilization, cells and macros over the core | 52%, within 4 points | 53.4%: cells without fill and decap (426,910 um2) and memories (932,242 um2) over the rows' 1,679.52 x 1,515.78 um (2,545,783 um2) in the final DEF; 51.9% over the die | 4039a99 | B5, r11 |
 | cells, four engines and the top | about 78,000 | about 109,700 at synthesis (`WAVEFORM_ENTRIES` = 8) | 2df4160 | S1 |
 | engine mutants | 85% of 30, 70% of 20 in control | passed | 4039a99 | B5, r11 |
 | top mutants | 85% of 30, 70% of 20 in control | passed | 4039a99 | T6, r11 |
