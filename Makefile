@@ -52,7 +52,7 @@ help:
 	@echo "make handoff         views of both routed levels for chip integration, checked, with their manifest in build/handoff"
 	@echo "                     (HANDOFF_RELEASE=1: a release manifest, refused from a tree with uncommitted changes)"
 	@echo "make power-split     the power check's split by group and kind at both levels, from the sign-off output folders,"
-	@echo "                     into doc/generated (POWER_ENGINE_SIGNOFF, POWER_TOP_SIGNOFF)"
+	@echo "                     into doc/generated (POWER_ENGINE_SIGNOFF, POWER_TOP_SIGNOFF, POWER_RUN)"
 
 model-test:
 	$(call bench_runs,tdec_model_tb,model/tdec_model_pkg.sv tb/tdec_model_tb.sv,selftest:1,model)
