@@ -1,6 +1,7 @@
 """Writes the manifest of the hand-off views: each file with its level, kind, corner or mode, size
-and SHA-256, and the commit that the views were built from. Every expected view must be present,
-and no other file may stand beside them."""
+and SHA-256, and the commit that the views were built from with the state of the tree. Every
+expected view must be present, and no other file may stand beside them. A release manifest is
+refused from a tree with uncommitted changes."""
 import argparse
 import hashlib
 import os
@@ -18,8 +19,8 @@ Notes
   (the engine's on TopMetal1, the top's on TopMetal2) and every occupied layer obstructed.
 - Each Liberty view is written in a router session of its own, timed with the extracted wires
   and the built clock tree, from the func constraints without set_driving_cell and with scan_en
-  free, so the scan arcs are included, and with the corner's SPEF. Delays are given without the 5% on-chip variation derate
-  and timing checks with it, so the chip applies the same derate to cell and net delays only, as
+  free, so the scan arcs are included, and on the corner's SPEF. Delays are given without the 5%
+  on-chip variation derate and timing checks with it, so the chip applies the same derate to cell and net delays only, as
   the SDC here does. The top's slow and fast views are compared with flat timing by the own
   check ``check-liberty``.
 - The netlists are the final ones without fill cells. The top's file holds both ``{top}`` and
@@ -49,8 +50,43 @@ def sha256(path):
     return digest.hexdigest()
 
 
+class TreeError(Exception):
+    pass
+
+
 def git(*arguments):
-    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout.strip()
+    try:
+        result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+    except OSError as error:
+        raise TreeError(f"git cannot run: {error}")
+    if result.returncode != 0:
+        raise TreeError(f"git {' '.join(arguments)}: {result.stderr.strip() or f'exit {result.returncode}'}")
+    return result.stdout
+
+
+def paths(count):
+    return f"{count} path" if count == 1 else f"{count} paths"
+
+
+# Untracked files count as changes too, since the build may read them.
+def tree_state():
+    commit = git("rev-parse", "HEAD").strip()
+    date = git("log", "-1", "--format=%cs", commit).strip()
+    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=all").splitlines() if line]
+    return commit, date, changed
+
+
+def describe_tree(commit, date, changed, release):
+    text = f"from commit {commit[:7]} (``{commit}``, committed {date})"
+    if not changed:
+        text += " in a clean tree"
+    else:
+        listed = ", ".join(f"``{path}``" for path in changed[:10])
+        more = f" and {len(changed) - 10} more" if len(changed) > 10 else ""
+        text += f" in a tree with uncommitted changes to {paths(len(changed))} ({listed}{more})"
+    if release:
+        text += ". It is a release manifest, which is written only from a clean tree"
+    return text
 
 
 def expected_views(level, corners, modes):
@@ -79,12 +115,33 @@ def table(rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--views", required=True, help="folder with one subfolder for each level")
-    parser.add_argument("--levels", nargs="+", required=True, help="the block first, then the top")
-    parser.add_argument("--corner", action="append", required=True, help="role=name:rc, such as slow=slow_1p08V_125C:rcmax")
-    parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--views", help="folder with one subfolder for each level")
+    parser.add_argument("--levels", nargs="+", help="the block first, then the top")
+    parser.add_argument("--corner", action="append", help="role=name:rc, such as slow=slow_1p08V_125C:rcmax")
+    parser.add_argument("--modes", nargs="+")
+    parser.add_argument("--out")
+    parser.add_argument("--release", action="store_true", help="refuse a tree with uncommitted changes")
+    parser.add_argument("--tree-only", action="store_true", help="judge the tree alone and write nothing")
     arguments = parser.parse_args()
+
+    # TREE
+    try:
+        commit, date, changed = tree_state()
+    except TreeError as error:
+        print(f"manifest: cannot tell the commit and the state of the tree: {error}", file=sys.stderr)
+        sys.exit(1)
+    if arguments.release and changed:
+        print(f"manifest: a release manifest needs a clean tree, and commit {commit[:7]} has uncommitted "
+              f"changes to {paths(len(changed))}:", file=sys.stderr)
+        for path in changed:
+            print(f"manifest:   {path}", file=sys.stderr)
+        sys.exit(1)
+    if arguments.tree_only:
+        print(f"manifest: commit {commit[:7]}, {'a clean tree' if not changed else 'uncommitted changes'}")
+        return
+    missing = [f"--{name}" for name in ("views", "levels", "corner", "modes", "out") if not getattr(arguments, name)]
+    if missing:
+        parser.error(f"{', '.join(missing)} needed unless --tree-only is given")
     corners = []
     for entry in arguments.corner:
         role, _, rest = entry.partition("=")
@@ -93,6 +150,7 @@ def main():
             parser.error(f"--corner {entry}: give role=name:rc, rc one of {', '.join(RC_NAMES)}")
         corners.append((role, name, rc))
 
+    # VIEWS
     rows = [("level", "view", "corner or mode", "file", "bytes", "SHA-256")]
     problems = []
     for level in arguments.levels:
@@ -113,20 +171,23 @@ def main():
             print(f"manifest: {problem}", file=sys.stderr)
         sys.exit(1)
 
-    commit = git("rev-parse", "--short", "HEAD")
-    state = "a clean tree" if not git("status", "--porcelain") else "a tree with uncommitted changes"
+    # MANIFEST
     block, top = arguments.levels[0], arguments.levels[-1]
     text = "\n\n".join([
         "Hand-off views\n==============",
-        f"Generated by ``flow/handoff/manifest.py`` at the end of ``make handoff``, from commit {commit} "
-        f"with {state}. The views lie in ``{arguments.views}/<level>/``, outside git.",
+        f"Generated by ``flow/handoff/manifest.py`` at the end of ``make handoff``, "
+        f"{describe_tree(commit, date, changed, arguments.release)}. "
+        f"The views lie in ``{arguments.views}/<level>/``, outside git.",
         table(rows),
         NOTES.format(top=top, block=block),
     ])
     os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
     with open(arguments.out, "w") as out:
         out.write(text)
-    print(f"manifest: {len(rows) - 1} views of {', '.join(arguments.levels)} in {arguments.out}, commit {commit}, {state}")
+    state = "a clean tree" if not changed else f"uncommitted changes to {paths(len(changed))}"
+    kind = "release manifest" if arguments.release else "manifest"
+    print(f"manifest: {len(rows) - 1} views of {', '.join(arguments.levels)} in {arguments.out}, {kind} of "
+          f"commit {commit[:7]}, {state}")
 
 
 if __name__ == "__main__":
