@@ -6,6 +6,7 @@ include flow/top/top.mk
 include flow/handoff/handoff.mk
 include tools/simulate.mk
 include tests/tests.mk
+include tests/correlation.mk
 
 SIM_DIR := build/sim
 SIGNOFF_DIR := build/signoff-runs
@@ -49,6 +50,7 @@ help:
 	@echo "make gds-checks      the kit's antenna deck, in a stricter copy, on the filled top GDS"
 	@echo "make port-budgets    the engine's and the top's port budgets against flat timing, into doc/generated"
 	@echo "make handoff         views of both routed levels for chip integration, checked, with their manifest in build/handoff"
+	@echo "make correlation     the flow's final timing against the sign-off's, path by path, into doc/generated"
 
 model-test:
 	$(call bench_runs,tdec_model_tb,model/tdec_model_pkg.sv tb/tdec_model_tb.sv,selftest:1,model)
