@@ -230,3 +230,14 @@ without fill, and the macros apart.
      - 0
      - as B5 and T6
      - `Scan budgets, extra rules and antennas in a whole run <r11_scan_budgets.rst>`_
+   * - B5, T6
+     - 403117d
+     - both levels, final stages timed against their sign-off, func mode
+     - no build; the flow's timing session and six steps towards the sign-off's inputs
+     - +0.713 flow, +0.906 sign-off (engine); +0.716, +0.727 (top)
+     - 0
+     - +0.111, +0.082 (engine); +0.108, +0.106 (top), fast corner
+     - as B5 and T6
+     - as B5 and T6
+     - as B5 and T6
+     - `Flow timing against sign-off on B5 and T6 <r12_correlation.rst>`_

@@ -197,7 +197,11 @@ GDS, a LEF abstract, Liberty views at the slow, typical and fast corners,
 the netlist, the extracted parasitics and the constraints of each mode with
 every value resolved, each constraints file checked to read on its own, and
 a manifest with sizes and hashes. Beyond the final stages it took 15 s at
-commit 2ab260e. `make bench` runs every testbench run in the simulator, `make engine-place`
+commit 2ab260e. `make correlation` times both final layouts step by step from the flow's
+timing session to the sign-off's inputs and writes the path-by-path
+comparison to [Flow timing against sign-off](doc/generated/correlation.rst)
+([Flow timing against sign-off on B5 and T6](runs/r12_correlation.rst)).
+`make bench` runs every testbench run in the simulator, `make engine-place`
 and `make top-def` take each level through placement, and `make pictures`
 draws both placed levels.
 
