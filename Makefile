@@ -7,6 +7,7 @@ include flow/handoff/handoff.mk
 include tools/simulate.mk
 include tests/tests.mk
 include flow/handoff/power.mk
+include tests/correlation.mk
 
 SIM_DIR := build/sim
 SIGNOFF_DIR := build/signoff-runs
@@ -53,6 +54,7 @@ help:
 	@echo "                     (HANDOFF_RELEASE=1: a release manifest, refused from a tree with uncommitted changes)"
 	@echo "make power-split     the power check's split by group and kind at both levels, from the sign-off output folders,"
 	@echo "                     into doc/generated (POWER_ENGINE_SIGNOFF, POWER_TOP_SIGNOFF, POWER_RUN)"
+	@echo "make correlation     the flow's final timing against the sign-off's, path by path, into doc/generated"
 
 model-test:
 	$(call bench_runs,tdec_model_tb,model/tdec_model_pkg.sv tb/tdec_model_tb.sv,selftest:1,model)

@@ -235,7 +235,11 @@ in `build/signoff`, or from those that `POWER_ENGINE_SIGNOFF` and
 `POWER_TOP_SIGNOFF` name, with the run named in `POWER_RUN`. It fails on a
 missing group or a line that it cannot read, as `make power-split-bad-group`
 and `make power-split-bad-line` show on broken copies of the engine's
-reports. `make bench` runs every testbench run in the simulator, `make engine-place`
+reports. `make correlation` times both final layouts step by step from the flow's
+timing session to the sign-off's inputs and writes the path-by-path
+comparison to [Flow timing against sign-off](doc/generated/correlation.rst)
+([Flow timing against sign-off on B5 and T6](runs/r12_correlation.rst)).
+`make bench` runs every testbench run in the simulator, `make engine-place`
 and `make top-def` take each level through placement, and `make pictures`
 draws both placed levels.
 
