@@ -84,14 +84,12 @@ define correlate
 	@$(CORRELATION_SCRIPT) union --paths $(CORRELATION_DIR)/$(1)/signoff_paths.tsv --session $(CORRELATION_DIR)/$(1)/flow.tsv \
 	  --count $(CORRELATION_COUNT) --out $(CORRELATION_DIR)/$(1)/paths.tsv
 	@echo "$(1): vias"; env CORRELATION_LEFS='$(CORR_$(1)_LEFS)' CORRELATION_DB=$(CORR_$(1)_DB) CORRELATION_TECH_LEF=$(TECH_LEF) \
-	  EXTRACTION_RULES=$(EXTRACTION_RULES) CORRELATION_SPEF_OUT=$(CORRELATION_DIR)/$(1)/vias.spef \
+	  EXTRACTION_RULES=$(EXTRACTION_RULES) RC_SETTINGS=$(RC_SETTINGS) TECH_LEF=$(TECH_LEF) CORRELATION_SPEF_OUT=$(CORRELATION_DIR)/$(1)/vias \
 	  $(LAYOUT) flow/checks/correlation_vias.tcl > $(CORRELATION_DIR)/$(1)/vias_extraction.log 2>&1 \
 	  || { tail -n 20 $(CORRELATION_DIR)/$(1)/vias_extraction.log; exit 1; }
-	@$(call corr_session,$(1),vias,slow fast,$(CORR_$(1)_LIBS_slow),$(CORR_$(1)_LIBS_fast),$(CORRELATION_DIR)/$(1)/vias.spef,\
-	  $(CORRELATION_DIR)/$(1)/vias.spef,$(CORR_$(1)_FLOW_SDC),1,0,$(RC_SETTINGS),$(CORRELATION_DIR)/$(1)/paths.tsv)
-	@$(call corr_session,$(1),extractor,slow fast,$(CORR_$(1)_LIBS_slow),$(CORR_$(1)_LIBS_fast),$(call corr_signoff_spef,$(1),typ),\
-	  $(call corr_signoff_spef,$(1),typ),$(CORR_$(1)_FLOW_SDC),1,0,$(RC_SETTINGS),$(CORRELATION_DIR)/$(1)/paths.tsv)
-	@$(call corr_session,$(1),rc,slow fast,$(CORR_$(1)_LIBS_slow),$(CORR_$(1)_LIBS_fast),$(call corr_signoff_spef,$(1),slow),\
+	@$(call corr_session,$(1),vias,slow fast,$(CORR_$(1)_LIBS_slow),$(CORR_$(1)_LIBS_fast),$(CORRELATION_DIR)/$(1)/vias.slow.spef,\
+	  $(CORRELATION_DIR)/$(1)/vias.fast.spef,$(CORR_$(1)_FLOW_SDC),1,0,$(RC_SETTINGS),$(CORRELATION_DIR)/$(1)/paths.tsv)
+	@$(call corr_session,$(1),extractor,slow fast,$(CORR_$(1)_LIBS_slow),$(CORR_$(1)_LIBS_fast),$(call corr_signoff_spef,$(1),slow),\
 	  $(call corr_signoff_spef,$(1),fast),$(CORR_$(1)_FLOW_SDC),1,0,$(RC_SETTINGS),$(CORRELATION_DIR)/$(1)/paths.tsv)
 	@$(call corr_session,$(1),library,slow fast,$$(cat $(CORRELATION_DIR)/$(1)/signoff_libs_slow.txt),\
 	  $$(cat $(CORRELATION_DIR)/$(1)/signoff_libs_fast.txt),$(call corr_signoff_spef,$(1),slow),\
@@ -105,8 +103,8 @@ define correlate
 	  $(CORRELATION_DIR)/$(1)/paths.tsv);)
 	@$(CORRELATION_SCRIPT) table --level $(1) --signoff $(CORR_$(1)_SIGNOFF) --corner slow=$(CORNER_NAME_slow) \
 	  --corner fast=$(CORNER_NAME_fast) --paths $(CORRELATION_DIR)/$(1)/paths.tsv --count $(CORRELATION_COUNT) \
-	  $(foreach name,flow vias extractor rc library constraints one_corner_slow one_corner_fast,--session $(name)=$(CORRELATION_DIR)/$(1)/$(name).tsv) \
-	  --steps flow vias extractor rc library constraints --layout $(CORR_$(1)_DEF) --signoff-sdc $(CORR_$(1)_SIGNOFF_SDC) \
+	  $(foreach name,flow vias extractor library constraints one_corner_slow one_corner_fast,--session $(name)=$(CORRELATION_DIR)/$(1)/$(name).tsv) \
+	  --steps flow vias extractor library constraints --layout $(CORR_$(1)_DEF) --signoff-sdc $(CORR_$(1)_SIGNOFF_SDC) \
 	  --flow-sdc-written $(CORRELATION_DIR)/$(1)/flow.sdc $(foreach view,$(CORR_$(1)_VIEWS),--engine-view $(view)) \
 	  $(foreach file,$(CORR_$(1)_DB) $(CORR_$(1)_SPEF_slow) $(CORR_$(1)_SPEF_fast),--digest $(file)) \
 	  --out $(CORRELATION_DIR)/$(1)/table.json

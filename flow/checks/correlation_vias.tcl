@@ -49,5 +49,10 @@ dict for {name ohms} [cut_resistances [setting CORRELATION_TECH_LEF]] {
 }
 
 # EXTRACTION
+# The nominal extraction, and each corner's copy with its capacitance scale, as the final stage
+# writes them.
+source [file join [file dirname [info script]] .. scripts stage.tcl]
+set stem [setting CORRELATION_SPEF_OUT]
 extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
-write_spef [setting CORRELATION_SPEF_OUT]
+write_spef $stem.spef
+write_corner_spefs $stem {slow fast}
