@@ -85,13 +85,15 @@ signoff-early: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
 # SIGNOFF_FLAGS passes --record, to renew runs/signoff.csv, or --release. A failed top run still
 # lets the own checks run, and the target fails at its end.
 SIGNOFF_FLAGS ?=
+# The sign-off command's cores. The layouts are built on THREADS, which they repeat exactly at.
+SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FAILED := $(SIGNOFF_DIR)/signoff.failed
 signoff:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory engine-gds engine-views-final
-	signoff run signoff/tdec_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tdec_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory top-gds
-	signoff run signoff/tdec.toml -j $(THREADS) $(SIGNOFF_FLAGS) || echo tdec >> $(SIGNOFF_FAILED)
+	signoff run signoff/tdec.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || echo tdec >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks \
 	  CHECK_ENGINE_STAGE=$(ENGINE_DIR)/11_final.stamp CHECK_ENGINE_NETLIST=$(ENGINE_DIR)/11_final.v \
 	  CHECK_ENGINE_DEF=$(ENGINE_DIR)/11_final.def CHECK_TOP_STAGE=$(TOP_DIR)/11_final.stamp \
