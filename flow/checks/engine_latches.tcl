@@ -36,6 +36,14 @@ read_spef [setting LATCH_SPEF]
 # LATCHES
 set latches [timed_latches]
 set summary [report_latches $latches latch_lines largest]
+
+# SCAN ENABLE
+# Shift mode times scan_en as a tester input into every scan enable and clock gate enable.
+if {[llength [get_ports -quiet scan_en]]} {
+  set scan_en_setup [worst_slack_of [list -from [get_ports scan_en]] max]
+  set scan_en_hold [worst_slack_of [list -from [get_ports scan_en]] min]
+  lappend latch_lines [format "scan_en: setup %s ns, hold %s ns" [shown $scan_en_setup] [shown $scan_en_hold]]
+}
 if {![llength $latches]} {
   fail "no latch is timed"
 }

@@ -74,6 +74,14 @@ if {[negative $hold_wns]} {
 # LATCHES
 lappend lines [report_latches $latches latch_lines largest]
 
+# SCAN ENABLE
+# Shift mode times scan_en as a tester input into every scan enable and clock gate enable.
+if {[llength [get_ports -quiet scan_en]]} {
+  set scan_en_setup [worst_slack_of [list -from [get_ports scan_en]] max]
+  set scan_en_hold [worst_slack_of [list -from [get_ports scan_en]] min]
+  lappend lines [format "scan_en: setup %s ns, hold %s ns" [shown $scan_en_setup] [shown $scan_en_hold]]
+}
+
 # Paths that cross each engine's boundary, and paths inside each engine alone.
 foreach name $instances {
   set boundary [get_pins $name/*]
