@@ -399,10 +399,14 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` must be low in operation, and the functional
-constraints hold both at 0. For shift both are high, which holds every
-internal reset inactive and enables every clock gate, and every clock runs at
-25 MHz (40 ns). The shift constraints give every port 10 ns (25% of the
-period) as budget from the mean clock arrival.
+constraints hold both at 0. In test mode ``test_mode`` is high, which holds
+every internal reset inactive, and ``scan_en`` selects shift (high, which
+also enables every clock gate) or capture (low). The tester must drive
+``clk`` and ``hclk`` in phase from one 25 MHz (40 ns) clock for shift and
+capture, since the shift constraints time the paths between the two domains
+as ordinary paths. They give every port 10 ns (25% of the period) from the
+mean clock arrival, ``scan_en`` among them, which is timed against ``clk``
+into every scan enable and clock gate enable of both domains.
 
 .. list-table:: Scan chains (routed netlists of T6 and B5, traced by the scan check, r08)
    :header-rows: 1
@@ -482,19 +486,41 @@ transparent while ``clk`` is low and placed at the engine's scan port. The
 latches add no shift cycle. ``scan_out[0]`` to ``scan_out[7]`` change after
 the falling edge of ``clk``, half a period after chains 8 to 10, so the
 tester must strobe them late in the cycle. The project's scan check drives
-data 5 ns after the rising edge and samples 5 ns before the next one. In
-flat timing at the slow corner the latches at the engines' scan inputs
-borrow up to 0.140 ns of their 4.688 ns open phase in the ``func`` mode, and
-the paths they launch keep +0.747 ns (r08). At the engine's own level,
-against the engine's budgets, the input latches borrow up to 1.669 ns in
-``func`` mode at the slow corner, and the paths they launch keep +2.138 ns.
+data 5 ns after the rising edge and samples 5 ns before the next one.
 
-=========================================  ==========  ==========  =====
-flat timing in shift                       slow        fast        run
-=========================================  ==========  ==========  =====
-setup                                      +3.675 ns   +7.181 ns   r08
-hold                                       +0.299 ns   +0.108 ns   r08
-=========================================  ==========  ==========  =====
+In ``func`` mode the latches at the engines' scan inputs borrow through
+their open phase. The figures below come from the routed checks on the
+layouts of commit 29fb73f (r13): flat timing for the top, and the engine
+alone against its own budgets (55% to the top on scan inputs, 37% on scan
+outputs).
+
+==========================================  ==========  ==========
+lockup latches, ``func`` mode               slow        fast
+==========================================  ==========  ==========
+flat, largest borrow of the open phase      0.320 of    0.000 of
+                                            4.688 ns    4.754 ns
+flat, worst setup of the launched paths     +0.726 ns   +1.471 ns
+engine alone, largest borrow                1.825 of    1.215 of
+                                            4.651 ns    4.754 ns
+engine alone, worst launched setup          +0.352 ns   +0.688 ns
+==========================================  ==========  ==========
+
+===========================================  ==========  ==========
+shift and capture, 40 ns (r13)               slow        fast
+===========================================  ==========  ==========
+flat timing, setup                           +6.957 ns   +8.602 ns
+flat timing, hold                            +0.262 ns   +0.077 ns
+``scan_en`` in flat timing, setup            +24.544 ns  +27.528 ns
+``scan_en`` in flat timing, hold             +0.856 ns   +0.319 ns
+``scan_en`` into the engine alone, setup     +22.092 ns  +23.586 ns
+``scan_en`` into the engine alone, hold      +0.593 ns   +0.220 ns
+===========================================  ==========  ==========
+
+Capture in phase puts hold checks on the paths from ``hclk`` registers into
+the ``clk`` synchronizers and holding registers. Before the top's layout was
+repaired for them they missed hold by up to 0.125 ns at the fast corner (73
+endpoints in the sign-off's timing of the earlier layout), so the top's
+global-route stage first repairs hold under the shift constraints.
 
 Constraints
 -----------
@@ -516,8 +542,8 @@ Constraints
        9.0 ns, scan ports 25% of their clock's period
    * - shift
      - ``flow/constraints/tdec.shift.sdc``
-     - ``clk`` and ``hclk`` 40 ns
-     - 1, 1
+     - ``clk`` and ``hclk`` 40 ns, in phase
+     - 1, timed
      - every port 10 ns
 
 Both modes take 0.3 ns of setup and 0.05 ns of hold uncertainty, derates of
@@ -526,44 +552,51 @@ driven by ``sg13g2_buf_2`` and outputs loaded with 20 fF. A chip wire that
 drives a pin more weakly or loads it more heavily must be buffered at the
 edge. ``scan_in[0]`` to ``scan_in[9]``, their outputs and ``scan_en`` are
 timed against ``clk``, and ``scan_in[10]`` and ``scan_out[10]`` against
-``hclk``. No mode times capture (``test_mode`` high, ``scan_en`` low) or the
-transitions of ``scan_en``, which both modes hold constant.
+``hclk``. Shift mode times capture (``test_mode`` high, ``scan_en`` low) and
+the transitions of ``scan_en`` at 40 ns.
 
-.. list-table:: Timing exceptions of ``tdec``, the same in both modes
+.. list-table:: Timing exceptions of ``tdec``
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 12 48
 
    * - exception
+     - modes
      - reason
-   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
-     - 0 in operation, 1 in shift. The layout flow lets ``scan_en`` go free
-       in ``func`` so that hold repair also pads the shift paths, and
-       sign-off times it at 0.
+   * - ``set_case_analysis`` on ``test_mode``
+     - both
+     - 0 in operation, 1 in test mode.
+   * - ``set_case_analysis`` 0 on ``scan_en``
+     - func
+     - Low in operation. The layout flow lets ``scan_en`` go free in
+       ``func`` so that hold repair also pads the shift paths.
    * - ``set_max_delay`` 9.615 ns ``-ignore_clock_latency`` from ``rst_n``
+     - both
      - ``rst_n`` is asynchronous and reaches only synchronizers. The bound
        keeps its wire within one ``clk`` period, in shift as well.
    * - ``set_false_path -hold`` from ``rst_n``
+     - both
      - An input with no clock has no hold check, and the synchronizers take
        care of metastability.
    * - ``set_max_delay`` 9.615 ns ``-ignore_clock_latency`` from ``clk`` to
        ``hclk`` and from ``hclk`` to ``clk``
+     - func
      - The clocks are asynchronous. Every path between them ends in a
        two-flop synchronizer or starts at a holding register that stays
        stable while the toggles settle. The paths of ``scan_en`` into
        ``hclk`` flops are among them.
    * - ``set_false_path -hold`` between ``clk`` and ``hclk``, both ways
+     - func
      - The handshake keeps the data stable, and hold between asynchronous
        clocks has no meaning.
 
-That is eight exceptions in each mode, the 16 that the sign-off record
-counts for the top. The engine's constraints
-(``flow/constraints/tdec_engine.func.sdc`` and ``.shift.sdc``) hold the
-same four for ``rst_n`` and its test controls in each mode, 8 in all, and
-give its link ports 55% of the period. Its scan inputs give the top 55% and
-its scan outputs 37% in func mode, and its scan ports 37.5% of the 40 ns
-shift period both ways (Dehradun-TDEC specification, Port budgets). The
-layout flow times the scan ports at 25%, so that repair is not held to the
-latch paths.
+The sign-off counts 11 exceptions for the top over both modes (r13). The
+engine's constraints (``flow/constraints/tdec_engine.func.sdc`` and
+``.shift.sdc``) hold the four for ``rst_n`` and ``test_mode`` in each mode
+and the case analysis on ``scan_en`` in ``func``, 7 in all, and give its
+link ports 55% of the period. Its scan inputs give the top 55% and its scan
+outputs 37% in func mode, and its scan ports 37.5% of the 40 ns shift period
+both ways (Dehradun-TDEC specification, Port budgets). The layout flow
+builds the engine against the same shares.
 
 Fill and density
 ----------------
@@ -597,24 +630,17 @@ no TopMetal2 is free above the block.
 Open items
 ----------
 
-The engine passed its whole sign-off and the top's verdict is OPEN
-(Fill and density at both levels). These points lie outside it or are
-open:
+These points lie outside the sign-off or are open:
 
-* The top's locked outline aspect goal errors on every run, because it
-  divides figures that no check of a block run measures. Its ratio, 0.982,
-  lies inside the bound. Release 1.0 (commit 1a87bca) is cut with the top
-  not signed off: its release run fails on this goal alone (Release run
-  from a clean checkout, and Releases for what else that release leaves
-  open).
-* The extraction does not see fill. A release run leaves out the kit's
-  extra DRC rules, as the sign-off command does above 10,000 cells; the
-  ordinary runs of both levels include them, and passed at commit 4039a99.
-* The hand-off gives one nominal extraction of each level for every corner,
-  where the sign-off command scales its capacitance for max and min RC
-  (Hand-off views, Notes). Of the top's timing views, only the slow and the
-  fast one are compared with flat timing (Dehradun-TDEC own checks, Liberty
-  against flat timing).
+* The extraction does not see fill, so every timing figure leaves out its
+  coupling (Fill and density). A release run leaves out the kit's extra DRC
+  rules, as the sign-off command does above 10,000 cells; the ordinary runs
+  of both levels include them.
+* Of the top's timing views, only the slow and the fast one are compared
+  with flat timing (Dehradun-TDEC own checks, Liberty against flat timing).
+* The flow reads the kit's cell Liberty, and the sign-off the platform's
+  copy of an older revision. The flow is up to 0.375 ns stricter on the
+  engine's recursion loop for it (Flow timing against sign-off).
 * The drop over both levels is a sum of two runs.
 * The top's power takes each engine at the activity of the engine bench,
   not at its activity in the top's workload (Power).
@@ -628,6 +654,8 @@ open:
   to fail on one flat cell only, not on an antenna across an engine's edge.
 * Flat timing does not judge crosstalk, IR drop on delay, or the insertion
   and skew of ``hclk``.
-* Capture in test mode and the transitions of ``scan_en`` are not timed.
+* Shift and capture assume ``clk`` and ``hclk`` in phase from one tester
+  clock (Test). A tester that runs them apart must not capture across the
+  domains.
 * The distance from the spine's cells at the west and east edges to the
   chip's own cells is for the chip to check.

@@ -241,3 +241,14 @@ without fill, and the macros apart.
      - as B5 and T6
      - as B5 and T6
      - `Flow timing against sign-off on B5 and T6 <r12_correlation.rst>`_
+   * - B6, T7
+     - 29fb73f
+     - both levels, on the sign-off's RC, scan shares in the engine's flow, scan_en timed in shift
+     - GDS, filled; sign-off timing, power, routing and LVS (engine) with ``--record``
+     - 0 at the engine's scan-input latches (flop paths +0.659); +0.733 (top)
+     - 0
+     - +0.100 (engine), +0.149 (top), fast corner
+     - 0
+     - not run here, see release 1.0.1
+     - 437,924 (engine), 238,597 (top)
+     - `Sign-off RC in the flow, scan shares and scan_en timed <r13_rc_corners.rst>`_
