@@ -52,7 +52,9 @@ check-tree                  the tree report of the routed top
 check-tree-bad                                                              ``check-tree``
 check-liberty               the top's Liberty against flat timing, routed
 check-liberty-bad                                                           ``check-liberty``
-routed-checks               the six routed targets, counted on its last
+check-engine-latches        the engine's lockup latches alone, routed
+check-engine-latches-bad                                                    ``check-engine-latches``
+routed-checks               the eight routed targets, counted on its last
                             line
 check-handoff-sdc           the hand-off constraints, read alone
 check-handoff-sdc-bad                                                       ``check-handoff-sdc``
@@ -88,8 +90,8 @@ length, exactly and never unknown.
 
 The check covers shift only, with no capture cycle and no delays, so hold in
 shift is left to the timing checks. ``clk`` and ``hclk`` come from one
-source in phase, which the specification does not fix. Chains never mix
-clocks, so the phase does not change the result.
+source in phase, as the integration notes ask of the tester (Test). Chains
+never mix clocks, so the phase does not change the result.
 
 The bad input is a copy of the engine netlist in which the middle flop of
 chain 0 has its scan enable tied low. The trace still finds the chain
@@ -198,7 +200,9 @@ and the engines' clock arrivals are taken from it. ``flow/checks/flat_timing.tcl
 times the whole subsystem flat instead: the routed top netlist with the
 routed engine netlist under each of the four instances, the top's extracted
 parasitics, and the engine's extracted parasitics read once for each
-instance onto its instance path (``read_spef -path``). It runs in the
+instance onto its instance path (``read_spef -path``), each level's
+extraction of the session's corner on the sign-off's RC (max RC at slow,
+min RC at fast). It runs in the
 router's timer, one session for each mode (``func``, ``shift``, with the
 top's constraints of that mode) and corner (slow, fast), since with several
 corners in one session a view or a latency can take the wrong corner's
@@ -314,6 +318,30 @@ tap spread (0.200 ns at the slow corner), and the engine's slow figures
 with their latest sink 0.8 ns later and an insertion of 4.5 ns
 (``tests/break_clock_figures.py``), which fails on skew (0.901 ns) and
 insertion (5.553 ns).
+
+Engine lockup latches
+---------------------
+
+Flat timing judges the engines' lockup latches against the top's side of
+the scan ports. ``flow/checks/engine_latches.tcl`` judges them against the
+engine's own budgets: the routed engine netlist alone, with the corner's
+extraction and the engine's sign-off constraints of the mode, one session
+for each mode and corner (slow, fast). It reports every latch as flat
+timing does, with its borrow against its open phase and the worst setup of
+the paths that it launches, and the worst setup and hold of the paths from
+``scan_en``, which shift mode times as a tester input. It fails on a latch
+that borrows past its open phase or launches no timed path, and on a run
+with no latch timed. The report is ``build/checks/engine_latches_MODE_CORNER.txt``.
+
+On layout B6 (run r13) the input latches borrow 1.825 ns of 4.651 ns at the
+slow corner in ``func`` mode and the paths they launch keep +0.352 ns, and
+1.215 ns of 4.754 ns with +0.688 ns at the fast corner. In ``shift`` mode no
+latch borrows, and ``scan_en`` keeps setup +22.092 ns and hold +0.593 ns
+(slow), +23.586 ns and +0.220 ns (fast).
+
+The bad input loads the data net of chain 0's input latch 2,000 times over
+in the slow extraction. The check then fails with a borrow of 13.754 ns
+beyond the open phase of 4.808 ns less the latch's setup of 1.907 ns.
 
 Liberty against flat timing
 ---------------------------

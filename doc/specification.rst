@@ -591,15 +591,15 @@ corner leaves more room on both sides.
    shift  output     10.731     19.201          15.000 (37.5%)  +4.269      +4.201
    =====  =========  =========  ==============  ==============  ==========  =============
 
-In func mode the input latches borrow at the engine's own level, 1.669 ns of
-their 4.695 ns at the slow corner, so sign-off shows zero setup slack at
-their data pins at every corner, and its figure ``setup_slack_ns`` is 0. The
-engine's own logic keeps +0.906 ns, as before. The layout flow times the
-scan ports at 25% both ways. Its repair sizes the engine for the worst slack,
-and with the shares above the latch paths set that slack, which no sizing
-raises much because each latch sits at its port. A build with the shares
-in the flow left flat timing at +0.458 ns instead of +0.713 ns at the slow
-corner in func mode.
+The table was measured on layouts B5 and T6 (run r11). In func mode the
+input latches borrow at the engine's own level, so sign-off shows zero
+setup slack at their data pins at every corner, and its figure
+``setup_slack_ns`` is 0. The layout flow builds the engine against the same
+shares as its sign-off, and on layout B6 (run r13) the latches borrow
+1.825 ns of their 4.651 ns at the slow corner and 1.215 ns of 4.754 ns at
+the fast one, and the paths they launch keep +0.352 ns and +0.688 ns
+(``make check-engine-latches``). The engine's flop paths keep +0.659 ns in
+its sign-off.
 
 Flat timing of the routed layouts measures each part against its share
 (``make port-budgets``). For an engine input the top's use is the latest
@@ -615,27 +615,24 @@ mean, so flat timing's slack on the top's own ports is lower than the table
 shows by about that much. On ``ahb_haddr[6]``, for example, flat timing at
 commit b2e5575 gives +6.461 ns and the table +6.574 ns.
 
-The tables below are from ``make port-budgets`` on the build of the whole
-run at commit 4039a99 (Scan budgets, extra rules and antennas in a whole
-run), on layouts B5 and T6 (the layouts of commit 1cd09bc, with decap rows,
-the output stage at the spine's east end and the mirrored strap grid). The
-layout flow sees the same constraints as before the scan budgets changed
-(ff1135f), so the engine's netlist, DEF and parasitics equal B5's, although
-its final stage digest follows the constraints file. Every group is
-measured in func mode, and the scan groups in shift mode (40 ns) as well. ``scan_en`` is held
-by case analysis in both modes and has no timed path.
+The tables below are from ``make port-budgets`` on
+layouts B6 and T7 (run r13, commit 29fb73f), where every corner reads the
+extraction on the sign-off's RC (max RC at slow, min RC at fast). Every
+group is measured in func mode, and the scan groups in shift mode (40 ns)
+as well. ``scan_en`` is held low by case analysis in func mode, and timed
+as a tester input in shift mode.
 
-* Every link group keeps its budget. The least slack is +1.736 ns at the
-  slow corner, at ``in_ready`` of ``u_engine3``, which the dispatcher uses
+* Every link group keeps its budget. The least slack is +1.172 ns at the
+  slow corner, at ``in_ready`` of ``u_engine1``, which the dispatcher uses
   unregistered to advance its output register.
 * Every scan group keeps its budget in both modes. The least slack is
-  +0.423 ns at the slow corner in func mode, at the outputs of
-  ``u_engine0``, and +1.551 ns at the inputs of ``u_engine2``. In shift mode
-  it is +3.666 ns. With 25% at every scan port the groups were over budget by
-  up to 1.334 ns (inputs) and 0.731 ns (outputs), in both modes. Flat timing
-  judges these paths through the latches (Dehradun-TDEC own checks, Flat
-  timing across both levels), and they pass unchanged.
-* The top's own ports keep at least +1.048 ns (``dout_ready`` into the
+  +0.406 ns at the slow corner in func mode, at the outputs of
+  ``u_engine1``, and +1.514 ns at its inputs. In shift mode it is
+  +2.430 ns. With 25% at every scan port the groups were over budget by up
+  to 1.334 ns (inputs) and 0.731 ns (outputs) on B5 and T6, in both modes.
+  Flat timing judges these paths through the latches (Dehradun-TDEC own
+  checks, Flat timing across both levels).
+* The top's own ports keep at least +0.877 ns (``dout_ready`` into the
   output stage at the east end, slow), which carries a hold pad because the
   register sits at the pin.
 
@@ -661,8 +658,10 @@ instance        origin (um)         orientation   port edge
 ``u_engine3``   1,760, 1,980        R180          south
 ==============  ==================  ============  ================
 
-* Engine: 1,700 x 1,540 um (layout B4) at 52% utilization (cells and macros
-  over the core). No memory is turned, so every memory's Metal4 supply
+* Engine: 1,700 x 1,540 um (layout B4), planned at 52% utilization (cells and
+  macros over the core). Layout B6 measures 53.8% (437,924 um2 of cells and
+  932,242 um2 of memories over the rows' 2,545,783 um2, run r13), within the
+  plan's 4 points. No memory is turned, so every memory's Metal4 supply
   stripes run vertically under the engine's horizontal Metal5 straps. The two
   forward-metric memories lie side by side along the outer edge, pin edge
   facing inward. The LLR and extrinsic memories lie along the port edge, pin
