@@ -10,7 +10,7 @@ engine (`tdec_engine`) hardened once and placed four times around a
 cross-shaped spine that holds the top level (`tdec`) and its two staging
 buffers.
 
-![Top level after routing, layout T6](runs/pictures/tdec_routed_t6.png)
+![Top level after routing, layout T7](runs/pictures/tdec_routed_t7.png)
 
 ## Status
 
@@ -78,27 +78,29 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 | steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | 4039a99 | top bench, workload, r11 |
 | recursion loop alone, slow corner, scan flops, 5% OCV | 9.615 ns | +0.569 ns | b58048d | U1 |
 | engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 4039a99 | B5, r11 |
-| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.982 (goal open, see Status) | 4039a99 | T6, r11 |
-| engine utilization, cells and macros over the core | 52%, within 4 points | 53.4%: cells without fill and decap (426,910 um2) and memories (932,242 um2) over the rows' 1,679.52 x 1,515.78 um (2,545,783 um2) in the final DEF; 51.9% over the die | 4039a99 | B5, r11 |
+| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.982 (goal passed, r13 and the goals run of 8a76c35) | 29fb73f | T7, r13 |
+| engine utilization, cells and macros over the core | 52%, within 4 points | 53.8%: cells without fill and decap (437,924 um2) and memories (932,242 um2) over the rows' 1,679.52 x 1,515.78 um (2,545,783 um2) in the final DEF; 52.3% over the die | 29fb73f | B6, r13 |
 | cells, four engines and the top | about 78,000 | about 109,700 at synthesis (`WAVEFORM_ENTRIES` = 8) | 2df4160 | S1 |
 | engine mutants | 85% of 30, 70% of 20 in control | passed | 4039a99 | B5, r11 |
 | top mutants | 85% of 30, 70% of 20 in control | passed | 4039a99 | T6, r11 |
 | engine coverage | 90% lines and branches | passed | 4039a99 | B5, r11 |
-| engine sign-off, density and extra rules on | SIGNOFF PASS | SIGNOFF PASS; setup 0 at the scan-input lockup latches, which borrow 1.669 ns of 4.695 ns, +0.906 ns on every flop path; hold +0.082 ns | 4039a99 | B5, r11 |
-| engine hold buffers | under 10% of cell area | 1.68% | 1cd09bc | B5 |
+| engine sign-off timing on the sign-off's RC | no negative slack | setup 0 at the scan-input lockup latches, which borrow 1.774 ns at slow, +0.659 ns on every flop path; hold +0.100 ns | 29fb73f | B6, r13 |
+| engine hold buffers | under 10% of cell area | 1.74% | 29fb73f | B6, r13 |
 | engine static IR drop | 1.5% | 0.045%, fed where the top's TopMetal2 straps cross its pins | 4039a99 | B5, r11 |
-| top sign-off, density and extra rules on | SIGNOFF PASS | SIGNOFF OPEN (locked goal), setup +0.727 ns, hold +0.106 ns | 4039a99 | T6, r11 |
+| top sign-off timing on the sign-off's RC | no negative slack | setup +0.733 ns, hold +0.149 ns, both modes, scan_en timed in shift | 29fb73f | T7, r13 |
 | density, both levels | the kit's density rules | passed; engine Activ 39.4%, metals 37.8 to 42.4%, TopMetal2 29.1% | 4039a99 | B5, T6, r11 |
-| insertion over both levels, slow and fast | 5.1 ns | 2.406 ns, 1.042 ns (flat timing); 2.382 ns, 1.033 ns (tree report) | 4039a99 | T6, r11 |
-| skew over both levels, slow and fast | 0.7 ns | 0.110 ns, 0.055 ns (flat timing); 0.108 ns, 0.047 ns (tree report) | 4039a99 | T6, r11 |
-| engine tap spread, slow and fast | 0.1 ns | 0.010 ns, 0.004 ns | 4039a99 | T6, r11 |
+| insertion over both levels, slow and fast | 5.1 ns | 2.566 ns, 1.089 ns (flat timing); 2.533 ns, 1.079 ns (tree report) | 29fb73f | T7, r13 |
+| skew over both levels, slow and fast | 0.7 ns | 0.175 ns, 0.076 ns (flat timing); 0.144 ns, 0.067 ns (tree report) | 29fb73f | T7, r13 |
+| engine tap spread, slow and fast | 0.1 ns | 0.010 ns, 0.003 ns | 29fb73f | T7, r13 |
 | spine against engines, mean clock arrival, slow | same mean arrival | spine 2.194 ns against engines 2.212 to 2.223 ns (flat timing) | 1cd09bc | T6, r08 |
-| top hold buffers | under 10% of cell area | 2.14% | 1cd09bc | T6 |
+| top hold buffers | under 10% of cell area | 3.02%, with the capture repair between the clock domains | 29fb73f | T7, r13 |
 | top static IR drop | 1.5% | 0.219%, fed at both ends of every TopMetal2 strap; with the engine's 0.045%, 0.264% over both levels | 4039a99 | T6, r11 |
-| power, typical corner, whole subsystem | | 237.1 mW, of which the four engines 226.6 mW (see Power) | 4039a99 | T6, r11 |
-| flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.713 ns slow, +1.506 ns fast, latches judged by their borrow (largest 0.140 ns); hold +0.299 ns slow, +0.108 ns fast | 4039a99 | T6, r11 |
-| top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 4039a99 | T6, r11 |
-| engine port budgets, top's side, flat timing, slow | no negative slack | links +1.736 ns; scan +1.551 ns (inputs) and +0.423 ns (outputs) in func mode, +3.666 ns in shift | 4039a99 | B5, T6, r11 |
+| power, typical corner, whole subsystem | | 239.06 mW (engine 57.16 mW in its own run) | 29fb73f | T7, r13 |
+| flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.618 ns slow, +1.471 ns fast, latches judged by their borrow (largest 0.320 ns); hold +0.262 ns slow, +0.077 ns fast | 29fb73f | T7, r13 |
+| scan_en in shift, flat timing, slow and fast | no negative slack | setup +24.544 ns, +27.528 ns; hold +0.856 ns, +0.319 ns | 29fb73f | T7, r13 |
+| engine lockup latches alone, func, slow and fast | borrow within the open phase | 1.825 of 4.651 ns, 1.215 of 4.754 ns; launched paths +0.352 ns, +0.688 ns | 29fb73f | B6, r13 |
+| top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 29fb73f | T7, r13 |
+| engine port budgets, top's side, flat timing, slow | no negative slack | links +1.172 ns; scan +1.514 ns (inputs) and +0.406 ns (outputs) in func mode, +2.430 ns in shift | 29fb73f | B6, T7, r13 |
 | antennas on the merged top GDS, the kit's deck in a stricter copy | no marker | no marker in 31 rules | 4039a99 | T6, r11 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
@@ -107,10 +109,6 @@ is accepted as open, with its figure.
 
 Not run or not met, with their reasons:
 
-- The top is not signed off while the locked outline aspect goal stays
-  open (see Status).
-- Release 1.0 is cut with the top not signed off: its release run fails on
-  the locked outline aspect goal alone.
 - The extraction does not see fill, which lies in the GDS alone, so the
   timing figures leave out the coupling of the floating fill to the wires
   (Fill, Extraction and timing).
@@ -118,11 +116,17 @@ Not run or not met, with their reasons:
   sign-off command does above 10,000 cells; the ordinary runs include them.
 - The engine's scan inputs give the top 55% of the period and its scan
   outputs 37% in func mode, and 37.5% each way in shift, which the top
-  keeps by at least +0.423 ns (Dehradun-TDEC specification, Port budgets).
-  In func mode the input lockup latches borrow at the engine's own level,
-  so its sign-off shows zero setup slack at their data pins. The layout
-  flow times the scan ports at 25%, so that repair is not held to the
-  latch paths, and only the sign-off and flat timing judge the new shares.
+  keeps by at least +0.406 ns (Dehradun-TDEC specification, Port budgets).
+  The layout is built against the same shares. In func mode the input
+  lockup latches borrow at the engine's own level, so its sign-off shows
+  zero setup slack at their data pins; the paths they launch keep
+  +0.352 ns at slow (engine alone).
+- Shift and capture assume that the tester drives `clk` and `hclk` in phase
+  from one 25 MHz clock (Dehradun-TDEC integration notes, Test).
+- The flow times with the kit's cell Liberty and the sign-off with the
+  platform's copy of an older revision, which is up to 71 ps kinder on the
+  engine's listed paths; the flow is never kinder than the sign-off on any
+  listed path ([Flow timing against sign-off](doc/generated/correlation.rst)).
 - The antenna check on the merged GDS was seen to fail on one flat cell; no
   broken copy with an antenna across an engine's edge was tried.
 - The duplicates tool still pairs a few short runs of plain commands in
@@ -137,12 +141,9 @@ Not run or not met, with their reasons:
   (First synthesis and table size).
 - The drop of both levels together is a sum of two runs, not one analysis
   of both grids.
-- The top's power takes each engine at the 56.65 mW of the engine's own
+- The top's power takes each engine at the 57.16 mW of the engine's own
   workload run, not at the activity of the engines in the top's workload
   (see Power).
-- The extraction rules hold one nominal corner, so the hand-off gives one
-  extraction of each level for every corner, where the sign-off command
-  scales its capacitance for max and min RC (Hand-off views, Notes).
 - The tree report composes each engine's own arrivals with its tap, and
   reads the engines' mean up to 0.03 ns off flat timing at the slow
   corner; flat timing is the measure.
