@@ -344,3 +344,4 @@ OWN_CHECKS := check-scan-engine check-scan-top check-scan-bad check-known-engine
 .PHONY: own-checks
 own-checks:
 	$(call run_checks,$(OWN_CHECKS),own checks)
+include tests/fill_bound.mk
