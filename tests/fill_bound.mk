@@ -85,25 +85,26 @@ fill_engine_timing = $(call fill_step,engine_$(1)_$(2),env ENGINE_CORNER=$(2) EN
   timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) flow/checks/engine_timing.tcl)
 
 # $(call fill_flat_timing,VARIANT,MODE,CORNER)
-#   Flat timing reads the top's parasitics from FLAT_TOP_SPEF, which foreach binds to this
-#   variant's and corner's file while the command is expanded.
-fill_flat_timing = $(foreach FLAT_TOP_SPEF,$(call fill_spef,TOP,$(1),$(3)),$(call fill_step,flat_$(1)_$(2)_$(3),env \
+#   Flat timing reads the top's parasitics of the corner from FLAT_TOP_SPEF_CORNER, which foreach
+#   binds to this variant's and corner's file while the command is expanded.
+fill_flat_timing = $(foreach FLAT_TOP_SPEF_$(3),$(call fill_spef,TOP,$(1),$(3)),$(call fill_step,flat_$(1)_$(2)_$(3),env \
   $(call flat_timing,$(2),$(3),$(call flat_spefs,$(call fill_spef,ENGINE,$(1),$(3))),$(FILL_WORK)/flat_$(1)_$(2)_$(3).txt)))
 
 # $(call fill_clock_figures,VARIANT,CORNER)
 #   The engine's own clock arrivals from its clk pin, which the tree report adds to its taps,
 #   written by the engine's view script into a stage folder of this variant.
 fill_clock_figures = mkdir -p $(FILL_WORK)/engine_$(1); ln -sfn $(abspath $(FILL_ENGINE_ODB)) $(FILL_WORK)/engine_$(1)/11_final.odb; \
+  ln -sfn $(abspath $(call fill_spef,ENGINE,$(1),$(2))) $(FILL_WORK)/engine_$(1)/11_final.$(2).spef; \
   $(call fill_step,clock_figures_$(1)_$(2),$(ENGINE_ENV) STAGE_DIR=$(FILL_WORK)/engine_$(1) VIEW_STAGE=11_final \
-  VIEW_SPEF=$(call fill_spef,ENGINE,$(1),$(2)) VIEW=$(2) CORNER_NAME=$(CORNER_NAME_$(2)) \
+  VIEW_SPEF_STEM=$(FILL_WORK)/engine_$(1)/11_final VIEW=$(2) CORNER_NAME=$(CORNER_NAME_$(2)) \
   timeout $(CHECK_SECONDS) $(CHECK_LAYOUT) $(ENGINE_FLOW)/views.tcl)
 fill_engine_figures = $(foreach corner,slow fast,$(FILL_WORK)/engine_$(1)/views/$(ENGINE)_$(CORNER_NAME_$(corner))_clock.txt)
 
 # $(call fill_tree,VARIANT,CORNER)
-#   The tree report reads one parasitics file for both corners from its stage folder, so it runs
-#   once for each corner's file, and only that corner's lines of each report are used.
+#   The tree report reads each corner's parasitics from its stage folder. It runs once for each
+#   corner, and only that corner's lines of each report are used.
 fill_tree = mkdir -p $(FILL_WORK)/top_$(1)_$(2); ln -sfn $(abspath $(FILL_TOP_ODB)) $(FILL_WORK)/top_$(1)_$(2)/11_final.odb; \
-  ln -sfn $(abspath $(call fill_spef,TOP,$(1),$(2))) $(FILL_WORK)/top_$(1)_$(2)/11_final.spef; \
+  $(foreach corner,slow fast,ln -sfn $(abspath $(call fill_spef,TOP,$(1),$(corner))) $(FILL_WORK)/top_$(1)_$(2)/11_final.$(corner).spef;) \
   $(call fill_step,tree_$(1)_$(2),$(call TREE_CHECK,$(FILL_WORK)/tree_$(1)_$(2).txt,STAGE_DIR=$(FILL_WORK)/top_$(1)_$(2) \
   ENGINE_CLOCK_FIGURES='$(call fill_engine_figures,$(1))'))
 

@@ -178,11 +178,13 @@ FLAT_LIBS_slow := $(CELL_LIB_slow) $(call macro_libs,$(FLAT_MACROS),slow)
 FLAT_LIBS_fast := $(CELL_LIB_fast) $(call macro_libs,$(FLAT_MACROS),fast)
 flat_spefs = $(foreach engine,$(FLAT_ENGINES),$(engine)=$(1))
 flat_engine_spef = $(FLAT_ENGINE_SPEF).$(1).spef
+# FLAT_TOP_SPEF_CORNER names one corner's file of the top in place of the stem's.
+flat_top_spef = $(or $(FLAT_TOP_SPEF_$(1)),$(FLAT_TOP_SPEF).$(1).spef)
 
 # $(call flat_design,MODE,CORNER,ENGINE_SPEFS)
 flat_design = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LEFS='$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(FLAT_MACROS))' \
   FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='$(FLAT_ENGINE_NETLIST) $(FLAT_TOP_NETLIST)' FLAT_TOP=$(TOP) \
-  FLAT_BLOCK=$(ENGINE) FLAT_SPEF=$(FLAT_TOP_SPEF).$(2).spef FLAT_BLOCK_SPEFS='$(3)' FLAT_SDC=flow/constraints/$(TOP).$(1).sdc
+  FLAT_BLOCK=$(ENGINE) FLAT_SPEF=$(call flat_top_spef,$(2)) FLAT_BLOCK_SPEFS='$(3)' FLAT_SDC=flow/constraints/$(TOP).$(1).sdc
 
 # $(call flat_timing,MODE,CORNER,ENGINE_SPEFS,REPORT)
 flat_timing = $(call flat_design,$(1),$(2),$(3)) FLAT_REPORT=$(4) STAGE_DIR=$(TOP_DIR) \
