@@ -55,6 +55,7 @@ help:
 	@echo "make power-split     the power check's split by group and kind at both levels, from the sign-off output folders,"
 	@echo "                     into doc/generated (POWER_ENGINE_SIGNOFF, POWER_TOP_SIGNOFF, POWER_RUN)"
 	@echo "make correlation     the flow's final timing against the sign-off's, path by path, into doc/generated"
+	@echo "make fill-bound      both levels extracted with their fill as grounded metal and timed, into doc/generated"
 
 model-test:
 	$(call bench_runs,tdec_model_tb,model/tdec_model_pkg.sv tb/tdec_model_tb.sv,selftest:1,model)

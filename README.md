@@ -109,9 +109,11 @@ is accepted as open, with its figure.
 
 Not run or not met, with their reasons:
 
-- The extraction does not see fill, which lies in the GDS alone, so the
-  timing figures leave out the coupling of the floating fill to the wires
-  (Fill, Extraction and timing).
+- The extraction does not see fill, which lies in the GDS alone. Its bound,
+  with the fill as grounded metal, costs at most 84 ps of func setup and
+  4 ps of hold in flat timing and passes every bar (Fill, Timing with fill).
+  Activ and GatPoly fill, coupling across an engine's outline and crosstalk
+  are outside the bound.
 - A release run leaves out the kit's extra DRC rules at both levels, as the
   sign-off command does above 10,000 cells; the ordinary runs include them.
 - The engine's scan inputs give the top 55% of the period and its scan
@@ -194,6 +196,8 @@ power is left out.
 - [Fill](doc/fill.rst): what the fill stage draws at each level, its keep-outs and the densities it reaches.
 - [Dehradun-TDEC integration notes](doc/integration.rst): the subsystem as a hardened block of the chip, with its outline, pins, layers, supply, clocks, resets, scan, constraints and open items.
 - [Releases](doc/releases.rst): each release with its commit, release run, what it signs off and what stays open.
+- [Flow timing against sign-off](doc/generated/correlation.rst): the flow's ten worst paths and the sign-off's at each level, with each difference split by cause, a generated file that `make correlation` writes.
+- [Fill bound](doc/generated/fill_bound.rst): both levels timed with their fill as grounded metal, a generated file that `make fill-bound` writes (method in Fill, Timing with fill).
 - [Power split](doc/generated/power_split.rst): the power check's split by group, kind and macro at both levels, a generated file that `make power-split` writes from the sign-off output folders.
 - [Hand-off views](doc/handoff_manifest.rst): the views that chip integration receives from `make handoff`, with their sizes and hashes, a generated file that `make handoff` writes as `build/handoff/MANIFEST.rst` and that is committed as a copy of it.
 
