@@ -623,7 +623,11 @@ TopMetal2  48.26%       44.14 to 49.68%      r08
 =========  ===========  ===================  =====
 
 The extraction does not see fill, so the delivered parasitics and every
-timing figure leave out the coupling of the floating fill to the wires.
+timing figure leave out the coupling of the floating fill to the wires. With
+the fill extracted as grounded metal, the bound on that coupling, flat
+timing at the slow corner keeps +0.534 ns of setup in ``func`` mode, hold at
+the fast corner +0.073 ns, and insertion over both levels grows from
+2.566 ns to 2.753 ns (Fill, Timing with fill; r13 layouts).
 TopMetal2 over each engine holds floating fill rows between the straps, so
 no TopMetal2 is free above the block.
 
