@@ -30,6 +30,15 @@ r11    4039a99  both             B5, T6  whole sign-off of both levels with
                                          the same layouts and figures, the
                                          new scan budgets and the antenna
                                          check on the filled top GDS
+r13    29fb73f  both             B6, T7  rebuilt on the sign-off's RC, with
+                                         the engine's scan shares and
+                                         scan_en timed; timing, power and
+                                         routing of the sign-off, routed
+                                         checks, port budgets, fill bound
+r14    710454a  both             B6, T7  release run: engine SIGNOFF PASS,
+                                         top SIGNOFF FAIL on the record
+                                         check alone, own and routed checks,
+                                         hand-off with a release manifest
 =====  =======  ===============  ======  ====================================
 
 Outline
@@ -177,11 +186,11 @@ placements (Fill, TopMetal2 at the engine).
 ======================================  ========================  ================
 figure                                  value                     run
 ======================================  ========================  ================
-power, typical corner (1.20 V)          237.1 mW                  r11
-power of one engine in its own run      56.65 mW                  r11
-current in each rail, VDD and VSS       197.6 mA                  from r11's power
-current per strap, split evenly         5.6 mA (VDD), 5.5 (VSS)   from r11's power
-current per strap end, split evenly     2.8 mA (VDD), 2.7 (VSS)   from r11's power
+power, typical corner (1.20 V)          239.1 mW                  r14
+power of one engine in its own run      57.16 mW                  r14
+current in each rail, VDD and VSS       199.2 mA                  from r14's power
+current per strap, split evenly         5.7 mA (VDD), 5.5 (VSS)   from r14's power
+current per strap end, split evenly     2.8 mA (VDD), 2.8 (VSS)   from r14's power
 ======================================  ========================  ================
 
 The power and its split are given under Power below.
@@ -192,13 +201,13 @@ for a strap, far above these.
 ========================  ===================================  ===========  =====  =====  ===
 level                     sources                              static drop  limit  share  run
 ========================  ===================================  ===========  =====  =====  ===
-engine (B5)               420 VDD and 448 VSS crossing points  0.045%       1.5%   3.0%   r08
-top (T6)                  both ends of each TopMetal2 strap    0.219%       1.5%   14.6%  r08
-both, worst points added                                       0.264%       3%     8.8%   r08
+engine (B6)               420 VDD and 448 VSS crossing points  0.046%       1.5%   3.1%   r14
+top (T7)                  both ends of each TopMetal2 strap    0.168%       1.5%   11.2%  r14
+both, worst points added                                       0.214%       3%     7.1%   r14
 ========================  ===================================  ===========  =====  =====  ===
 
-The engine's 0.045% is 0.539 mV and the top's 0.219% is 2.62 mV (VDD; VSS
-0.144%). The top's run feeds the grid at the 140 strap ends and draws the
+The engine's 0.046% is 0.552 mV and the top's 0.168% is 2.01 mV (VDD; VSS
+0.142%). The top's run feeds the grid at the 140 strap ends and draws the
 engines' current through the straps, so it holds the drop along the straps
 that an earlier estimate by hand put at 3.5 mV. The figure for both levels
 adds the worst points of two runs, which need not coincide, and no run
@@ -212,10 +221,10 @@ corner (1.20 V, 25 C) in the func mode, from the final netlist, the
 extracted parasitics and the activity of every pin in the level's
 ``workload`` testbench run with seed 1. At the top each engine counts with
 the power of its own run, as the sign-off command does for a hardened
-block. The figures below come from run r11 at commit 4039a99 (Power split,
+block. The figures below come from the release run r14 at commit 710454a (Power split,
 which ``make power-split`` writes from the sign-off output folders).
 
-.. list-table:: Workload of the power check (r11)
+.. list-table:: Workload of the power check (r14)
    :header-rows: 1
 
    * - level
@@ -227,14 +236,14 @@ which ``make power-split`` writes from the sign-off output folders).
      - two bursts of 1,024 couples at rate 1/3
      - ``clk`` 9.616 ns, 70,257 cycles
      - 675.6 us
-     - 38.27 uJ
+     - 38.62 uJ
    * - ``tdec``
      - twelve bursts through the four engines
      - ``clk`` 9.615 ns, 112,960 cycles; ``hclk`` 20 ns, 54,305 cycles
      - 1,086.1 us
-     - 257.53 uJ
+     - 259.65 uJ
 
-.. list-table:: Power by group, typical corner (r11, mW)
+.. list-table:: Power by group, typical corner (r14, mW)
    :header-rows: 1
 
    * - level
@@ -245,30 +254,30 @@ which ``make power-split`` writes from the sign-off output folders).
      - pad
      - total
    * - ``tdec_engine``
-     - 3.54
-     - 14.41
-     - 11.96
-     - 26.74
+     - 3.46
+     - 14.37
+     - 12.57
+     - 26.76
      - 0
-     - 56.65
+     - 57.16
    * - ``tdec``
-     - 3.17
+     - 3.09
      - 6.59
      - 0.30
-     - 227.05
+     - 229.08
      - 0
-     - 237.11
+     - 239.06
 
 The engine's macro group is its four memories: 7.89 mW for each
 forward-metric memory, 6.26 mW for the extrinsic memory and 4.71 mW for the
-LLR memory. The top's macro group is the four engines at 56.65 mW each,
-226.59 mW in all, and the two staging memories at 0.23 mW each. The top's
-own cells, its clock tree included, take 10.06 mW, so the engines draw
+LLR memory. The top's macro group is the four engines at 57.16 mW each,
+228.63 mW in all, and the two staging memories at 0.23 mW each. The top's
+own cells, its clock tree included, take 10.43 mW, so the engines draw
 95.6% of the subsystem's power.
 
-By kind, the engine's 56.65 mW are 45.34 mW internal, 11.23 mW switching
-and 0.08 mW leakage. The top's own instances give 8.60 mW internal,
-1.85 mW switching and 0.07 mW leakage, and the engines' 226.59 mW come on
+By kind, the engine's 57.16 mW are 45.55 mW internal, 11.53 mW switching
+and 0.08 mW leakage. The top's own instances give 8.51 mW internal,
+1.85 mW switching and 0.07 mW leakage, and the engines' 228.63 mW come on
 top of these.
 
 Since each engine counts with its own run, the engines stand at the
@@ -282,7 +291,7 @@ glitch power is left out.
 Clocks
 ------
 
-.. list-table:: ``clk`` over both levels (r08)
+.. list-table:: ``clk`` over both levels (r13, layouts B6 and T7)
    :header-rows: 1
 
    * - figure
@@ -291,51 +300,51 @@ Clocks
      - limit
      - measured by
    * - insertion
-     - 2.406 ns
-     - 1.042 ns
+     - 2.566 ns
+     - 1.089 ns
      - 5.1 ns
      - flat timing
    * - skew
-     - 0.110 ns
-     - 0.055 ns
+     - 0.175 ns
+     - 0.076 ns
      - 0.7 ns
      - flat timing
    * - mean arrival, spine registers
-     - 2.194 ns
-     - 0.940 ns
+     - 2.311 ns
+     - 0.974 ns
      -
      - flat timing
    * - mean arrival, each engine's registers
-     - 2.212 to 2.223 ns
-     - 0.951 to 0.955 ns
+     - 2.346 to 2.356 ns
+     - 0.998 to 1.001 ns
      -
      - flat timing
-   * - mean arrival, top registers
-     - 2.283 ns
+   * - mean arrival, all registers of both levels
+     - 2.346 ns
+     - 0.997 ns
      -
-     -
-     - sign-off of T6, its own extraction
+     - port budgets, flat timing
    * - spread of the four engine taps
      - 0.010 ns
-     - 0.004 ns
+     - 0.003 ns
      - 0.1 ns
      - tree report
 
-.. list-table:: ``hclk`` (tree report of T6, r08)
+.. list-table:: ``hclk`` (tree report of T7, r13)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - mean arrival, 801 registers
-     - 1.776 ns
-     - 0.752 ns
+     - 1.729 ns
+     - 0.712 ns
    * - earliest to latest register
-     - 1.718 to 1.921 ns
-     - 0.726 to 0.807 ns
+     - 1.665 to 1.763 ns
+     - 0.698 to 0.729 ns
    * - latest late arrival
-     - 2.035 ns
-     - 0.857 ns
+     - 1.866 ns
+     - 0.776 ns
 
 Flat timing does not judge ``hclk``, so its figures come from the tree report
 alone.

@@ -2,10 +2,12 @@ Releases
 ========
 
 A release of Dehradun-TDEC is one commit of the main line whose release run
-is recorded. The release run is ``make signoff THREADS=4
-SIGNOFF_FLAGS=--release`` and then ``make handoff HANDOFF_RELEASE=1``, both
-in a fresh clone of the commit with an empty home folder and an empty build
-folder. Under ``--release`` the sign-off command allows no open item, and
+is recorded. The release run is ``make handoff HANDOFF_RELEASE=1`` and
+``make signoff SIGNOFF_FLAGS=--release``, both in a fresh clone of the
+commit with an empty home folder and an empty build folder, with the layouts
+on four threads. The sign-off under ``--release`` compares every figure with
+runs/signoff.csv, which must therefore be written by an earlier run and
+committed. Under ``--release`` the sign-off command allows no open item, and
 ``HANDOFF_RELEASE=1`` writes the hand-off manifest only from a tree without
 uncommitted changes, so the views are known to come from the commit alone.
 The run record and the manifest are committed after the run.
@@ -13,6 +15,82 @@ The run record and the manifest are committed after the run.
 Git tags do not travel with the repository, so each release below is named
 by its commit. A commit after the last one listed here belongs to no
 release, whatever its own run records say.
+
+Release 1.0.1, not cut
+----------------------
+
+=====================  =======================================================
+candidate commit       710454a (``710454a8a51d80e6c18ea4e0aeb97ff4851e6c7c``)
+date                   2026-12-24
+release run            Release run of 710454a (r14)
+layouts                engine B6, top T7, as built at 29fb73f
+RTL                    frozen at 66ee934
+=====================  =======================================================
+
+Release 1.0.1 is not cut yet. The release run of its candidate failed on
+the top's record check alone, so 710454a belongs to no release.
+
+What the release run of the candidate gave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  ===================================================
+item                                     result of the release run
+=======================================  ===================================================
+engine (``tdec_engine``, B6)             SIGNOFF PASS under ``--release``
+top (``tdec``, T7)                       SIGNOFF FAIL under ``--release``: 29 checks passed,
+                                         the goals among them (outline aspect 0.98222),
+                                         and the record check failed on a figure that
+                                         runs/signoff.csv did not list (``outline_aspect``)
+own checks                               12 of 12 passed
+routed checks                            8 of 8 passed
+hand-off views                           22 views, one SPEF per corner on the sign-off's
+                                         RC, release manifest written from a clean tree
+=======================================  ===================================================
+
+The record of the candidate was written by sign-off runs with ``--only``,
+which left out the goals check, so the outline aspect figure that the
+renewed lock measures had no row. A run of the lock, placement, bench and
+goals checks with ``--record`` has since written it. Release 1.0.1 needs a
+release run at a commit that holds that row. Every design input is then the
+same as at 710454a, so the same layouts and figures are expected.
+
+What changes against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The locked limits compute the top's outline aspect from the placement's
+  figures, and the goal passes at 0.982.
+* Every corner is timed on the sign-off's RC in the layout flows, the Liberty
+  views, flat timing, the tree report, the port budgets and the Liberty
+  check, and the hand-off carries one SPEF per corner (max RC, nominal, min
+  RC) with the LEF's via resistances.
+* The engine is built against its sign-off scan shares.
+* ``scan_en`` is timed in shift mode as a tester input, with ``clk`` and
+  ``hclk`` in phase for shift and capture, and the top's layout repairs hold
+  between the two domains under the shift constraints.
+* New checks and reports: the engine's lockup latches alone
+  (``check-engine-latches``), the correlation of the flow's timer with the
+  sign-off (``make correlation``), the fill bound (``make fill-bound``) and
+  the power split (``make power-split``). A release manifest is written only
+  from a clean tree.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The release itself: its release run at a commit with the complete record.
+* A release run leaves out the kit's extra DRC rules at both levels, as the
+  sign-off command does above 10,000 cells. They were not run on B6 and T7.
+* The extraction does not see fill. Its bound with the fill as grounded
+  metal passes every bar (Fill, Timing with fill), and Activ and GatPoly
+  fill, coupling across an engine's outline and crosstalk lie outside it.
+* Shift and capture assume ``clk`` and ``hclk`` in phase from one tester
+  clock.
+* The flow reads the kit's cell Liberty and the sign-off the platform's
+  copy of an older revision (Flow timing against sign-off).
+* The static drop over both levels is the sum of two runs, and the top's
+  power takes each engine at the activity of its own bench.
+* The A and B exchange convention and the permutation formula are not yet
+  confirmed against the DVB-RCS2 lower-layers standard (Dehradun-TDEC
+  specification, Open items).
 
 Release 1.0
 -----------

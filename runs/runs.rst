@@ -252,3 +252,14 @@ without fill, and the macros apart.
      - not run here, see release 1.0.1
      - 437,924 (engine), 238,597 (top)
      - `Sign-off RC in the flow, scan shares and scan_en timed <r13_rc_corners.rst>`_
+   * - B6, T7
+     - 710454a
+     - both levels, release run in a clean clone
+     - filled GDS, whole sign-off under ``--release``, own and routed checks, hand-off
+     - 0 at the engine's scan-input latches; +0.733 (top)
+     - 0
+     - +0.100 (engine), +0.149 (top), fast corner
+     - 0
+     - 0, density on, extra rules left out
+     - 437,924 (engine), 238,597 (top)
+     - `Release run of 710454a <r14_release_101.rst>`_

@@ -14,55 +14,42 @@ buffers.
 
 ## Status
 
-`make signoff` in a clean checkout of commit 4039a99 rebuilt both levels to
-the filled GDS and ran the whole sign-off of each with the kit's density
-rules and its extra DRC rules, then the own checks, the routed checks and
-the antenna check on the merged GDS ([Scan budgets, extra rules and
-antennas in a whole run](runs/r11_scan_budgets.rst)):
+Both levels were rebuilt at commit 29fb73f on the sign-off's RC corners
+(layouts B6 and T7), with the engine built against its sign-off scan shares
+and `scan_en` timed in shift mode ([Sign-off RC in the flow, scan shares and
+scan_en timed](runs/r13_rc_corners.rst)). The release run of the candidate
+commit 710454a, in a clean clone with an empty home and build folder
+([Release run of 710454a](runs/r14_release_101.rst)), gave:
 
-- **Engine (layout B5): SIGNOFF PASS.**
-- **Top (layout T6): SIGNOFF OPEN, not signed off.** Its one open item is
-  the locked outline aspect goal, which divides `width_um` by `height_um`,
-  figures that no check of a block run measures, so the goal errors on
-  every run. The ratio it would judge, 3,460.32 / 3,522.96 = 0.982, lies
-  inside its bound of 0.95 to 1.05. The item stands in
-  [signoff/pending](signoff/pending) until the locked goal names the
-  placement check's `die_width_um` and `die_height_um`.
-- Every own check (12 of 12), every routed check (6 of 6: flat timing
-  across both levels, the tree report and the Liberty check, each with its
-  bad inputs) and both GDS checks (the kit's antenna deck in a stricter
-  copy on the filled top GDS, and its bad input) passed.
+- **Engine (layout B6): SIGNOFF PASS under `--release`.**
+- **Top (layout T7): SIGNOFF FAIL under `--release`, not signed off.** All
+  29 checks of the design passed, the goals among them (outline aspect
+  0.98222, inside 0.95 to 1.05), and the record check failed because
+  runs/signoff.csv had no row for the outline aspect figure. The row has
+  been written since by a `--record` run of the lock, placement, bench and
+  goals checks; a new release run at a commit that holds it is open.
+- Own checks 12 of 12 and routed checks 8 of 8 (flat timing, the tree
+  report, the Liberty check and the engine's lockup latches, each with its
+  bad inputs) passed. `make handoff HANDOFF_RELEASE=1` wrote 22 views with a
+  release manifest from the clean tree ([Hand-off views](doc/handoff_manifest.rst)).
 
-`make handoff` then wrote the views that chip integration receives
-(`build/handoff`, listed in [Hand-off views](doc/handoff_manifest.rst)).
 The RTL is frozen at commit 66ee934 (Dehradun-TDEC specification, RTL
 freeze).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 1a87bca. It builds the same layouts as
-1cd09bc and 4039a99. The release run
-in a clean checkout of 1a87bca ([Release run from a clean
-checkout](runs/r09_release_run.rst)) gave:
-
-- the engine: SIGNOFF PASS under `--release`, signed off;
-- the top: SIGNOFF FAIL under `--release`, **not signed off**, on the locked
-  outline aspect goal alone, since a release allows no open item;
-- own checks 12 of 12 and routed checks 6 of 6 again, and `make handoff`
-  with every view byte-identical to those of 1cd09bc.
-
-Since release 1.0 the engine's scan ports have budgets that the top keeps,
-the top's sign-off runs the kit's extra DRC rules, the antenna deck runs on
-the merged GDS, and the flow scripts of both levels share their repeated
-procedures. None of it changed a layout, a netlist or a Liberty view; the
-engine's hand-off constraints carry the new scan budgets. No release has
-been cut from these commits.
+Release 1.0.1 is not cut: its candidate 710454a failed its release run on
+the top's record check alone (above). Release 1.0 (commit 1a87bca) is the
+last release. It signed off the engine (B5) and left the top (T6) not
+signed off, on the locked outline aspect goal, which the lock has since
+renewed ([Release run from a clean checkout](runs/r09_release_run.rst)).
 
 Every release, with its commit, release run, sign-off and open items, is listed in [Releases](doc/releases.rst).
 
 The hand-off views come from `make handoff` on the routed, filled
-databases: GDS, LEF, Liberty at three corners, netlists, parasitics and
-stand-alone constraints of each mode, for both levels, with the manifest in
+databases: GDS, LEF, Liberty at three corners, netlists, one SPEF per
+corner on the sign-off's RC (max RC at slow, nominal at typical, min RC at
+fast) and stand-alone constraints of each mode, for both levels, with the manifest in
 [doc/handoff_manifest.rst](doc/handoff_manifest.rst) and the notes for chip
 integration in [doc/integration.rst](doc/integration.rst). What is open is
 listed below. The tool-specific layer lives in [tools/](tools/README.rst).
@@ -75,27 +62,27 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 | burst on an idle engine, N = 1,024 | 36,000 cycles | 35,527 | d38083d | engine bench, workload |
 | last couple to first output byte | 33,792 cycles | 33,482 | d38083d | engine bench, workload |
 | half-iteration | 2N + 64 | T + 2N + 12 = 2,092 for N = 1,024 | d38083d | engine bench, workload |
-| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | 4039a99 | top bench, workload, r11 |
+| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | 710454a | top bench, workload, r14 |
 | recursion loop alone, slow corner, scan flops, 5% OCV | 9.615 ns | +0.569 ns | b58048d | U1 |
-| engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 4039a99 | B5, r11 |
-| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.982 (goal passed, r13 and the goals run of 8a76c35) | 29fb73f | T7, r13 |
+| engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 710454a | B6, r14 |
+| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.98222, goal passed | 710454a | T7, r14 |
 | engine utilization, cells and macros over the core | 52%, within 4 points | 53.8%: cells without fill and decap (437,924 um2) and memories (932,242 um2) over the rows' 1,679.52 x 1,515.78 um (2,545,783 um2) in the final DEF; 52.3% over the die | 29fb73f | B6, r13 |
 | cells, four engines and the top | about 78,000 | about 109,700 at synthesis (`WAVEFORM_ENTRIES` = 8) | 2df4160 | S1 |
-| engine mutants | 85% of 30, 70% of 20 in control | passed | 4039a99 | B5, r11 |
-| top mutants | 85% of 30, 70% of 20 in control | passed | 4039a99 | T6, r11 |
-| engine coverage | 90% lines and branches | passed | 4039a99 | B5, r11 |
-| engine sign-off timing on the sign-off's RC | no negative slack | setup 0 at the scan-input lockup latches, which borrow 1.774 ns at slow, +0.659 ns on every flop path; hold +0.100 ns | 29fb73f | B6, r13 |
+| engine mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | 710454a | B6, r14 |
+| top mutants | 85% of 30, 70% of 20 in control | 90%, 95% | 710454a | T7, r14 |
+| engine coverage | 90% lines and branches | 99.4%, 98.9% | 710454a | B6, r14 |
+| engine sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF PASS under `--release` (r14); setup 0 at the scan-input lockup latches, which borrow 1.774 ns at slow, +0.659 ns on every flop path; hold +0.100 ns | 29fb73f | B6, r13 |
 | engine hold buffers | under 10% of cell area | 1.74% | 29fb73f | B6, r13 |
-| engine static IR drop | 1.5% | 0.045%, fed where the top's TopMetal2 straps cross its pins | 4039a99 | B5, r11 |
-| top sign-off timing on the sign-off's RC | no negative slack | setup +0.733 ns, hold +0.149 ns, both modes, scan_en timed in shift | 29fb73f | T7, r13 |
-| density, both levels | the kit's density rules | passed; engine Activ 39.4%, metals 37.8 to 42.4%, TopMetal2 29.1% | 4039a99 | B5, T6, r11 |
+| engine static IR drop | 1.5% | 0.046%, fed where the top's TopMetal2 straps cross its pins | 710454a | B6, r14 |
+| top sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF FAIL under `--release` on the record check alone (r14); setup +0.733 ns, hold +0.149 ns, both modes, scan_en timed in shift | 29fb73f | T7, r13 |
+| density and DRC, both levels | the kit's rules with density, no marker | passed, 590 rules at each level (release run, extra rules left out) | 710454a | B6, T7, r14 |
 | insertion over both levels, slow and fast | 5.1 ns | 2.566 ns, 1.089 ns (flat timing); 2.533 ns, 1.079 ns (tree report) | 29fb73f | T7, r13 |
 | skew over both levels, slow and fast | 0.7 ns | 0.175 ns, 0.076 ns (flat timing); 0.144 ns, 0.067 ns (tree report) | 29fb73f | T7, r13 |
 | engine tap spread, slow and fast | 0.1 ns | 0.010 ns, 0.003 ns | 29fb73f | T7, r13 |
 | spine against engines, mean clock arrival, slow | same mean arrival | spine 2.194 ns against engines 2.212 to 2.223 ns (flat timing) | 1cd09bc | T6, r08 |
 | top hold buffers | under 10% of cell area | 3.02%, with the capture repair between the clock domains | 29fb73f | T7, r13 |
-| top static IR drop | 1.5% | 0.219%, fed at both ends of every TopMetal2 strap; with the engine's 0.045%, 0.264% over both levels | 4039a99 | T6, r11 |
-| power, typical corner, whole subsystem | | 239.06 mW (engine 57.16 mW in its own run) | 29fb73f | T7, r13 |
+| top static IR drop | 1.5% | 0.168%, fed at both ends of every TopMetal2 strap; with the engine's 0.046%, 0.214% over both levels | 710454a | T7, r14 |
+| power, typical corner, whole subsystem | | 239.06 mW, of which the four engines 228.63 mW (see Power) | 710454a | T7, r14 |
 | flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.618 ns slow, +1.471 ns fast, latches judged by their borrow (largest 0.320 ns); hold +0.262 ns slow, +0.077 ns fast | 29fb73f | T7, r13 |
 | scan_en in shift, flat timing, slow and fast | no negative slack | setup +24.544 ns, +27.528 ns; hold +0.856 ns, +0.319 ns | 29fb73f | T7, r13 |
 | engine lockup latches alone, func, slow and fast | borrow within the open phase | 1.825 of 4.651 ns, 1.215 of 4.754 ns; launched paths +0.352 ns, +0.688 ns | 29fb73f | B6, r13 |
@@ -171,19 +158,19 @@ the activity of every pin from the level's `workload` testbench run with
 seed 1 (the `[power]` setting of both sign-off configurations). The
 engine's run decodes two bursts of 1,024 couples at rate 1/3 in 70,257
 cycles, and the top's run twelve bursts in 112,960 cycles of `clk` and
-54,305 of `hclk`. Whole run r11 at commit 4039a99 gave, in mW
+54,305 of `hclk`. The release run r14 at commit 710454a gave, in mW
 ([Power split](doc/generated/power_split.rst), from `make power-split`):
 
 | level | clock | sequential | combinational | macro | pad | total | of which leakage |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| engine (B5) | 3.54 | 14.41 | 11.96 | 26.74, its four memories | 0 | 56.65 | 0.08 |
-| top (T6) | 3.17 | 6.59 | 0.30 | 227.05: four engines 226.59, two staging memories 0.46 | 0 | 237.11 | 0.07, the engines' leakage not included |
+| engine (B6) | 3.46 | 14.37 | 12.57 | 26.76, its four memories | 0 | 57.16 | 0.08 |
+| top (T7) | 3.09 | 6.59 | 0.30 | 229.08: four engines 228.63, two staging memories 0.46 | 0 | 239.06 | 0.07, the engines' leakage not included |
 
-At the top each engine counts with the 56.65 mW of its own run, as the
+At the top each engine counts with the 57.16 mW of its own run, as the
 sign-off command does for a hardened block, so the engines stand at the
 activity of the engine bench and not at the activity they have in the
 top's workload. The top's own cells, its clock tree included, take
-10.06 mW. The activity comes from a run without cell delays, so glitch
+10.43 mW. The activity comes from a run without cell delays, so glitch
 power is left out.
 
 ## Documents
@@ -215,15 +202,16 @@ placed netlist with the RTL), the early sign-off of both placed levels, the
 project's own checks on the placed layouts, and then both levels through
 routing with flat timing across both levels, the tree report and the check
 of the top's Liberty views against flat timing (`make routed-checks`), each
-own check with its bad inputs. `.ci/run` in clean clones of 4039a99 and 4eee34e
-with an empty home folder ended with "ci: 6 passed, 0 failed" after 25 and
-27 minutes on 4 threads.
+own check with its bad inputs. `.ci/run` in clean clones of 29fb73f and c2f0d79
+with an empty home folder ended with "ci: 6 passed, 0 failed" after 23 and
+29 minutes on 4 threads.
 `make signoff`, outside CI, rebuilds both levels to the filled GDS and runs
 the whole sign-off of the engine, then of the top, the project's own checks
 on the routed layouts and the antenna check on the filled top GDS
 (`make gds-checks`); in a clean checkout of 4039a99 it took 149 minutes
 on 4 threads, beside other runs (Scan budgets, extra rules and antennas in a
-whole run).
+whole run). `SIGNOFF_THREADS` gives the sign-off command more cores while
+the layouts stay on `THREADS`.
 `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and
 `SIGNOFF_FLAGS=--release` applies the release bars.
 `make handoff` builds both levels through their fill stages and writes
