@@ -9,6 +9,7 @@ tdec,excepted_endpoints,396
 tdec,exceptions,11
 tdec,hold_slack_ns,0.148963
 tdec,max_delays_ns,9.615
+tdec,outline_aspect,0.982219
 tdec,period_ns,9.615
 tdec,power_mw,239.061
 tdec,setup_slack_ns,0.732824
