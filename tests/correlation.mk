@@ -83,7 +83,7 @@ define correlate
 	  $(CORR_$(1)_SPEF_fast),$(CORR_$(1)_FLOW_SDC),1,0,$(RC_SETTINGS),$(CORRELATION_DIR)/$(1)/signoff_paths.tsv)
 	@$(CORRELATION_SCRIPT) union --paths $(CORRELATION_DIR)/$(1)/signoff_paths.tsv --session $(CORRELATION_DIR)/$(1)/flow.tsv \
 	  --count $(CORRELATION_COUNT) --out $(CORRELATION_DIR)/$(1)/paths.tsv
-	@echo "$(1): vias"; env CORRELATION_LEFS='$(CORR_$(1)_LEFS)' CORRELATION_DB=$(CORR_$(1)_DB) CORRELATION_TECH_LEF=$(TECH_LEF) \
+	@echo "$(1): vias"; env CORRELATION_LEFS='$(CORR_$(1)_LEFS)' CORRELATION_DB=$(CORR_$(1)_DB) \
 	  EXTRACTION_RULES=$(EXTRACTION_RULES) RC_SETTINGS=$(RC_SETTINGS) TECH_LEF=$(TECH_LEF) CORRELATION_SPEF_OUT=$(CORRELATION_DIR)/$(1)/vias \
 	  $(LAYOUT) flow/checks/correlation_vias.tcl > $(CORRELATION_DIR)/$(1)/vias_extraction.log 2>&1 \
 	  || { tail -n 20 $(CORRELATION_DIR)/$(1)/vias_extraction.log; exit 1; }

@@ -23,10 +23,9 @@ FILL_ENGINE_LEFS := $(ENGINE_LEFS)
 FILL_TOP_LEFS := $(TOP_LEFS)
 
 # EXTRACTION
-# The technology LEF's RESISTANCE of every cut layer, which the sign-off's extraction sets before
+# Each cut layer takes the technology LEF's RESISTANCE, which the sign-off's extraction sets before
 # it extracts. The kit's rules are nominal, and the sign-off scales capacitance by 1.12 for the
 # slow corner (max RC) and by 0.88 for the fast one (min RC) in the header of one extraction.
-FILL_CUT_OHMS := Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
 FILL_C_UNIT_slow := 1.12
 FILL_C_UNIT_fast := 0.88
 FILL_VARIANTS := base fill
@@ -60,7 +59,7 @@ fill_step = log=$(FILL_WORK)/$(1).log; \
 
 # $(call fill_extract,LEVEL,VARIANT,DEF)
 fill_extract = $(call fill_step,extract_$(FILL_$(1)_CELL)_$(2),env EXTRACT_LEFS='$(FILL_$(1)_LEFS)' EXTRACT_DEF=$(3) \
-  EXTRACT_CUT_OHMS='$(FILL_CUT_OHMS)' EXTRACT_GROUND=VSS EXTRACT_RULES=$(EXTRACTION_RULES) \
+  TECH_LEF=$(TECH_LEF) EXTRACT_GROUND=VSS EXTRACT_RULES=$(EXTRACTION_RULES) \
   EXTRACT_SPEF=$(call fill_nominal,$(1),$(2)) timeout $(FILL_SECONDS) $(CHECK_LAYOUT) flow/scripts/extract.tcl)
 
 # $(call fill_corners,LEVEL,VARIANT)

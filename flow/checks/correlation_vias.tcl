@@ -10,31 +10,7 @@ proc setting {name} {
 # The final database holds the via resistances that the platform's wire settings wrote into it.
 # This extraction takes each cut layer's own RESISTANCE from the technology LEF instead, as the
 # sign-off does, and leaves everything else as the final stage has it.
-proc cut_resistances {lef} {
-  set in [open $lef]
-  set text [read $in]
-  close $in
-  set found {}
-  set layer ""
-  set cut 0
-  foreach line [split $text \n] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {$layer ne "" && [regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      dict set found $layer $ohms
-    }
-  }
-  if {![dict size $found]} {
-    puts "FAIL: no cut layer with a resistance in $lef"
-    exit 1
-  }
-  return $found
-}
+source [file join [file dirname [info script]] .. scripts stage.tcl]
 
 foreach lef [setting CORRELATION_LEFS] {
   read_lef $lef
@@ -42,7 +18,7 @@ foreach lef [setting CORRELATION_LEFS] {
 read_db [setting CORRELATION_DB]
 
 set tech [ord::get_db_tech]
-dict for {name ohms} [cut_resistances [setting CORRELATION_TECH_LEF]] {
+dict for {name ohms} [lef_via_resistances] {
   set layer [$tech findLayer $name]
   puts [format "vias: %-8s %8.4f ohm in the database, %8.4f ohm in the LEF" $name [$layer getResistance] $ohms]
   $layer setResistance $ohms
@@ -51,7 +27,6 @@ dict for {name ohms} [cut_resistances [setting CORRELATION_TECH_LEF]] {
 # EXTRACTION
 # The nominal extraction, and each corner's copy with its capacitance scale, as the final stage
 # writes them.
-source [file join [file dirname [info script]] .. scripts stage.tcl]
 set stem [setting CORRELATION_SPEF_OUT]
 extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
 write_spef $stem.spef

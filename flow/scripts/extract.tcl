@@ -16,8 +16,10 @@ foreach lef [setting EXTRACT_LEFS] {
 read_def [setting EXTRACT_DEF]
 set block [ord::get_db_block]
 
-foreach {layer ohms} [setting EXTRACT_CUT_OHMS] {
-  set found [[ord::get_db_tech] findLayer $layer]
+source [file join [file dirname [info script]] stage.tcl]
+set tech [ord::get_db_tech]
+dict for {layer ohms} [lef_via_resistances] {
+  set found [$tech findLayer $layer]
   if {$found eq "NULL" || [$found getType] ne "CUT"} {
     puts "FAIL extraction: $layer is no cut layer"
     exit 1
