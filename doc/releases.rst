@@ -43,6 +43,8 @@ top (``tdec``, T7)                       SIGNOFF FAIL under ``--release``: 29 ch
                                          runs/signoff.csv did not list (``outline_aspect``)
 own checks                               12 of 12 passed
 routed checks                            8 of 8 passed
+GDS checks                               2 of 2 passed, no antenna marker on the filled
+                                         top GDS in 31 rules
 hand-off views                           22 views, one SPEF per corner on the sign-off's
                                          RC, release manifest written from a clean tree
 =======================================  ===================================================

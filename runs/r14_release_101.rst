@@ -26,6 +26,9 @@ Verdicts
     SIGNOFF FAIL tdec (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
     own checks: 12 passed, 0 failed
     routed checks: 8 passed, 0 failed
+    PASS antenna antenna_top: no marker in 31 rules
+    GDS checks: 2 passed, 0 failed
+    release_run: signoff exit 2 after 5830 s
     manifest: 22 views of tdec_engine, tdec in build/handoff/MANIFEST.rst, release manifest of commit 710454a, a clean tree
 
 The engine is signed off under ``--release``. The top passed every check of
@@ -80,7 +83,6 @@ Not run
 -------
 
 The kit's extra DRC rules are left out of a release run above 10,000 cells.
-The GDS checks (the stricter antenna deck on the filled top GDS) ran last;
-their result is in the README. The correlation and the fill bound were run
+The stricter antenna deck on the filled top GDS took 1,806 s. The correlation and the fill bound were run
 on these layouts from the working build (Flow timing against sign-off, Fill
 bound).

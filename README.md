@@ -28,9 +28,10 @@ commit 710454a, in a clean clone with an empty home and build folder
   runs/signoff.csv had no row for the outline aspect figure. The row has
   been written since by a `--record` run of the lock, placement, bench and
   goals checks; a new release run at a commit that holds it is open.
-- Own checks 12 of 12 and routed checks 8 of 8 (flat timing, the tree
+- Own checks 12 of 12, routed checks 8 of 8 (flat timing, the tree
   report, the Liberty check and the engine's lockup latches, each with its
-  bad inputs) passed. `make handoff HANDOFF_RELEASE=1` wrote 22 views with a
+  bad inputs) and GDS checks 2 of 2 (the stricter antenna deck on the
+  filled top GDS, no marker in 31 rules, and its bad input) passed. `make handoff HANDOFF_RELEASE=1` wrote 22 views with a
   release manifest from the clean tree ([Hand-off views](doc/handoff_manifest.rst)).
 
 The RTL is frozen at commit 66ee934 (Dehradun-TDEC specification, RTL
@@ -88,7 +89,7 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 | engine lockup latches alone, func, slow and fast | borrow within the open phase | 1.825 of 4.651 ns, 1.215 of 4.754 ns; launched paths +0.352 ns, +0.688 ns | 29fb73f | B6, r13 |
 | top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 29fb73f | T7, r13 |
 | engine port budgets, top's side, flat timing, slow | no negative slack | links +1.172 ns; scan +1.514 ns (inputs) and +0.406 ns (outputs) in func mode, +2.430 ns in shift | 29fb73f | B6, T7, r13 |
-| antennas on the merged top GDS, the kit's deck in a stricter copy | no marker | no marker in 31 rules | 4039a99 | T6, r11 |
+| antennas on the merged top GDS, the kit's deck in a stricter copy | no marker | no marker in 31 rules | 710454a | T7, r14 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every sign-off failure that
