@@ -52,8 +52,11 @@ hand-off views                           22 views, one SPEF per corner on the si
 The record of the candidate was written by sign-off runs with ``--only``,
 which left out the goals check, so the outline aspect figure that the
 renewed lock measures had no row. A run of the lock, placement, bench and
-goals checks with ``--record`` has since written it. Release 1.0.1 needs a
-release run at a commit that holds that row. Every design input is then the
+goals checks with ``--record`` has since written it (6e18e0d), and the top,
+signed off again under ``--release`` at 6e18e0d on the same clone's layouts
+and engine run, gave SIGNOFF PASS with the record check passing (Release
+run of 710454a). That was no release run, so release 1.0.1 still needs one
+at a commit that holds the row. Every design input is then the
 same as at 710454a, so the same layouts and figures are expected.
 
 What changes against release 1.0

@@ -41,6 +41,23 @@ within 2% of it. A run of the lock, placement, bench and goals checks with
 ``--record`` then wrote the row (commit after this record). A release needs
 a new release run at a commit that holds it, so 710454a is not released.
 
+Top again under --release at 6e18e0d
+------------------------------------
+
+After the row was written, the same clone was checked out at 6e18e0d
+(whose design inputs equal 710454a's) and the top alone was signed off
+again under ``--release`` on 12 cores, on the layouts and the engine's
+release run already in its build folder::
+
+    PASS  drc          3 of 3 items passed, 2513 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tdec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+This is no release run: the build folder was not empty and ``make signoff``
+did not run as a whole. It shows that the record row was the only fault.
+
 Figures
 -------
 

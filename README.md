@@ -27,7 +27,10 @@ commit 710454a, in a clean clone with an empty home and build folder
   0.98222, inside 0.95 to 1.05), and the record check failed because
   runs/signoff.csv had no row for the outline aspect figure. The row has
   been written since by a `--record` run of the lock, placement, bench and
-  goals checks; a new release run at a commit that holds it is open.
+  goals checks (6e18e0d). The top alone, signed off again under `--release`
+  at 6e18e0d on the same clone's layouts, gave **SIGNOFF PASS** (30 passed,
+  record 19 of 19). That is no release run; a clean release run at a commit
+  that holds the row is open.
 - Own checks 12 of 12, routed checks 8 of 8 (flat timing, the tree
   report, the Liberty check and the engine's lockup latches, each with its
   bad inputs) and GDS checks 2 of 2 (the stricter antenna deck on the
