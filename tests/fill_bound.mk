@@ -24,10 +24,8 @@ FILL_TOP_LEFS := $(TOP_LEFS)
 
 # EXTRACTION
 # Each cut layer takes the technology LEF's RESISTANCE, which the sign-off's extraction sets before
-# it extracts. The kit's rules are nominal, and the sign-off scales capacitance by 1.12 for the
-# slow corner (max RC) and by 0.88 for the fast one (min RC) in the header of one extraction.
-FILL_C_UNIT_slow := 1.12
-FILL_C_UNIT_fast := 0.88
+# it extracts. The kit's rules are nominal, and the extraction script writes each corner's copy
+# with the capacitance scale of the flows' final stage (1.12 at slow, 0.88 at fast).
 FILL_VARIANTS := base fill
 fill_nominal = $(FILL_WORK)/$(FILL_$(1)_CELL)_$(2).spef
 
@@ -61,14 +59,6 @@ fill_step = log=$(FILL_WORK)/$(1).log; \
 fill_extract = $(call fill_step,extract_$(FILL_$(1)_CELL)_$(2),env EXTRACT_LEFS='$(FILL_$(1)_LEFS)' EXTRACT_DEF=$(3) \
   TECH_LEF=$(TECH_LEF) EXTRACT_GROUND=VSS EXTRACT_RULES=$(EXTRACTION_RULES) \
   EXTRACT_SPEF=$(call fill_nominal,$(1),$(2)) timeout $(FILL_SECONDS) $(CHECK_LAYOUT) flow/scripts/extract.tcl)
-
-# $(call fill_corners,LEVEL,VARIANT)
-#   The sign-off's corner scaling, on the header line alone, checked to have taken.
-fill_corners = $(foreach corner,slow fast,\
-  sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(FILL_C_UNIT_$(corner)) PF/' $(call fill_nominal,$(1),$(2)) \
-  > $(FILL_WORK)/$(FILL_$(1)_CELL)_$(2).$(corner).spef && \
-  grep -qx '\*C_UNIT $(FILL_C_UNIT_$(corner)) PF' $(FILL_WORK)/$(FILL_$(1)_CELL)_$(2).$(corner).spef || \
-  { echo "FAIL fill bound: no *C_UNIT 1 PF line in $(call fill_nominal,$(1),$(2))"; exit 1; };)
 
 # $(call fill_capacitance,LEVEL)
 fill_capacitance = $(call fill_step,capacitance_$(FILL_$(1)_CELL),python3 tests/spef_capacitance.py \
@@ -117,7 +107,6 @@ fill-bound: $(FILL_STAGES)
 	  $(call fill_extract,$(level),base,$(FILL_$(level)_DEF)) \
 	  $(call fill_extract,$(level),fill,$(FILL_WORK)/$(FILL_$(level)_CELL)_fill.def)) \
 	[ $$failed = 0 ] || exit 1; \
-	$(foreach level,ENGINE TOP,$(foreach variant,$(FILL_VARIANTS),$(call fill_corners,$(level),$(variant)))) \
 	for file in $(foreach level,ENGINE TOP,$(foreach variant,$(FILL_VARIANTS),$(foreach corner,slow fast,\
 	  $(call fill_spef,$(level),$(variant),$(corner))))); do \
 	  [ -f "$$file" ] || { echo "FAIL fill bound: missing parasitics $$file"; exit 1; }; \

@@ -50,4 +50,6 @@ dict for {layer count} $boxes {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [setting EXTRACT_RULES]
-write_spef [setting EXTRACT_SPEF]
+set spef [setting EXTRACT_SPEF]
+write_spef $spef
+write_corner_spefs [file rootname $spef] {slow fast}
