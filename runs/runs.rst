@@ -263,3 +263,14 @@ without fill, and the macros apart.
      - 0, density on, extra rules left out
      - 437,924 (engine), 238,597 (top)
      - `Release run of 710454a <r14_release_101.rst>`_
+   * - B6, T7
+     - 6f3e8f4
+     - both levels, release run in a clean clone: release 1.0.1
+     - filled GDS, whole sign-off under ``--release`` (SIGNOFF PASS at both levels), own, routed and GDS checks, hand-off
+     - 0 at the engine's scan-input latches; +0.733 (top)
+     - 0
+     - +0.100 (engine), +0.149 (top), fast corner
+     - 0
+     - 0, density on, extra rules left out; extra rules run apart on the same GDS
+     - 437,924 (engine), 238,597 (top)
+     - `Release run of 6f3e8f4 (release 1.0.1) <r15_release_101.rst>`_
