@@ -39,6 +39,11 @@ r14    710454a  both             B6, T7  release run: engine SIGNOFF PASS,
                                          top SIGNOFF FAIL on the record
                                          check alone, own and routed checks,
                                          hand-off with a release manifest
+r15    6f3e8f4  both             B6, T7  release run of release 1.0.1:
+                                         SIGNOFF PASS at both levels under
+                                         --release, own, routed and GDS
+                                         checks, hand-off with a release
+                                         manifest
 =====  =======  ===============  ======  ====================================
 
 Outline
@@ -186,11 +191,11 @@ placements (Fill, TopMetal2 at the engine).
 ======================================  ========================  ================
 figure                                  value                     run
 ======================================  ========================  ================
-power, typical corner (1.20 V)          239.1 mW                  r14
-power of one engine in its own run      57.16 mW                  r14
-current in each rail, VDD and VSS       199.2 mA                  from r14's power
-current per strap, split evenly         5.7 mA (VDD), 5.5 (VSS)   from r14's power
-current per strap end, split evenly     2.8 mA (VDD), 2.8 (VSS)   from r14's power
+power, typical corner (1.20 V)          239.1 mW                  r15
+power of one engine in its own run      57.16 mW                  r15
+current in each rail, VDD and VSS       199.2 mA                  from r15's power
+current per strap, split evenly         5.7 mA (VDD), 5.5 (VSS)   from r15's power
+current per strap end, split evenly     2.8 mA (VDD), 2.8 (VSS)   from r15's power
 ======================================  ========================  ================
 
 The power and its split are given under Power below.
@@ -201,9 +206,9 @@ for a strap, far above these.
 ========================  ===================================  ===========  =====  =====  ===
 level                     sources                              static drop  limit  share  run
 ========================  ===================================  ===========  =====  =====  ===
-engine (B6)               420 VDD and 448 VSS crossing points  0.046%       1.5%   3.1%   r14
-top (T7)                  both ends of each TopMetal2 strap    0.168%       1.5%   11.2%  r14
-both, worst points added                                       0.214%       3%     7.1%   r14
+engine (B6)               420 VDD and 448 VSS crossing points  0.046%       1.5%   3.1%   r15
+top (T7)                  both ends of each TopMetal2 strap    0.168%       1.5%   11.2%  r15
+both, worst points added                                       0.214%       3%     7.1%   r15
 ========================  ===================================  ===========  =====  =====  ===
 
 The engine's 0.046% is 0.552 mV and the top's 0.168% is 2.01 mV (VDD; VSS
@@ -221,10 +226,10 @@ corner (1.20 V, 25 C) in the func mode, from the final netlist, the
 extracted parasitics and the activity of every pin in the level's
 ``workload`` testbench run with seed 1. At the top each engine counts with
 the power of its own run, as the sign-off command does for a hardened
-block. The figures below come from the release run r14 at commit 710454a (Power split,
+block. The figures below come from the release run r15 at commit 6f3e8f4 (Power split,
 which ``make power-split`` writes from the sign-off output folders).
 
-.. list-table:: Workload of the power check (r14)
+.. list-table:: Workload of the power check (r15)
    :header-rows: 1
 
    * - level
@@ -243,7 +248,7 @@ which ``make power-split`` writes from the sign-off output folders).
      - 1,086.1 us
      - 259.65 uJ
 
-.. list-table:: Power by group, typical corner (r14, mW)
+.. list-table:: Power by group, typical corner (r15, mW)
    :header-rows: 1
 
    * - level

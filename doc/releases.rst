@@ -16,48 +16,48 @@ Git tags do not travel with the repository, so each release below is named
 by its commit. A commit after the last one listed here belongs to no
 release, whatever its own run records say.
 
-Release 1.0.1, not cut
-----------------------
+Release 1.0.1
+-------------
 
 =====================  =======================================================
-candidate commit       710454a (``710454a8a51d80e6c18ea4e0aeb97ff4851e6c7c``)
+commit                 6f3e8f4 (``6f3e8f4bbd91167b6c8591890556653942b0af04``)
 date                   2026-12-24
-release run            Release run of 710454a (r14)
+release run            Release run of 6f3e8f4 (release 1.0.1), r15, recorded
+                       with the hand-off manifest after the run
 layouts                engine B6, top T7, as built at 29fb73f
 RTL                    frozen at 66ee934
 =====================  =======================================================
 
-Release 1.0.1 is not cut yet. The release run of its candidate failed on
-the top's record check alone, so 710454a belongs to no release.
+The first release with both levels signed off.
 
-What the release run of the candidate gave
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What it signs off
+~~~~~~~~~~~~~~~~~
 
 =======================================  ===================================================
 item                                     result of the release run
 =======================================  ===================================================
-engine (``tdec_engine``, B6)             SIGNOFF PASS under ``--release``
-top (``tdec``, T7)                       SIGNOFF FAIL under ``--release``: 29 checks passed,
-                                         the goals among them (outline aspect 0.98222),
-                                         and the record check failed on a figure that
-                                         runs/signoff.csv did not list (``outline_aspect``)
+engine (``tdec_engine``, B6)             SIGNOFF PASS under ``--release``, signed off:
+                                         setup 0 at the scan-input lockup latches, which
+                                         borrow; hold +0.100 ns; drop 0.046%; 57.16 mW
+top (``tdec``, T7)                       SIGNOFF PASS under ``--release``, signed off:
+                                         setup +0.733 ns, hold +0.149 ns, outline aspect
+                                         0.98222, drop 0.168%, 239.06 mW, record 19 of 19
 own checks                               12 of 12 passed
-routed checks                            8 of 8 passed
+routed checks                            8 of 8 passed (flat timing, tree report, Liberty
+                                         check, the engine's lockup latches, with their
+                                         bad inputs)
 GDS checks                               2 of 2 passed, no antenna marker on the filled
                                          top GDS in 31 rules
 hand-off views                           22 views, one SPEF per corner on the sign-off's
                                          RC, release manifest written from a clean tree
+                                         (Hand-off views)
 =======================================  ===================================================
 
-The record of the candidate was written by sign-off runs with ``--only``,
-which left out the goals check, so the outline aspect figure that the
-renewed lock measures had no row. A run of the lock, placement, bench and
-goals checks with ``--record`` has since written it (6e18e0d), and the top,
-signed off again under ``--release`` at 6e18e0d on the same clone's layouts
-and engine run, gave SIGNOFF PASS with the record check passing (Release
-run of 710454a). That was no release run, so release 1.0.1 still needs one
-at a commit that holds the row. Every design input is then the
-same as at 710454a, so the same layouts and figures are expected.
+Before it, the candidate 710454a failed its release run (r14) on the top's
+record check alone: runs/signoff.csv had no row for the outline aspect
+figure, which a ``--record`` run of the lock, placement, bench and goals
+checks then wrote (6e18e0d). 710454a belongs to no release. The release
+commit has the same design inputs, and its views carry the same digests.
 
 What changes against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -81,9 +81,10 @@ What changes against release 1.0
 What stays open
 ~~~~~~~~~~~~~~~
 
-* The release itself: its release run at a commit with the complete record.
 * A release run leaves out the kit's extra DRC rules at both levels, as the
-  sign-off command does above 10,000 cells. They were not run on B6 and T7.
+  sign-off command does above 10,000 cells. Run apart on the release's GDS,
+  they found no marker in the engine (862 rules); the top's run is in the
+  run record.
 * The extraction does not see fill. Its bound with the fill as grounded
   metal passes every bar (Fill, Timing with fill), and Activ and GatPoly
   fill, coupling across an engine's outline and crosstalk lie outside it.
@@ -96,6 +97,8 @@ What stays open
 * The A and B exchange convention and the permutation formula are not yet
   confirmed against the DVB-RCS2 lower-layers standard (Dehradun-TDEC
   specification, Open items).
+* The cell count is about 109,700 at synthesis against the plan's 78,000,
+  with the engine's area as planned.
 
 Release 1.0
 -----------

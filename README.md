@@ -14,39 +14,42 @@ buffers.
 
 ## Status
 
-Both levels were rebuilt at commit 29fb73f on the sign-off's RC corners
-(layouts B6 and T7), with the engine built against its sign-off scan shares
-and `scan_en` timed in shift mode ([Sign-off RC in the flow, scan shares and
-scan_en timed](runs/r13_rc_corners.rst)). The release run of the candidate
-commit 710454a, in a clean clone with an empty home and build folder
-([Release run of 710454a](runs/r14_release_101.rst)), gave:
+**Release 1.0.1 (commit 6f3e8f4) signs off both levels.** Its release run,
+`make handoff HANDOFF_RELEASE=1` and `make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone with an empty home and build folder ([Release run of
+6f3e8f4](runs/r15_release_101.rst)), gave:
 
 - **Engine (layout B6): SIGNOFF PASS under `--release`.**
-- **Top (layout T7): SIGNOFF FAIL under `--release`, not signed off.** All
-  29 checks of the design passed, the goals among them (outline aspect
-  0.98222, inside 0.95 to 1.05), and the record check failed because
-  runs/signoff.csv had no row for the outline aspect figure. The row has
-  been written since by a `--record` run of the lock, placement, bench and
-  goals checks (6e18e0d). The top alone, signed off again under `--release`
-  at 6e18e0d on the same clone's layouts, gave **SIGNOFF PASS** (30 passed,
-  record 19 of 19). That is no release run; a clean release run at a commit
-  that holds the row is open.
+- **Top (layout T7): SIGNOFF PASS under `--release`**, the goals among its
+  30 checks (outline aspect 0.98222, inside 0.95 to 1.05) and the record
+  check 19 of 19.
 - Own checks 12 of 12, routed checks 8 of 8 (flat timing, the tree
   report, the Liberty check and the engine's lockup latches, each with its
   bad inputs) and GDS checks 2 of 2 (the stricter antenna deck on the
-  filled top GDS, no marker in 31 rules, and its bad input) passed. `make handoff HANDOFF_RELEASE=1` wrote 22 views with a
-  release manifest from the clean tree ([Hand-off views](doc/handoff_manifest.rst)).
+  filled top GDS, no marker in 31 rules, and its bad input) passed.
+  `make handoff HANDOFF_RELEASE=1` wrote 22 views with a release manifest
+  from the clean tree ([Hand-off views](doc/handoff_manifest.rst)).
+
+The layouts were built at commit 29fb73f on the sign-off's RC corners, with
+the engine built against its sign-off scan shares and `scan_en` timed in
+shift mode ([Sign-off RC in the flow, scan shares and scan_en
+timed](runs/r13_rc_corners.rst)); every later commit up to the release left
+their inputs unchanged, and the release's GDS carries the same digests.
 
 The RTL is frozen at commit 66ee934 (Dehradun-TDEC specification, RTL
 freeze).
 
 ## Releases
 
-Release 1.0.1 is not cut: its candidate 710454a failed its release run on
-the top's record check alone (above). Release 1.0 (commit 1a87bca) is the
-last release. It signed off the engine (B5) and left the top (T6) not
-signed off, on the locked outline aspect goal, which the lock has since
-renewed ([Release run from a clean checkout](runs/r09_release_run.rst)).
+Release 1.0.1 is commit 6f3e8f4. It signs off the engine (B6) and the top
+(T7) under `--release`, with the hand-off views on the sign-off's RC corners
+from that commit. What stays open is listed below and in the release list.
+Release 1.0 (commit 1a87bca) signed off the engine (B5) and left the top
+(T6) not signed off, on the locked outline aspect goal, which the lock has
+since renewed ([Release run from a clean checkout](runs/r09_release_run.rst)).
+The candidate 710454a between them failed its release run on the top's
+record check alone ([Release run of 710454a](runs/r14_release_101.rst)) and
+belongs to no release.
 
 Every release, with its commit, release run, sign-off and open items, is listed in [Releases](doc/releases.rst).
 
@@ -66,33 +69,33 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 | burst on an idle engine, N = 1,024 | 36,000 cycles | 35,527 | d38083d | engine bench, workload |
 | last couple to first output byte | 33,792 cycles | 33,482 | d38083d | engine bench, workload |
 | half-iteration | 2N + 64 | T + 2N + 12 = 2,092 for N = 1,024 | d38083d | engine bench, workload |
-| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | 710454a | top bench, workload, r14 |
+| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | 6f3e8f4 | top bench, workload, r15 |
 | recursion loop alone, slow corner, scan flops, 5% OCV | 9.615 ns | +0.569 ns | b58048d | U1 |
-| engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 710454a | B6, r14 |
-| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.98222, goal passed | 710454a | T7, r14 |
+| engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 6f3e8f4 | B6, r15 |
+| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.98222, goal passed | 6f3e8f4 | T7, r15 |
 | engine utilization, cells and macros over the core | 52%, within 4 points | 53.8%: cells without fill and decap (437,924 um2) and memories (932,242 um2) over the rows' 1,679.52 x 1,515.78 um (2,545,783 um2) in the final DEF; 52.3% over the die | 29fb73f | B6, r13 |
 | cells, four engines and the top | about 78,000 | about 109,700 at synthesis (`WAVEFORM_ENTRIES` = 8) | 2df4160 | S1 |
-| engine mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | 710454a | B6, r14 |
-| top mutants | 85% of 30, 70% of 20 in control | 90%, 95% | 710454a | T7, r14 |
-| engine coverage | 90% lines and branches | 99.4%, 98.9% | 710454a | B6, r14 |
-| engine sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF PASS under `--release` (r14); setup 0 at the scan-input lockup latches, which borrow 1.774 ns at slow, +0.659 ns on every flop path; hold +0.100 ns | 29fb73f | B6, r13 |
-| engine hold buffers | under 10% of cell area | 1.74% | 29fb73f | B6, r13 |
-| engine static IR drop | 1.5% | 0.046%, fed where the top's TopMetal2 straps cross its pins | 710454a | B6, r14 |
-| top sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF FAIL under `--release` on the record check alone (r14); setup +0.733 ns, hold +0.149 ns, both modes, scan_en timed in shift | 29fb73f | T7, r13 |
-| density and DRC, both levels | the kit's rules with density, no marker | passed, 590 rules at each level (release run, extra rules left out) | 710454a | B6, T7, r14 |
-| insertion over both levels, slow and fast | 5.1 ns | 2.566 ns, 1.089 ns (flat timing); 2.533 ns, 1.079 ns (tree report) | 29fb73f | T7, r13 |
-| skew over both levels, slow and fast | 0.7 ns | 0.175 ns, 0.076 ns (flat timing); 0.144 ns, 0.067 ns (tree report) | 29fb73f | T7, r13 |
-| engine tap spread, slow and fast | 0.1 ns | 0.010 ns, 0.003 ns | 29fb73f | T7, r13 |
+| engine mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | 6f3e8f4 | B6, r15 |
+| top mutants | 85% of 30, 70% of 20 in control | 90%, 95% | 6f3e8f4 | T7, r15 |
+| engine coverage | 90% lines and branches | 99.4%, 98.9% | 6f3e8f4 | B6, r15 |
+| engine sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF PASS under `--release` (r15, release 1.0.1); setup 0 at the scan-input lockup latches, which borrow 1.774 ns at slow (r13), +0.659 ns on every flop path (r13); hold +0.100 ns | 6f3e8f4 | B6, r15 |
+| engine hold buffers | under 10% of cell area | 1.90%: 837 hold buffers and delay cells, the SRAM inputs' among them, 8,339 um2 of 437,924 um2 (own check) | 6f3e8f4 | B6, r15 |
+| engine static IR drop | 1.5% | 0.046%, fed where the top's TopMetal2 straps cross its pins | 6f3e8f4 | B6, r15 |
+| top sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF PASS under `--release` (r15, release 1.0.1); setup +0.733 ns, hold +0.149 ns, both modes, scan_en timed in shift | 6f3e8f4 | T7, r15 |
+| density and DRC, both levels | the kit's rules with density, no marker | passed, 590 rules at each level (release run, extra rules left out); with the extra rules, 862 rules in the engine, no marker | 6f3e8f4 | B6, T7, r15 |
+| insertion over both levels, slow and fast | 5.1 ns | 2.566 ns, 1.089 ns (flat timing); 2.533 ns, 1.079 ns (tree report) | 6f3e8f4 | T7, r15 |
+| skew over both levels, slow and fast | 0.7 ns | 0.175 ns, 0.076 ns (flat timing); 0.144 ns, 0.067 ns (tree report) | 6f3e8f4 | T7, r15 |
+| engine tap spread, slow and fast | 0.1 ns | 0.010 ns, 0.003 ns | 6f3e8f4 | T7, r15 |
 | spine against engines, mean clock arrival, slow | same mean arrival | spine 2.194 ns against engines 2.212 to 2.223 ns (flat timing) | 1cd09bc | T6, r08 |
-| top hold buffers | under 10% of cell area | 3.02%, with the capture repair between the clock domains | 29fb73f | T7, r13 |
-| top static IR drop | 1.5% | 0.168%, fed at both ends of every TopMetal2 strap; with the engine's 0.046%, 0.214% over both levels | 710454a | T7, r14 |
-| power, typical corner, whole subsystem | | 239.06 mW, of which the four engines 228.63 mW (see Power) | 710454a | T7, r14 |
-| flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.618 ns slow, +1.471 ns fast, latches judged by their borrow (largest 0.320 ns); hold +0.262 ns slow, +0.077 ns fast | 29fb73f | T7, r13 |
+| top hold buffers | under 10% of cell area | 3.26%: 727 hold buffers and delay cells, 7,767 um2 of 238,597 um2 (own check), with the capture repair between the clock domains | 6f3e8f4 | T7, r15 |
+| top static IR drop | 1.5% | 0.168%, fed at both ends of every TopMetal2 strap; with the engine's 0.046%, 0.214% over both levels | 6f3e8f4 | T7, r15 |
+| power, typical corner, whole subsystem | | 239.06 mW, of which the four engines 228.63 mW (see Power) | 6f3e8f4 | T7, r15 |
+| flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.618 ns slow, +1.471 ns fast, latches judged by their borrow (largest 0.320 ns, r13); hold +0.262 ns slow, +0.077 ns fast | 6f3e8f4 | T7, r15 |
 | scan_en in shift, flat timing, slow and fast | no negative slack | setup +24.544 ns, +27.528 ns; hold +0.856 ns, +0.319 ns | 29fb73f | T7, r13 |
-| engine lockup latches alone, func, slow and fast | borrow within the open phase | 1.825 of 4.651 ns, 1.215 of 4.754 ns; launched paths +0.352 ns, +0.688 ns | 29fb73f | B6, r13 |
-| top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 29fb73f | T7, r13 |
+| engine lockup latches alone, func, slow and fast | borrow within the open phase | 1.825 of 4.651 ns, 1.215 of 4.754 ns; launched paths +0.352 ns, +0.688 ns | 6f3e8f4 | B6, r15 |
+| top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 6f3e8f4 | T7, r15 |
 | engine port budgets, top's side, flat timing, slow | no negative slack | links +1.172 ns; scan +1.514 ns (inputs) and +0.406 ns (outputs) in func mode, +2.430 ns in shift | 29fb73f | B6, T7, r13 |
-| antennas on the merged top GDS, the kit's deck in a stricter copy | no marker | no marker in 31 rules | 710454a | T7, r14 |
+| antennas on the merged top GDS, the kit's deck in a stricter copy | no marker | no marker in 31 rules | 6f3e8f4 | T7, r15 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every sign-off failure that
@@ -107,6 +110,13 @@ Not run or not met, with their reasons:
   are outside the bound.
 - A release run leaves out the kit's extra DRC rules at both levels, as the
   sign-off command does above 10,000 cells; the ordinary runs include them.
+  Run apart with `--only drc` on release 1.0.1's GDS, they found no marker
+  in the engine (862 rules); the top's run is given in its run record
+  ([Release run of 6f3e8f4](runs/r15_release_101.rst)).
+- The hold-buffer shares count every delay cell as a hold buffer, the
+  SRAM inputs' delay cells among them, as the own check does; the final
+  stage's timing report counts only the cells that hold repair names, and
+  gives 1.74% and 3.02% (r13), which the README gave until release 1.0.1.
 - The engine's scan inputs give the top 55% of the period and its scan
   outputs 37% in func mode, and 37.5% each way in shift, which the top
   keeps by at least +0.406 ns (Dehradun-TDEC specification, Port budgets).
@@ -162,7 +172,7 @@ the activity of every pin from the level's `workload` testbench run with
 seed 1 (the `[power]` setting of both sign-off configurations). The
 engine's run decodes two bursts of 1,024 couples at rate 1/3 in 70,257
 cycles, and the top's run twelve bursts in 112,960 cycles of `clk` and
-54,305 of `hclk`. The release run r14 at commit 710454a gave, in mW
+54,305 of `hclk`. The release run r15 at commit 6f3e8f4 (release 1.0.1) gave, in mW
 ([Power split](doc/generated/power_split.rst), from `make power-split`):
 
 | level | clock | sequential | combinational | macro | pad | total | of which leakage |
