@@ -53,7 +53,9 @@ help:
 	@echo "make handoff         views of both routed levels for chip integration, checked, with their manifest in build/handoff"
 	@echo "                     (HANDOFF_RELEASE=1: a release manifest, refused from a tree with uncommitted changes)"
 	@echo "make power-split     the power check's split by group and kind at both levels, from the sign-off output folders,"
-	@echo "                     into doc/generated (POWER_ENGINE_SIGNOFF, POWER_TOP_SIGNOFF, POWER_RUN)"
+	@echo "                     into doc/generated (POWER_ENGINE_SIGNOFF, POWER_TOP_SIGNOFF, POWER_RUN; POWER_IN_TOP=1 adds"
+	@echo "                     the engines at the top's activity)"
+	@echo "make engine-power-in-top  the engine's power check with the top's workload, once for each engine instance"
 	@echo "make correlation     the flow's final timing against the sign-off's, path by path, into doc/generated"
 	@echo "make fill-bound      both levels extracted with their fill as grounded metal and timed, into doc/generated"
 

@@ -166,6 +166,26 @@ def split(level, levels):
                          f"{figures['macro_power_mw']:.3f} mW")
 
 
+# ENGINES AT THE TOP'S ACTIVITY
+# A sign-off run of the block with the top's bench (make engine-power-in-top) gives one instance's
+# power at the activity that it has in the top's workload. It must be the block's own layout and
+# that workload: the top's bench run and the cycles of each of the top's clocks that the block has.
+def check_in_top(level, block, top):
+    if level.def_digest != block.def_digest:
+        raise SplitError(f"the run read {level.def_path} {level.def_digest[:12]}, the block's own run "
+                         f"{block.def_digest[:12]}: not the same layout")
+    if level.run != top.run:
+        raise SplitError(f"the bench run is {level.run}, the top's is {top.run}")
+    top_clocks = {name: (period, cycles) for name, period, cycles in top.clocks}
+    for name, period, cycles in level.clocks:
+        if top_clocks.get(name) != (period, cycles):
+            raise SplitError(f"clock {name} runs {cycles:,} cycles of {period:g} ns, the top's workload "
+                             f"{top_clocks.get(name)}: this is not the top's workload")
+    names = [name for _, names, _ in top.blocks for name in names]
+    if level.instance not in names:
+        raise SplitError(f"the top holds no hardened block {level.instance}")
+
+
 # TABLES
 def table(rows, title):
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
@@ -183,7 +203,7 @@ def share(value, total):
     return f"{value:.3f} ({100 * value / total:.1f}%)"
 
 
-def document(levels, run):
+def document(levels, run, in_top):
     inputs = ", ".join(f"``{level.def_path}`` {level.def_digest[:12]}" for level in levels)
     source = f"run {run}" if run else "a run that was not named"
     parts = [
@@ -228,9 +248,46 @@ def document(levels, run):
                  for name, cell, power in sorted(level.memories)]
     parts.append(table(rows, "Macro group by instance"))
 
+    if in_top:
+        parts.append(in_top_section(levels, in_top))
+
     notes = [f"- ``{level.name}``: {note}" for level in levels for note in level.notes]
     parts.append("Notes of the power check:\n\n" + "\n".join(notes) if notes else "The power check gives no notes.")
     return "\n\n".join(parts) + "\n"
+
+
+def in_top_section(levels, in_top):
+    block, top = levels[0], levels[-1]
+    own = block.figures["power_mw"]
+    rows = [("instance", "bench run", "clocks", *GROUPS, "total", "against its own run")]
+    for level in in_top:
+        total = level.figures["power_mw"]
+        # The bench places every copy of the block, and the activity log gives the clock of each.
+        clocks = ", ".join(dict.fromkeys(f"{name} {cycles:,} cycles" for name, _, cycles in level.clocks))
+        rows.append((f"``{level.instance}``", f"``{level.run}``", clocks,
+                     *[f"{level.figures[f'{name}_power_mw']:.3f}" for name in GROUPS],
+                     f"{total:.3f}", f"{100 * (total - own) / own:+.1f}%"))
+    counted = sum(len(names) * power for _, names, power in top.blocks)
+    measured = sum(level.figures["power_mw"] for level in in_top)
+    text = [
+        "Engines at the top's activity\n-----------------------------",
+        f"The top's power check counts each ``{block.name}`` with the {own:.3f} mW of its own bench. "
+        f"A sign-off run of ``{block.name}``'s power check with the top's bench, one for each "
+        "instance that it names (``make engine-power-in-top``), gives each engine's power at the activity that it has in the top's "
+        f"workload, on the same layout (``{block.def_path}`` {block.def_digest[:12]} in every run), "
+        "extraction and corner.",
+        table(rows, f"{block.name} at the top's activity (mW)"),
+    ]
+    if len(in_top) == len(names_of(top)):
+        text.append(f"The four engines together take {measured:.3f} mW at the top's activity, against the "
+                    f"{counted:.3f} mW that the top's check counts; the top at its own workload is then "
+                    f"{top.figures['power_mw'] - counted + measured:.3f} mW in place of "
+                    f"{top.figures['power_mw']:.3f} mW.")
+    return "\n\n".join(text)
+
+
+def names_of(top):
+    return [name for _, names, _ in top.blocks for name in names]
 
 
 def main():
@@ -238,6 +295,8 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME=FOLDER, the block first")
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", help="the run and commit, as the run records name them")
+    parser.add_argument("--in-top", action="append", default=[],
+                        help="INSTANCE=FOLDER, a run of the block with the top's bench at that instance")
     options = parser.parse_args()
 
     levels = {}
@@ -257,12 +316,33 @@ def main():
                 print(f"FAIL power split of {level.name}: {error}")
                 return 1
 
+    ordered = list(levels.values())
+    in_top = []
+    for entry in options.in_top:
+        instance, _, folder = entry.partition("=")
+        if not instance or not folder:
+            print(f"FAIL power split: {entry!r} is not INSTANCE=FOLDER")
+            return 1
+        level = Level(ordered[0].name, folder)
+        level.instance = instance
+        try:
+            for step in (read_report, read_instances, read_activity, lambda level: split(level, {})):
+                step(level)
+            check_in_top(level, ordered[0], ordered[-1])
+        except SplitError as error:
+            print(f"FAIL power split of {ordered[0].name} at {instance}: {error}")
+            return 1
+        in_top.append(level)
+
     os.makedirs(os.path.dirname(options.out) or ".", exist_ok=True)
     with open(options.out, "w") as out:
-        out.write(document(list(levels.values()), options.run))
+        out.write(document(ordered, options.run, in_top))
     for level in levels.values():
         print(f"PASS power split of {level.name}: {level.figures['power_mw']:.3f} mW in {len(GROUPS)} groups, "
               f"run {level.run}")
+    for level in in_top:
+        print(f"PASS power split of {level.name} at {level.instance}: {level.figures['power_mw']:.3f} mW "
+              f"at the top's activity, run {level.run}")
     print(f"power split: {options.out}")
     return 0
 
