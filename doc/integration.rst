@@ -286,12 +286,26 @@ and 0.08 mW leakage. The top's own instances give 8.51 mW internal,
 top of these.
 
 Since each engine counts with its own run, the engines stand at the
-activity of the engine bench, and not at the activity they have in the
-top's workload. Both benches keep the engines decoding for most of the run
-(the engine bench loads its second burst while the first is read out, and
-the top bench reaches its steady state after the first round of four
-bursts), but no run measured the engines at the top's activity. The activity comes from runs without cell delays, so
-glitch power is left out.
+activity of the engine bench. The engine's power check, run again with the
+top's bench once for each instance on the same layout (``make
+engine-power-in-top``, at commit 58a7fd6 on the layouts of r15), gives the
+engines at the activity that they have in the top's workload:
+
+=============  =====  ==========  =============  ======  ======  ====================
+instance       clock  sequential  combinational  macro   total   against own bench
+=============  =====  ==========  =============  ======  ======  ====================
+``u_engine0``  3.464  13.372      11.238         23.358  51.432  -10.0%
+``u_engine1``  3.464  13.485      11.395         23.441  51.785  -9.4%
+``u_engine2``  3.464  13.400      11.280         23.418  51.563  -9.8%
+``u_engine3``  3.464  13.299      11.083         23.375  51.222  -10.4%
+=============  =====  ==========  =============  ======  ======  ====================
+
+Together 206.00 mW against the 228.63 mW that the top's check counts, so
+the subsystem takes 216.4 mW in the top's workload; the signed-off
+239.06 mW is the larger and stays the figure to plan the supply with. The
+clock group does not move, since the tree toggles every cycle in both
+benches. The activity comes from runs without cell delays, so glitch power
+is left out.
 
 Clocks
 ------

@@ -144,9 +144,10 @@ Not run or not met, with their reasons:
   (First synthesis and table size).
 - The drop of both levels together is a sum of two runs, not one analysis
   of both grids.
-- The top's power takes each engine at the 57.16 mW of the engine's own
-  workload run, not at the activity of the engines in the top's workload
-  (see Power).
+- The top's sign-off power takes each engine at the 57.16 mW of the
+  engine's own workload run. The engine's power check run with the top's
+  bench gives 51.22 to 51.79 mW for the four engines, 216.4 mW for the
+  subsystem (see Power); the signed-off figure is the larger.
 - The tree report composes each engine's own arrivals with its tap, and
   reads the engines' mean up to 0.03 ns off flat timing at the slow
   corner; flat timing is the measure.
@@ -182,10 +183,16 @@ cycles, and the top's run twelve bursts in 112,960 cycles of `clk` and
 
 At the top each engine counts with the 57.16 mW of its own run, as the
 sign-off command does for a hardened block, so the engines stand at the
-activity of the engine bench and not at the activity they have in the
-top's workload. The top's own cells, its clock tree included, take
-10.43 mW. The activity comes from a run without cell delays, so glitch
-power is left out.
+activity of the engine bench. `make engine-power-in-top` runs the engine's
+power check again with the top's bench, once for each instance, on the same
+layout: at the activity that they have in the top's workload the engines
+take 51.432, 51.785, 51.563 and 51.222 mW (`u_engine0` to `u_engine3`, 9.4 to
+10.4% below their own bench, all of it in the sequential, combinational
+and memory groups), 206.00 mW together, and the subsystem 216.4 mW in place
+of the signed-off 239.06 mW (Power split, Engines at the top's activity;
+run on the layouts of r15 at commit 58a7fd6). The top's own cells, its
+clock tree included, take 10.43 mW. The activity comes from a run without
+cell delays, so glitch power is left out.
 
 ## Documents
 
@@ -242,7 +249,13 @@ in `build/signoff`, or from those that `POWER_ENGINE_SIGNOFF` and
 `POWER_TOP_SIGNOFF` name, with the run named in `POWER_RUN`. It fails on a
 missing group or a line that it cannot read, as `make power-split-bad-group`
 and `make power-split-bad-line` show on broken copies of the engine's
-reports. `make correlation` times both final layouts step by step from the flow's
+reports. `make engine-power-in-top` runs the sign-off's power check of the
+engine once for each of its four instances with the top's bench in place of
+the engine's own (the engine's configuration takes its design description
+from the variable `engine_design`, which `-D` sets), and `make power-split
+POWER_IN_TOP=1` adds those runs to the split; it fails on a run whose
+workload is not the top's, as `make power-split-bad-in-top` shows with the
+engine's own run. `make correlation` times both final layouts step by step from the flow's
 timing session to the sign-off's inputs and writes the path-by-path
 comparison to [Flow timing against sign-off](doc/generated/correlation.rst)
 ([Flow timing against sign-off on B5 and T6](runs/r12_correlation.rst)).
