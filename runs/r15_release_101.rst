@@ -127,7 +127,12 @@ threads:
 
 * engine: ``PASS drc 3 of 3 items passed, 1461 s``, "ran 862 KLayout
   rules, density", no marker.
-* top: see the addendum below.
+* top: the first run did not end. After 9,282 s the sign-off reported
+  ``ERROR drc 2 of 3 items passed`` with ``klayout exited with -9``: the
+  machine's memory ran out while the fourth extra deck held 21.8 GB beside
+  other runs, and the kernel stopped it. That is no result. Of the decks
+  that had ended by then, none had a marker. A second run, with fewer
+  threads and nothing else large beside it, was started on the same GDS.
 
 Not run
 -------
