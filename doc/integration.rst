@@ -674,8 +674,15 @@ These points lie outside the sign-off or are open:
   copy of an older revision. The flow is up to 0.375 ns stricter on the
   engine's recursion loop for it (Flow timing against sign-off).
 * The drop over both levels is a sum of two runs.
-* The top's power takes each engine at the activity of the engine bench,
-  not at its activity in the top's workload (Power).
+* The top's sign-off power takes each engine at the activity of the engine
+  bench; at the top's activity the engines take about 10% less (Power).
+* A DRC run that checks the kit's single-port SRAMs inside, as a flat run
+  of the merged GDS does, finds ``metal1_pin_Offgrid`` markers on Metal1 pin
+  boxes of the kit's cell ``RM_IHPSG13_1P_BLDRV``, 1 nm off the 5 nm grid:
+  10,240 in the engines' memories, when a run of the top checked the
+  engines inside (Release run of 6f3e8f4, The kit's extra DRC rules). The
+  sign-off treats the kit's memories as black boxes; the chip's flow should
+  do the same or waive these shapes of the kit's layout.
 * The A and B exchange convention and the permutation formula are open until
   they are checked against the DVB-RCS2 lower-layers standard (Dehradun-TDEC
   specification, Open items). A mismatch would fail every burst from a real

@@ -127,12 +127,28 @@ threads:
 
 * engine: ``PASS drc 3 of 3 items passed, 1461 s``, "ran 862 KLayout
   rules, density", no marker.
-* top: the first run did not end. After 9,282 s the sign-off reported
-  ``ERROR drc 2 of 3 items passed`` with ``klayout exited with -9``: the
-  machine's memory ran out while the fourth extra deck held 21.8 GB beside
-  other runs, and the kernel stopped it. That is no result. Of the decks
-  that had ended by then, none had a marker. A second run, with fewer
-  threads and nothing else large beside it, was started on the same GDS.
+* top, first run: not a valid run of the extra rules, and it did not end.
+  The main checkout's sign-off folder held an engine run without DRC
+  (the ``--record`` runs of r13), so the top's DRC had no earlier engine
+  run with DRC and LVS passed on that GDS and checked each engine inside,
+  on a flat 183 MB GDS. After 9,282 s the sign-off reported ``ERROR drc 2
+  of 3 items passed`` with ``klayout exited with -9``: the machine's memory
+  ran out while the fourth extra deck held 21.8 GB beside other runs.
+  The main deck had ended by then with 10,240 ``metal1_pin_Offgrid``
+  markers. Every one of 300 drawn at random lies on a Metal1 pin box of
+  the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV`` (a box whose edge is 1 nm
+  off the 5 nm grid, inside ``RM_IHPSG13_1P_COLCTRL2``), in the engines'
+  single-port memories: shapes of the kit's memory layout, which the
+  sign-off leaves unchecked as a black box wherever a memory is placed
+  at the level being checked, and checked here only because the memories
+  sat inside an engine that was checked inside. No marker lay on the
+  project's own shapes. The front, wells, density and first extra decks
+  had ended with no marker.
+* top, second run: ``signoff run --only drc`` in the release clone, whose
+  sign-off folder holds the release run's engine run (DRC and LVS passed
+  on the same GDS), so that the engine stands as a black box as in every
+  whole sign-off, six threads. Its verdict is given below when it has
+  ended.
 
 Not run
 -------
