@@ -667,7 +667,8 @@ These points lie outside the sign-off or are open:
 * The extraction does not see fill, so every timing figure leaves out its
   coupling (Fill and density). A release run leaves out the kit's extra DRC
   rules, as the sign-off command does above 10,000 cells; the ordinary runs
-  of both levels include them.
+  of both levels include them, and on release 1.0.1's GDS they found no
+  marker in 862 rules at either level (Release run of 6f3e8f4).
 * Of the top's timing views, only the slow and the fast one are compared
   with flat timing (Dehradun-TDEC own checks, Liberty against flat timing).
 * The flow reads the kit's cell Liberty, and the sign-off the platform's

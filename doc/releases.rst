@@ -82,9 +82,8 @@ What stays open
 ~~~~~~~~~~~~~~~
 
 * A release run leaves out the kit's extra DRC rules at both levels, as the
-  sign-off command does above 10,000 cells. Run apart on the release's GDS,
-  they found no marker in the engine (862 rules); the top's run is in the
-  run record.
+  sign-off command does above 10,000 cells. Run apart on the release's GDS
+  with ``--only drc``, they found no marker at either level (862 rules).
 * The extraction does not see fill. Its bound with the fill as grounded
   metal passes every bar (Fill, Timing with fill), and Activ and GatPoly
   fill, coupling across an engine's outline and crosstalk lie outside it.

@@ -147,8 +147,13 @@ threads:
 * top, second run: ``signoff run --only drc`` in the release clone, whose
   sign-off folder holds the release run's engine run (DRC and LVS passed
   on the same GDS), so that the engine stands as a black box as in every
-  whole sign-off, six threads. Its verdict is given below when it has
-  ended.
+  whole sign-off, six threads::
+
+      PASS  drc          3 of 3 items passed, 2226 s
+              note: black boxes, not checked inside: tdec_engine (passed in build/signoff/tdec_engine/report.json)
+              note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist (the kit's)
+
+  "ran 862 KLayout rules, density": no marker at the top either.
 
 Not run
 -------

@@ -82,7 +82,7 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 | engine hold buffers | under 10% of cell area | 1.90%: 837 hold buffers and delay cells, the SRAM inputs' among them, 8,339 um2 of 437,924 um2 (own check) | 6f3e8f4 | B6, r15 |
 | engine static IR drop | 1.5% | 0.046%, fed where the top's TopMetal2 straps cross its pins | 6f3e8f4 | B6, r15 |
 | top sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF PASS under `--release` (r15, release 1.0.1); setup +0.733 ns, hold +0.149 ns, both modes, scan_en timed in shift | 6f3e8f4 | T7, r15 |
-| density and DRC, both levels | the kit's rules with density, no marker | passed, 590 rules at each level (release run, extra rules left out); with the extra rules, 862 rules in the engine, no marker | 6f3e8f4 | B6, T7, r15 |
+| density and DRC, both levels | the kit's rules with density, no marker | passed, 590 rules at each level (release run, extra rules left out); with the extra rules, run apart on the same GDS, 862 rules at each level, no marker | 6f3e8f4 | B6, T7, r15 |
 | insertion over both levels, slow and fast | 5.1 ns | 2.566 ns, 1.089 ns (flat timing); 2.533 ns, 1.079 ns (tree report) | 6f3e8f4 | T7, r15 |
 | skew over both levels, slow and fast | 0.7 ns | 0.175 ns, 0.076 ns (flat timing); 0.144 ns, 0.067 ns (tree report) | 6f3e8f4 | T7, r15 |
 | engine tap spread, slow and fast | 0.1 ns | 0.010 ns, 0.003 ns | 6f3e8f4 | T7, r15 |
@@ -111,8 +111,8 @@ Not run or not met, with their reasons:
 - A release run leaves out the kit's extra DRC rules at both levels, as the
   sign-off command does above 10,000 cells; the ordinary runs include them.
   Run apart with `--only drc` on release 1.0.1's GDS, they found no marker
-  in the engine (862 rules); the top's run is given in its run record
-  ([Release run of 6f3e8f4](runs/r15_release_101.rst)).
+  in 862 rules at either level, the engine standing as a black box at the
+  top as in every sign-off ([Release run of 6f3e8f4](runs/r15_release_101.rst)).
 - The hold-buffer shares count every delay cell as a hold buffer, the
   SRAM inputs' delay cells among them, as the own check does; the final
   stage's timing report counts only the cells that hold repair names, and
