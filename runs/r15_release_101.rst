@@ -160,5 +160,7 @@ Not run
 
 The port budget tables and the fill bound were not run again: their inputs
 are those of r13, and their documents name that run (Dehradun-TDEC
-integration notes; Fill bound). CI was not run on this commit here; the
-repository's CI runs on each landing.
+integration notes; Fill bound). CI (``.ci/run``) was not run on 6f3e8f4
+itself; on a clean clone of 3ccd2ba, the commit that names the release
+and whose design inputs are the same, it gave "ci: 6 passed, 0 failed" in
+1,767 s.
