@@ -170,6 +170,10 @@ def split(level, levels):
 # A sign-off run of the block with the top's bench (make engine-power-in-top) gives one instance's
 # power at the activity that it has in the top's workload. It must be the block's own layout and
 # that workload: the top's bench run and the cycles of each of the top's clocks that the block has.
+def names_of(top):
+    return [name for _, names, _ in top.blocks for name in names]
+
+
 def check_in_top(level, block, top):
     if level.def_digest != block.def_digest:
         raise SplitError(f"the run read {level.def_path} {level.def_digest[:12]}, the block's own run "
@@ -181,8 +185,7 @@ def check_in_top(level, block, top):
         if top_clocks.get(name) != (period, cycles):
             raise SplitError(f"clock {name} runs {cycles:,} cycles of {period:g} ns, the top's workload "
                              f"{top_clocks.get(name)}: this is not the top's workload")
-    names = [name for _, names, _ in top.blocks for name in names]
-    if level.instance not in names:
+    if level.instance not in names_of(top):
         raise SplitError(f"the top holds no hardened block {level.instance}")
 
 
@@ -279,15 +282,11 @@ def in_top_section(levels, in_top):
         table(rows, f"{block.name} at the top's activity (mW)"),
     ]
     if len(in_top) == len(names_of(top)):
-        text.append(f"The four engines together take {measured:.3f} mW at the top's activity, against the "
+        text.append(f"Together the {len(in_top)} instances take {measured:.3f} mW at the top's activity, against the "
                     f"{counted:.3f} mW that the top's check counts; the top at its own workload is then "
                     f"{top.figures['power_mw'] - counted + measured:.3f} mW in place of "
                     f"{top.figures['power_mw']:.3f} mW.")
     return "\n\n".join(text)
-
-
-def names_of(top):
-    return [name for _, names, _ in top.blocks for name in names]
 
 
 def main():
