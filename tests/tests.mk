@@ -172,11 +172,12 @@ FLAT_ENGINE_SPEF ?= $(ENGINE_DIR)/11_final
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/$(TOP)_final.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/11_final
 FLAT_STAGES ?= $(ENGINE_DIR)/11_final.stamp $(TOP_DIR)/11_final.stamp
-FLAT_ENGINES := u_engine0 u_engine1 u_engine2 u_engine3
+# The top's engine instances, for flat timing and the engines' power at the top's activity.
+ENGINE_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
 FLAT_MACROS := $(sort $(ENGINE_MACROS) $(TOP_MACROS))
 FLAT_LIBS_slow := $(CELL_LIB_slow) $(call macro_libs,$(FLAT_MACROS),slow)
 FLAT_LIBS_fast := $(CELL_LIB_fast) $(call macro_libs,$(FLAT_MACROS),fast)
-flat_spefs = $(foreach engine,$(FLAT_ENGINES),$(engine)=$(1))
+flat_spefs = $(foreach engine,$(ENGINE_INSTANCES),$(engine)=$(1))
 flat_engine_spef = $(FLAT_ENGINE_SPEF).$(1).spef
 # FLAT_TOP_SPEF_CORNER names one corner's file of the top in place of the stem's.
 flat_top_spef = $(or $(FLAT_TOP_SPEF_$(1)),$(FLAT_TOP_SPEF).$(1).spef)
