@@ -8,7 +8,13 @@ other RTL and the top's bench, as the sign-off command wants for a block tested 
 """
 import argparse
 import json
+import re
 import sys
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
 
 
 def main():
@@ -27,8 +33,9 @@ def main():
     bench = top.get("bench")
     if not bench or "top" not in bench or "files" not in bench:
         sys.exit(f"engine in top: {args.top} has no bench with a top and files")
-    if args.instance not in open(next(f for f in top["files"] if f.endswith("/tdec.sv"))).read():
-        sys.exit(f"engine in top: no instance {args.instance} in the top's RTL")
+    instance = re.compile(rf"\b{re.escape(engine['top'])}\s+{re.escape(args.instance)}\s*\(")
+    if not any(instance.search(read(name)) for name in top["files"]):
+        sys.exit(f"engine in top: no instance {args.instance} of {engine['top']} in the top's RTL")
     rest = [name for name in top["files"] if name not in engine["files"]]
     if not rest:
         sys.exit("engine in top: the top's RTL adds no file to the engine's")
