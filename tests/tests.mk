@@ -122,14 +122,14 @@ check-known-bad: $(CHECK_ENGINE_STAGE)
 	  in_ready x)
 
 # TOP FLOORPLAN
-TOP_FLOORPLAN_CHECK = $(TOP_ENV) $(CHECK_LAYOUT) flow/checks/top_floorplan_check.tcl
+TOP_FLOORPLAN_CHECK = $(TOP_ENV) CHECK_SPARES=$(TOP_DIR)/reports/5_1_spares.txt $(CHECK_LAYOUT) flow/checks/top_floorplan_check.tcl
 
 .PHONY: check-top-floorplan check-top-floorplan-bad
 check-top-floorplan: $(CHECK_TOP_STAGE)
 	$(call own_check,$@,CHECK_DEF=$(CHECK_TOP_DEF) timeout $(CHECK_SECONDS) $(TOP_FLOORPLAN_CHECK))
 
-# Two broken copies: u_engine1 turned to R0 and moved 12 um east, and a data net given a wire on
-# TopMetal1, which only the clock may use.
+# Three broken copies: u_engine1 turned to R0 and moved 12 um east, a data net given a wire on
+# TopMetal1, which only the clock may use, and a spare cell moved by one site.
 check-top-floorplan-bad: $(CHECK_TOP_STAGE)
 	$(call bad_input_check,$@-moved,python3 tests/break_def.py $(CHECK_TOP_DEF) $(CHECKS_DIR)/engine_moved.def \
 	  --move u_engine1 12 0 --turn u_engine1 R0 && \
@@ -139,6 +139,10 @@ check-top-floorplan-bad: $(CHECK_TOP_STAGE)
 	  --route dout_valid TopMetal1 && \
 	  CHECK_DEF=$(CHECKS_DIR)/data_on_clock_layer.def timeout $(CHECK_SECONDS) $(TOP_FLOORPLAN_CHECK),\
 	  ^FAIL: net dout_valid is routed on TopMetal1)
+	$(call bad_input_check,$@-spare,python3 tests/break_def.py $(CHECK_TOP_DEF) $(CHECKS_DIR)/top_spare_moved.def \
+	  --move spare10_xor2_1 0.48 0 && \
+	  CHECK_DEF=$(CHECKS_DIR)/top_spare_moved.def timeout $(CHECK_SECONDS) $(TOP_FLOORPLAN_CHECK),\
+	  ^FAIL: spares: spare spare10_xor2_1 is at)
 
 # LAYOUT FIGURES
 # They read any stage's DEF. Hold repair has not run on a placed layout, whose figure is then
@@ -323,9 +327,41 @@ check-engine-latches-bad: $(ENGINE_LATCH_STAGE)
 	  $(call engine_latches,func,slow,$(CHECKS_DIR)/engine_latch_loaded.spef,$(CHECKS_DIR)/engine_latches_loaded.txt),\
 	  ^FAIL engine latches func slow: scan_lockup_in_0 borrows [0-9.]+ ns$(comma) beyond)
 
+# SPARE CELLS ON THE ROUTED LAYOUTS
+# Both final databases against their level's plan: every spare present, unsized and unmoved, its
+# inputs tied in its island and no output loaded, dont_touch on all but the flops, and no
+# standard cell farther from an island than the plan allows.
+spare_check = $(1) CHECK_CONFIG=$(2) CHECK_DB=$(3) CHECK_SPARES=$(4) timeout $(CHECK_SECONDS) \
+  $(CHECK_LAYOUT) flow/checks/spare_check.tcl
+ENGINE_SPARE_CHECK = $(call spare_check,$(ENGINE_ENV),$(ENGINE_FLOW)/config.tcl,$(1),$(ENGINE_DIR)/reports/6_1_spares.txt)
+TOP_SPARE_CHECK = $(call spare_check,$(TOP_ENV),$(TOP_FLOW)/config.tcl,$(1),$(TOP_DIR)/reports/5_1_spares.txt)
+
+.PHONY: check-spares check-spares-bad
+check-spares: $(ENGINE_DIR)/11_final.stamp $(TOP_DIR)/11_final.stamp
+	$(call own_check,$@,status=0; \
+	  $(call ENGINE_SPARE_CHECK,$(ENGINE_DIR)/11_final.odb) || status=1; \
+	  $(call TOP_SPARE_CHECK,$(TOP_DIR)/11_final.odb) || status=1; \
+	  exit $$status)
+
+# Copies of the routed engine with one spare moved by a site, one resized, one whose output is
+# given a load, and one flop held with dont_touch.
+check-spares-bad: $(ENGINE_DIR)/11_final.stamp
+	$(call bad_input_check,$@-moved,SPARE_BREAK=moved SPARE_DB=$(ENGINE_DIR)/11_final.odb SPARE_OUT=$(CHECKS_DIR)/spare_moved.odb \
+	  $(ENGINE_ENV) $(CHECK_LAYOUT) tests/break_spares.tcl && $(call ENGINE_SPARE_CHECK,$(CHECKS_DIR)/spare_moved.odb),\
+	  ^FAIL spares of tdec_engine: spare spare12_nand2_0 is at)
+	$(call bad_input_check,$@-resized,SPARE_BREAK=resized SPARE_DB=$(ENGINE_DIR)/11_final.odb SPARE_OUT=$(CHECKS_DIR)/spare_resized.odb \
+	  $(ENGINE_ENV) $(CHECK_LAYOUT) tests/break_spares.tcl && $(call ENGINE_SPARE_CHECK,$(CHECKS_DIR)/spare_resized.odb),\
+	  ^FAIL spares of tdec_engine: spare spare12_inv_0 is sg13g2_inv_2$(comma) planned sg13g2_inv_1)
+	$(call bad_input_check,$@-loaded,SPARE_BREAK=loaded SPARE_DB=$(ENGINE_DIR)/11_final.odb SPARE_OUT=$(CHECKS_DIR)/spare_loaded.odb \
+	  $(ENGINE_ENV) $(CHECK_LAYOUT) tests/break_spares.tcl && $(call ENGINE_SPARE_CHECK,$(CHECKS_DIR)/spare_loaded.odb),\
+	  ^FAIL spares of tdec_engine: output Y of spare12_nor2_0 is loaded)
+	$(call bad_input_check,$@-held,SPARE_BREAK=held SPARE_DB=$(ENGINE_DIR)/11_final.odb SPARE_OUT=$(CHECKS_DIR)/spare_held.odb \
+	  $(ENGINE_ENV) $(CHECK_LAYOUT) tests/break_spares.tcl && $(call ENGINE_SPARE_CHECK,$(CHECKS_DIR)/spare_held.odb),\
+	  ^FAIL spares of tdec_engine: spare flop spare12_dfrbpq_0 is dont_touch)
+
 # The checks that need both levels routed. make signoff and CI's routed step run them.
 ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-bad check-liberty check-liberty-bad \
-  check-engine-latches check-engine-latches-bad
+  check-engine-latches check-engine-latches-bad check-spares check-spares-bad
 
 .PHONY: routed-checks
 routed-checks:

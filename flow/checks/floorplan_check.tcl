@@ -187,6 +187,22 @@ foreach name {VDD VSS} {
   }
 }
 
+# SPARE CELLS
+# The islands hold the plan's mix in the places that the spare stage gave them, with their inputs
+# tied in the island and their outputs free. Spare flops stay outside the chains.
+set spare_check_library 1
+source [file join [file dirname [info script]] spare_check.tcl]
+if {[catch {check_spare_plan $::env(CHECK_SPARES) 0} result]} {
+  spare_fail $result
+  set result {{} {} 0}
+}
+lassign $result spare_islands spare_list spare_count
+check_spare_ties $spare_list
+foreach failure $spare_failures {
+  fail "spares: $failure"
+}
+puts "check: [dict size $spare_islands] spare islands, $spare_count spare cells"
+
 # SCAN CHAINS
 # Each chain runs from scan_in through a lockup latch, the scan flops and a
 # second lockup latch to scan_out, possibly through buffers. Every scan flop
@@ -295,7 +311,7 @@ foreach inst $scan_flops {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && [$inst findITerm SCD] eq "NULL" \
-      && [$master getName] ni [list $lockup_master $clock_gate_master]} {
+      && [$master getName] ni [list $lockup_master $clock_gate_master] && ![dict exists $spare_list [$inst getName]]} {
     fail "[$inst getName] ([$master getName]) is a register without scan"
   }
 }
@@ -309,4 +325,4 @@ if {[llength $failures]} {
   puts "check: [llength $failures] failures"
   exit 1
 }
-puts "check: all floorplan and scan targets met"
+puts "check: all floorplan, scan and spare targets met"

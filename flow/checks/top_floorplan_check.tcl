@@ -396,6 +396,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CELLS
+# The islands hold the plan's mix in the places that the spare stage gave them, with their inputs
+# tied in the island and their outputs free. Spare flops stay outside the chains.
+set spare_check_library 1
+source [file join [file dirname [info script]] spare_check.tcl]
+if {[catch {check_spare_plan $::env(CHECK_SPARES) 0} result]} {
+  spare_fail $result
+  set result {{} {} 0}
+}
+lassign $result spare_islands spare_list spare_count
+check_spare_ties $spare_list
+foreach failure $spare_failures {
+  fail "spares: $failure"
+}
+puts "check: [dict size $spare_islands] spare islands, $spare_count spare cells"
+
 # VERDICT
 foreach failure [lrange $failures 0 29] {
   puts "FAIL: $failure"
@@ -404,4 +420,4 @@ if {[llength $failures]} {
   puts "FAIL top floorplan: [llength $failures] failures"
   exit 1
 }
-puts "PASS top floorplan: engines, channels, spine, staging buffers, [llength [$block getBTerms]] ports, layers and $chain_count scan chains as planned"
+puts "PASS top floorplan: engines, channels, spine, staging buffers, [llength [$block getBTerms]] ports, layers, $chain_count scan chains and [dict size $spare_islands] spare islands as planned"

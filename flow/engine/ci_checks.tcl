@@ -36,11 +36,14 @@ estimate_parasitics -placement
 
 # UNCONSTRAINED ENDPOINTS
 # Apart from the asynchronous reset, whose bound is a set_max_delay, every
-# input has a delay, and every endpoint is timed.
+# input has a delay, and every endpoint is timed. The spare flops' clock pins,
+# tied low in their islands, are the only unclocked ones allowed.
 with_output_to_variable setup_text {
   check_setup -verbose -unconstrained_endpoints -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
 }
 foreach line [split [string trim $setup_text] \n] {
+  if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} continue
+  if {[regexp {^\s+(\S+)$} $line -> name] && [tied_spare_clock $name]} continue
   if {[string trim $line] ne ""} {
     lappend failures "timing setup: [string trim $line]"
   }

@@ -77,3 +77,17 @@ set fill_masters {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # GLOBAL ROUTING
 set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.30 Metal5 0.30}
 set antenna_ratio_margin 30
+
+# SPARE CELLS
+# One island holds what the likeliest fixes of the control, exchange and address logic need
+# (Dehradun-TDEC specification, Spare cells).
+set spare_mix {sg13g2_inv_1 4 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_xor2_1 1 sg13g2_mux2_1 1
+  sg13g2_a21o_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1 sg13g2_dfrbpq_1 2}
+set spare_constants {sg13g2_tiehi 1 sg13g2_tielo 1}
+set spare_tie_master sg13g2_tielo
+set spare_tie_fanout 8                   ;# the kit's fanout limit
+set spare_rows 3
+set spare_pitch {240.0 240.0}
+set spare_offset {120.0 120.0}           ;# first grid point from the core's corner
+set spare_island_count 33
+set spare_reach 240.0                    ;# one grid pitch: largest distance from a standard cell to an island

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 6_stitch
+read_stage 6_1_spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # REPAIR

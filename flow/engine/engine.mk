@@ -49,7 +49,12 @@ $(ENGINE_DIR)/6_stitch.stamp: $(ENGINE_DIR)/5_global.stamp FORCE
 	$(call run_stage,$@,$< $(ENGINE_FLOW)/scan_stitch.tcl $(ENGINE_TCL_COMMON),$(ENGINE_DIR)/6_stitch.odb,\
 	  $(ENGINE_ENV) $(LAYOUT) $(ENGINE_FLOW)/scan_stitch.tcl)
 
-$(ENGINE_DIR)/7_placed.stamp: $(ENGINE_DIR)/6_stitch.stamp FORCE
+# Spare-cell islands join after stitching, outside the chains, and are fixed in place.
+$(ENGINE_DIR)/6_1_spares.stamp: $(ENGINE_DIR)/6_stitch.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/spares.tcl flow/scripts/spares.tcl $(ENGINE_TCL_COMMON),$(ENGINE_DIR)/6_1_spares.odb,\
+	  $(ENGINE_ENV) $(LAYOUT) $(ENGINE_FLOW)/spares.tcl)
+
+$(ENGINE_DIR)/7_placed.stamp: $(ENGINE_DIR)/6_1_spares.stamp FORCE
 	$(call run_stage,$@,$< $(ENGINE_FLOW)/detail_place.tcl $(ENGINE_FLOW)/timing_report.tcl $(ENGINE_TCL_COMMON),\
 	  $(ENGINE_DIR)/7_placed.odb $(ENGINE_DIR)/7_placed.def $(ENGINE_DIR)/7_placed.v,\
 	  $(ENGINE_ENV) $(LAYOUT) $(ENGINE_FLOW)/detail_place.tcl)
@@ -149,25 +154,34 @@ $(ENGINE_DIR)/equivalence.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
 $(ENGINE_DIR)/equivalence_final.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
 	$(call run_stage,$@,$< $(ENGINE_EQ_INPUTS),,$(call engine_equivalence,$(ENGINE_DIR)/11_final.v,$(ENGINE_EQ_ROOT)/equivalence_final))
 
-# FLOORPLAN AND SCAN TARGETS
-# The check must pass on the placed engine and fail on a copy with the LLR
-# memory turned.
-ENGINE_FLOORPLAN_CHECK = $(ENGINE_ENV) $(LAYOUT) flow/checks/floorplan_check.tcl
+# FLOORPLAN, SCAN AND SPARE TARGETS
+# The check must pass on the placed engine, and fail on a copy with the LLR
+# memory turned and on one with a spare cell moved.
+ENGINE_SPARE_LIST := $(ENGINE_DIR)/reports/6_1_spares.txt
+ENGINE_FLOORPLAN_CHECK = $(ENGINE_ENV) CHECK_SPARES=$(ENGINE_SPARE_LIST) $(LAYOUT) flow/checks/floorplan_check.tcl
+ENGINE_FLOORPLAN_INPUTS := flow/checks/floorplan_check.tcl flow/checks/floorplan_design.tcl flow/checks/spare_check.tcl \
+  $(ENGINE_FLOW)/config.tcl
 
 $(ENGINE_DIR)/checks/floorplan.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
-	$(call run_stage,$@,$< flow/checks/floorplan_check.tcl flow/checks/floorplan_design.tcl $(ENGINE_FLOW)/config.tcl,,\
+	$(call run_stage,$@,$< $(ENGINE_FLOORPLAN_INPUTS),,\
 	  CHECK_DEF=$(ENGINE_DIR)/7_placed.def $(ENGINE_FLOORPLAN_CHECK))
 
 $(ENGINE_DIR)/checks/floorplan_bad.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
-	$(call run_stage,$@,$< flow/checks/floorplan_check.tcl flow/checks/floorplan_design.tcl flow/checks/turn_memory.tcl $(ENGINE_FLOW)/config.tcl,,\
+	$(call run_stage,$@,$< $(ENGINE_FLOORPLAN_INPUTS) flow/checks/turn_memory.tcl,,\
 	  tclsh flow/checks/turn_memory.tcl $(ENGINE_DIR)/7_placed.def $(ENGINE_DIR)/checks/turned.def u_llr_ram.u_macro && \
 	  ! CHECK_DEF=$(ENGINE_DIR)/checks/turned.def $(ENGINE_FLOORPLAN_CHECK) > $(ENGINE_DIR)/checks/turned.log 2>&1 && \
 	  grep 'FAIL: u_llr_ram.u_macro is placed R90' $(ENGINE_DIR)/checks/turned.log)
 
+$(ENGINE_DIR)/checks/floorplan_bad_spare.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOORPLAN_INPUTS) tests/break_def.py,,\
+	  python3 tests/break_def.py $(ENGINE_DIR)/7_placed.def $(ENGINE_DIR)/checks/spare_moved.def --move spare05_inv_0 0.48 0 && \
+	  ! CHECK_DEF=$(ENGINE_DIR)/checks/spare_moved.def $(ENGINE_FLOORPLAN_CHECK) > $(ENGINE_DIR)/checks/spare_moved.log 2>&1 && \
+	  grep 'FAIL: spares: spare spare05_inv_0 is at' $(ENGINE_DIR)/checks/spare_moved.log)
+
 # TARGETS
 # Run from the repository root, with make -f flow/engine/engine.mk or through
 # an include.
-.PHONY: engine-synth engine-floorplan engine-scan engine-grid engine-global engine-stitch engine-place engine-views
+.PHONY: engine-synth engine-floorplan engine-scan engine-grid engine-global engine-stitch engine-spares engine-place engine-views
 .PHONY: engine-checks engine-equivalence engine-equivalence-final engine-floorplan-check engine-ci
 .PHONY: engine-cts engine-groute engine-route engine-final engine-unfilled engine-gds engine-views-placed engine-views-final engine-picture-final
 engine-synth: $(ENGINE_DIR)/1_synth.stamp
@@ -176,6 +190,7 @@ engine-scan: $(ENGINE_DIR)/3_scan.stamp
 engine-grid: $(ENGINE_DIR)/4_grid.stamp
 engine-global: $(ENGINE_DIR)/5_global.stamp
 engine-stitch: $(ENGINE_DIR)/6_stitch.stamp
+engine-spares: $(ENGINE_DIR)/6_1_spares.stamp
 engine-place: $(ENGINE_DIR)/7_placed.stamp
 engine-cts: $(ENGINE_DIR)/8_cts.stamp
 engine-groute: $(ENGINE_DIR)/9_groute.stamp
@@ -191,7 +206,8 @@ engine-views-final:
 engine-checks: $(ENGINE_DIR)/checks/func.stamp $(ENGINE_DIR)/checks/shift.stamp
 engine-equivalence: $(ENGINE_DIR)/equivalence.stamp
 engine-equivalence-final: $(ENGINE_DIR)/equivalence_final.stamp
-engine-floorplan-check: $(ENGINE_DIR)/checks/floorplan.stamp $(ENGINE_DIR)/checks/floorplan_bad.stamp
+engine-floorplan-check: $(ENGINE_DIR)/checks/floorplan.stamp $(ENGINE_DIR)/checks/floorplan_bad.stamp \
+  $(ENGINE_DIR)/checks/floorplan_bad_spare.stamp
 
 # Placement with its checks, the floorplan and scan targets, then equivalence.
 engine-ci: engine-checks engine-floorplan-check engine-equivalence

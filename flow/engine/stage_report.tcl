@@ -1,12 +1,13 @@
 # CLOCK ARRIVALS
 # The rising clock's arrival at every register clock pin and memory clock pin,
 # midway between early and late, and the late arrival for insertion. Clock
-# gates drive clocks and are no sinks.
+# gates drive clocks and are no sinks, and the spare flops, with their clock
+# pins tied low, are none either.
 proc clock_sinks {} {
   set registers {}
   set memories {}
   set block [ord::get_db_block]
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock clk -clock_pins] {
     set cell [$pin instance]
     if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} continue
     set drives_clock 0

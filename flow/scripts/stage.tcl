@@ -371,6 +371,20 @@ proc route_failures {drc_report antenna_report} {
   return $failures
 }
 
+# SPARE FLOPS
+# The clock pin of a spare flop, tied low in its island, which timing lists as unclocked.
+proc tied_spare_clock {name} {
+  if {![regexp {^((spare[0-9]+)_[a-z0-9]+_[0-9]+)/CLK$} $name -> spare island]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $spare]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  expr {$net ne "NULL" && [string match ${island}_tie_* [$net getName]]}
+}
+
 # VERDICT
 # Fails the stage on the listed failures, after its reports are written.
 proc finish_stage {failures} {

@@ -97,3 +97,18 @@ set fill_masters {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # GLOBAL ROUTING
 set layer_adjustments {Metal1 0.30 Metal2 0.30 Metal3 0.30 Metal4 0.30 Metal5 0.30}
 set antenna_ratio_margin 30
+
+# SPARE CELLS
+# One island holds what the likeliest fixes of the dispatcher, the collector and its CRC check and
+# the AHB decode need (Dehradun-TDEC specification, Spare cells). The grid's columns meet the
+# south channel, where the clock trunk runs, and two rows run along the spine.
+set spare_mix {sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_xor2_1 2 sg13g2_mux2_1 1
+  sg13g2_a21o_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1 sg13g2_dfrbpq_1 1}
+set spare_constants {sg13g2_tiehi 1 sg13g2_tielo 1}
+set spare_tie_master sg13g2_tielo
+set spare_tie_fanout 8                   ;# the kit's fanout limit
+set spare_rows 2
+set spare_pitch {400.0 220.0}
+set spare_offset {130.0 110.0}           ;# first grid point from the core's corner
+set spare_island_count 32
+set spare_reach 240.0

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 5_global_place
+read_stage 5_1_spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $stage_dir/reports
 file mkdir $reports
@@ -24,12 +24,15 @@ foreach net {VDD VSS} {
 
 # CONSTRAINT GAPS
 # The engines' rst_n pins are listed as unconstrained because only the bound on rst_n times
-# them. A listed endpoint that has a late slack is no gap.
+# them. A listed endpoint that has a late slack is no gap. The spare flops' clock pins, tied low
+# in their islands, are listed as unclocked and are no gap either.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $reports/6_check_setup.txt
 set report [open $reports/6_check_setup.txt]
 set gaps {}
 foreach line [split [read $report] \n] {
   if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+  if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} continue
+  if {[regexp {^\s+(\S+)$} $line -> name] && [tied_spare_clock $name]} continue
   if {[regexp {^\s+(\S+)$} $line -> name]} {
     set pins [get_pins -quiet $name]
     if {[llength $pins] == 1 && [get_property $pins slack_max] ne "INF"} continue

@@ -54,7 +54,12 @@ $(TOP_DIR)/5_global_place.stamp: $(TOP_DIR)/4_grid.stamp FORCE
 	$(call run_stage,$@,$< $(TOP_FLOW)/global_place.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/5_global_place.odb,\
 	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/global_place.tcl)
 
-$(TOP_DIR)/6_detail_place.stamp: $(TOP_DIR)/5_global_place.stamp FORCE
+# Spare-cell islands join after placement and stitching, outside the chains, and are fixed in place.
+$(TOP_DIR)/5_1_spares.stamp: $(TOP_DIR)/5_global_place.stamp FORCE
+	$(call run_stage,$@,$< $(TOP_FLOW)/spares.tcl flow/scripts/spares.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/5_1_spares.odb,\
+	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/spares.tcl)
+
+$(TOP_DIR)/6_detail_place.stamp: $(TOP_DIR)/5_1_spares.stamp FORCE
 	$(call run_stage,$@,$< $(TOP_FLOW)/detail_place.tcl $(TOP_TCL_COMMON),$(TOP_DIR)/6_detail_place.odb,\
 	  $(TOP_ENV) $(LAYOUT) $(TOP_FLOW)/detail_place.tcl)
 
@@ -120,13 +125,14 @@ top-picture-final: $(TOP_DIR)/11_final.stamp
 	  PICTURE_PNG=$(abspath $(TOP_DIR))/$(TOP)_routed.png openroad -threads $(THREADS) -no_splash flow/scripts/picture.tcl
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-scan top-grid top-global-place top-detail-place top-def
+.PHONY: top-synth top-floorplan top-scan top-grid top-global-place top-spares top-detail-place top-def
 .PHONY: top-cts top-groute top-route top-final top-unfilled top-gds top-picture-final
 top-synth: $(TOP_DIR)/1_synth.stamp
 top-floorplan: $(TOP_DIR)/2_floorplan.stamp
 top-scan: $(TOP_DIR)/3_scan.stamp
 top-grid: $(TOP_DIR)/4_grid.stamp
 top-global-place: $(TOP_DIR)/5_global_place.stamp
+top-spares: $(TOP_DIR)/5_1_spares.stamp
 top-detail-place: $(TOP_DIR)/6_detail_place.stamp
 top-def: $(TOP_DIR)/7_def.stamp
 top-cts: $(TOP_DIR)/8_cts.stamp
