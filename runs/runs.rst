@@ -274,3 +274,14 @@ without fill, and the macros apart.
      - 0, density on, extra rules left out; extra rules run apart on the same GDS
      - 437,924 (engine), 238,597 (top)
      - `Release run of 6f3e8f4 (release 1.0.1) <r15_release_101.rst>`_
+   * - E1
+     - 124ecef
+     - ``tdec_engine``, ECO copy with the odd-index exchange
+     - synthesis; benches, convention check, sign-off design and bench of both levels
+     - see record
+     -
+     -
+     - not placed
+     - not placed
+     - 351,382 (engine)
+     - `ECO sources of the odd-index exchange <r16_eco_sources.rst>`_

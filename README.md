@@ -208,6 +208,7 @@ cell delays, so glitch power is left out.
 - [Fill bound](doc/generated/fill_bound.rst): both levels timed with their fill as grounded metal, a generated file that `make fill-bound` writes (method in Fill, Timing with fill).
 - [Power split](doc/generated/power_split.rst): the power check's split by group, kind and macro at both levels, a generated file that `make power-split` writes from the sign-off output folders.
 - [Hand-off views](doc/handoff_manifest.rst): the views that chip integration receives from `make handoff`, with their sizes and hashes, a generated file that `make handoff` writes as `build/handoff/MANIFEST.rst` and that is committed as a copy of it.
+- [Odd-index exchange ECO](eco/README.rst): the patches of a derivative that exchanges A and B in the couples of odd natural index, applied to a copy of the sources, and its make targets.
 
 ## Building and testing
 
