@@ -209,7 +209,7 @@ proc add_spare_islands {report} {
         }
       }
       foreach tie $ties {
-        set net [odb::dbNet_create $block [$tie getName]]
+        set net [odb::dbNet_create $block "[$tie getName]_low"]
         foreach mterm [[$tie getMaster] getMTerms] {
           if {[$mterm getIoType] eq "OUTPUT"} {
             [$tie findITerm [$mterm getName]] connect $net
