@@ -8,6 +8,8 @@ include tools/simulate.mk
 include tests/tests.mk
 include flow/handoff/power.mk
 include tests/correlation.mk
+include tests/gds_layers.mk
+include eco/eco.mk
 
 SIM_DIR := build/sim
 SIGNOFF_DIR := build/signoff-runs
@@ -45,7 +47,10 @@ help:
 	@echo "make engine-place    engine flow through placement (flow/engine/engine.mk lists its stages)"
 	@echo "make top-def         top flow through placement (flow/top/top.mk lists its stages)"
 	@echo "make pictures        layout pictures of both placed levels"
-	@echo "make signoff         both levels to GDS, the whole sign-off of each, the own checks on the final stage and the routed checks"
+	@echo "make signoff         both levels to GDS, the whole sign-off of each, the own checks on the final stage and the routed checks,"
+	@echo "                     then the ECO derivative's layouts, sign-off and checks"
+	@echo "make eco-layout      the ECO derivative: patched sources, the engine's metal-only ECO and both levels' GDS (eco/eco.mk)"
+	@echo "make eco-checks      the ECO's equivalence, layers below Metal1, flat timing, tree report and Liberty check"
 	@echo "make own-checks      scan shift, outputs after reset, top floorplan and layout figures, placed layouts by default"
 	@echo "make routed-checks   flat timing across both levels, the tree report and the Liberty check on the routed layouts"
 	@echo "make gds-checks      the kit's antenna deck, in a stricter copy, on the filled top GDS"
@@ -84,7 +89,9 @@ signoff-early: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
 # WHOLE SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on the engine and then
 # on the top, which needs the engine's passing run under build/signoff, and
-# the project's own checks on the routed layouts and the filled GDS. It runs outside CI.
+# the project's own checks on the routed layouts and the filled GDS. Then the
+# ECO derivative on the same layouts, signed off at both levels with its own
+# checks (eco/eco.mk). It runs outside CI.
 # SIGNOFF_FLAGS passes --record, to renew runs/signoff.csv, or --release. A failed top run still
 # lets the own checks run, and the target fails at its end.
 SIGNOFF_FLAGS ?=
@@ -103,6 +110,10 @@ signoff:
 	  CHECK_TOP_NETLIST=$(TOP_DIR)/tdec_final.v CHECK_TOP_DEF=$(TOP_DIR)/tdec_final.def
 	$(MAKE) --no-print-directory routed-checks
 	$(MAKE) --no-print-directory gds-checks
+	$(MAKE) --no-print-directory eco-layout eco-engine-synth
+	signoff run signoff/tdec_engine_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || echo tdec_engine_eco >> $(SIGNOFF_FAILED)
+	signoff run signoff/tdec_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || echo tdec_eco >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-checks
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the sign-off of $$(cat $(SIGNOFF_FAILED)) failed"; exit 1; fi
 
 # Both levels through routing, and the checks that need them routed: flat timing, the tree report

@@ -106,3 +106,141 @@ eco-bench: eco-model-test eco-engine-bench eco-top-bench
 eco-engine-synth: $(ECO_ENGINE_DIR)/1_synth.stamp
 
 endif
+
+# LAYOUT ECO OF THE ENGINE
+# A metal-only change on the released engine's final database: the flag gate takes the address bit
+# through a spare inverter. Every layer below Metal1 stays as released, and every net but the
+# changed ones keeps its released wiring. The start is kept as a file of its own for [frozen].
+ECO_START_DB := $(ENGINE_DIR)/11_final.odb
+ECO_START_DEF := $(ENGINE_DIR)/11_final.def
+ECO_ENGINE_ENV = $(ENGINE_ENV) STAGE_DIR=$(ECO_ENGINE_DIR)
+ECO_ENGINE_CONFIG := signoff/tdec_engine_eco.toml
+
+$(ECO_ENGINE_DIR)/eco_edit.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
+	$(call run_stage,$@,$< eco/engine_edit.tcl eco/eco_except.py $(ECO_ENGINE_CONFIG) $(ENGINE_TCL_COMMON),\
+	  $(ECO_ENGINE_DIR)/eco_edit.odb $(ECO_ENGINE_DIR)/eco_edit.def $(ECO_ENGINE_DIR)/eco_nets.txt,\
+	  mkdir -p $(ECO_ENGINE_DIR)/start && cp $(ECO_START_DEF) $(ECO_ENGINE_DIR)/start/11_final.def && \
+	  $(ECO_ENGINE_ENV) ECO_START=$(ECO_START_DB) $(LAYOUT) eco/engine_edit.tcl && \
+	  python3 eco/eco_except.py $(ECO_ENGINE_CONFIG) $(ECO_ENGINE_DIR)/reports/eco_edit.txt)
+
+$(ECO_ENGINE_DIR)/eco_route.stamp: $(ECO_ENGINE_DIR)/eco_edit.stamp FORCE
+	$(call run_stage,$@,$< eco/hold_nets.py eco/engine_route.tcl $(ENGINE_TCL_COMMON),$(ECO_ENGINE_DIR)/eco_route.def,\
+	  python3 eco/hold_nets.py $(ECO_ENGINE_DIR)/eco_edit.def $(ECO_ENGINE_DIR)/eco_scratch.def --lef $(TECH_LEF) \
+	    --nets $(ECO_ENGINE_DIR)/eco_nets.txt && \
+	  $(ECO_ENGINE_ENV) $(LAYOUT) eco/engine_route.tcl)
+
+ECO_ENGINE_FINAL := $(ECO_ENGINE_DIR)/11_final.odb $(ECO_ENGINE_DIR)/11_final.def $(ECO_ENGINE_DIR)/11_final.v \
+  $(ECO_ENGINE_DIR)/11_final.spef $(call corner_spefs,$(ECO_ENGINE_DIR)/11_final)
+
+$(ECO_ENGINE_DIR)/11_final.stamp: $(ECO_ENGINE_DIR)/eco_route.stamp FORCE
+	$(call run_stage,$@,$< eco/splice_nets.py eco/engine_final.tcl $(ENGINE_ROUTE_COMMON) $(EXTRACTION_RULES),$(ECO_ENGINE_FINAL),\
+	  python3 eco/splice_nets.py $(ECO_ENGINE_DIR)/eco_edit.def $(ECO_ENGINE_DIR)/eco_route.def $(ECO_ENGINE_DIR)/eco_spliced.def \
+	    --nets $(ECO_ENGINE_DIR)/eco_nets.txt --report $(ECO_ENGINE_DIR)/reports/eco_splice.txt && \
+	  $(ECO_ENGINE_ENV) LAYOUT_HOOKS='$(LAYOUT_HOOKS)' EXTRACTION_RULES=$(EXTRACTION_RULES) $(LAYOUT) eco/engine_final.tcl)
+
+# The GDS and fill stages are the engine's own, on the ECO's DEF. Fill on the device layers keeps
+# only to the cells, so it comes out as released, and the metal fill changes only in the windows
+# around the rerouted nets.
+$(eval $(call gds_stages,$(ECO_ENGINE_DIR),$(ENGINE),$(ECO_ENGINE_DIR)/11_final.def,$(ENGINE_LEFS),$(ENGINE_MACROS),,\
+  FILL_LAYERS='$(ENGINE_FILL_LAYERS)' FILL_STRAP_LAYER=TopMetal2 FILL_STRAPS='$(ENGINE_STRAP_BANDS)'))
+
+# Views of the ECO's engine for the top, as the engine's views of its final stage.
+ECO_ENGINE_VIEW_ENV = $(ECO_ENGINE_ENV) VIEW_STAGE=11_final VIEW_SPEF_STEM=$(ECO_ENGINE_DIR)/11_final
+
+$(ECO_ENGINE_DIR)/views/lef.stamp: $(ECO_ENGINE_DIR)/11_final.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_TCL_COMMON),$(ECO_ENGINE_DIR)/views/$(ENGINE).lef,\
+	  $(ECO_ENGINE_VIEW_ENV) VIEW=lef $(LAYOUT) $(ENGINE_FLOW)/views.tcl)
+
+$(ECO_ENGINE_DIR)/views/%.stamp: $(ECO_ENGINE_DIR)/11_final.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_FLOW)/stage_report.tcl $(ENGINE_TCL_COMMON),\
+	  $(ECO_ENGINE_DIR)/views/$(ENGINE)_$(CORNER_NAME_$*).lib $(ECO_ENGINE_DIR)/views/$(ENGINE)_$(CORNER_NAME_$*)_clock.txt,\
+	  $(ECO_ENGINE_VIEW_ENV) VIEW=$* CORNER_NAME=$(CORNER_NAME_$*) $(LAYOUT) $(ENGINE_FLOW)/views.tcl)
+
+ECO_ENGINE_VIEWS := $(ECO_ENGINE_DIR)/views/lef.stamp $(foreach corner,$(CORNERS),$(ECO_ENGINE_DIR)/views/$(corner).stamp)
+
+# The ECO's final netlist against the patched RTL, as the engine's own equivalence stage does it.
+$(ECO_ENGINE_DIR)/equivalence.stamp: $(ECO_ENGINE_DIR)/11_final.stamp $(ECO_ENGINE_DIR)/1_synth.stamp FORCE
+	$(call run_stage,$@,$< $(ECO_ENGINE_RTL) $(ENGINE_FLOW)/remove_outputs.tcl $(EQUIVALENCE_INPUTS) $(ENGINE_LIBS_slow),,\
+	  rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/inputs && \
+	  $(call equivalence_reference,$(ENGINE),$(ECO_ENGINE_RTL),$(ENGINE_LIBS_slow),$(ECO_EQ_DIR)/inputs/reference.v,scan_out) && \
+	  tclsh $(ENGINE_FLOW)/remove_outputs.tcl $(ECO_ENGINE_DIR)/11_final.v $(ECO_EQ_DIR)/inputs/netlist.v scan_out && \
+	  cp -r $(ECO_ENGINE_DIR)/synth/stages $(ECO_EQ_DIR)/inputs/stages && \
+	  $(call equivalence_job,$(ENGINE),$(ENGINE_EQ_LIBS),scan_en: 0,900) > $(ECO_EQ_DIR)/job.yaml && \
+	  $(call equivalence,$(ECO_EQ_DIR)))
+ECO_EQ_DIR = $(abspath $(or $(realpath build),build))/eco/equivalence
+
+# THE TOP WITH THE ECO'S ENGINES
+# The top's database is release 1.1's, unchanged: its final files are copied and compared. Its
+# netlist is kept apart as the start of [frozen], and its GDS is merged again with the ECO's engine.
+ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
+ECO_TOP_FILES := 11_final.odb $(TOP)_final.def $(TOP)_final.v 11_final.spef $(foreach corner,$(CORNERS),11_final.$(corner).spef)
+
+$(ECO_TOP_DIR)/11_final.stamp: $(TOP_DIR)/11_final.stamp FORCE
+	$(call run_stage,$@,$< $(addprefix $(TOP_DIR)/,$(ECO_TOP_FILES)),$(addprefix $(ECO_TOP_DIR)/,$(ECO_TOP_FILES)),\
+	  mkdir -p $(ECO_TOP_DIR)/start && cp $(addprefix $(TOP_DIR)/,$(ECO_TOP_FILES)) $(ECO_TOP_DIR) && \
+	  cp $(TOP_DIR)/$(TOP)_final.v $(ECO_TOP_DIR)/start/$(TOP)_final.v && \
+	  for file in $(ECO_TOP_FILES); do cmp $(TOP_DIR)/$$file $(ECO_TOP_DIR)/$$file || exit 1; done)
+
+$(eval $(call gds_stages,$(ECO_TOP_DIR),$(TOP),$(ECO_TOP_DIR)/$(TOP)_final.def,$(TOP_LEFS),$(TOP_MACROS),$(ECO_ENGINE_DIR)/$(ENGINE).gds,\
+  FILL_LAYERS='$(TOP_FILL_LAYERS)' FILL_BLOCKS=tdec_engine FILL_OVER_BLOCKS=TopMetal2))
+
+# The top's GDS stage needs the ECO's engine GDS first.
+$(ECO_TOP_DIR)/12_gds.stamp: $(ECO_ENGINE_DIR)/13_fill.stamp
+
+.PHONY: eco-engine-edit eco-engine-route eco-engine-final eco-engine-gds eco-engine-views eco-engine-equivalence
+.PHONY: eco-top-final eco-top-gds eco-layout
+eco-engine-edit: $(ECO_ENGINE_DIR)/eco_edit.stamp
+eco-engine-route: $(ECO_ENGINE_DIR)/eco_route.stamp
+eco-engine-final: $(ECO_ENGINE_DIR)/11_final.stamp
+eco-engine-gds: $(ECO_ENGINE_DIR)/13_fill.stamp
+eco-engine-views: $(ECO_ENGINE_VIEWS)
+eco-engine-equivalence: $(ECO_ENGINE_DIR)/equivalence.stamp
+eco-top-final: $(ECO_TOP_DIR)/11_final.stamp
+eco-top-gds: $(ECO_TOP_DIR)/13_fill.stamp
+eco-layout: eco-designs eco-engine-gds eco-engine-views eco-top-gds
+
+# CHECKS OF THE ECO
+# Flat timing, the tree report and the Liberty check on the top with the ECO's engines, in a make of
+# their own on the ECO's views. The release's final stages are taken as built (-o), so that the ECO's
+# engine views do not start the top's flow again.
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_ROUTED_CHECKS := check-flat-timing check-tree check-liberty
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(TOP_DIR)/11_final.stamp -o $(ENGINE_DIR)/11_final.stamp \
+  CHECKS_DIR=$(ECO_CHECKS_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff ENGINE_ABSTRACT=$(ECO_ENGINE_DIR)/views \
+  FLAT_ENGINE_NETLIST=$(ECO_ENGINE_DIR)/11_final.v FLAT_ENGINE_SPEF=$(ECO_ENGINE_DIR)/11_final \
+  FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/$(TOP)_final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/11_final
+
+.PHONY: eco-routed-checks eco-tree-compare eco-tree-compare-bad eco-gds-layers eco-checks
+eco-routed-checks: $(ECO_ENGINE_DIR)/11_final.stamp $(ECO_ENGINE_VIEWS) $(ECO_TOP_DIR)/11_final.stamp
+	$(ECO_CHECK_MAKE) FLAT_STAGES= TREE_STAGE= \
+	  LIBERTY_STAGES='$$(HANDOFF_WORK)/$$(TOP)/lib_slow.stamp $$(HANDOFF_WORK)/$$(TOP)/lib_fast.stamp' \
+	  _eco-routed-checks
+.PHONY: _eco-routed-checks
+_eco-routed-checks:
+	$(call run_checks,$(ECO_ROUTED_CHECKS),ECO routed checks)
+
+# The engine taps and the engines' sinks, at both corners, within 2 ps of release 1.1's tree report,
+# since the ECO holds the engine's clock wiring and the top's tree is balanced to it. A copy of the
+# ECO's report with u_engine2's slow tap 3 ps later must fail.
+ECO_TAP_LIMIT_NS := 0.002
+eco-tree-compare:
+	$(call own_check,$@,python3 tests/tree_compare.py $(CHECKS_DIR)/tree.txt $(ECO_CHECKS_DIR)/tree.txt --limit-ns $(ECO_TAP_LIMIT_NS))
+
+eco-tree-compare-bad:
+	$(call bad_input_check,$@,python3 tests/shift_tree_report.py $(ECO_CHECKS_DIR)/tree.txt $(ECO_CHECKS_DIR)/tree_shifted.txt \
+	  slow 'tap u_engine2' 0.003 && \
+	  python3 tests/tree_compare.py $(CHECKS_DIR)/tree.txt $(ECO_CHECKS_DIR)/tree_shifted.txt --limit-ns $(ECO_TAP_LIMIT_NS),\
+	  ^FAIL tree compare: slow tap u_engine2 moved)
+
+# Every layer below Metal1 of both levels' filled GDS against release 1.1's.
+eco-gds-layers: $(ECO_ENGINE_DIR)/13_fill.stamp $(ECO_TOP_DIR)/13_fill.stamp
+	$(call own_check,$@,status=0; \
+	  $(call gds_layers,$(ENGINE_DIR)/$(ENGINE).gds,$(ECO_ENGINE_DIR)/$(ENGINE).gds,$(ENGINE)) || status=1; \
+	  $(call gds_layers,$(TOP_DIR)/$(TOP).gds,$(ECO_TOP_DIR)/$(TOP).gds,$(TOP)) || status=1; \
+	  exit $$status)
+
+# The ECO's own checks: equivalence with the patched RTL, the layers below Metal1, and the
+# assembly's timing, tree and Liberty with the taps against release 1.1's.
+ECO_OWN_CHECKS := eco-engine-equivalence eco-gds-layers eco-routed-checks eco-tree-compare eco-tree-compare-bad
+eco-checks:
+	$(call run_checks,$(ECO_OWN_CHECKS),ECO checks)

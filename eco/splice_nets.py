@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def net_entries(text):
+    """Each regular net's statement in the NETS section, by name, and the section's span."""
+    section = re.search(r"^NETS\s+\d+\s*;\n(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        sys.exit("splice: no NETS section")
+    entries = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s.*?;\s*$", section.group(1), re.M | re.S):
+        entries[match.group(1).replace("\\", "")] = match.group(0)
+    return entries, section
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("edited", help="DEF with the changed nets unrouted")
+    parser.add_argument("routed", help="DEF of the scratch route")
+    parser.add_argument("target")
+    parser.add_argument("--nets", required=True, help="file of the changed nets, one a line")
+    parser.add_argument("--report", required=True)
+    options = parser.parse_args()
+    with open(options.nets) as source:
+        options.net = [line.strip() for line in source if line.strip()]
+    if not options.net:
+        sys.exit(f"{parser.prog}: no changed net in {options.nets}")
+
+    with open(options.edited) as source:
+        edited = source.read()
+    with open(options.routed) as source:
+        routed = source.read()
+    edited_nets, section = net_entries(edited)
+    routed_nets, _ = net_entries(routed)
+
+    body = section.group(1)
+    for name in options.net:
+        if name not in edited_nets or name not in routed_nets:
+            sys.exit(f"splice: net {name} is missing")
+        if "ROUTED" not in routed_nets[name]:
+            sys.exit(f"splice: net {name} has no wiring in {options.routed}")
+        if "ROUTED" in edited_nets[name]:
+            sys.exit(f"splice: net {name} still has wiring in {options.edited}")
+        body = body.replace(edited_nets[name], routed_nets[name], 1)
+    spliced = edited[:section.start(1)] + body + edited[section.end(1):]
+    with open(options.target, "w") as target:
+        target.write(spliced)
+
+    lines = [f"spliced {len(options.net)} nets: {' '.join(options.net)}",
+             f"every other net of {len(edited_nets)} keeps the wiring of {options.edited}"]
+    with open(options.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print("\n".join(f"splice: {line}" for line in lines[:2]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
