@@ -161,3 +161,72 @@ top-level testbench.
        cycle.
      - ``engine:backpressure``, ``top:backpressure``, and
        ``engine:workload`` for the cycle count.
+
+Spare cells and the ECO derivative
+----------------------------------
+
+The spare-cell plan and the metal-only ECO of the exchange convention
+(Dehradun-TDEC specification, Spare cells; Odd-index exchange ECO) changed the
+layout of both levels, so the plan was worked through the same way before
+the layout work. Runs are named by their make target or sign-off
+configuration and check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - A ``[frozen]`` ``except`` list that names cells whose change no kept
+       item sees (placement and layers alone kept) lets the rewired netlist
+       pass unheld: a wrong connection on another gate would not be seen.
+     - The ECO engine's ``[frozen]`` keeps the netlist, the clock tree,
+       placement, base layers, ports, pins, outline and every metal and via
+       layer, and ``except`` names exactly the two rewired cells and three
+       nets. The edit stage fails unless the list equals what it changed.
+     - ``tdec_engine_eco``: ``frozen`` with ``netlist`` kept (0 changes
+       outside the list, every listed name matched), and the edit stage's
+       ``eco_except.py``.
+   * - S2
+     - high
+     - A top ``[frozen]`` whose start is the final layout itself compares the
+       layout with itself and cannot fail, or cannot run where both are one
+       file.
+     - The top's start is release 1.1's top netlist, copied apart by the
+       ECO's top stage, and ``ports``, ``netlist`` and ``clock_tree`` are
+       kept against it. The copied database is compared byte for byte.
+     - ``tdec_eco``: ``frozen`` from ``build/eco/tdec/start/tdec_final.v``.
+   * - S3
+     - high
+     - An incremental detailed route of the changed nets also moves
+       neighbouring nets and the clock trunks, which shifts the engine's
+       clock arrivals that the top's tree is balanced to (taps within 0.1 ns,
+       no margin was planned for a shift).
+     - Every other net is held as fixed special wiring in a scratch session
+       and only the changed nets' wiring is spliced back. The metal and via
+       layers are kept in ``[frozen]``.
+     - ``eco-tree-compare`` (engine taps and sinks within 2 ps of release
+       1.1's at both corners), ``tdec_engine_eco``: ``frozen`` layers.
+   * - S4
+     - medium
+     - Spare flops held with ``dont_touch`` stop the clock tree builder
+       (ODB-0370), and a flow that sets it on every spare fails at the tree.
+     - Only combinational spares, ties and tie nets are ``dont_touch``; the
+       flops stay free and fixed in place.
+     - ``check-spares`` after routing (``dont_touch`` as planned, flops
+       unmoved and unsized) and ``check-spares-bad-held``.
+   * - S5
+     - medium
+     - The spares move the released figures past the record's 2% tolerance
+       and the ECO configurations have no rows, so a release run fails its
+       record check.
+     - A sign-off with ``--record`` on the release inputs writes the rows of
+       all four configurations into the release commit before the release
+       run.
+     - The release run's ``record`` check of ``tdec_engine``, ``tdec``,
+       ``tdec_engine_eco`` and ``tdec_eco``.

@@ -659,6 +659,37 @@ the fast corner +0.073 ns, and insertion over both levels grows from
 TopMetal2 over each engine holds floating fill rows between the straps, so
 no TopMetal2 is free above the block.
 
+Spare cells and ECOs
+--------------------
+
+Both levels carry spare cells for mends in the metal masks alone
+(Dehradun-TDEC specification, Spare cells). Every engine copy holds the same
+33 islands of 21 cells on a 240 um grid over its rows, and the top holds 32
+islands of 16 cells: 18 along the spine and 14 in the channel column between
+the engines. Spare instances are named ``spareNN_FUNCTION_K`` (for example
+``spare26_inv_0``), their input ties ``spareNN_tie_K`` on nets
+``spareNN_tie_K_low``. Every spare is fixed in place, its inputs tied low in
+its island and its output unconnected. The combinational spares, the tie
+cells and the tie nets are ``dont_touch``, the spare flops are not. A chip
+flow must keep them: no removal of unloaded cells, no resizing, and no
+re-tying of their inputs.
+
+An ECO on them is made the way ``eco/`` makes the derivative below. The
+changed gate's pin is moved to a spare's output and the spare's input is
+joined to the source net, on the database. The changed nets alone are routed
+again, with every other net held as fixed wiring, and their wiring is spliced
+into the released DEF. The GDS and fill stages then run as for the release.
+Only metal and via layers change, which the sign-off's ``[frozen]`` check and
+the own check of the layers below Metal1 confirm. Since the four engines
+share one layout, an engine ECO reaches all four copies, and the top's
+database stays as released.
+
+The ECO derivative exchanges A and B in the couples of odd natural index in
+place of even ones: one spare inverter of the engine takes the address bit
+into the exchange flag's gate (Odd-index exchange ECO). It is ready for the case that
+the convention, once checked against the DVB-RCS2 lower-layers standard,
+proves to be the odd one. Its state and figures are in the release list.
+
 Open items
 ----------
 

@@ -54,13 +54,22 @@ check-liberty               the top's Liberty against flat timing, routed
 check-liberty-bad                                                           ``check-liberty``
 check-engine-latches        the engine's lockup latches alone, routed
 check-engine-latches-bad                                                    ``check-engine-latches``
-routed-checks               the eight routed targets, counted on its last
+check-spares                both levels' spares against their plan, routed
+check-spares-bad                                                            ``check-spares``
+routed-checks               the ten routed targets, counted on its last
                             line
 check-handoff-sdc           the hand-off constraints, read alone
 check-handoff-sdc-bad                                                       ``check-handoff-sdc``
 check-antenna-top           the kit's antenna deck, stricter, filled GDS
 check-antenna-bad                                                           ``check-antenna-top``
 gds-checks                  the two antenna targets, counted
+check-gds-layers            the layers below Metal1 of two GDS files
+check-gds-layers-bad                                                        ``check-gds-layers``
+eco-gds-layers              the same for both levels of the ECO
+eco-routed-checks           flat timing, tree and Liberty of the ECO
+eco-tree-compare            ECO taps and sinks against the release's
+eco-tree-compare-bad                                                        ``eco-tree-compare``
+eco-checks                  the ECO's checks and its equivalence, counted
 ==========================  ==============================================  ===========================
 
 Logs go to ``build/checks``, one for each target. A missing file, a parse
@@ -461,3 +470,58 @@ The bad input is one ``sg13g2_inv_1`` with a 600 um Metal2 wire on its input
 and no diode (``tests/antenna_layout.py``), a ratio of about 700. The check
 fails there with 12 markers in 6 rules (Ant.b from Metal2 to TopMetal2, two
 markers each).
+
+Spare cells
+-----------
+
+``flow/checks/spare_check.tcl`` holds a level's final database to its spare
+plan (Dehradun-TDEC specification, Spare cells), read from the level's
+``config.tcl``, and to the list of spares that the spare stage wrote. It
+fails when an island is missing or the count differs from the plan, when a
+planned cell is missing, on another master, moved, turned or not fixed, when
+a spare that is not a flop lacks ``dont_touch`` or a spare flop has it, when
+a spare input is not tied by its own island's input ties or a tie drives more
+than eight pins or anything outside its island, when a spare output has a
+load, and when a standard cell lies farther from the nearest island centre
+than the plan's 240 um. The placed floorplan checks of both levels, which CI
+runs, hold the placed design to the same plan, without ``dont_touch``, which
+a DEF does not carry, and fail on a copy with one spare moved by a site.
+
+The bad inputs are copies of the routed engine with one spare moved by a
+site, one resized, one whose output is given a load, and one spare flop held
+with ``dont_touch``. Each fails with its own line.
+
+Layers below Metal1
+-------------------
+
+A metal-only change must leave every layer below Metal1 as released, fill
+included, and the sign-off's ``[frozen]`` check does not read the GDS.
+``flow/checks/gds_base_layers.py`` compares two GDS files of one level on
+every layer that the kit's layer properties list before Metal1 (Activ,
+GatPoly, Cont, the wells and implants among them), on all datatypes. For
+every cell that draws such a layer it compares the shapes of each layer,
+duplicates included, and the instances that the cell places (cell,
+position, orientation, magnification and array). Equal definitions and equal
+instances give equal flattened layers without flattening the top. Cells that
+draw no such layer, such as vias, are left out, so metal and via changes do
+not fail it. A layer number that neither kit file lists fails it, as do a
+missing file or top cell.
+
+``check-gds-layers-bad`` runs it on copies with one Activ fill shape moved,
+one cell instance moved, a GatPoly square added inside a cell, a shape on an
+unknown layer, the level's unfilled GDS, a missing file, a missing top cell
+and a broken map line, all of which must fail, and on a copy with only a
+Metal2 square added and a via moved, which must pass. On release 1.0.1's GDS
+it takes about 5 s for the engine and 10 s for the top.
+
+Checks of the ECO
+-----------------
+
+``eco-routed-checks`` runs flat timing, the tree report and the Liberty check
+on the top with the ECO's engines: the ECO's engine netlist, extraction and
+views, and the release's top, in a make of its own that takes the
+release's final stages as built. ``tests/tree_compare.py`` then holds the
+ECO's tree report to the release's: each engine tap and the engines' sink
+figures, at both corners, within 2 ps. Its bad input is the ECO's report with
+``u_engine2``'s slow tap 3 ps later. ``eco-engine-equivalence`` proves the
+ECO's final engine netlist equal to the patched RTL.

@@ -704,6 +704,75 @@ instance        origin (um)         orientation   port edge
   mean clock arrival, which leaves 45% inside the engine. These are the
   engine's port budgets.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fault found after tape-out can be
+mended in the metal masks alone. They are placed in islands on a regular
+grid over the standard-cell rows, by a flow stage of their own after global
+placement (``6_1_spares`` in the engine, after scan stitching, and
+``5_1_spares`` at the top). The four engines share one layout, so every
+engine copy carries the same spares, and the spine has its own.
+
+The mix follows the fixes that this design is likeliest to need. In the
+engine these are an inverted or added condition in the control and exchange
+logic (the exchange flag, the pass and half-iteration decodes) and the
+address steps. At the top they are the dispatcher's choice of engine, the
+collector's byte count and CRC check (XOR) and the AHB decode.
+
+====================  ======  =====  =====================================
+cell                  engine  top    use
+====================  ======  =====  =====================================
+``sg13g2_inv_1``      4       2      invert a condition, pairs as buffers
+``sg13g2_nand2_1``    2       1      gate a condition
+``sg13g2_nor2_1``     2       1      gate a condition
+``sg13g2_xor2_1``     1       2      flip a bit, CRC and compare terms
+``sg13g2_mux2_1``     1       1      select, bypass
+``sg13g2_a21o_1``     1       1      AND-OR: add a term to a decode
+``sg13g2_o21ai_1``    1       1      OR-AND (inverted, the kit has no OA21)
+``sg13g2_buf_2``      1       1      drive a rerouted long net
+``sg13g2_dfrbpq_1``   2       1      add a pipeline or state bit, with reset
+``sg13g2_tiehi``      1       1      a constant for a fix
+``sg13g2_tielo``      1       1      a constant for a fix
+input ties            4       3      ``sg13g2_tielo``, at most 8 inputs each
+====================  ======  =====  =====================================
+
+Every spare input is tied low through the input ties of its island, no
+output is connected, and the spare flops have their clock, reset and data
+tied low, outside the scan chains. The combinational spares, all tie cells
+and the tie nets are ``dont_touch``, so that repair, resizing and buffer
+removal leave them. The spare flops are not, because the clock tree builder
+stops on a ``dont_touch`` flop. Every spare is fixed in place, so no later
+stage moves it.
+
+An engine island is 67.7 um of cells in three rows (255.8 um2, 21 cells) and
+a top island 49.9 um in two rows (188.7 um2, 16 cells). The grid points lie
+on a pitch of 240 x 240 um in the engine and 400 x 220 um at the top. An
+island goes to the free rows nearest its grid point within half a pitch, and
+a point with no free rows that near, under a memory, is left out.
+
+=====================  ===================  ====================
+figure                 engine               top
+=====================  ===================  ====================
+grid pitch, um         240 x 240            400 x 220
+first point, um        120, 120             130, 110
+islands                33                   32
+spare cells            693                  512
+spare area, um2        8,442                6,038
+share of cell area     1.9%                 2.5%
+largest distance, um   240 (planned)        240 (planned)
+=====================  ===================  ====================
+
+The engine's share is about 1.9% of its standard-cell area, in line with
+the 1 to 2% that a block of this size usually carries. At the top the grid
+must also reach the south and north channel, where the clock trunk and its
+taps stand: 14 of the 32 islands lie in that column, and the 18 islands of
+the spine come to about 1.4% of the top's cell area. The largest distance
+from any standard cell to the nearest island's centre is planned at one
+engine pitch, 240 um. Its measured value on each layout is in the run
+records (the spare check, Dehradun-TDEC own checks).
+
+
 Scan and test
 -------------
 

@@ -2,13 +2,14 @@ Odd-index exchange ECO
 ======================
 
 The ECO derivative of Dehradun-TDEC exchanges A and B in the couples of odd
-natural index, where release 1.0.1 exchanges them in the couples of even
+natural index, where the releases exchange them in the couples of even
 index (Dehradun-TDEC specification, Permutation). In the engine this is one
 gate: the exchange flag of a step of code 2 is set when pi(j) is odd, so the
 tag pipeline takes bit 0 of the step's address in place of its inverse. The
-change is to be made in metal alone, with spare cells of the released layout.
+change is made in metal alone, on a spare inverter of release 1.1's engine
+(Dehradun-TDEC specification, Spare cells).
 
-The frozen tree is not touched, and make still rebuilds release 1.0.1. The
+The frozen tree is not touched, and make still rebuilds the release. The
 ECO's changes are patches in this folder, which make applies to a copy of the
 sources in ``build/eco/src``.
 
@@ -60,17 +61,49 @@ that states the convention or depends on it:
 * Specification: the sentence in Permutation (patched). Branch metrics,
   Half-iteration and Extrinsic unit use the exchange flag without its rule.
   The open item on the convention stays.
-* The README, the integration notes (Open items), the release list
-  (Release 1.0.1, What stays open) and the verification notes (Model
-  self-test) describe release 1.0.1 or name the convention without its
-  rule, and are not patched.
+* The README, the integration notes (Open items), the release list and the
+  verification notes (Model self-test) describe the release or name the
+  convention without its rule, and are not patched.
+
+Layout
+------
+
+The ECO starts from the release's final engine database and changes only
+wiring. ``engine_edit.tcl`` finds the flag register
+``u_control.exchange[2]`` and the address bit ``u_control.address[1][0]`` by
+name, the gate between them by connectivity (a NOR2 in release 1.1, whose
+other input is the inverted half-iteration bit), and the nearest spare
+inverter whose input is still tied. The gate's address input is moved to the
+spare's output, on a new net ``eco_exchange_odd``, and the spare's input
+joins the address net, leaving its island's tie net. The wires of these
+three nets are removed. Every other net keeps its released wiring:
+
+* ``hold_nets.py`` writes a scratch DEF in which every other net is special
+  wiring (rectangles and vias), which the router neither routes nor moves.
+* ``engine_route.tcl`` routes the three nets in that scratch session.
+* ``splice_nets.py`` takes only their wiring into the edited DEF.
+* ``engine_final.tcl`` reads the result, sets ``dont_touch`` again on the
+  spares and tie nets (a DEF does not carry it), checks the routing rules
+  and antennas on the whole layout, and extracts and times it as the
+  engine's final stage does.
+
+The GDS and fill stages are the engine's own. Fill on Activ and GatPoly
+keeps to the cells only, so it comes out as released, and the metal fill
+differs only in the windows around the rerouted nets. The top's database is
+copied unchanged from the release and merged again with the ECO's engine
+GDS. The ECO changes no layer below Metal1 at either level, which
+``eco-gds-layers`` checks.
+
+The edit stage names what it changed in
+``build/eco/tdec_engine/reports/eco_edit.txt`` and fails unless the ECO
+configuration's ``[frozen]`` ``except`` names exactly those cells and nets.
 
 Targets
 -------
 
-``eco/eco.mk`` is to be included by the Makefile after its other includes
-(``include eco/eco.mk``). Until then ``make -f Makefile -f eco/eco.mk
-TARGET`` runs the same targets.
+``eco/eco.mk`` is included by the Makefile. ``make signoff`` builds the
+ECO after the release's own sign-off, signs off both ECO levels and runs
+``eco-checks``.
 
 =======================  =====================================================================
 target                   what it does
@@ -91,17 +124,32 @@ eco-convention-check     the engine bench with the patched model and the release
                          bench fails in both, with a verdict in every run
 eco-engine-synth         synthesis of the patched engine with the settings of the engine's
                          own synthesis stage, into ``build/eco/tdec_engine/synth``
+eco-engine-final         the edit, the held route and the final stage of the engine's ECO
+eco-layout               the descriptions, the ECO engine's GDS and views, and the top's GDS
+                         with the ECO's engines
+eco-engine-equivalence   the ECO's final netlist against the patched RTL
+eco-gds-layers           every layer below Metal1 of both levels against the release's GDS
+eco-routed-checks        flat timing, the tree report and the Liberty check on the top with
+                         the ECO's engines, into ``build/eco/checks``
+eco-tree-compare         engine taps and sinks within 2 ps of the release's tree report;
+                         eco-tree-compare-bad shows it fails on a tap 3 ps later
+eco-checks               all of the ECO's own checks
 =======================  =====================================================================
 
 Sign-off
 --------
 
-``signoff/tdec_engine_eco.toml`` and ``signoff/tdec_eco.toml`` are drafts for
-the function checks. They are the released configurations with the ECO's
-design descriptions. The routed files, the frozen layout, the ECO engine's
-views and the feed points are comments that say what is still to be filled
-in, once the ECO's layout exists. The engine's synthesis netlist is the
-patched engine's. Run ``make eco-designs`` before the sign-off.
+``signoff/tdec_engine_eco.toml`` and ``signoff/tdec_eco.toml`` carry the
+released limits and the ECO's design descriptions, with the patched RTL,
+bench and model. The engine's equivalence reference is the patched engine's
+synthesis. Its ``[frozen]`` table starts from release 1.1's final engine DEF,
+copied apart by the edit stage, and keeps the netlist, clock tree, placement,
+base layers, ports, pins, outline and every metal and via layer, except the
+ECO's two cells and three nets. Its goals are the ECO's plan: no cell added,
+removed, moved or resized, at most three nets routed again. The top's
+``[frozen]`` starts from release 1.1's top netlist, copied apart, and keeps
+ports, netlist and clock tree. Its engine macro is the ECO's, with the ECO
+engine's run for the check of levels.
 
-The runs of these targets are recorded in ECO sources of the odd-index
-exchange.
+The runs of the sources' targets are recorded in ECO sources of the
+odd-index exchange.

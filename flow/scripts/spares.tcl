@@ -1,4 +1,4 @@
-# Spare-cell islands, shared by the engine's and the top's spare stages. Each level's config.tcl
+# Spare-cell islands, for the engine's and the top's spare stages. Each level's config.tcl
 # gives the plan: spare_mix (master and count in one island), spare_tie_master and
 # spare_tie_fanout for the ties that hold the spares' inputs, spare_constants (tie cells left free
 # for an ECO), spare_rows, spare_pitch and spare_offset of the grid, spare_island_count and
