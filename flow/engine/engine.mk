@@ -123,6 +123,12 @@ engine-picture-final: $(ENGINE_DIR)/11_final.stamp
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=2.5 PICTURE_LEFS='$(ENGINE_LEFS)' PICTURE_DEF=$(ENGINE_DIR)/11_final.def \
 	  PICTURE_PNG=$(abspath $(ENGINE_DIR))/tdec_engine_routed.png openroad -threads $(THREADS) -no_splash flow/scripts/picture.tcl
 
+# The unfilled GDS in the kit's colours, with every spare island framed in white.
+engine-picture-gds: $(ENGINE_DIR)/12_gds.stamp
+	QT_QPA_PLATFORM=offscreen PICTURE_GDS=$(ENGINE_DIR)/$(ENGINE)_unfilled.gds PICTURE_TOP=$(ENGINE) \
+	  PICTURE_LYP=$(KLAYOUT_TECH)/sg13g2.lyp PICTURE_SPARE_DEF=$(ENGINE_DIR)/11_final.def PICTURE_WIDTH=900 \
+	  PICTURE_PNG=$(abspath $(ENGINE_DIR))/$(ENGINE)_spares.png klayout -b -r flow/scripts/picture_gds.py
+
 # CI CHECKS
 # Constraints, macros and supply of the placed engine, in both modes.
 ENGINE_CHECK_ENV = $(ENGINE_ENV) CHECK_STAGE=7_placed SDC_func=$(ENGINE_FUNC_SDC) SDC_shift=$(ENGINE_SHIFT_SDC)
@@ -184,6 +190,7 @@ $(ENGINE_DIR)/checks/floorplan_bad_spare.stamp: $(ENGINE_DIR)/7_placed.stamp FOR
 .PHONY: engine-synth engine-floorplan engine-scan engine-grid engine-global engine-stitch engine-spares engine-place engine-views
 .PHONY: engine-checks engine-equivalence engine-equivalence-final engine-floorplan-check engine-ci
 .PHONY: engine-cts engine-groute engine-route engine-final engine-unfilled engine-gds engine-views-placed engine-views-final engine-picture-final
+.PHONY: engine-picture-gds
 engine-synth: $(ENGINE_DIR)/1_synth.stamp
 engine-floorplan: $(ENGINE_DIR)/2_floorplan.stamp
 engine-scan: $(ENGINE_DIR)/3_scan.stamp
