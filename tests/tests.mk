@@ -56,6 +56,26 @@ define run_checks
 	[ $$failed = 0 ]
 endef
 
+# $(call run_checks_side_by_side,TARGETS,LABEL,JOBS,STAGES)
+#   As run_checks, with JOBS checks at a time once STAGES, the layouts that they read, are built. The
+#   checks then take STAGES as built (make -o) rather than each hashing their inputs again. Each
+#   check's output is held in build/checks/NAME.out and shown whole in the order of TARGETS. Where a
+#   stage fails, the checks run one at a time, so that no two of them build it again together.
+define run_checks_side_by_side
+	@mkdir -p $(CHECKS_DIR); jobs=$(3); export built='$(addprefix -o ,$(4))'; \
+	$(if $(strip $(4)),$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(4) || { jobs=1; built=; };) \
+	for check in $(1); do rm -f $(CHECKS_DIR)/$$check.out $(CHECKS_DIR)/$$check.exit; done; \
+	printf '%s\n' $(1) | xargs -P $$jobs -I '{}' sh -c '$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$built {} \
+	  > $(CHECKS_DIR)/{}.out 2>&1; echo $$? > $(CHECKS_DIR)/{}.exit'; \
+	passed=0; failed=0; \
+	for check in $(1); do \
+	  cat $(CHECKS_DIR)/$$check.out; \
+	  if [ "$$(cat $(CHECKS_DIR)/$$check.exit 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$(2): $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+endef
+
 # $(call bad_input_check,NAME,COMMAND,EXPECTED)
 #   COMMAND runs a check on a broken copy. It passes only when the check fails and its log holds
 #   a line that matches the extended pattern EXPECTED.
@@ -370,12 +390,13 @@ gds-checks:
 	$(call run_checks,$(GDS_CHECKS),GDS checks)
 
 # ALL
-# Every check runs, and the last line counts them.
+# Every check runs, CHECK_JOBS at a time, and the last line counts them.
+CHECK_JOBS ?= 2
 OWN_CHECKS := check-scan-engine check-scan-top check-scan-bad check-known-engine-rtl check-known-engine-netlist \
   check-known-top-rtl check-known-top-netlist check-known-bad check-top-floorplan check-top-floorplan-bad \
   check-figures check-figures-bad
 
 .PHONY: own-checks
 own-checks:
-	$(call run_checks,$(OWN_CHECKS),own checks)
+	$(call run_checks_side_by_side,$(OWN_CHECKS),own checks,$(CHECK_JOBS),$(CHECK_ENGINE_STAGE) $(CHECK_TOP_STAGE))
 include tests/fill_bound.mk
