@@ -71,15 +71,29 @@ top-bench:
 bench: model-test engine-bench top-bench
 
 # SIGN-OFF
-# Each sign-off run gets a folder of its own, since a run empties it first.
-signoff-function:
-	signoff lock
-	signoff run signoff/tdec_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/tdec_engine.function
-	signoff run signoff/tdec.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/tdec.function
+# Each sign-off run gets a folder of its own, since a run empties it first. The function runs need
+# only the sources.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-signoff-early: $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
-	signoff run signoff/tdec_engine.toml -j $(THREADS) --early $(ENGINE_DIR)/7_placed.def --out $(SIGNOFF_DIR)/tdec_engine.early
-	signoff run signoff/tdec.toml -j $(THREADS) --early $(TOP_DIR)/tdec_placed.def --out $(SIGNOFF_DIR)/tdec.early
+.PHONY: signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top
+signoff-function: signoff-function-engine signoff-function-top
+
+signoff-function-engine:
+	signoff run signoff/tdec_engine.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/tdec_engine.function
+
+signoff-function-top:
+	signoff run signoff/tdec.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/tdec.function
+
+# The two early runs go side by side once both placed levels are built, each shown whole.
+EARLY_STAGES := $(ENGINE_DIR)/7_placed.stamp $(TOP_DIR)/7_def.stamp
+signoff-early: $(EARLY_STAGES)
+	$(MAKE) --no-print-directory -j 2 -k -O $(addprefix -o ,$(EARLY_STAGES)) signoff-early-engine signoff-early-top
+
+signoff-early-engine: $(ENGINE_DIR)/7_placed.stamp
+	signoff run signoff/tdec_engine.toml -j $(SIGNOFF_THREADS) --early $(ENGINE_DIR)/7_placed.def --out $(SIGNOFF_DIR)/tdec_engine.early
+
+signoff-early-top: $(TOP_DIR)/7_def.stamp
+	signoff run signoff/tdec.toml -j $(SIGNOFF_THREADS) --early $(TOP_DIR)/tdec_placed.def --out $(SIGNOFF_DIR)/tdec.early
 
 # WHOLE SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on the engine and then
@@ -106,19 +120,49 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the sign-off of $$(cat $(SIGNOFF_FAILED)) failed"; exit 1; fi
 
 # Both levels through routing, and the checks that need them routed: flat timing, the tree report
-# and the Liberty check, each with its bad inputs. The top is built again against the routed
-# engine's views.
+# and the Liberty check, each with its bad inputs, CHECK_JOBS at a time. The top is built again
+# against the routed engine's views.
 routed-ci:
 	$(MAKE) --no-print-directory engine-final engine-views-final
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory routed-checks
+	$(call run_checks_side_by_side,$(ROUTED_CHECKS),routed checks,$(CHECK_JOBS),$(sort $(LIBERTY_STAGES) $(TREE_STAGE) $(ENGINE_LATCH_STAGE)))
 
-# Every step runs, and the last line counts them.
-CI_STEPS := model-test signoff-function engine-ci signoff-early own-checks routed-ci
+# CI
+# Three lanes run side by side: the model's self-test with the engine's sign-off of function, the
+# top's sign-off of function, and the layout steps, which run in order because each reads the
+# layouts that the one before has built. Every step runs, with its output in build/ci/STEP.log,
+# whose end is shown if the step fails, and the last line counts the steps.
+CI_DIR := build/ci
+CI_LANES := engine top layout
+CI_LANE_engine := model-test signoff-function-engine
+CI_LANE_top := signoff-function-top
+CI_LANE_layout := engine-ci signoff-early own-checks routed-ci
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+
+# Each step's cores are pinned, as the layouts' THREADS is, so that CI repeats on any machine.
+# The top's run takes 6, with which two of its three simulator builds run together: the sign-off
+# command gives each build four cores, of which it keeps one busy for minutes.
+CI_SETTINGS_signoff-function-top := SIGNOFF_THREADS=6
+CI_SETTINGS_signoff-function-engine := SIGNOFF_THREADS=2
+CI_SETTINGS_signoff-early := SIGNOFF_THREADS=2
+CI_SETTINGS_own-checks := CHECK_JOBS=2 CHECK_THREADS=2
+CI_SETTINGS_routed-ci := CHECK_JOBS=2 CHECK_THREADS=2
+
+# $(call ci_step,STEP)
+ci_step = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(1) $(CI_SETTINGS_$(1)) > $(CI_DIR)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
+  echo $$result > $(CI_DIR)/$(1).result; \
+  echo "ci step $(1): $$result in $$(( $$(date +%s) - start )) s, log in $(CI_DIR)/$(1).log"
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
+	$(foreach lane,$(CI_LANES),( $(foreach step,$(CI_LANE_$(lane)),$(call ci_step,$(step));) ) & ) \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$step FAILED"; fi; \
+	  if [ "$$(cat $(CI_DIR)/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); continue; fi; \
+	  failed=$$((failed + 1)); \
+	  echo "ci step $$step FAILED, the end of $(CI_DIR)/$$step.log:"; tail -n 60 $(CI_DIR)/$$step.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
