@@ -223,9 +223,13 @@ placed netlist with the RTL), the early sign-off of both placed levels, the
 project's own checks on the placed layouts, and then both levels through
 routing with flat timing across both levels, the tree report and the check
 of the top's Liberty views against flat timing (`make routed-checks`), each
-own check with its bad inputs. `.ci/run` in clean clones of 29fb73f and c2f0d79
-with an empty home folder ended with "ci: 6 passed, 0 failed" after 23 and
-29 minutes on 4 threads.
+own check with its bad inputs. The sign-off of function of each level runs
+beside the layout steps, which follow one another, and each step writes its
+output to its own log in `build/ci`. `.ci/run` in a clean clone of fb84c84
+with an empty home folder ended with "ci: 7 passed, 0 failed" after 706 s,
+beside other runs that held the load average between 6.7 and 19.3; clean
+clones of 29fb73f and c2f0d79, which ran the steps one after another, took
+23 and 29 minutes on 4 threads.
 `make signoff`, outside CI, rebuilds both levels to the filled GDS and runs
 the whole sign-off of the engine, then of the top, the project's own checks
 on the routed layouts and the antenna check on the filled top GDS
