@@ -200,21 +200,35 @@ eco-top-gds: $(ECO_TOP_DIR)/13_fill.stamp
 eco-layout: eco-designs eco-engine-gds eco-engine-views eco-top-gds
 
 # CHECKS OF THE ECO
-# Flat timing, the tree report and the Liberty check on the top with the ECO's engines, in a make of
-# their own on the ECO's views. The release's final stages are taken as built (-o), so that the ECO's
-# engine views do not start the top's flow again.
+# The top's Liberty views with the ECO's engines, from the copied top database, where the checks
+# below look for them (HANDOFF_DIR of their make).
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_TOP_LIBS = $(CELL_LIB_$(1)) $(call macro_libs,$(TOP_MACROS),$(1)) $(ECO_ENGINE_DIR)/views/$(ENGINE)_$(CORNER_NAME_$(1)).lib
+ECO_TOP_VIEW_ENV = env STAGE_DIR=$(ECO_TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+  MACRO_LEFS='$(call macro_lefs,$(TOP_MACROS)) $(ECO_ENGINE_DIR)/views/$(ENGINE).lef' \
+  LIBS_slow='$(call ECO_TOP_LIBS,slow)' LIBS_typ='$(call ECO_TOP_LIBS,typ)' LIBS_fast='$(call ECO_TOP_LIBS,fast)' \
+  FLOW_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) RC_SETTINGS=$(RC_SETTINGS) \
+  VIEW_DIR=$(ECO_HANDOFF_DIR)/$(TOP) VIEW_WORK=$(ECO_HANDOFF_DIR)/work/$(TOP)
+
+$(ECO_HANDOFF_DIR)/work/$(TOP)/lib_%.stamp: $(ECO_TOP_DIR)/11_final.stamp $(ECO_ENGINE_VIEWS) FORCE
+	$(call run_stage,$@,$< flow/handoff/top_views.tcl $(TOP_TCL_COMMON) $(SIGNOFF_SDC) $(call ECO_TOP_LIBS,$*),\
+	  $(ECO_HANDOFF_DIR)/$(TOP)/$(TOP)_$(CORNER_NAME_$*).lib $(ECO_HANDOFF_DIR)/work/$(TOP)/$(TOP).$*.sdc,\
+	  $(ECO_TOP_VIEW_ENV) VIEW=$* CORNER_NAME=$(CORNER_NAME_$*) $(LAYOUT) flow/handoff/top_views.tcl)
+
+# Flat timing, the tree report and the Liberty check on the top with the ECO's engines, each in a
+# make of its own on the ECO's views and netlists. Every stage list is empty there, so that no
+# stage of the release is made again against the ECO's views.
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_ROUTED_CHECKS := check-flat-timing check-tree check-liberty
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(TOP_DIR)/11_final.stamp -o $(ENGINE_DIR)/11_final.stamp \
-  CHECKS_DIR=$(ECO_CHECKS_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff ENGINE_ABSTRACT=$(ECO_ENGINE_DIR)/views \
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(ECO_CHECKS_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+  ENGINE_ABSTRACT=$(ECO_ENGINE_DIR)/views FLAT_STAGES= TREE_STAGE= LIBERTY_STAGES= \
   FLAT_ENGINE_NETLIST=$(ECO_ENGINE_DIR)/11_final.v FLAT_ENGINE_SPEF=$(ECO_ENGINE_DIR)/11_final \
   FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/$(TOP)_final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/11_final
 
 .PHONY: eco-routed-checks eco-tree-compare eco-tree-compare-bad eco-gds-layers eco-checks
-eco-routed-checks: $(ECO_ENGINE_DIR)/11_final.stamp $(ECO_ENGINE_VIEWS) $(ECO_TOP_DIR)/11_final.stamp
-	$(ECO_CHECK_MAKE) FLAT_STAGES= TREE_STAGE= \
-	  LIBERTY_STAGES='$$(HANDOFF_WORK)/$$(TOP)/lib_slow.stamp $$(HANDOFF_WORK)/$$(TOP)/lib_fast.stamp' \
-	  _eco-routed-checks
+eco-routed-checks: $(ECO_ENGINE_DIR)/11_final.stamp $(ECO_ENGINE_VIEWS) $(ECO_TOP_DIR)/11_final.stamp \
+  $(ECO_HANDOFF_DIR)/work/$(TOP)/lib_slow.stamp $(ECO_HANDOFF_DIR)/work/$(TOP)/lib_fast.stamp
+	$(ECO_CHECK_MAKE) _eco-routed-checks
 .PHONY: _eco-routed-checks
 _eco-routed-checks:
 	$(call run_checks,$(ECO_ROUTED_CHECKS),ECO routed checks)
