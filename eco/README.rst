@@ -82,10 +82,11 @@ three nets are removed. Every other net keeps its released wiring:
   wiring (rectangles and vias), which the router neither routes nor moves.
 * ``engine_route.tcl`` routes the three nets in that scratch session.
 * ``splice_nets.py`` takes only their wiring into the edited DEF.
-* ``engine_final.tcl`` reads the result, sets ``dont_touch`` again on the
-  spares and tie nets (a DEF does not carry it), checks the routing rules
-  and antennas on the whole layout, and extracts and times it as the
-  engine's final stage does.
+* ``engine_splice.tcl`` reads the result as the ECO's routed database, sets
+  ``dont_touch`` again on the spares and tie nets (a DEF does not carry it)
+  and checks the routing rules and antennas on the whole layout. The
+  engine's own final stage (``flow/engine/finish.tcl``) then writes, extracts
+  and times it.
 
 The GDS and fill stages are the engine's own. Fill on Activ and GatPoly
 keeps to the cells only, so it comes out as released, and the metal fill

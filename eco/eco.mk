@@ -124,19 +124,25 @@ $(ECO_ENGINE_DIR)/eco_edit.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
 	  python3 eco/eco_except.py $(ECO_ENGINE_CONFIG) $(ECO_ENGINE_DIR)/reports/eco_edit.txt)
 
 $(ECO_ENGINE_DIR)/eco_route.stamp: $(ECO_ENGINE_DIR)/eco_edit.stamp FORCE
-	$(call run_stage,$@,$< eco/hold_nets.py eco/engine_route.tcl $(ENGINE_TCL_COMMON),$(ECO_ENGINE_DIR)/eco_route.def,\
+	$(call run_stage,$@,$< eco/hold_nets.py eco/def_nets.py eco/engine_route.tcl $(ENGINE_TCL_COMMON),$(ECO_ENGINE_DIR)/eco_route.def,\
 	  python3 eco/hold_nets.py $(ECO_ENGINE_DIR)/eco_edit.def $(ECO_ENGINE_DIR)/eco_scratch.def --lef $(TECH_LEF) \
 	    --nets $(ECO_ENGINE_DIR)/eco_nets.txt && \
 	  $(ECO_ENGINE_ENV) $(LAYOUT) eco/engine_route.tcl)
 
+# The spliced DEF becomes the ECO's 10_route database, and the engine's own final stage takes it.
+$(ECO_ENGINE_DIR)/10_route.stamp: $(ECO_ENGINE_DIR)/eco_route.stamp FORCE
+	$(call run_stage,$@,$< eco/splice_nets.py eco/def_nets.py eco/engine_splice.tcl $(ENGINE_TCL_COMMON) $(LAYOUT_HOOKS),\
+	  $(ECO_ENGINE_DIR)/10_route.odb,\
+	  python3 eco/splice_nets.py $(ECO_ENGINE_DIR)/eco_edit.def $(ECO_ENGINE_DIR)/eco_route.def $(ECO_ENGINE_DIR)/eco_spliced.def \
+	    --nets $(ECO_ENGINE_DIR)/eco_nets.txt --report $(ECO_ENGINE_DIR)/reports/eco_splice.txt && \
+	  $(ECO_ENGINE_ENV) LAYOUT_HOOKS='$(LAYOUT_HOOKS)' $(LAYOUT) eco/engine_splice.tcl)
+
 ECO_ENGINE_FINAL := $(ECO_ENGINE_DIR)/11_final.odb $(ECO_ENGINE_DIR)/11_final.def $(ECO_ENGINE_DIR)/11_final.v \
   $(ECO_ENGINE_DIR)/11_final.spef $(call corner_spefs,$(ECO_ENGINE_DIR)/11_final)
 
-$(ECO_ENGINE_DIR)/11_final.stamp: $(ECO_ENGINE_DIR)/eco_route.stamp FORCE
-	$(call run_stage,$@,$< eco/splice_nets.py eco/engine_final.tcl $(ENGINE_ROUTE_COMMON) $(EXTRACTION_RULES),$(ECO_ENGINE_FINAL),\
-	  python3 eco/splice_nets.py $(ECO_ENGINE_DIR)/eco_edit.def $(ECO_ENGINE_DIR)/eco_route.def $(ECO_ENGINE_DIR)/eco_spliced.def \
-	    --nets $(ECO_ENGINE_DIR)/eco_nets.txt --report $(ECO_ENGINE_DIR)/reports/eco_splice.txt && \
-	  $(ECO_ENGINE_ENV) LAYOUT_HOOKS='$(LAYOUT_HOOKS)' EXTRACTION_RULES=$(EXTRACTION_RULES) $(LAYOUT) eco/engine_final.tcl)
+$(ECO_ENGINE_DIR)/11_final.stamp: $(ECO_ENGINE_DIR)/10_route.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOW)/finish.tcl $(ENGINE_ROUTE_COMMON) $(EXTRACTION_RULES),$(ECO_ENGINE_FINAL),\
+	  $(ECO_ENGINE_ENV) LAYOUT_HOOKS='$(LAYOUT_HOOKS)' EXTRACTION_RULES=$(EXTRACTION_RULES) $(LAYOUT) $(ENGINE_FLOW)/finish.tcl)
 
 # The GDS and fill stages are the engine's own, on the ECO's DEF. Fill on the device layers keeps
 # only to the cells, so it comes out as released, and the metal fill changes only in the windows

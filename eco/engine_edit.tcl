@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] .. flow engine load.tcl]
 read_kit slow
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 set lines {}
@@ -68,12 +67,7 @@ lappend lines "flag register [$flag getName], driven by [$flag_gate getName] ([[
 lappend lines "address bit [$address_bit getName] on [$flag_gate getName]/[[$gate_pin getMTerm] getName], net [$address_net getName]"
 
 # NEAREST FREE SPARE INVERTER
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
-
-lassign [centre $flag_gate] gate_x gate_y
+lassign [centre_of [$flag_gate getBBox]] gate_x gate_y
 set spare NULL
 set best 1e18
 foreach inst [$block getInsts] {
@@ -81,7 +75,7 @@ foreach inst [$block getInsts] {
   set input_net [[$inst findITerm A] getNet]
   if {$input_net eq "NULL" || ![string match spare*_tie_* [$input_net getName]]} continue
   if {[[$inst findITerm Y] getNet] ne "NULL"} continue
-  lassign [centre $inst] x y
+  lassign [centre_of [$inst getBBox]] x y
   set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
   if {$distance < $best} {
     set best $distance
@@ -93,7 +87,7 @@ if {$spare eq "NULL"} {
 }
 set tie_net [[$spare findITerm A] getNet]
 lappend lines [format "spare %s (%s), %.1f um from %s" [$spare getName] [[$spare getMaster] getName] \
-  [expr {$best / $dbu}] [$flag_gate getName]]
+  $best [$flag_gate getName]]
 
 # REWIRING
 # The spare and its tie net are released from dont_touch for the edit and held again after it.

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from def_nets import net_entries, read_nets
+
 
 def lef_widths(path):
     """Default wire width of each routing layer, in microns."""
@@ -103,29 +105,24 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF, for the default wire widths")
     parser.add_argument("--nets", required=True, help="file of the changed nets, one a line")
     options = parser.parse_args()
-    with open(options.nets) as source:
-        options.net = [line.strip() for line in source if line.strip()]
-    if not options.net:
-        sys.exit(f"{parser.prog}: no changed net in {options.nets}")
+    options.net = read_nets(options.nets)
 
     with open(options.source) as source:
         text = source.read()
     units = int(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M).group(1))
     default = {layer: int(round(width * units)) for layer, width in lef_widths(options.lef).items()}
     rules = rule_widths(text)
-    nets = re.search(r"^NETS\s+(\d+)\s*;\n(.*?)^END NETS", text, re.M | re.S)
+    entries, nets = net_entries(text)
     special = re.search(r"^SPECIALNETS\s+(\d+)\s*;\n(.*?)^END SPECIALNETS", text, re.M | re.S)
-    if not nets or not special:
-        sys.exit("hold_nets: no NETS or SPECIALNETS section")
+    if not special:
+        sys.exit("hold_nets: no SPECIALNETS section")
 
     # Every regular net but the changed ones moves to the special nets, with its pins and its
     # wiring as fixed rectangles and vias, which the router neither routes nor moves.
     changed = set(options.net)
     kept = []
     held = []
-    for match in re.finditer(r"^\s*-\s+(\S+)\s.*?;\s*$", nets.group(2), re.M | re.S):
-        entry = match.group(0)
-        name = match.group(1).replace("\\", "")
+    for name, entry in entries.items():
         if name in changed:
             kept.append(entry)
             changed.discard(name)

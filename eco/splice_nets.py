@@ -1,18 +1,8 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import sys
 
-
-def net_entries(text):
-    """Each regular net's statement in the NETS section, by name, and the section's span."""
-    section = re.search(r"^NETS\s+\d+\s*;\n(.*?)^END NETS", text, re.M | re.S)
-    if not section:
-        sys.exit("splice: no NETS section")
-    entries = {}
-    for match in re.finditer(r"^\s*-\s+(\S+)\s.*?;\s*$", section.group(1), re.M | re.S):
-        entries[match.group(1).replace("\\", "")] = match.group(0)
-    return entries, section
+from def_nets import net_entries, read_nets
 
 
 def main():
@@ -23,10 +13,7 @@ def main():
     parser.add_argument("--nets", required=True, help="file of the changed nets, one a line")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
-    with open(options.nets) as source:
-        options.net = [line.strip() for line in source if line.strip()]
-    if not options.net:
-        sys.exit(f"{parser.prog}: no changed net in {options.nets}")
+    options.net = read_nets(options.nets)
 
     with open(options.edited) as source:
         edited = source.read()
@@ -35,7 +22,7 @@ def main():
     edited_nets, section = net_entries(edited)
     routed_nets, _ = net_entries(routed)
 
-    body = section.group(1)
+    body = section.group(2)
     for name in options.net:
         if name not in edited_nets or name not in routed_nets:
             sys.exit(f"splice: net {name} is missing")
@@ -44,7 +31,7 @@ def main():
         if "ROUTED" in edited_nets[name]:
             sys.exit(f"splice: net {name} still has wiring in {options.edited}")
         body = body.replace(edited_nets[name], routed_nets[name], 1)
-    spliced = edited[:section.start(1)] + body + edited[section.end(1):]
+    spliced = edited[:section.start(2)] + body + edited[section.end(2):]
     with open(options.target, "w") as target:
         target.write(spliced)
 

@@ -169,6 +169,22 @@ proc check_spare_ties {listed} {
   return $used
 }
 
+# PLACED CHECKS
+# The floorplan checks' part: plan, places and ties, each failure passed to their fail proc.
+proc check_placed_spares {list_file} {
+  if {[catch {check_spare_plan $list_file 0} result]} {
+    spare_fail $result
+    set result {{} {} 0}
+  }
+  lassign $result islands listed count
+  check_spare_ties $listed
+  foreach failure $::spare_failures {
+    fail "spares: $failure"
+  }
+  puts "check: [dict size $islands] spare islands, $count spare cells"
+  return $result
+}
+
 # REACH
 # The largest distance from a standard cell's centre to the nearest island's centre. Fill, decap
 # and spare cells do not count.

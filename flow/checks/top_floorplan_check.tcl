@@ -401,16 +401,7 @@ foreach inst [$block getInsts] {
 # tied in the island and their outputs free. Spare flops stay outside the chains.
 set spare_check_library 1
 source [file join [file dirname [info script]] spare_check.tcl]
-if {[catch {check_spare_plan $::env(CHECK_SPARES) 0} result]} {
-  spare_fail $result
-  set result {{} {} 0}
-}
-lassign $result spare_islands spare_list spare_count
-check_spare_ties $spare_list
-foreach failure $spare_failures {
-  fail "spares: $failure"
-}
-puts "check: [dict size $spare_islands] spare islands, $spare_count spare cells"
+lassign [check_placed_spares $::env(CHECK_SPARES)] spare_islands spare_list
 
 # VERDICT
 foreach failure [lrange $failures 0 29] {
