@@ -17,7 +17,7 @@ SIGNOFF_DIR := build/signoff-runs
 # TESTBENCH RUNS
 # Each run is TEST:SEED, as the design descriptions list them for sign-off.
 ENGINE_BENCH_RUNS := workload:1 sizes:2 backpressure:3 reset:4 fullscale:5 training:6 sizes:7 backpressure:8 \
-  reset:9 training:10
+  reset:9 training:10 start_metrics:11
 TOP_BENCH_RUNS := workload:1 threshold:1 resets:1 reset_fetch:1 reset_snapshot:1 first_access:1 table_rewrite:1 \
   order:1 dispatch:1 rates:1 errors:1 backpressure:2
 ENGINE_BENCH_FILES := model/tdec_model_pkg.sv $(ENGINE_RTL) tb/tdec_engine_tb.sv

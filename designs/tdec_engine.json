@@ -51,7 +51,8 @@
       "+test=sizes +seed=7",
       "+test=backpressure +seed=8",
       "+test=reset +seed=9",
-      "+test=training +seed=10"
+      "+test=training +seed=10",
+      "+test=start_metrics +seed=11"
     ],
     "timescale": "1ns/1ps",
     "defines": [
