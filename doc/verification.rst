@@ -49,6 +49,10 @@ fullscale       R1: noiseless full-scale bursts with all-zero and random data,
                 stays below 1,024
 training        R13: N = 152 at rate 7/8 with one tail Y1 value zero, then one
                 with the wrong sign (two seeds)
+start_metrics   twelve 56-couple bursts at Eb/N0 = -3 dB whose eight couples
+                before code 2's training point are noiseless, so that code 2's
+                saved training starts use all eight stored bits while most
+                decisions hang on a few LSBs
 ==============  ================================================================
 
 Bursts that decode cleanly hide most datapath faults, because a wrong metric
@@ -101,6 +105,110 @@ backpressure     R15: random ``dout_ready`` and gaps in ``cin_valid``; eight
 RTL assertions check that the order queue is never pushed when full, that
 the dispatcher never gives an engine a third burst and that the extrinsic
 memory is never read and written at one address in one cycle.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutants check plants one fault at a time in the RTL and runs
+every bench run of the level on it. A fault that no run fails is a survivor.
+We answer a survivor with a test that fails on it, never with a change to the
+frozen RTL, and where no input sequence can show the fault at the ports we
+write down why. The last runs were ``signoff run signoff/tdec_engine.toml
+--only design,bench,mutants -j 4`` and the same for ``signoff/tdec.toml``, at
+commit 7652d3d, into ``build/signoff-runs/engine_mutants`` and
+``build/signoff-runs/top_mutants``. The same commands at commit 09ef5a1, before
+``start_metrics``, gave the engine 93.3% and 95% with survivors 9, 10 and 90,
+and the top the figures and survivors below.
+
+======  =====================  =====================  ==============
+level   all modules, 30 drawn  control logic, 20      survivors
+======  =====================  =====================  ==============
+engine  96.7% (29 caught)      95% (19 caught)        10, 90
+top     90% (27 caught)        95% (19 caught)        7, 8, 13, 97
+======  =====================  =====================  ==============
+
+The bars are 85% and 70%. Each fault below is named as the sign-off names it.
+
+Engine 9, ``g_bank[1].saved[78]`` stuck at 0, bit 6 of state 9 in code 2's
+saved training start, is caught by ``start_metrics``. The earlier runs missed
+it. In bursts near the threshold, whose decisions hang on a few LSBs, the
+saved distances mostly stay below 64, where bit 6 is clear, and in cleaner
+bursts, where the bit is often set, the decisions keep margins far larger
+than the fault moves. ``start_metrics`` puts both in one burst. Applied by
+hand to a copy of the RTL, the fault fails ``start_metrics`` with seed 11
+(3 of 12 bursts wrong) and with each of seeds 12 to 20 (1 to 5 bursts), while
+the RTL passes all ten seeds, all in the simulator at commit 7652d3d. The
+sign-off's run names ``start_metrics`` with seed 11 as the run that catches
+it.
+
+The other survivors change no output under any input that the interface
+allows.
+
+* Engine 10, ``~write`` stuck at 0 in the LLR memory's read enable. The
+  memory then reads during each write as well, so its output shows the
+  word written (the kit's model writes through), while the write enable
+  and the contents are unchanged. The captured word ``llr_data`` therefore
+  differs only in the cycles of a load and up to the first decode read.
+  It feeds the branch metrics alone, whose values reach the recursion
+  before the training start is loaded over every state, the extrinsic unit
+  only in a backward step, and no other register. A load never overlaps a
+  decode, because ``in_ready`` stays low from the last couple to
+  ``decode_done`` and the output pass reads only the extrinsic memory.
+  ``workload`` loads a burst during the previous one's output pass and
+  decodes it at once, and ``backpressure`` loads with gaps.
+* Engine 90, ``op[6] == OP_FORWARD`` stuck at 1 in ``save_training``, which
+  leaves ``training_point[6]`` alone. The ``training_point`` pipeline has no
+  reset and moves in step with ``op``, so outside a reset a set bit implies
+  ``OP_FORWARD`` at the same stage. They part only when the internal reset
+  clears ``op`` with a training point in flight. The stray save then comes
+  within six cycles of the reset and writes bank 0, since the reset clears
+  the half-iteration count, and bank 0 is read only as code 1's training
+  start from half-iteration 3 on. Half-iteration 1 of every decode writes
+  it at step N - 32 first, and no decode can start within six cycles of a
+  reset, since a load takes at least 58 beats. ``reset`` resets the engine
+  while it decodes and then decodes a burst, and ``training`` relies on the
+  saved starts.
+* Top 7, bit 0 of ``burst_crc`` stuck at 0 in the collector's ``mode ==
+  2'd2``, which would check CRC mode 3 as CRC-32. The check moves only while
+  the collector takes the bytes of a decoded burst. A decoded burst's CRC
+  mode is that of a table entry which the depuncturer found valid, and an
+  entry with CRC mode 3 is invalid, so its burst is dropped with error 1 and
+  its order queue entry carries CRC mode 0. ``rates`` checks every CRC mode,
+  passing and failing, and ``errors`` drops a burst on an entry with CRC
+  mode 3.
+* Top 8, ``header_first`` of ``u_engine3``'s input link without its reset.
+  The strobe loads N, P and the training base and count in the address
+  generator, whose registers are all cleared by the same internal reset and
+  ignore the strobe while it is asserted. Its input is low during the reset, because
+  ``in_ready`` is cleared. The engine's reset synchronizer releases the
+  internal reset only at a clock edge, so every reset spans an edge at which
+  the strobe loads 0. Only a ``test_mode`` pulse shorter than a cycle while
+  ``rst_n`` is low could give a reset without an edge, and ``test_mode`` is a
+  static test input. ``resets`` resets the subsystem in mid-traffic,
+  ``dispatch`` loads engine 3, and the engine's ``reset`` resets an engine
+  during a load and then loads it again.
+* Top 13, ``dispatch_read`` stuck at 1 in buffer 0's ``dispatching``. Buffer
+  0's memory is then read whenever the dispatcher points at it and the
+  depuncturer does not write it, at the dispatcher's current address. A read
+  leaves the contents alone. The dispatcher takes a read word only three
+  cycles after a cycle with ``dispatch_read`` high, and that word comes from
+  the access of that cycle, which both versions make alike. The extra reads
+  change only the captured word in cycles in which it is not taken.
+  ``workload``, ``order`` and ``dispatch`` fill one buffer while the other
+  is dispatched.
+* Top 97, ``write_valid`` of the AHB slave without its reset. The flag
+  applies a write's data phase to the holding registers or the commit. Its
+  input is the registered address phase, which ``hresetn`` clears, so the
+  flag is 0 after the first ``hclk`` edge within a reset, as in the RTL.
+  While ``hresetn`` is low the holding registers and the table are held in
+  reset, so the flag changes nothing there. A reset lasts at least 200 ns
+  with both clocks running, ten ``hclk`` edges, so no write survives it. Only
+  an ``hresetn`` pulse with no ``hclk`` edge, which the interface rules out,
+  would let an interrupted write complete after it. ``first_access`` asserts
+  ``hresetn`` at every edge of a write's address and data phases.
+
+The top bench already has twelve runs, the most that the sign-off takes, so a
+test for the top would have had to go into an existing run. None was needed.
 
 Limits of these tests
 ---------------------
