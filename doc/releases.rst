@@ -16,6 +16,34 @@ Git tags do not travel with the repository, so each release below is named
 by its commit. A commit after the last one listed here belongs to no
 release, whatever its own run records say.
 
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 adds spare cells to both levels (Dehradun-TDEC specification,
+Spare cells) and the ECO derivative that exchanges A and B in the couples
+of odd natural index in metal alone (Odd-index exchange ECO). It is not cut
+yet: its release run has not run.
+
+=======================================  ===================================================
+item                                     state
+=======================================  ===================================================
+engine with spares (B7), top (T8)        SIGNOFF PASS in the whole sign-off of 09ef5a1 with
+                                         ``--record`` (r17), not yet under ``--release``
+ECO derivative (E2 and its top)          SIGNOFF PASS at both levels in the same run, with
+                                         ``[frozen]`` and the ECO's goals; equal to the
+                                         patched RTL; no layer below Metal1 changed
+record rows                              written by r17 for all four configurations and
+                                         committed
+release run                              not run: ``make signoff SIGNOFF_FLAGS=--release``
+                                         and ``make handoff HANDOFF_RELEASE=1`` from a clean
+                                         checkout of the release commit
+=======================================  ===================================================
+
+The ECO derivative is ready for the convention's confirmation against the
+DVB-RCS2 lower-layers standard. Until release 1.1 is cut, release 1.0.1
+below is the signed-off release, and its hand-off views are those of B6 and
+T7, without spares.
+
 Release 1.0.1
 -------------
 

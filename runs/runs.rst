@@ -285,3 +285,25 @@ without fill, and the macros apart.
      - not placed
      - 351,382 (engine)
      - `ECO sources of the odd-index exchange <r16_eco_sources.rst>`_
+   * - B7, T8
+     - 09ef5a1
+     - both levels with spare cells, clean clone, stage folders copied from the working build
+     - filled GDS, whole sign-off with ``--record`` (SIGNOFF PASS at both levels), own, routed and GDS checks
+     - 0 at the engine's scan-input latches; +0.675 (top)
+     - 0
+     - +0.064 (engine), +0.142 (top), fast corner
+     - 0
+     - 0, density on, extra rules left out
+     - 446,246 (engine), 244,793 (top)
+     - `Spare cells and the metal-only ECO, whole sign-off with --record <r17_spares_eco.rst>`_
+   * - E2
+     - 09ef5a1
+     - ECO of B7 (odd-index exchange on a spare inverter), top T8 with its engines
+     - filled GDS, sign-off of both ECO levels with ``[frozen]`` (SIGNOFF PASS), ECO checks
+     - 0 at the engine's scan-input latches; +0.675 (top)
+     - 0
+     - +0.064 (engine), +0.142 (top), fast corner
+     - 0
+     - 0, density on, extra rules left out
+     - 446,246 (engine), 244,793 (top)
+     - `Spare cells and the metal-only ECO, whole sign-off with --record <r17_spares_eco.rst>`_

@@ -36,6 +36,16 @@ shift mode ([Sign-off RC in the flow, scan shares and scan_en
 timed](runs/r13_rc_corners.rst)); every later commit up to the release left
 their inputs unchanged, and the release's GDS carries the same digests.
 
+Release 1.1 is in preparation. It adds spare cells to both levels and an
+ECO derivative that exchanges A and B in the couples of odd natural index
+in metal alone, on one spare inverter of the engine (Odd-index exchange
+ECO). The whole sign-off of commit 09ef5a1 with `--record`, in a fresh clone
+with an empty home folder ([Spare cells and the metal-only ECO](runs/r17_spares_eco.rst)),
+gave SIGNOFF PASS for the engine with spares (layout B7), the top with
+spares (T8), the ECO's engine (E2) and the ECO's top, and wrote the record
+rows of all four configurations. The release run of the release commit,
+which alone makes release 1.1, has not run yet.
+
 The RTL is frozen at commit 66ee934 (Dehradun-TDEC specification, RTL
 freeze).
 
@@ -75,6 +85,10 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 | top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.98222, goal passed | 6f3e8f4 | T7, r15 |
 | engine utilization, cells and macros over the core | 52%, within 4 points | 53.8%: cells without fill and decap (437,924 um2) and memories (932,242 um2) over the rows' 1,679.52 x 1,515.78 um (2,545,783 um2) in the final DEF; 52.3% over the die | 29fb73f | B6, r13 |
 | cells, four engines and the top | about 78,000 | about 109,700 at synthesis (`WAVEFORM_ENTRIES` = 8) | 2df4160 | S1 |
+| cells after layout, without fill, with spares | | engine 30,858 (30,165 without its 693 spares), top 12,884 (12,372 without its 512); 136,316 over both levels with the four engines (133,032 without spares); B6 and T7 held 30,170 and 12,398 | 09ef5a1 | B7, T8, r17 |
+| spare cells, share of standard-cell area | about 1 to 2% (plan) | engine 33 islands, 8,442 um2 of 446,246 um2 (1.9%); top 32 islands, 6,038 um2 of 244,793 um2 (2.5%, 14 islands in the channel column) | 09ef5a1 | B7, T8, r17 |
+| largest distance from a standard cell to a spare island | 240 um (plan) | engine 223.2 um, top 226.7 um (spare check) | 09ef5a1 | B7, T8, r17 |
+| ECO of the exchange convention, engine | metal only, sign-off with `[frozen]` | SIGNOFF PASS: 2 cells rewired (a spare inverter and the flag's NOR2), 3 nets rerouted, no cell added, moved, removed or resized; layers below Metal1 equal at both levels; taps within 0.000 ns of B7/T8 | 09ef5a1 | E2, r17 |
 | engine mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | 6f3e8f4 | B6, r15 |
 | top mutants | 85% of 30, 70% of 20 in control | 90%, 95% | 6f3e8f4 | T7, r15 |
 | engine coverage | 90% lines and branches | 99.4%, 98.9% | 6f3e8f4 | B6, r15 |
@@ -161,9 +175,15 @@ Not run or not met, with their reasons:
   while every test here still passes, because the model, the RTL and the
   testbenches share the convention. Vectors from the standard's reference,
   or a burst from a compliant encoder, run through the model and the engine
-  testbench would settle it. A change would reach the model as well as the
-  engines' stepping and exchange and the depuncturer's writes, which are
-  frozen RTL.
+  testbench would settle it. For the exchange the ECO derivative is ready:
+  the odd-index convention in metal alone, signed off at both levels
+  (Odd-index exchange ECO). A change of the permutation formula would need
+  an RTL change.
+- The surviving mutants of the sign-off's mutants check (two in the engine,
+  four at the top) are each argued to be invisible at the ports, with the
+  test that shows the surrounding behaviour (Dehradun-TDEC verification,
+  Surviving mutants); the arguments are not proved. A new engine run,
+  `start_metrics`, kills the third engine survivor.
 
 ## Power
 
@@ -234,9 +254,10 @@ clones of 29fb73f and c2f0d79, which ran the steps one after another, took
 `make signoff`, outside CI, rebuilds both levels to the filled GDS and runs
 the whole sign-off of the engine, then of the top, the project's own checks
 on the routed layouts and the antenna check on the filled top GDS
-(`make gds-checks`); in a clean checkout of 4039a99 it took 149 minutes
-on 4 threads, beside other runs (Scan budgets, extra rules and antennas in a
-whole run). `SIGNOFF_THREADS` gives the sign-off command more cores while
+(`make gds-checks`), and then builds the ECO derivative on those layouts,
+signs off its engine and top and runs its checks (`make eco-checks`); in a
+clean checkout of 09ef5a1 it took 196 minutes with `SIGNOFF_THREADS=12`, its
+layouts already built (r17). `SIGNOFF_THREADS` gives the sign-off command more cores while
 the layouts stay on `THREADS`.
 `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and
 `SIGNOFF_FLAGS=--release` applies the release bars.
