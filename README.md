@@ -117,6 +117,12 @@ is accepted as open, with its figure.
 
 Not run or not met, with their reasons:
 
+- Release 1.1's release run has not run. The spares and the ECO derivative
+  are signed off in the whole run r17 with `--record`, whose checkout moved
+  from 19bee82 to 09ef5a1 during the engine's sign-off and whose stage
+  folders were copied from the working build; the hand-off views are still
+  release 1.0.1's, without spares. The kit's extra DRC rules were not run
+  on r17's GDS.
 - The extraction does not see fill, which lies in the GDS alone. Its bound,
   with the fill as grounded metal, costs at most 84 ps of func setup and
   4 ps of hold in flat timing and passes every bar (Fill, Timing with fill).
