@@ -254,7 +254,8 @@ own check with its bad inputs. The sign-off of function of each level runs
 beside the layout steps, which follow one another, and each step writes its
 output to its own log in `build/ci`. `.ci/run` in a clean clone of fb84c84
 with an empty home folder ended with "ci: 7 passed, 0 failed" after 706 s,
-beside other runs that held the load average between 6.7 and 19.3; clean
+beside other runs that held the load average between 6.7 and 19.3, and in
+one of 35d4349, with the spare checks, after 646 s; clean
 clones of 29fb73f and c2f0d79, which ran the steps one after another, took
 23 and 29 minutes on 4 threads.
 `make signoff`, outside CI, rebuilds both levels to the filled GDS and runs
