@@ -146,7 +146,14 @@ Not run or not met
   09ef5a1 during the engine's sign-off, and the stage folders were copied
   from the working build. The release run of the release commit, from an
   empty build folder, and ``make handoff HANDOFF_RELEASE=1`` have not run.
-* The kit's extra DRC rules were left out at every level, as the sign-off
-  command does above 10,000 cells, and were not run apart on this GDS.
+* The kit's extra DRC rules were left out at every level of the run, as the
+  sign-off command does above 10,000 cells. They were run after it, on the
+  same GDS of B7 and T8, by ``signoff run --only drc`` in the clone on copies
+  of the two configurations with ``extra_rules = true`` (not committed),
+  four threads each, the engine standing as a black box at the top on the
+  run's passing engine report: engine ``PASS drc 3 of 3 items passed,
+  1252 s``, top ``PASS drc 3 of 3 items passed, 2013 s``, each "ran 862
+  KLayout rules, density" with no marker. They were not run on the ECO's
+  GDS.
 * The engine bench's new ``start_metrics`` run (7652d3d) came after this
   run and is not in its bench check.

@@ -121,8 +121,9 @@ Not run or not met, with their reasons:
   are signed off in the whole run r17 with `--record`, whose checkout moved
   from 19bee82 to 09ef5a1 during the engine's sign-off and whose stage
   folders were copied from the working build; the hand-off views are still
-  release 1.0.1's, without spares. The kit's extra DRC rules were not run
-  on r17's GDS.
+  release 1.0.1's, without spares. The kit's extra DRC rules, run apart on
+  r17's GDS of B7 and T8, found no marker in 862 rules at either level; they
+  were not run on the ECO's GDS.
 - The extraction does not see fill, which lies in the GDS alone. Its bound,
   with the fill as grounded metal, costs at most 84 ps of func setup and
   4 ps of hold in flat timing and passes every bar (Fill, Timing with fill).
