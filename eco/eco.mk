@@ -210,10 +210,8 @@ eco-layout: eco-designs eco-engine-gds eco-engine-views eco-top-gds
 # below look for them (HANDOFF_DIR of their make).
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 ECO_TOP_LIBS = $(CELL_LIB_$(1)) $(call macro_libs,$(TOP_MACROS),$(1)) $(ECO_ENGINE_DIR)/views/$(ENGINE)_$(CORNER_NAME_$(1)).lib
-ECO_TOP_VIEW_ENV = env STAGE_DIR=$(ECO_TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-  MACRO_LEFS='$(call macro_lefs,$(TOP_MACROS)) $(ECO_ENGINE_DIR)/views/$(ENGINE).lef' \
+ECO_TOP_VIEW_ENV = $(TOP_ENV) STAGE_DIR=$(ECO_TOP_DIR) MACRO_LEFS='$(call macro_lefs,$(TOP_MACROS)) $(ECO_ENGINE_DIR)/views/$(ENGINE).lef' \
   LIBS_slow='$(call ECO_TOP_LIBS,slow)' LIBS_typ='$(call ECO_TOP_LIBS,typ)' LIBS_fast='$(call ECO_TOP_LIBS,fast)' \
-  FLOW_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) RC_SETTINGS=$(RC_SETTINGS) \
   VIEW_DIR=$(ECO_HANDOFF_DIR)/$(TOP) VIEW_WORK=$(ECO_HANDOFF_DIR)/work/$(TOP)
 
 $(ECO_HANDOFF_DIR)/work/$(TOP)/lib_%.stamp: $(ECO_TOP_DIR)/11_final.stamp $(ECO_ENGINE_VIEWS) FORCE
