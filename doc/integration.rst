@@ -721,8 +721,9 @@ These points lie outside the sign-off or are open:
   demodulator.
 * The kit's antenna deck, in a stricter copy that holds every net without a
   diode to the ratio of 200, runs on the filled top GDS at the end of
-  ``make signoff`` and found no marker on T6 at commit 4039a99. It was seen
-  to fail on one flat cell only, not on an antenna across an engine's edge.
+  ``make signoff`` and found no marker on T6 at commit 4039a99. It is seen
+  to fail on a flat cell and on a net drawn across a cell's edge; no broken
+  copy of the top's own GDS was tried.
 * Flat timing does not judge crosstalk, IR drop on delay, or the insertion
   and skew of ``hclk``.
 * Shift and capture assume ``clk`` and ``hclk`` in phase from one tester

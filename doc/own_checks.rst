@@ -62,7 +62,8 @@ check-handoff-sdc           the hand-off constraints, read alone
 check-handoff-sdc-bad                                                       ``check-handoff-sdc``
 check-antenna-top           the kit's antenna deck, stricter, filled GDS
 check-antenna-bad                                                           ``check-antenna-top``
-gds-checks                  the two antenna targets, counted
+check-antenna-bad-across                                                    ``check-antenna-top``
+gds-checks                  the three antenna targets, counted
 check-gds-layers            the layers below Metal1 of two GDS files
 check-gds-layers-bad                                                        ``check-gds-layers``
 eco-gds-layers              the same for both levels of the ECO
@@ -469,7 +470,11 @@ threads at commit 9cc5a24, and again in the whole run at commit 4039a99
 The bad input is one ``sg13g2_inv_1`` with a 600 um Metal2 wire on its input
 and no diode (``tests/antenna_layout.py``), a ratio of about 700. The check
 fails there with 12 markers in 6 rules (Ant.b from Metal2 to TopMetal2, two
-markers each).
+markers each). A second bad input draws the same net across a block's edge,
+as at an engine: the inverter and a 2 um stub of the wire stand in a cell of
+their own, and the rest of the wire in its parent
+(``check-antenna-bad-across``). The check fails there with the same 12
+markers, so the deck follows a net through the hierarchy.
 
 Spare cells
 -----------

@@ -408,7 +408,7 @@ antenna_check = timeout $(ANTENNA_SECONDS) klayout -b -r $(ANTENNA_DECK) -rd inp
   -rd report=$(abspath $(CHECKS_DIR))/$(3).lyrdb -rd threads=$(ANTENNA_THREADS) && \
   python3 tests/antenna_report.py $(CHECKS_DIR)/$(3).lyrdb --name $(3)
 
-.PHONY: check-antenna-top check-antenna-bad gds-checks
+.PHONY: check-antenna-top check-antenna-bad check-antenna-bad-across gds-checks
 check-antenna-top: $(TOP_DIR)/13_fill.stamp $(ANTENNA_DECK)
 	$(call own_check,$@,$(call antenna_check,$(TOP_DIR)/$(TOP).gds,$(TOP),antenna_top))
 
@@ -419,8 +419,16 @@ check-antenna-bad: $(ANTENNA_DECK)
 	  $(call antenna_check,$(CHECKS_DIR)/antenna_bad.gds,antenna_bad,antenna_bad),\
 	  ^FAIL antenna antenna_bad: [0-9]+ markers)
 
+# The same wire drawn across a block's edge: the inverter and a stub in a child cell, the rest
+# in the parent.
+check-antenna-bad-across: $(ANTENNA_DECK)
+	$(call bad_input_check,$@,ANTENNA_CELLS=$(CELL_GDS) ANTENNA_ACROSS=1 ANTENNA_TOPCELL=antenna_across \
+	  ANTENNA_OUT=$(CHECKS_DIR)/antenna_across.gds klayout -b -r tests/antenna_layout.py && \
+	  $(call antenna_check,$(CHECKS_DIR)/antenna_across.gds,antenna_across,antenna_across),\
+	  ^FAIL antenna antenna_across: [0-9]+ markers)
+
 # The checks that need the filled GDS. make signoff runs them.
-GDS_CHECKS := check-antenna-top check-antenna-bad
+GDS_CHECKS := check-antenna-top check-antenna-bad check-antenna-bad-across
 
 gds-checks:
 	$(call run_checks,$(GDS_CHECKS),GDS checks)

@@ -151,8 +151,6 @@ Not run or not met, with their reasons:
   platform's copy of an older revision, which is up to 71 ps kinder on the
   engine's listed paths; the flow is never kinder than the sign-off on any
   listed path ([Flow timing against sign-off](doc/generated/correlation.rst)).
-- The antenna check on the merged GDS was seen to fail on one flat cell; no
-  broken copy with an antenna across an engine's edge was tried.
 - The duplicates tool still pairs a few short runs of plain commands in
   the two levels' stage scripts, the engines' four instances in the top's
   RTL (a generate loop would rename them away from `u_engine0` to
