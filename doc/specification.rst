@@ -591,15 +591,16 @@ corner leaves more room on both sides.
    shift  output     10.731     19.201          15.000 (37.5%)  +4.269      +4.201
    =====  =========  =========  ==============  ==============  ==========  =============
 
-The table was measured on layouts B5 and T6 (run r11). In func mode the
-input latches borrow at the engine's own level, so sign-off shows zero
-setup slack at their data pins at every corner, and its figure
-``setup_slack_ns`` is 0. The layout flow builds the engine against the same
-shares as its sign-off, and on layout B6 (run r13) the latches borrow
-1.825 ns of their 4.651 ns at the slow corner and 1.215 ns of 4.754 ns at
-the fast one, and the paths they launch keep +0.352 ns and +0.688 ns
-(``make check-engine-latches``). The engine's flop paths keep +0.659 ns in
-its sign-off.
+The table was measured on layouts B5 and T6 (run r11). The engine's limits
+were not measured again on later layouts, and the top's use on B7 and T8 is
+in the tables below. In func mode the input latches borrow at the engine's
+own level, so sign-off shows zero setup slack at their data pins at every
+corner, and its figure ``setup_slack_ns`` is 0. The layout flow builds the
+engine against the same shares as its sign-off, and on layout B7 (release
+run r18, commit 99d8425) the latches borrow 1.869 ns of their 4.650 ns at
+the slow corner and 1.232 ns of 4.754 ns at the fast one, and the paths
+they launch keep +0.420 ns and +0.710 ns (``make check-engine-latches``).
+The engine's flop paths keep +0.607 ns in its sign-off (r18).
 
 Flat timing of the routed layouts measures each part against its share
 (``make port-budgets``). For an engine input the top's use is the latest
@@ -615,24 +616,25 @@ mean, so flat timing's slack on the top's own ports is lower than the table
 shows by about that much. On ``ahb_haddr[6]``, for example, flat timing at
 commit b2e5575 gives +6.461 ns and the table +6.574 ns.
 
-The tables below are from ``make port-budgets`` on
-layouts B6 and T7 (run r13, commit 29fb73f), where every corner reads the
+The tables below are from ``make port-budgets`` on layouts B7 and T8, run
+at commit 03bc59a outside the release run r18, where every corner reads the
 extraction on the sign-off's RC (max RC at slow, min RC at fast). Every
 group is measured in func mode, and the scan groups in shift mode (40 ns)
 as well. ``scan_en`` is held low by case analysis in func mode, and timed
 as a tester input in shift mode.
 
-* Every link group keeps its budget. The least slack is +1.172 ns at the
+* Every link group keeps its budget. The least slack is +1.038 ns at the
   slow corner, at ``in_ready`` of ``u_engine1``, which the dispatcher uses
   unregistered to advance its output register.
 * Every scan group keeps its budget in both modes. The least slack is
-  +0.406 ns at the slow corner in func mode, at the outputs of
-  ``u_engine1``, and +1.514 ns at its inputs. In shift mode it is
-  +2.430 ns. With 25% at every scan port the groups were over budget by up
-  to 1.334 ns (inputs) and 0.731 ns (outputs) on B5 and T6, in both modes.
+  +0.376 ns at the slow corner in func mode, at the outputs of
+  ``u_engine0``, and +1.433 ns at the inputs (``u_engine2``). In shift mode
+  it is +2.953 ns (inputs of ``u_engine3``). With 25% at every scan port
+  the groups were over budget by up to 1.334 ns (inputs) and 0.731 ns
+  (outputs) on B5 and T6, in both modes.
   Flat timing judges these paths through the latches (Dehradun-TDEC own
   checks, Flat timing across both levels).
-* The top's own ports keep at least +0.877 ns (``dout_ready`` into the
+* The top's own ports keep at least +0.713 ns (``dout_ready`` into the
   output stage at the east end, slow), which carries a hold pad because the
   register sits at the pin.
 
@@ -641,13 +643,13 @@ as a tester input in shift mode.
 Floorplan and clocking
 ----------------------
 
-The die is 3,460.32 um by 3,522.96 um in layout T5 (Whole sign-off from a
-clean checkout), that is two
-engine widths and the channel across and two engine heights and the spine
-up, each rounded up to whole sites and rows. Four engines sit 2 x 2 around
-a cross-shaped spine: a 440 um horizontal spine across the middle (y from
-1,540 to 1,980) holds the top logic and the staging buffers, and a 60 um
-channel separates the west and east engines in each half.
+The die is 3,460.32 um by 3,522.96 um in layouts T5 to T8 (T8 in the
+release run r18), that is two engine widths and the channel across and two
+engine heights and the spine up, each rounded up to whole sites and rows.
+Four engines sit 2 x 2 around a cross-shaped spine: a 440 um horizontal
+spine across the middle (y from 1,540 to 1,980) holds the top logic and the
+staging buffers, and a 60 um channel separates the west and east engines in
+each half.
 
 ==============  ==================  ============  ================
 instance        origin (um)         orientation   port edge
@@ -658,17 +660,17 @@ instance        origin (um)         orientation   port edge
 ``u_engine3``   1,760, 1,980        R180          south
 ==============  ==================  ============  ================
 
-* Engine: 1,700 x 1,540 um (layout B4), planned at 52% utilization (cells and
-  macros over the core). Layout B6 measures 53.8% (437,924 um2 of cells and
-  932,242 um2 of memories over the rows' 2,545,783 um2, run r13), within the
-  plan's 4 points. No memory is turned, so every memory's Metal4 supply
-  stripes run vertically under the engine's horizontal Metal5 straps. The two
-  forward-metric memories lie side by side along the outer edge, pin edge
-  facing inward. The LLR and extrinsic memories lie along the port edge, pin
-  edge facing inward, leaving about 540 um of that edge free on the channel
-  side, where the ports and the clock pin are grouped. The logic fills the
-  band between the two rows. No macro pin edge lies within 60 um of another
-  macro or the outline.
+* Engine: 1,700 x 1,540 um (layouts B4 to B7), planned at 52% utilization
+  (cells and macros over the core). Layout B7 measures 54.1% (446,246 um2 of
+  cells, its spares among them, and 932,242 um2 of memories over the rows'
+  2,545,783 um2, run r18), within the plan's 4 points. No memory is turned,
+  so every memory's Metal4 supply stripes run vertically under the engine's
+  horizontal Metal5 straps. The two forward-metric memories lie side by side
+  along the outer edge, pin edge facing inward. The LLR and extrinsic
+  memories lie along the port edge, pin edge facing inward, leaving about
+  540 um of that edge free on the channel side, where the ports and the
+  clock pin are grouped. The logic fills the band between the two rows. No
+  macro pin edge lies within 60 um of another macro or the outline.
 * Spine, west to east: input register and depuncturer, both staging buffers,
   table, AHB slave, dispatcher and collector at the centre, output register
   at the east end. The collector stays by the engines' port groups, which
@@ -690,13 +692,15 @@ instance        origin (um)         orientation   port edge
   Insertion is at most 5.1 ns to every flop and SRAM clock pin, skew at most
   0.7 ns over both levels, and the four engine taps within 0.1 ns at both
   corners. The spine tap is delayed so that spine registers meet engine
-  registers at the same mean arrival. SRAM clock pins are balanced with the
-  registers, with no advance.
+  registers at the same mean arrival. On T8 (r18) the spine's registers
+  arrive 0.087 to 0.095 ns before the engines' on average at the slow
+  corner, against 0.035 to 0.045 ns on T7 (Dehradun-TDEC integration notes,
+  Clocks). SRAM clock pins are balanced with the registers, with no
+  advance.
 * Power: static drop of 3% per rail, 1.5% inside an engine and 1.5% at the
   top. The top is fed at both ends of every TopMetal2 strap, on the west and
   east edges. An engine is fed where those straps cross its TopMetal1 supply
-  pins, 420 VDD and 448 VSS points in layout T5 (Whole sign-off from a clean
-  checkout).
+  pins, 420 VDD and 448 VSS points in layout T8 (release run r18).
 * Engine links: valid and data leave the sender's registers, and ready
   leaves a register at the receiver. The sender uses the ready it receives
   unregistered to advance its output register (Dehradun-TDEC design review,
@@ -769,8 +773,8 @@ must also reach the south and north channel, where the clock trunk and its
 taps stand: 14 of the 32 islands lie in that column, and the 18 islands of
 the spine come to about 1.4% of the top's cell area. The largest distance
 from any standard cell to the nearest island's centre is planned at one
-engine pitch, 240 um. Its measured value on each layout is in the run
-records (the spare check, Dehradun-TDEC own checks).
+engine pitch, 240 um. On B7 and T8 the spare check measures 223.2 um and
+226.7 um (release run r18; Dehradun-TDEC own checks, Spare cells).
 
 
 Scan and test
