@@ -86,7 +86,8 @@ Keep-outs
 * Clock wires get 1 um on Metal1 to Metal5 and 6 um on the top metals,
   where the rule asks 0.42 um and 3 um, so that fill adds little coupling
   to the trees. They are the wires, patches and vias of every net marked
-  ``USE CLOCK`` in the final DEF (679 nets at the engine, 448 at the top).
+  ``USE CLOCK`` in the final DEF (550 nets at the engine and 479 at the top
+  on B7 and T8, r18).
 * Supply straps are drawn metal and keep the rule's space like any wire.
 * Fill stays 1 um (1.5 um on the top metals) inside the die edge, and the
   top's fill stays 2 um (3 um on TopMetal1) outside each engine, so that the
@@ -112,44 +113,43 @@ room for it.
 Densities
 ---------
 
-Both reports come from stage ``13_fill`` on layouts B5 and T6, the layouts
-of commit 1cd09bc in the whole sign-off from a clean checkout with fill and
-density (runs, Fill and density at both levels), written again with the
-merged report at commit b41ec13, which drew byte-identical GDS files.
+Both reports come from stage ``13_fill`` on layouts B7 and T8 in the
+release run r18 (commit 99d8425), where ``make handoff`` built both levels
+from an empty build folder and drew GDS files with the digests of r17's.
 Before is the GDS as streamed (at the top, with the engines' own fill),
 after is with fill. The windows are the deck's 800 um windows at 400 um
 steps with its extra column and row at the right and top edges, 13 at the
 engine and 65 at the top.
 
-B5 with fill (engine, rows filled with decap cells):
+B7 with fill (engine, rows filled with decap cells):
 
 ==========  =========  =========  ==============  ===============
 layer       before     after      lowest window   highest window
 ==========  =========  =========  ==============  ===============
-Activ       38.14%     39.41%     38.32%          41.99%
-GatPoly     27.23%     27.26%     23.75%          32.41%
-Metal1      39.93%     41.24%     40.19%          43.44%
-Metal2      16.61%     37.78%     26.63%          41.17%
-Metal3      18.67%     39.52%     28.27%          42.24%
-Metal4      19.57%     42.40%     32.25%          44.32%
-Metal5       8.48%     42.38%     34.10%          44.88%
+Activ       38.15%     39.42%     38.34%          42.03%
+GatPoly     27.04%     27.07%     23.38%          32.00%
+Metal1      39.88%     41.20%     40.11%          43.33%
+Metal2      16.66%     37.70%     26.35%          41.53%
+Metal3      18.89%     39.44%     28.14%          42.16%
+Metal4      19.58%     42.57%     32.95%          44.33%
+Metal5       8.34%     42.72%     35.36%          44.61%
 TopMetal1    9.88%     38.88%     38.01%          39.52%
 TopMetal2    0.00%     29.13%     28.58%          29.68%
 ==========  =========  =========  ==============  ===============
 
-T6 with fill (top, with the filled engines):
+T8 with fill (top, with the filled engines):
 
 ==========  =========  =========  ==============  ===============
 layer       before     after      lowest window   highest window
 ==========  =========  =========  ==============  ===============
-Activ       39.30%     39.36%     34.50%          41.99%
-GatPoly     27.82%     27.83%     19.85%          37.13%
-Metal1      41.26%     41.40%     38.09%          44.36%
-Metal2      33.77%     38.02%     26.36%          44.88%
-Metal3      35.45%     39.80%     28.16%          45.60%
-Metal4      37.91%     42.35%     31.95%          46.80%
-Metal5      37.15%     42.67%     34.11%          46.67%
-TopMetal1   34.77%     38.44%     35.79%          39.74%
+Activ       39.31%     39.37%     34.49%          42.03%
+GatPoly     27.64%     27.65%     19.85%          36.95%
+Metal1      41.21%     41.36%     38.07%          44.31%
+Metal2      33.70%     37.96%     25.99%          44.72%
+Metal3      35.38%     39.72%     28.06%          45.47%
+Metal4      38.09%     42.47%     32.71%          46.73%
+Metal5      37.45%     42.98%     35.36%          46.57%
+TopMetal1   34.77%     38.47%     36.02%          39.74%
 TopMetal2   45.17%     48.26%     44.14%          49.68%
 ==========  =========  =========  ==============  ===============
 
@@ -164,25 +164,29 @@ Activ up, and the fill adds the rest.
 Sign-off
 --------
 
-In the whole sign-off at commit 1cd09bc both drc checks ran the kit's deck
+In the release run r18 (commit 99d8425) both drc checks ran the kit's deck
 with its density rules, on the filled GDS::
 
-    tdec_engine  PASS  drc   3 of 3 items passed   ran 862 KLayout rules, density
+    tdec_engine  PASS  drc   3 of 3 items passed   ran 590 KLayout rules, density
     tdec_engine  PASS  lvs  12 of 12 items passed
     tdec         PASS  drc   3 of 3 items passed   ran 590 KLayout rules, density
     tdec         PASS  lvs  11 of 11 items passed
 
-The engine's 862 rules include the kit's extra rules, which its ordinary run
-has always included. The top's configuration left them out until commit
-3217c75, which turned them on after a trial on T6 (Rebuild on a new machine,
-antennas and extra rules on T6).
+A release run of over 10,000 cells leaves out the kit's extra rules. Run
+apart with ``--only drc`` on r17's GDS of B7 and T8, whose digests r18's
+carry, the deck with the extra rules ran 862 rules at each level and found
+no marker (Spare cells and the metal-only ECO, Not run or not met). The
+engine's ordinary runs have always included the extra rules. The top's
+configuration left them out until commit 3217c75, which turned them on
+after a trial on T6 (Rebuild on a new machine, antennas and extra rules on
+T6).
 
 Time
 ----
 
-The stage took 469 s at the engine and 573 s at the top on 4 threads, beside other runs, most
-of it in the density sums over the whole die, which at the top read the
-four engines too.
+In the release run r18 the stage took 429 s at the engine and 683 s at the
+top on 4 threads. Most of that goes into the density sums over the whole
+die, which at the top read the four engines too.
 
 Extraction and timing
 ---------------------
@@ -238,7 +242,8 @@ The target then times:
 The target stops when a filled extraction has no more capacitance than the
 plain one, nominal or at either corner, and fails on a missing input, a
 failed step or a figure that it cannot read. ``make fill-bound-bad`` runs it
-on the engine's unfilled GDS and passes only when it stops with::
+on the engine's unfilled GDS and passes only when it stops, as on B5 at
+commit 547f39a, with::
 
     FAIL fill capacitance tdec_engine nominal: 179.003 pF with fill, no more than 179.003 pF without, so the extraction did not count the fill
 
@@ -251,23 +256,24 @@ Not covered:
 * The coupling that floating fill adds between neighbouring wires, which
   would matter for crosstalk. Crosstalk is not timed anywhere.
 * The DEF reader refuses a rectangle whose sides are both odd in database
-  units, so such cut pieces (1,223 at the engine, 495 at the top) are
-  widened by 1 nm, which keeps the bound pessimistic.
+  units, so such cut pieces (1,223 at the engine and 495 at the top on B5
+  and T6) are widened by 1 nm, which keeps the bound pessimistic.
 
 Figures
 ~~~~~~~
 
-The table below comes from ``make fill-bound`` on layouts B6 and T7 (run
-r13, commit 29fb73f), whose flows extract on the same corners. The target
-took 100 s on two threads. The "without" figures equal those of the routed
-checks on the same layouts.
+The table below comes from ``make fill-bound`` at commit 03bc59a on
+layouts B7 and T8, whose final DEFs and GDS carry the digests of the release
+run r18, and whose flows extract on the same corners. The "without" figures
+equal those of r18's routed checks.
 
 .. include:: generated/fill_bound.rst
 
 The capacitance by layer comes from a run by hand with the layers one at a
 time (``fill_into_def.py --layers``) on layouts B5 and T6 (commit 547f39a),
-with the same extraction. The single layers add up to more than all layers together,
-because fill on one layer shields the wires from fill on the next.
+with the same extraction, and was not run again on later layouts. The single
+layers add up to more than all layers together, because fill on one layer
+shields the wires from fill on the next.
 
 ==========  ===========  ===============  ===========  ===============
 layer       engine       engine, added    top          top, added
@@ -284,31 +290,30 @@ all         728,679      22.25            614,626      18.18
 ==========  ===========  ===============  ===========  ===============
 
 With grounded fill every figure keeps positive slack at both corners. The
-worst setup loss is at the slow corner, 164 ps in func mode, where the
-worst path stays on the recursion loop (``u_recursion.first_correction[31]``
-of an engine) and falls from +0.569 ns to +0.405 ns, and 195 ps in shift
-mode. The engine alone loses 48 ps on its worst path, from a scan output
-latch to ``scan_out[0]``, and about 160 ps on the recursion loop (0.57 ns to
-0.41 ns). The clock nets gain a larger share than the average at both
-levels in spite of their wider keep-out, and ``clk`` insertion over both
-levels grows by 191 ps at the slow corner and skew by 38 ps, both far inside
-their limits of 5.1 ns and 0.7 ns. The input lockup latches borrow up to 0.650 ns of their
-4.688 ns. Hold improves with fill at every corner, so the hold bound is the
-figure without fill, +0.057 ns at the fast corner, at a memory data input
-inside ``u_engine0``.
+worst setup loss is at the slow corner, 147 ps in func mode (flat timing
+falls from +0.558 ns to +0.411 ns) and 170 ps in shift mode. On B6 and T7
+the same target found 84 ps in func mode and 222 ps in shift mode. The
+engine alone loses 42 ps on its worst path, which without fill runs from a
+scan output latch to ``scan_out[0]`` (Dehradun-TDEC own checks, Engine
+lockup latches). At the engine the clock nets gain a larger share than the
+average (15.8% against 12.1%) in spite of their wider keep-out, and at the
+top about the average (12.9% against 13.0%). ``clk`` insertion over both
+levels grows by 193 ps at the slow corner and skew by 49 ps, both far inside
+their limits of 5.1 ns and 0.7 ns. In flat timing the input lockup latches
+borrow up to 0.717 ns with fill, against 0.412 ns without, where the limit
+without fill is 4.687 ns.
 
-The figures without fill lie below those of the flat timing check
-(+0.713 ns setup at the slow corner, +0.108 ns hold at the fast one), because
-that check reads the flows' nominal extraction at both corners, with the
-flows' own via resistances of 2 ohm and less. At the fast corner the scaling
-and the via resistances together take 51 ps of hold, more than fill moves
-any hold figure.
+In flat timing fill costs 25 ps of hold at the slow corner (from +0.261 ns
+to +0.236 ns in func mode) and adds 7 ps at the fast corner, and the engine
+alone gains hold at both corners. The hold bound is therefore the figure
+without fill, +0.046 ns at the fast corner, at the data inputs of
+``u_fwd_ram1`` in the engines (``A_DIN[60]`` in ``u_engine0``).
 
 As a cross-check we ran OpenROAD's extractor, which the sign-off uses, by
-hand on the same plain and filled DEFs. Its plain totals equal those of the
-sign-off's own parasitics, and fill adds 11.8% at the engine (170.62 to
-190.72 pF) and 12.3% at the top (132.81 to 149.14 pF). The router's
-extractor, which the target runs, gives 4.9% and 4.3% more capacitance
-without fill and a slightly larger share added by fill, so its figures are
-the more pessimistic of the two. No timing was run on the cross-check's
-parasitics.
+hand on the plain and filled DEFs of B5 and T6 (commit 547f39a), and not on
+later layouts. Its plain totals equal those of the sign-off's own
+parasitics, and fill adds 11.8% at the engine (170.62 to 190.72 pF) and
+12.3% at the top (132.81 to 149.14 pF). The router's extractor, which the
+target runs, gives 4.9% and 4.3% more capacitance without fill and a
+slightly larger share added by fill, so its figures are the more pessimistic
+of the two. No timing was run on the cross-check's parasitics.
