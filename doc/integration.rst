@@ -12,8 +12,8 @@ know beyond the views that ``make handoff`` writes (Hand-off views) and the
 final DEF. The ports' function is in the Dehradun-TDEC interface and the
 behaviour in the Dehradun-TDEC specification.
 
-The figures come from the run below unless a table names another, and
-every table names its run.
+The figures come from the release run r18 unless a table names another
+run, and every table names its run.
 
 =====  =======  ===============  ======  ====================================
 run    commit   level            layout  what ran
@@ -30,6 +30,8 @@ r11    4039a99  both             B5, T6  whole sign-off of both levels with
                                          the same layouts and figures, the
                                          new scan budgets and the antenna
                                          check on the filled top GDS
+r12    403117d  both             B5, T6  the flow's timing of the final
+                                         layouts against the sign-off's
 r13    29fb73f  both             B6, T7  rebuilt on the sign-off's RC, with
                                          the engine's scan shares and
                                          scan_en timed; timing, power and
@@ -44,6 +46,14 @@ r15    6f3e8f4  both             B6, T7  release run of release 1.0.1:
                                          --release, own, routed and GDS
                                          checks, hand-off with a release
                                          manifest
+r17    09ef5a1  both             B7, T8  whole sign-off with ``--record``,
+                                         the first layouts with spares; the
+                                         extra DRC rules run apart on its GDS
+r18    99d8425  both             B7, T8  release run of release 1.1:
+                                         SIGNOFF PASS at both levels under
+                                         --release, own, routed and GDS
+                                         checks, hand-off with a release
+                                         manifest; GDS equal to r17's
 =====  =======  ===============  ======  ====================================
 
 Outline
@@ -52,13 +62,13 @@ Outline
 ===============  ========================  ==========  =================  =====
 block            width x height (um)       area (mm2)  read from          run
 ===============  ========================  ==========  =================  =====
-``tdec``         3,460.32 x 3,522.96       12.19       final DEF of T6    r08
-``tdec_engine``  1,700.00 x 1,540.00       2.618       abstract of B5     r08
+``tdec``         3,460.32 x 3,522.96       12.19       final DEF of T8    r18
+``tdec_engine``  1,700.00 x 1,540.00       2.618       abstract of B7     r18
 ===============  ========================  ==========  =================  =====
 
 The origin is the lower left corner and the core is the whole die. The
 engines are fixed at (0, 0) R0, (1,760, 0) MY, (0, 1,980) MX and
-(1,760, 1,980) R180. The outline's aspect ratio (width over height) is 0.982.
+(1,760, 1,980) R180. The outline's aspect ratio (width over height) is 0.98222.
 
 Pins
 ----
@@ -69,7 +79,7 @@ layer holds a pin on every second track: 0.96 um apart on the south and
 north edges and 0.84 um apart on the west and east edges. The final DEF and
 the LEF abstract give the place of every pin.
 
-.. list-table:: Pins of ``tdec`` (final DEF of T6, r08)
+.. list-table:: Pins of ``tdec`` (final DEF of T8, r18)
    :header-rows: 1
    :widths: 40 8 18 26 8
 
@@ -95,7 +105,8 @@ the LEF abstract give the place of every pin.
      - 97
    * - ``scan_in[10:0]``, ``scan_out[10:0]``, ``test_mode``, ``scan_en``
      - north
-     - Metal2 (inputs), Metal4 (outputs)
+     - Metal2 (``scan_in``, ``test_mode``), Metal4 (``scan_out``,
+       ``scan_en``)
      - x 1,724.16 to 1,735.20
      - 24
 
@@ -144,15 +155,16 @@ TopMetal2           the supply straps across the whole die, which are the
 
 The spine's rows run to the west and east edges of the die. In T3's GDS the
 n-well of the cells in the first column reached 0.24 um west of the die
-(Top back end, Not checked), and the east edge was not measured. DRC of the
-block passes (Whole sign-off from a clean checkout),
+(Top back end, Not checked). In T8's GDS of r18 the NWell layer reaches
+0.24 um beyond the die at both the west and the east edge (x from -0.24 to
+3,460.56 um). DRC of the block passes (r18),
 but the chip must keep its own wells and cells far enough from both edges to
 meet the kit's well spacing rules.
 
 Supply
 ------
 
-.. list-table:: TopMetal2 straps (final DEF of T6, r08)
+.. list-table:: TopMetal2 straps (final DEF of T8, r18)
    :header-rows: 1
 
    * - net
@@ -191,11 +203,11 @@ placements (Fill, TopMetal2 at the engine).
 ======================================  ========================  ================
 figure                                  value                     run
 ======================================  ========================  ================
-power, typical corner (1.20 V)          239.1 mW                  r15
-power of one engine in its own run      57.16 mW                  r15
-current in each rail, VDD and VSS       199.2 mA                  from r15's power
-current per strap, split evenly         5.7 mA (VDD), 5.5 (VSS)   from r15's power
-current per strap end, split evenly     2.8 mA (VDD), 2.8 (VSS)   from r15's power
+power, typical corner (1.20 V)          238.4 mW                  r18
+power of one engine in its own run      57.00 mW                  r18
+current in each rail, VDD and VSS       198.6 mA                  from r18's power
+current per strap, split evenly         5.7 mA (VDD), 5.5 (VSS)   from r18's power
+current per strap end, split evenly     2.8 mA (VDD), 2.8 (VSS)   from r18's power
 ======================================  ========================  ================
 
 The power and its split are given under Power below.
@@ -206,14 +218,16 @@ for a strap, far above these.
 ========================  ===================================  ===========  =====  =====  ===
 level                     sources                              static drop  limit  share  run
 ========================  ===================================  ===========  =====  =====  ===
-engine (B6)               420 VDD and 448 VSS crossing points  0.046%       1.5%   3.1%   r15
-top (T7)                  both ends of each TopMetal2 strap    0.168%       1.5%   11.2%  r15
-both, worst points added                                       0.214%       3%     7.1%   r15
+engine (B7)               420 VDD and 448 VSS crossing points  0.067%       1.5%   4.5%   r18
+top (T8)                  both ends of each TopMetal2 strap    0.155%       1.5%   10.3%  r18
+both, worst points added                                       0.222%       3%     7.4%   r18
 ========================  ===================================  ===========  =====  =====  ===
 
-The engine's 0.046% is 0.552 mV and the top's 0.168% is 2.01 mV (VDD; VSS
-0.142%). The top's run feeds the grid at the 140 strap ends and draws the
-engines' current through the straps, so it holds the drop along the straps
+The engine's 0.067% is 0.806 mV and the top's 0.155% is 1.86 mV (VDD; on
+VSS 0.038% and 0.146%). The engine's drop rose from 0.046% on B6 to 0.067%
+on B7, and the top's fell from 0.168% on T7 to 0.155% on T8. The top's run
+feeds the grid at the 140 strap ends and draws the engines' current through
+the straps, so it holds the drop along the straps
 that an earlier estimate by hand put at 3.5 mV. The figure for both levels
 adds the worst points of two runs, which need not coincide, and no run
 models both grids at once.
@@ -226,10 +240,11 @@ corner (1.20 V, 25 C) in the func mode, from the final netlist, the
 extracted parasitics and the activity of every pin in the level's
 ``workload`` testbench run with seed 1. At the top each engine counts with
 the power of its own run, as the sign-off command does for a hardened
-block. The figures below come from the release run r15 at commit 6f3e8f4 (Power split,
-which ``make power-split`` writes from the sign-off output folders).
+block. The figures below come from the release run r18 at commit 99d8425
+(Power split, which ``make power-split`` writes from the sign-off output
+folders).
 
-.. list-table:: Workload of the power check (r15)
+.. list-table:: Workload of the power check (r18)
    :header-rows: 1
 
    * - level
@@ -241,14 +256,14 @@ which ``make power-split`` writes from the sign-off output folders).
      - two bursts of 1,024 couples at rate 1/3
      - ``clk`` 9.616 ns, 70,257 cycles
      - 675.6 us
-     - 38.62 uJ
+     - 38.51 uJ
    * - ``tdec``
      - twelve bursts through the four engines
      - ``clk`` 9.615 ns, 112,960 cycles; ``hclk`` 20 ns, 54,305 cycles
      - 1,086.1 us
-     - 259.65 uJ
+     - 258.89 uJ
 
-.. list-table:: Power by group, typical corner (r15, mW)
+.. list-table:: Power by group, typical corner (r18, mW)
    :header-rows: 1
 
    * - level
@@ -259,50 +274,51 @@ which ``make power-split`` writes from the sign-off output folders).
      - pad
      - total
    * - ``tdec_engine``
-     - 3.46
-     - 14.37
-     - 12.57
+     - 3.19
+     - 14.39
+     - 12.66
      - 26.76
      - 0
-     - 57.16
+     - 57.00
    * - ``tdec``
-     - 3.09
+     - 3.00
      - 6.59
      - 0.30
-     - 229.08
+     - 228.47
      - 0
-     - 239.06
+     - 238.36
 
 The engine's macro group is its four memories: 7.89 mW for each
-forward-metric memory, 6.26 mW for the extrinsic memory and 4.71 mW for the
-LLR memory. The top's macro group is the four engines at 57.16 mW each,
-228.63 mW in all, and the two staging memories at 0.23 mW each. The top's
-own cells, its clock tree included, take 10.43 mW, so the engines draw
-95.6% of the subsystem's power.
+forward-metric memory, 6.27 mW for the extrinsic memory and 4.71 mW for the
+LLR memory. The top's macro group is the four engines at 57.00 mW each,
+228.02 mW in all, and the two staging memories at 0.23 mW each. The top's
+own cells, its clock tree included, take 10.35 mW, so the engines draw
+95.7% of the subsystem's power.
 
-By kind, the engine's 57.16 mW are 45.55 mW internal, 11.53 mW switching
-and 0.08 mW leakage. The top's own instances give 8.51 mW internal,
-1.85 mW switching and 0.07 mW leakage, and the engines' 228.63 mW come on
+By kind, the engine's 57.00 mW are 45.40 mW internal, 11.53 mW switching
+and 0.08 mW leakage. The top's own instances give 8.47 mW internal,
+1.81 mW switching and 0.07 mW leakage, and the engines' 228.02 mW come on
 top of these.
 
 Since each engine counts with its own run, the engines stand at the
 activity of the engine bench. The engine's power check, run again with the
 top's bench once for each instance on the same layout (``make
-engine-power-in-top``, at commit 58a7fd6 on the layouts of r15), gives the
+engine-power-in-top``, at commit 03bc59a on layout B7 as r18 built it),
+gives the
 engines at the activity that they have in the top's workload:
 
 =============  =====  ==========  =============  ======  ======  ====================
 instance       clock  sequential  combinational  macro   total   against own bench
 =============  =====  ==========  =============  ======  ======  ====================
-``u_engine0``  3.464  13.372      11.238         23.358  51.432  -10.0%
-``u_engine1``  3.464  13.485      11.395         23.441  51.785  -9.4%
-``u_engine2``  3.464  13.400      11.280         23.418  51.563  -9.8%
-``u_engine3``  3.464  13.299      11.083         23.375  51.222  -10.4%
+``u_engine0``  3.191  13.395      11.325         23.357  51.268  -10.1%
+``u_engine1``  3.191  13.509      11.483         23.439  51.622  -9.4%
+``u_engine2``  3.191  13.424      11.367         23.417  51.399  -9.8%
+``u_engine3``  3.191  13.323      11.168         23.374  51.056  -10.4%
 =============  =====  ==========  =============  ======  ======  ====================
 
-Together 206.00 mW against the 228.63 mW that the top's check counts, so
-the subsystem takes 216.4 mW in the top's workload; the signed-off
-239.06 mW is the larger and stays the figure to plan the supply with. The
+Together 205.35 mW against the 228.02 mW that the top's check counts, so
+the subsystem takes 215.7 mW in the top's workload; the signed-off
+238.36 mW is the larger and stays the figure to plan the supply with. The
 clock group does not move, since the tree toggles every cycle in both
 benches. The activity comes from runs without cell delays, so glitch power
 is left out.
@@ -310,7 +326,7 @@ is left out.
 Clocks
 ------
 
-.. list-table:: ``clk`` over both levels (r13, layouts B6 and T7)
+.. list-table:: ``clk`` over both levels (r18, layouts B7 and T8)
    :header-rows: 1
 
    * - figure
@@ -319,61 +335,68 @@ Clocks
      - limit
      - measured by
    * - insertion
-     - 2.566 ns
-     - 1.089 ns
+     - 2.619 ns
+     - 1.118 ns
      - 5.1 ns
      - flat timing
    * - skew
-     - 0.175 ns
-     - 0.076 ns
+     - 0.265 ns
+     - 0.115 ns
      - 0.7 ns
      - flat timing
    * - mean arrival, spine registers
-     - 2.311 ns
-     - 0.974 ns
+     - 2.306 ns
+     - 0.968 ns
      -
      - flat timing
    * - mean arrival, each engine's registers
-     - 2.346 to 2.356 ns
-     - 0.998 to 1.001 ns
+     - 2.393 to 2.401 ns
+     - 1.006 to 1.009 ns
      -
      - flat timing
    * - mean arrival, all registers of both levels
-     - 2.346 ns
-     - 0.997 ns
+     - 2.386 ns
+     - 1.002 ns
      -
-     - port budgets, flat timing
+     - port budgets (same layouts, commit 03bc59a)
    * - spread of the four engine taps
-     - 0.010 ns
+     - 0.008 ns
      - 0.003 ns
      - 0.1 ns
      - tree report
 
-.. list-table:: ``hclk`` (tree report of T7, r13)
+.. list-table:: ``hclk`` (tree report of T8, r18)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - mean arrival, 801 registers
-     - 1.729 ns
-     - 0.712 ns
+     - 1.768 ns
+     - 0.726 ns
    * - earliest to latest register
-     - 1.665 to 1.763 ns
-     - 0.698 to 0.729 ns
+     - 1.730 to 1.836 ns
+     - 0.716 to 0.748 ns
    * - latest late arrival
-     - 1.866 ns
-     - 0.776 ns
+     - 1.947 ns
+     - 0.797 ns
 
 Flat timing does not judge ``hclk``, so its figures come from the tree report
 alone.
 
+Skew over both levels grew from 0.175 ns (slow) and 0.076 ns (fast) on T7
+to 0.265 ns and 0.115 ns on T8, still well inside its 0.7 ns. At the slow
+corner the spine's registers now arrive 0.087 to 0.095 ns before the
+engines' on average (2.306 ns against 2.393 to 2.401 ns), where on T7 they
+were 0.035 to 0.045 ns early (2.311 ns against 2.346 to 2.356 ns).
+
 The constraints count every port budget from the block's mean clock arrival.
 The demodulator's and framer's registers on ``cin_*`` and ``dout_*`` are
 therefore taken to be clocked at the same instant as the block's registers,
-about 2.2 ns after the edge at the ``clk`` pin at the slow corner and 0.92 ns
-at the fast corner. The chip's tree must reach the ``clk`` pin of ``tdec``
-that much earlier than it reaches those registers, at both corners. Any
+about 2.39 ns after the edge at the ``clk`` pin at the slow corner and
+1.00 ns at the fast corner. The chip's tree must reach the ``clk`` pin of
+``tdec`` that much earlier than it reaches those registers, at both
+corners. Any
 offset that remains comes straight out of the 3.8 ns budget of ``cin_*`` and
 the 4.8 ns of ``dout_*``. The AHB fabric is balanced in the same way against
 the mean arrival of ``hclk``, with 9.0 ns of its 20 ns period as budget.
@@ -381,9 +404,9 @@ the mean arrival of ``hclk``, with 9.0 ns of its 20 ns period as budget.
 The specification lets the insertion inside the block grow to 5.1 ns. The
 chip can balance any insertion up to that figure by delaying the block's
 ``clk`` pin, as long as the demodulator and the framer have at least as much
-insertion of their own. Otherwise it must delay those two instead. T6 uses
-2.406 ns at the slow corner, 47% of the target, so any insertion of about
-2.2 ns or more at the demodulator and framer can be matched at the block's
+insertion of their own. Otherwise it must delay those two instead. T8 uses
+2.619 ns at the slow corner, 51% of the target, so any insertion of about
+2.4 ns or more at the demodulator and framer can be matched at the block's
 pin. The arrival inside the block is 2.4 times longer at the slow corner than
 at the fast one, and the chip's delay must follow it across corners.
 
@@ -436,7 +459,7 @@ as ordinary paths. They give every port 10 ns (25% of the period) from the
 mean clock arrival, ``scan_en`` among them, which is timed against ``clk``
 into every scan enable and clock gate enable of both domains.
 
-.. list-table:: Scan chains (routed netlists of T6 and B5, traced by the scan check, r08)
+.. list-table:: Scan chains (routed netlists of T8 and B7, traced by the scan check, r18)
    :header-rows: 1
 
    * - chain
@@ -517,31 +540,31 @@ tester must strobe them late in the cycle. The project's scan check drives
 data 5 ns after the rising edge and samples 5 ns before the next one.
 
 In ``func`` mode the latches at the engines' scan inputs borrow through
-their open phase. The figures below come from the routed checks on the
-layouts of commit 29fb73f (r13): flat timing for the top, and the engine
+their open phase. The figures below come from the routed checks of the
+release run r18 (commit 99d8425): flat timing for the top, and the engine
 alone against its own budgets (55% to the top on scan inputs, 37% on scan
 outputs).
 
 ==========================================  ==========  ==========
 lockup latches, ``func`` mode               slow        fast
 ==========================================  ==========  ==========
-flat, largest borrow of the open phase      0.320 of    0.000 of
-                                            4.688 ns    4.754 ns
-flat, worst setup of the launched paths     +0.726 ns   +1.471 ns
-engine alone, largest borrow                1.825 of    1.215 of
-                                            4.651 ns    4.754 ns
-engine alone, worst launched setup          +0.352 ns   +0.688 ns
+flat, largest borrow of the open phase      0.412 of    0.000 of
+                                            4.687 ns    4.754 ns
+flat, worst setup of the launched paths     +0.736 ns   +1.500 ns
+engine alone, largest borrow                1.869 of    1.232 of
+                                            4.650 ns    4.754 ns
+engine alone, worst launched setup          +0.420 ns   +0.710 ns
 ==========================================  ==========  ==========
 
 ===========================================  ==========  ==========
-shift and capture, 40 ns (r13)               slow        fast
+shift and capture, 40 ns (r18)               slow        fast
 ===========================================  ==========  ==========
-flat timing, setup                           +6.957 ns   +8.602 ns
-flat timing, hold                            +0.262 ns   +0.077 ns
-``scan_en`` in flat timing, setup            +24.544 ns  +27.528 ns
-``scan_en`` in flat timing, hold             +0.856 ns   +0.319 ns
-``scan_en`` into the engine alone, setup     +22.092 ns  +23.586 ns
-``scan_en`` into the engine alone, hold      +0.593 ns   +0.220 ns
+flat timing, setup                           +7.243 ns   +8.677 ns
+flat timing, hold                            +0.261 ns   +0.046 ns
+``scan_en`` in flat timing, setup            +25.261 ns  +27.806 ns
+``scan_en`` in flat timing, hold             +0.748 ns   +0.266 ns
+``scan_en`` into the engine alone, setup     +22.273 ns  +23.654 ns
+``scan_en`` into the engine alone, hold      +0.584 ns   +0.214 ns
 ===========================================  ==========  ==========
 
 Capture in phase puts hold checks on the paths from ``hclk`` registers into
@@ -617,7 +640,7 @@ the transitions of ``scan_en`` at 40 ns.
      - The handshake keeps the data stable, and hold between asynchronous
        clocks has no meaning.
 
-The sign-off counts 11 exceptions for the top over both modes (r13). The
+The sign-off counts 11 exceptions for the top over both modes (r18). The
 engine's constraints (``flow/constraints/tdec_engine.func.sdc`` and
 ``.shift.sdc``) hold the four for ``rst_n`` and ``test_mode`` in each mode
 and the case analysis on ``scan_en`` in ``func``, 7 in all, and give its
@@ -634,28 +657,30 @@ block. The rows hold decap cells, and the fill stage draws Activ, GatPoly,
 Metal1 to Metal5, TopMetal1 and TopMetal2 fill as plain shapes on the kit's
 filler datatype in each level's top cell. The block meets the kit's density
 rules on its own: the sign-off command's drc ran them at both levels and
-passed (r08).
+passed (r18).
 
 =========  ===========  ===================  =====
 layer      top, global  top, 800 um windows  run
 =========  ===========  ===================  =====
-Activ      39.36%       34.50 to 41.99%      r08
-GatPoly    27.83%       19.85 to 37.13%      r08
-Metal1     41.40%       38.09 to 44.36%      r08
-Metal2     38.02%       26.36 to 44.88%      r08
-Metal3     39.80%       28.16 to 45.60%      r08
-Metal4     42.35%       31.95 to 46.80%      r08
-Metal5     42.67%       34.11 to 46.67%      r08
-TopMetal1  38.44%       35.79 to 39.74%      r08
-TopMetal2  48.26%       44.14 to 49.68%      r08
+Activ      39.37%       34.49 to 42.03%      r18
+GatPoly    27.65%       19.85 to 36.95%      r18
+Metal1     41.36%       38.07 to 44.31%      r18
+Metal2     37.96%       25.99 to 44.72%      r18
+Metal3     39.72%       28.06 to 45.47%      r18
+Metal4     42.47%       32.71 to 46.73%      r18
+Metal5     42.98%       35.36 to 46.57%      r18
+TopMetal1  38.47%       36.02 to 39.74%      r18
+TopMetal2  48.26%       44.14 to 49.68%      r18
 =========  ===========  ===================  =====
 
 The extraction does not see fill, so the delivered parasitics and every
 timing figure leave out the coupling of the floating fill to the wires. With
 the fill extracted as grounded metal, the bound on that coupling, flat
-timing at the slow corner keeps +0.534 ns of setup in ``func`` mode, hold at
-the fast corner +0.073 ns, and insertion over both levels grows from
-2.566 ns to 2.753 ns (Fill, Timing with fill; r13 layouts).
+timing at the slow corner keeps +0.411 ns of setup in ``func`` mode, 147 ps
+less than without fill, where B6 and T7 lost 84 ps. Hold at the fast corner
+keeps at least +0.046 ns, and insertion over both levels grows from
+2.619 ns to 2.812 ns (Fill, Timing with fill; ``make fill-bound`` at commit
+03bc59a on B7 and T8).
 TopMetal2 over each engine holds floating fill rows between the straps, so
 no TopMetal2 is free above the block.
 
@@ -698,13 +723,17 @@ These points lie outside the sign-off or are open:
 * The extraction does not see fill, so every timing figure leaves out its
   coupling (Fill and density). A release run leaves out the kit's extra DRC
   rules, as the sign-off command does above 10,000 cells; the ordinary runs
-  of both levels include them, and on release 1.0.1's GDS they found no
-  marker in 862 rules at either level (Release run of 6f3e8f4).
+  of both levels include them. Run apart on r17's GDS of B7 and T8, which
+  carries the digests of r18's, they found no marker in 862 rules at either
+  level (Spare cells and the metal-only ECO, Not run or not met).
 * Of the top's timing views, only the slow and the fast one are compared
   with flat timing (Dehradun-TDEC own checks, Liberty against flat timing).
 * The flow reads the kit's cell Liberty, and the sign-off the platform's
-  copy of an older revision. The flow is up to 0.375 ns stricter on the
-  engine's recursion loop for it (Flow timing against sign-off).
+  copy of an older revision. The flow was up to 0.375 ns stricter on the
+  engine's recursion loop for it on B5 and T6 (Flow timing against sign-off
+  on B5 and T6, r12). The tables on B7 and T8 list no recursion path, and
+  the library step there gives the sign-off at most 45 ps at the engine and
+  135 ps at the top (Flow timing against sign-off).
 * The drop over both levels is a sum of two runs.
 * The top's sign-off power takes each engine at the activity of the engine
   bench; at the top's activity the engines take about 10% less (Power).
@@ -712,18 +741,19 @@ These points lie outside the sign-off or are open:
   of the merged GDS does, finds ``metal1_pin_Offgrid`` markers on Metal1 pin
   boxes of the kit's cell ``RM_IHPSG13_1P_BLDRV``, 1 nm off the 5 nm grid:
   10,240 in the engines' memories, when a run of the top checked the
-  engines inside (Release run of 6f3e8f4, The kit's extra DRC rules). The
-  sign-off treats the kit's memories as black boxes; the chip's flow should
-  do the same or waive these shapes of the kit's layout.
+  engines inside (Release run of 6f3e8f4, The kit's extra DRC rules). No
+  run on B7 and T8 checked the engines inside. The sign-off treats the
+  kit's memories as black boxes; the chip's flow should do the same or waive
+  these shapes of the kit's layout.
 * The A and B exchange convention and the permutation formula are open until
   they are checked against the DVB-RCS2 lower-layers standard (Dehradun-TDEC
   specification, Open items). A mismatch would fail every burst from a real
   demodulator.
 * The kit's antenna deck, in a stricter copy that holds every net without a
   diode to the ratio of 200, runs on the filled top GDS at the end of
-  ``make signoff`` and found no marker on T6 at commit 4039a99. It is seen
-  to fail on a flat cell and on a net drawn across a cell's edge; no broken
-  copy of the top's own GDS was tried.
+  ``make signoff`` and found no marker on T8 in the release run r18. It is
+  seen to fail on a flat cell and, since commit 03bc59a, on a net drawn
+  across a cell's edge; no broken copy of the top's own GDS was tried.
 * Flat timing does not judge crosstalk, IR drop on delay, or the insertion
   and skew of ``hclk``.
 * Shift and capture assume ``clk`` and ``hclk`` in phase from one tester
