@@ -16,8 +16,8 @@ The first twelve checks read the placed views by default. ``CHECK_ENGINE_NETLIST
 at a later stage, with ``CHECK_ENGINE_STAGE`` and ``CHECK_TOP_STAGE`` naming
 the stage stamps that must be built first. With both stage variables empty
 the files are measured as they are. ``make signoff`` points them at the final
-stage of both levels, where all twelve passed on B4 and T5 (Whole sign-off
-from a clean checkout, Own checks on the routed layouts). Flat timing,
+stage of both levels, where all twelve passed on B7 and T8 in the release
+run r18 (commit 99d8425). Flat timing,
 the tree report and the Liberty check need both levels routed, and read the
 final stage of each. The ``FLAT_*`` netlist and parasitics variables point
 flat timing, the port budgets and the Liberty check at other files, with
@@ -199,7 +199,7 @@ placed layout hold repair has not run, so the figure is that of the delay
 cells alone.
 
 The bad input is the engine DEF with 9,000 ``sg13g2_dlygate4sd3_1`` cells
-added, which fails with 26.4% of the standard-cell area.
+added, which fails with 26.2% of the standard-cell area on B7 (r18).
 
 Flat timing across both levels
 ------------------------------
@@ -257,31 +257,34 @@ pin, its borrow against its limit and the setup of the path it launches,
 the latch with the largest borrow with that path, the ten worst endpoints,
 the worst path, and the worst path across each engine.
 
-On layouts B4 and T5, ``make check-flat-timing`` at commit b2e5575 gave:
+On layouts B7 and T8, ``make check-flat-timing`` in the release run r18
+(commit 99d8425) gave:
 
 ======  ======  =========  =========  ===============================  ==========
 mode    corner  setup      hold       largest borrow                   its limit
 ======  ======  =========  =========  ===============================  ==========
-func    slow    +0.702 ns  +0.294 ns  0.072 ns, ``u_engine1``,         4.687 ns
-                                      ``scan_lockup_in_0``
-func    fast    +1.492 ns  +0.106 ns  none                             4.754 ns
-shift   slow    +4.265 ns  +0.294 ns  none                             19.880 ns
-shift   fast    +7.424 ns  +0.106 ns  none                             19.947 ns
+func    slow    +0.558 ns  +0.261 ns  0.412 ns, ``u_engine2``,         4.687 ns
+                                      ``scan_lockup_in_1``
+func    fast    +1.500 ns  +0.046 ns  none                             4.754 ns
+shift   slow    +7.243 ns  +0.261 ns  none                             19.881 ns
+shift   fast    +8.677 ns  +0.046 ns  none                             19.947 ns
 ======  ======  =========  =========  ===============================  ==========
 
-Before latches were reported this way the func slow setup figure was
--0.000 ns, the zero slack of ``u_engine1``'s borrowing input latch. It is
-now +0.702 ns, the path that ``u_engine0``'s ``scan_lockup_out_1`` launches
-to ``scan_out[1]``, and the worst path between registers has
-+0.725 ns, inside the engines. Two input latches borrow at the slow corner,
-0.072 ns and 0.037 ns (``u_engine3``, ``scan_lockup_in_1``), because their
-data comes from the top's ``scan_in`` ports, which give the tester a
-quarter of the period and then pass through two buffers of the spine. The
-paths these two launch have +3.356 ns and +3.465 ns. At the fast corner no
-latch borrows, and the least slack at a latch's data pin is +1.186 ns.
-The limit is the pulse width (4.808 ns in ``func``, 20 ns in ``shift``)
-less the setup of the input latches, 0.120 ns slow and 0.053 ns fast. The
-output latches have a larger setup (0.268 ns slow) and borrow nothing.
+Before latches were reported this way (commit b2e5575, layouts B4 and T5)
+the func slow setup figure was -0.000 ns, the zero slack of a borrowing
+input latch. On B7 and T8 the worst func setup at the slow corner is
++0.558 ns, inside the engines at the extrinsic memory's read register
+(``u_ext_ram.rdata[25]``), and the paths that the latches launch keep at
+least +0.736 ns, from ``u_engine0``'s ``scan_lockup_out_0`` to
+``scan_out[0]``. All eight input latches borrow at the slow corner, from
+0.072 ns (``u_engine1``, ``scan_lockup_in_1``) to 0.412 ns, because their
+data comes from the top's ``scan_in`` ports, which give the tester a quarter
+of the period and then pass through two buffers of the spine. The paths they
+launch have +3.360 ns to +3.422 ns. At the fast corner no latch borrows, and
+the least slack at a latch's data pin is +1.154 ns. The limit is the pulse
+width (4.808 ns in ``func``, 20 ns in ``shift``) less the setup of the input
+latches, 0.119 to 0.121 ns slow and 0.053 to 0.054 ns fast. The output
+latches have a larger setup (up to 0.307 ns slow) and borrow nothing.
 
 The boundary nets are joined: the load on a spine register that drives
 ``u_engine1``'s input buffer rose from 0.02 to 0.04 pF when the engine's
@@ -319,15 +322,15 @@ The engine's own arrivals come from its view stage, in the session that
 writes each corner's timing view and from the same constraints, so without
 the port's driving cell, whose delay and slew the top's tree replaces. The
 table therefore composes the two levels, where flat timing measures them
-at once; on layout T5 the two agree within 0.03 ns at the slow corner
-(engines' mean 2.170 ns in the table, 2.190 to 2.205 ns flat).
+at once; on layout T8 (r18) the two agree within 0.032 ns at the slow
+corner (engines' mean 2.369 ns in the table, 2.393 to 2.401 ns flat).
 
 The bad inputs are two: the wire from the tap buffer to ``u_engine1``'s
 ``clk`` pin set to 0.2 ns (``tests/tap_wire_delay.tcl``), which fails on the
-tap spread (0.200 ns at the slow corner), and the engine's slow figures
-with their latest sink 0.8 ns later and an insertion of 4.5 ns
-(``tests/break_clock_figures.py``), which fails on skew (0.901 ns) and
-insertion (5.553 ns).
+tap spread (0.199 ns at the slow corner in r18), and the engine's slow
+figures with their latest sink 0.8 ns later and an insertion of 4.5 ns
+(``tests/break_clock_figures.py``), which fails on skew (1.037 ns) and
+insertion (5.619 ns).
 
 Engine lockup latches
 ---------------------
@@ -343,15 +346,18 @@ the paths that it launches, and the worst setup and hold of the paths from
 that borrows past its open phase or launches no timed path, and on a run
 with no latch timed. The report is ``build/checks/engine_latches_MODE_CORNER.txt``.
 
-On layout B6 (run r13) the input latches borrow 1.825 ns of 4.651 ns at the
-slow corner in ``func`` mode and the paths they launch keep +0.352 ns, and
-1.215 ns of 4.754 ns with +0.688 ns at the fast corner. In ``shift`` mode no
-latch borrows, and ``scan_en`` keeps setup +22.092 ns and hold +0.593 ns
-(slow), +23.586 ns and +0.220 ns (fast).
+On layout B7 (release run r18) the input latches borrow up to 1.869 ns of
+4.650 ns at the slow corner in ``func`` mode and 1.232 ns of 4.754 ns at the
+fast corner. The paths that the latches launch keep +0.420 ns at the slow
+corner and +0.710 ns at the fast one, both from ``scan_lockup_out_0`` to
+``scan_out[0]``, and those of the input latches keep +1.970 ns and
++3.146 ns. In ``shift`` mode no latch borrows, and ``scan_en`` keeps setup
++22.273 ns and hold +0.584 ns (slow), +23.654 ns and +0.214 ns (fast).
 
 The bad input loads the data net of chain 0's input latch 2,000 times over
-in the slow extraction. The check then fails with a borrow of 13.754 ns
-beyond the open phase of 4.808 ns less the latch's setup of 1.907 ns.
+in the slow extraction. The check then fails with a borrow of 7.805 ns
+beyond the open phase of 4.808 ns less the latch's setup of 1.074 ns
+(r18).
 
 Liberty against flat timing
 ---------------------------
@@ -387,23 +393,23 @@ constraints put on every delay, and 50 ps is the hold uncertainty, so a view
 within the limit misstates no arc by more than a margin that the top's
 timing already carries.
 
-The check of commit 2ab260e (``make routed-checks`` on layout T5) compared
-339 figures at each corner. Differences are the view's figure less the flat
+In the release run r18 (commit 99d8425, layout T8) the check compared 339
+figures at each corner. Differences are the view's figure less the flat
 one:
 
-======  =========================  =========================  ============================  ==========================
-corner  setup                      hold                       late arrival                  early arrival
-======  =========================  =========================  ============================  ==========================
-slow    +0.001 ns, ``ahb_hsel``    +0.000 ns, ``scan_in[5]``  +0.004 ns, ``scan_out[4]``    -0.001 ns, ``scan_out[6]``
-fast    +0.002 ns, ``ahb_hready``  +0.000 ns, ``scan_in[0]``  +0.000 ns, ``ahb_hreadyout``  -0.000 ns, ``scan_out[6]``
-======  =========================  =========================  ============================  ==========================
+======  ============================  =========================  ==========================  ============================
+corner  setup                         hold                       late arrival                early arrival
+======  ============================  =========================  ==========================  ============================
+slow    -0.000 ns, ``scan_in[4]``     +0.001 ns, ``scan_in[6]``  +0.005 ns, ``scan_out[4]``  -0.003 ns, ``dout_data[13]``
+fast    +0.000 ns, ``ahb_htrans[1]``  +0.001 ns, ``scan_in[4]``  +0.001 ns, ``scan_out[7]``  -0.001 ns, ``scan_out[7]``
+======  ============================  =========================  ==========================  ============================
 
 The view gives clock-to-output delays without the 5% derate and setup and
 hold figures with it. The check applies the constraints' derate on both
 sides, as the top's sign-off does to cell and net delays, and both kinds of
-figure then agree. ``rst_n`` shows -0.450 ns of setup against ``clk`` at the
-slow corner on both sides. The check took 148 s and its bad input 75 s, on
-two threads.
+figure then agree. ``rst_n`` shows +0.198 ns of setup against ``clk`` at the
+slow corner on both sides. In r18 the check took 158 s and its bad input
+76 s.
 
 The engine's views, the typical view, the arcs away from the measured point
 (no input slew, the constraints' 0.02 pF load), the pulse-width, period and
@@ -411,9 +417,9 @@ clock-tree arcs and the pins' limits are not compared.
 
 The bad input is a copy of the slow view with both ``rising_edge`` arcs of
 ``dout_valid`` scaled by 1.5 (``tests/scale_liberty_arc.py``). The check
-fails on ``dout_valid``, with a late arrival of 5.377 ns against 3.584 ns
-flat (+1.793 ns over its limit of 0.179 ns) and an early one of 4.667 ns
-against 3.112 ns.
+fails on ``dout_valid``, with a late arrival of 4.919 ns against 3.279 ns
+flat (+1.640 ns over its limit of 0.164 ns) and an early one of 4.321 ns
+against 2.883 ns (r18).
 
 Hand-off constraints
 --------------------
@@ -429,16 +435,16 @@ netlist and the cells' and memories' Liberty views alone, and fails on any
 message printed while reading and on ``at_mean_arrival`` being defined
 before or after.
 
-At commit 2ab260e every file passed:
+In the release run r18 (commit 99d8425) every file passed:
 
 =========================  ========  ===========  =========================
 file                       commands  clocks       port delays from a
                                                   reference pin
 =========================  ========  ===========  =========================
 ``tdec_engine.func.sdc``   193       clk          94
-``tdec_engine.shift.sdc``  193       clk          94
+``tdec_engine.shift.sdc``  192       clk          94
 ``tdec.func.sdc``          579       clk, hclk    370
-``tdec.shift.sdc``         577       clk, hclk    368
+``tdec.shift.sdc``         574       clk, hclk    370
 =========================  ========  ===========  =========================
 
 The check does not time the constraints, and does not compare them with the
@@ -463,18 +469,20 @@ on the filled top GDS (``build/tdec/tdec.gds``), and fails on any marker.
 The copy must differ from the kit's deck in exactly four lines, or it is not
 written. ``make signoff`` runs it after the routed checks.
 
-On layout T6 the check found no marker in 31 rules, in 1,498 s on four
-threads at commit 9cc5a24, and again in the whole run at commit 4039a99
-(1,674 s).
+On layout T8 the check found no marker in 31 rules in the release run r18
+(commit 99d8425), in 1,426 s on four threads, as it had on T6 at commits
+9cc5a24 and 4039a99.
 
 The bad input is one ``sg13g2_inv_1`` with a 600 um Metal2 wire on its input
 and no diode (``tests/antenna_layout.py``), a ratio of about 700. The check
 fails there with 12 markers in 6 rules (Ant.b from Metal2 to TopMetal2, two
-markers each). A second bad input draws the same net across a block's edge,
-as at an engine: the inverter and a 2 um stub of the wire stand in a cell of
-their own, and the rest of the wire in its parent
+markers each), as it did in r18. A second bad input draws the same net
+across a block's edge, as at an engine: the inverter and a 2 um stub of the
+wire stand in a cell of their own, and the rest of the wire in its parent
 (``check-antenna-bad-across``). The check fails there with the same 12
-markers, so the deck follows a net through the hierarchy.
+markers, so the deck follows a net through the hierarchy. This bad input
+came with commit 03bc59a, after r18, whose GDS checks ran only
+``check-antenna-top`` and ``check-antenna-bad``.
 
 Spare cells
 -----------
