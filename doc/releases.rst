@@ -16,33 +16,117 @@ Git tags do not travel with the repository, so each release below is named
 by its commit. A commit after the last one listed here belongs to no
 release, whatever its own run records say.
 
-Release 1.1 (in preparation)
-----------------------------
+Release 1.1
+-----------
+
+=====================  =======================================================
+commit                 99d8425 (``99d8425a25100218863444698b0c50b1ed51c3d6``)
+date                   2026-12-25
+release run            Release run of 99d8425 (release 1.1), r18, recorded
+                       with the hand-off manifest after the run
+layouts                engine B7, top T8, as built at 09ef5a1; the ECO
+                       derivative E2 on B7
+RTL                    frozen at 66ee934; the ECO derivative's RTL is the
+                       released RTL with the patch of Odd-index exchange ECO
+=====================  =======================================================
 
 Release 1.1 adds spare cells to both levels (Dehradun-TDEC specification,
 Spare cells) and the ECO derivative that exchanges A and B in the couples
-of odd natural index in metal alone (Odd-index exchange ECO). It is not cut
-yet: its release run has not run.
+of odd natural index in metal alone (Odd-index exchange ECO).
+
+What it signs off
+~~~~~~~~~~~~~~~~~
 
 =======================================  ===================================================
-item                                     state
+item                                     result of the release run
 =======================================  ===================================================
-engine with spares (B7), top (T8)        SIGNOFF PASS in the whole sign-off of 09ef5a1 with
-                                         ``--record`` (r17), not yet under ``--release``
-ECO derivative (E2 and its top)          SIGNOFF PASS at both levels in the same run, with
-                                         ``[frozen]`` and the ECO's goals; equal to the
-                                         patched RTL; no layer below Metal1 changed
-record rows                              written by r17 for all four configurations and
-                                         committed
-release run                              not run: ``make signoff SIGNOFF_FLAGS=--release``
-                                         and ``make handoff HANDOFF_RELEASE=1`` from a clean
-                                         checkout of the release commit
+engine (``tdec_engine``, B7)             SIGNOFF PASS under ``--release``, signed off:
+                                         33 spare islands of 21 cells; setup 0 at the
+                                         scan-input lockup latches, which borrow; hold
+                                         +0.0635 ns; drop 0.067%; 57.00 mW; record 17 of 17
+top (``tdec``, T8)                       SIGNOFF PASS under ``--release``, signed off:
+                                         32 spare islands of 16 cells; setup +0.675 ns,
+                                         hold +0.142 ns, outline aspect 0.98222, drop
+                                         0.155%, 238.36 mW, record 19 of 19
+ECO derivative, engine (E2)              SIGNOFF PASS under ``--release``: ``[frozen]``
+                                         22 of 22 (0 changes outside the except list),
+                                         goals 0 cells added, removed, moved or resized
+                                         and 3 nets rerouted, equal to the patched RTL,
+                                         56.97 mW, drop 0.067%
+ECO derivative, top                      SIGNOFF PASS under ``--release``: ``[frozen]``
+                                         ports, netlist and clock tree against T8's
+                                         netlist, 0 changes; 238.23 mW
+own checks                               12 of 12 passed
+routed checks                            10 of 10 passed (flat timing, tree report, Liberty
+                                         check, the engine's lockup latches and the spare
+                                         check, with their bad inputs)
+GDS checks                               2 of 2 passed, no antenna marker on the filled
+                                         top GDS in 31 rules
+ECO checks                               5 of 5 passed: equivalence with the patched RTL,
+                                         layers below Metal1 equal at both levels, flat
+                                         timing, tree and Liberty of the ECO assembly,
+                                         taps and sinks within 0.000 ns of B7/T8
+hand-off views                           22 views of B7 and T8, one SPEF per corner on the
+                                         sign-off's RC, release manifest written from a
+                                         clean tree (Hand-off views)
 =======================================  ===================================================
 
-The ECO derivative is ready for the convention's confirmation against the
-DVB-RCS2 lower-layers standard. Until release 1.1 is cut, release 1.0.1
-below is the signed-off release, and its hand-off views are those of B6 and
-T7, without spares.
+The record rows came from the whole run r17 with ``--record`` at 09ef5a1,
+whose design inputs the release commit keeps, and the record check passed
+against them at all four configurations. The ECO derivative's views are
+written by ``make signoff`` into its own build folders and are not part of
+the hand-off: it is ready for the case that the exchange convention, once
+checked against the DVB-RCS2 lower-layers standard, proves to be the odd
+one, and is signed off again with every release.
+
+What changes against release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Spare cells at both levels, put in by a stage of their own after global
+  placement, with an own check of the routed layout against their plan and
+  the floorplan checks in CI holding the placed layout to it. The engine
+  holds 30,858 cells after layout (30,165 without spares) and the top 12,884
+  (12,372), against 30,170 and 12,398 in release 1.0.1.
+* The ECO derivative: patches of the RTL, model and specification, a
+  scripted metal-only ECO on release 1.1's final engine that routes only the
+  changed nets, its own sign-off configurations with ``[frozen]`` tables and
+  goals, and own checks of the layers below Metal1, the ECO assembly's
+  timing and the engine taps against the release.
+* The engine bench's run ``start_metrics``, which catches a mutant that the
+  earlier runs missed.
+* CI in three lanes side by side, about 11 minutes on a clean clone.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* A release run leaves out the kit's extra DRC rules at both levels, as the
+  sign-off command does above 10,000 cells. Run apart with ``--only drc``
+  on the GDS of B7 and T8 and of the ECO at both levels, they found no
+  marker in 862 rules (Release run of 99d8425, The kit's extra DRC rules).
+* The spares moved the placement and every repair after it: the engine's
+  hold slack fell by 36 ps, the flat skew at the slow corner grew from
+  0.175 to 0.265 ns, the spine's registers meet the engines' 87 to 95 ps
+  early on average (flat timing),
+  and the engine's drop rose from 0.046% to 0.067%. Every bar holds; the
+  causes were not traced.
+* The top's spares take 2.5% of its cell area, above the plan's guide of 1
+  to 2%, because of the 14 islands in the channel column.
+* The extraction does not see fill. Its bound with the fill as grounded
+  metal passes every bar (Fill, Timing with fill), and Activ and GatPoly
+  fill, coupling across an engine's outline and crosstalk lie outside it.
+* Shift and capture assume ``clk`` and ``hclk`` in phase from one tester
+  clock.
+* The flow reads the kit's cell Liberty and the sign-off the platform's
+  copy of an older revision (Flow timing against sign-off).
+* The static drop over both levels is the sum of two runs, and the top's
+  power takes each engine at the activity of its own bench.
+* The A and B exchange convention and the permutation formula are not yet
+  confirmed against the DVB-RCS2 lower-layers standard (Dehradun-TDEC
+  specification, Open items); the ECO derivative covers the exchange.
+* Six surviving mutants are argued, not proved, to be invisible at the
+  ports (Dehradun-TDEC verification, Surviving mutants).
+* The cell count is about 109,700 at synthesis against the plan's 78,000,
+  with the engine's area as planned.
 
 Release 1.0.1
 -------------

@@ -307,3 +307,25 @@ without fill, and the macros apart.
      - 0, density on, extra rules left out
      - 446,246 (engine), 244,793 (top)
      - `Spare cells and the metal-only ECO, whole sign-off with --record <r17_spares_eco.rst>`_
+   * - B7, T8
+     - 99d8425
+     - both levels with spare cells, release run in a clean clone: release 1.1
+     - filled GDS, whole sign-off under ``--release`` (SIGNOFF PASS at both levels), own, routed and GDS checks, hand-off
+     - 0 at the engine's scan-input latches; +0.675 (top)
+     - 0
+     - +0.064 (engine), +0.142 (top), fast corner
+     - 0
+     - 0, density on, extra rules left out; extra rules run apart on the same GDS
+     - 446,246 (engine), 244,793 (top)
+     - `Release run of 99d8425 (release 1.1) <r18_release_11.rst>`_
+   * - E2
+     - 99d8425
+     - ECO of B7 (odd-index exchange on a spare inverter), top T8 with its engines, in the same release run
+     - filled GDS, sign-off of both ECO levels with ``[frozen]`` under ``--release`` (SIGNOFF PASS), ECO checks
+     - 0 at the engine's scan-input latches; +0.675 (top)
+     - 0
+     - +0.064 (engine), +0.142 (top), fast corner
+     - 0
+     - 0, density on, extra rules left out; extra rules run apart on the same GDS
+     - 446,246 (engine), 244,793 (top)
+     - `Release run of 99d8425 (release 1.1) <r18_release_11.rst>`_

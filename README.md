@@ -10,56 +10,57 @@ engine (`tdec_engine`) hardened once and placed four times around a
 cross-shaped spine that holds the top level (`tdec`) and its two staging
 buffers.
 
-![Top level after routing, layout T7](runs/pictures/tdec_routed_t7.png)
+![Top level after routing, layout T8](runs/pictures/tdec_routed_t8.png)
 
 ## Status
 
-**Release 1.0.1 (commit 6f3e8f4) signs off both levels.** Its release run,
-`make handoff HANDOFF_RELEASE=1` and `make signoff SIGNOFF_FLAGS=--release`
-in a fresh clone with an empty home and build folder ([Release run of
-6f3e8f4](runs/r15_release_101.rst)), gave:
+**Release 1.1 (commit 99d8425) signs off both levels, with spare cells,
+and the ECO derivative at both levels.** Its release run, `make handoff
+HANDOFF_RELEASE=1` and `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone with an empty home and build folder ([Release run of
+99d8425](runs/r18_release_11.rst)), gave:
 
-- **Engine (layout B6): SIGNOFF PASS under `--release`.**
-- **Top (layout T7): SIGNOFF PASS under `--release`**, the goals among its
-  30 checks (outline aspect 0.98222, inside 0.95 to 1.05) and the record
-  check 19 of 19.
-- Own checks 12 of 12, routed checks 8 of 8 (flat timing, the tree
-  report, the Liberty check and the engine's lockup latches, each with its
-  bad inputs) and GDS checks 2 of 2 (the stricter antenna deck on the
-  filled top GDS, no marker in 31 rules, and its bad input) passed.
+- **Engine (layout B7, 693 spare cells): SIGNOFF PASS under `--release`.**
+- **Top (layout T8, 512 spare cells): SIGNOFF PASS under `--release`**,
+  the goals among its 30 checks (outline aspect 0.98222, inside 0.95 to
+  1.05) and the record check 19 of 19.
+- **ECO derivative, engine (E2) and top: SIGNOFF PASS under `--release`**
+  with their `[frozen]` tables and the ECO's goals: two cells rewired and
+  three nets rerouted, no cell added, moved, removed or resized, no layer
+  below Metal1 changed, and the final netlist equal to the patched RTL
+  (Odd-index exchange ECO).
+- Own checks 12 of 12, routed checks 10 of 10 (flat timing, the tree
+  report, the Liberty check, the engine's lockup latches and the spare
+  check, each with its bad inputs), GDS checks 2 of 2 (the stricter antenna
+  deck on the filled top GDS, no marker in 31 rules, and its bad input) and
+  the ECO's checks 5 of 5 passed. The record check passed at all four
+  configurations.
   `make handoff HANDOFF_RELEASE=1` wrote 22 views with a release manifest
   from the clean tree ([Hand-off views](doc/handoff_manifest.rst)).
 
-The layouts were built at commit 29fb73f on the sign-off's RC corners, with
-the engine built against its sign-off scan shares and `scan_en` timed in
-shift mode ([Sign-off RC in the flow, scan shares and scan_en
-timed](runs/r13_rc_corners.rst)); every later commit up to the release left
-their inputs unchanged, and the release's GDS carries the same digests.
-
-Release 1.1 is in preparation. It adds spare cells to both levels and an
-ECO derivative that exchanges A and B in the couples of odd natural index
-in metal alone, on one spare inverter of the engine (Odd-index exchange
-ECO). The whole sign-off of commit 09ef5a1 with `--record`, in a fresh clone
-with an empty home folder ([Spare cells and the metal-only ECO](runs/r17_spares_eco.rst)),
-gave SIGNOFF PASS for the engine with spares (layout B7), the top with
-spares (T8), the ECO's engine (E2) and the ECO's top, and wrote the record
-rows of all four configurations. The release run of the release commit,
-which alone makes release 1.1, has not run yet.
+The layouts are those of the whole run r17 at commit 09ef5a1 ([Spare cells
+and the metal-only ECO](runs/r17_spares_eco.rst)), which wrote the record
+rows; the release's GDS and final DEFs carry the same digests.
 
 The RTL is frozen at commit 66ee934 (Dehradun-TDEC specification, RTL
 freeze).
 
 ## Releases
 
-Release 1.0.1 is commit 6f3e8f4. It signs off the engine (B6) and the top
-(T7) under `--release`, with the hand-off views on the sign-off's RC corners
-from that commit. What stays open is listed below and in the release list.
-Release 1.0 (commit 1a87bca) signed off the engine (B5) and left the top
-(T6) not signed off, on the locked outline aspect goal, which the lock has
-since renewed ([Release run from a clean checkout](runs/r09_release_run.rst)).
-The candidate 710454a between them failed its release run on the top's
-record check alone ([Release run of 710454a](runs/r14_release_101.rst)) and
-belongs to no release.
+Release 1.1 is commit 99d8425. It signs off the engine (B7) and the top
+(T8), both with spare cells, and the ECO derivative of the exchange
+convention at both levels, under `--release`, with the hand-off views of B7
+and T8 from that commit. The ECO derivative's views stay in its own build
+folders and are not handed off: it is ready for the case that the
+convention, once checked against the standard, proves to be the odd one.
+What stays open is listed below and in the release list.
+Release 1.0.1 (commit 6f3e8f4) signed off B6 and T7, without spares
+([Release run of 6f3e8f4](runs/r15_release_101.rst)). Release 1.0 (commit
+1a87bca) signed off the engine (B5) and left the top (T6) not signed off, on
+the locked outline aspect goal, which the lock has since renewed ([Release
+run from a clean checkout](runs/r09_release_run.rst)). The candidate 710454a
+failed its release run on the top's record check alone ([Release run of
+710454a](runs/r14_release_101.rst)) and belongs to no release.
 
 Every release, with its commit, release run, sign-off and open items, is listed in [Releases](doc/releases.rst).
 
@@ -79,37 +80,37 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 | burst on an idle engine, N = 1,024 | 36,000 cycles | 35,527 | d38083d | engine bench, workload |
 | last couple to first output byte | 33,792 cycles | 33,482 | d38083d | engine bench, workload |
 | half-iteration | 2N + 64 | T + 2N + 12 = 2,092 for N = 1,024 | d38083d | engine bench, workload |
-| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | 6f3e8f4 | top bench, workload, r15 |
+| steady-state throughput | at least 23.6 Mb/s | 24.69 Mb/s (22.66 from the first input beat) | 99d8425 | top bench, workload, r18 |
 | recursion loop alone, slow corner, scan flops, 5% OCV | 9.615 ns | +0.569 ns | b58048d | U1 |
-| engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 6f3e8f4 | B6, r15 |
-| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.98222, goal passed | 6f3e8f4 | T7, r15 |
-| engine utilization, cells and macros over the core | 52%, within 4 points | 53.8%: cells without fill and decap (437,924 um2) and memories (932,242 um2) over the rows' 1,679.52 x 1,515.78 um (2,545,783 um2) in the final DEF; 52.3% over the die | 29fb73f | B6, r13 |
+| engine outline | 2,560,000 to 2,670,000 um2 | 2,618,000 um2 (1,700 x 1,540 um) | 99d8425 | B7, r18 |
+| top outline | at most 12,230,000 um2, width over height 0.95 to 1.05 | 12,190,569 um2; 0.98222, goal passed | 99d8425 | T8, r18 |
+| engine utilization, cells and macros over the core | 52%, within 4 points | 54.1%: cells without fill and decap (446,246 um2, spares included) and memories (932,242 um2) over the rows' 1,679.52 x 1,515.78 um (2,545,783 um2) in the final DEF; 52.7% over the die | 99d8425 | B7, r18 |
 | cells, four engines and the top | about 78,000 | about 109,700 at synthesis (`WAVEFORM_ENTRIES` = 8) | 2df4160 | S1 |
-| cells after layout, without fill, with spares | | engine 30,858 (30,165 without its 693 spares), top 12,884 (12,372 without its 512); 136,316 over both levels with the four engines (133,032 without spares); B6 and T7 held 30,170 and 12,398 | 09ef5a1 | B7, T8, r17 |
-| spare cells, share of standard-cell area | about 1 to 2% (plan) | engine 33 islands, 8,442 um2 of 446,246 um2 (1.9%); top 32 islands, 6,038 um2 of 244,793 um2 (2.5%, 14 islands in the channel column) | 09ef5a1 | B7, T8, r17 |
-| largest distance from a standard cell to a spare island | 240 um (plan) | engine 223.2 um, top 226.7 um (spare check) | 09ef5a1 | B7, T8, r17 |
-| ECO of the exchange convention, engine | metal only, sign-off with `[frozen]` | SIGNOFF PASS: 2 cells rewired (a spare inverter and the flag's NOR2), 3 nets rerouted, no cell added, moved, removed or resized; layers below Metal1 equal at both levels; taps within 0.000 ns of B7/T8 | 09ef5a1 | E2, r17 |
-| engine mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | 6f3e8f4 | B6, r15 |
-| top mutants | 85% of 30, 70% of 20 in control | 90%, 95% | 6f3e8f4 | T7, r15 |
-| engine coverage | 90% lines and branches | 99.4%, 98.9% | 6f3e8f4 | B6, r15 |
-| engine sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF PASS under `--release` (r15, release 1.0.1); setup 0 at the scan-input lockup latches, which borrow 1.774 ns at slow (r13), +0.659 ns on every flop path (r13); hold +0.100 ns | 6f3e8f4 | B6, r15 |
-| engine hold buffers | under 10% of cell area | 1.90%: 837 hold buffers and delay cells, the SRAM inputs' among them, 8,339 um2 of 437,924 um2 (own check) | 6f3e8f4 | B6, r15 |
-| engine static IR drop | 1.5% | 0.046%, fed where the top's TopMetal2 straps cross its pins | 6f3e8f4 | B6, r15 |
-| top sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF PASS under `--release` (r15, release 1.0.1); setup +0.733 ns, hold +0.149 ns, both modes, scan_en timed in shift | 6f3e8f4 | T7, r15 |
-| density and DRC, both levels | the kit's rules with density, no marker | passed, 590 rules at each level (release run, extra rules left out); with the extra rules, run apart on the same GDS, 862 rules at each level, no marker | 6f3e8f4 | B6, T7, r15 |
-| insertion over both levels, slow and fast | 5.1 ns | 2.566 ns, 1.089 ns (flat timing); 2.533 ns, 1.079 ns (tree report) | 6f3e8f4 | T7, r15 |
-| skew over both levels, slow and fast | 0.7 ns | 0.175 ns, 0.076 ns (flat timing); 0.144 ns, 0.067 ns (tree report) | 6f3e8f4 | T7, r15 |
-| engine tap spread, slow and fast | 0.1 ns | 0.010 ns, 0.003 ns | 6f3e8f4 | T7, r15 |
-| spine against engines, mean clock arrival, slow | same mean arrival | spine 2.194 ns against engines 2.212 to 2.223 ns (flat timing) | 1cd09bc | T6, r08 |
-| top hold buffers | under 10% of cell area | 3.26%: 727 hold buffers and delay cells, 7,767 um2 of 238,597 um2 (own check), with the capture repair between the clock domains | 6f3e8f4 | T7, r15 |
-| top static IR drop | 1.5% | 0.168%, fed at both ends of every TopMetal2 strap; with the engine's 0.046%, 0.214% over both levels | 6f3e8f4 | T7, r15 |
-| power, typical corner, whole subsystem | | 239.06 mW, of which the four engines 228.63 mW (see Power) | 6f3e8f4 | T7, r15 |
-| flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.618 ns slow, +1.471 ns fast, latches judged by their borrow (largest 0.320 ns, r13); hold +0.262 ns slow, +0.077 ns fast | 6f3e8f4 | T7, r15 |
-| scan_en in shift, flat timing, slow and fast | no negative slack | setup +24.544 ns, +27.528 ns; hold +0.856 ns, +0.319 ns | 29fb73f | T7, r13 |
-| engine lockup latches alone, func, slow and fast | borrow within the open phase | 1.825 of 4.651 ns, 1.215 of 4.754 ns; launched paths +0.352 ns, +0.688 ns | 6f3e8f4 | B6, r15 |
-| top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 6f3e8f4 | T7, r15 |
-| engine port budgets, top's side, flat timing, slow | no negative slack | links +1.172 ns; scan +1.514 ns (inputs) and +0.406 ns (outputs) in func mode, +2.430 ns in shift | 29fb73f | B6, T7, r13 |
-| antennas on the merged top GDS, the kit's deck in a stricter copy | no marker | no marker in 31 rules | 6f3e8f4 | T7, r15 |
+| cells after layout, without fill, with spares | | engine 30,858 (30,165 without its 693 spares), top 12,884 (12,372 without its 512); 136,316 over both levels with the four engines (133,032 without spares); B6 and T7 held 30,170 and 12,398 | 99d8425 | B7, T8, r18 |
+| spare cells, share of standard-cell area | about 1 to 2% (plan) | engine 33 islands, 8,442 um2 of 446,246 um2 (1.9%); top 32 islands, 6,038 um2 of 244,793 um2 (2.5%, 14 islands in the channel column) | 99d8425 | B7, T8, r18 |
+| largest distance from a standard cell to a spare island | 240 um (plan) | engine 223.2 um, top 226.7 um (spare check) | 99d8425 | B7, T8, r18 |
+| ECO of the exchange convention, engine | metal only, sign-off with `[frozen]` | SIGNOFF PASS under `--release`: 2 cells rewired (a spare inverter and the flag's NOR2), 3 nets rerouted, no cell added, moved, removed or resized; layers below Metal1 equal at both levels; taps within 0.000 ns of B7/T8 | 99d8425 | E2, r18 |
+| engine mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% (the bench with `start_metrics`) | 99d8425 | B7, r18 |
+| top mutants | 85% of 30, 70% of 20 in control | 90%, 95% | 99d8425 | T8, r18 |
+| engine coverage | 90% lines and branches | 99.4%, 98.9% | 99d8425 | B7, r18 |
+| engine sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF PASS under `--release` (r18, release 1.1); setup 0 at the scan-input lockup latches, which borrow 1.869 ns of 4.650 ns at slow, their launched paths +0.420 ns (own check); hold +0.0635 ns | 99d8425 | B7, r18 |
+| engine hold buffers | under 10% of cell area | 1.87%: 830 hold buffers and delay cells, the SRAM inputs' among them, 8,326 um2 of 446,246 um2 (own check) | 99d8425 | B7, r18 |
+| engine static IR drop | 1.5% | 0.067%, fed where the top's TopMetal2 straps cross its pins | 99d8425 | B7, r18 |
+| top sign-off, release run, and its timing on the sign-off's RC | SIGNOFF PASS | SIGNOFF PASS under `--release` (r18, release 1.1); setup +0.675 ns, hold +0.142 ns, both modes, scan_en timed in shift | 99d8425 | T8, r18 |
+| density and DRC, both levels | the kit's rules with density, no marker | passed, 590 rules at each level (release run, extra rules left out); with the extra rules, run apart on the same GDS (r17) and on the ECO's, 862 rules at each level, no marker | 99d8425 | B7, T8, E2, r18 |
+| insertion over both levels, slow and fast | 5.1 ns | 2.619 ns, 1.118 ns (flat timing); 2.589 ns, 1.109 ns (tree report) | 99d8425 | T8, r18 |
+| skew over both levels, slow and fast | 0.7 ns | 0.265 ns, 0.115 ns (flat timing); 0.237 ns, 0.107 ns (tree report); T7 gave 0.175 ns and 0.076 ns | 99d8425 | T8, r18 |
+| engine tap spread, slow and fast | 0.1 ns | 0.008 ns, 0.003 ns | 99d8425 | T8, r18 |
+| spine against engines, mean clock arrival, slow | same mean arrival | spine registers 2.306 ns against the engines' 2.393 to 2.401 ns, 87 to 95 ps early (flat timing; T7: 35 to 45 ps); not met exactly, see below | 99d8425 | T8, r18 |
+| top hold buffers | under 10% of cell area | 3.25%: 749 hold buffers and delay cells, 7,947 um2 of 244,793 um2 (own check), with the capture repair between the clock domains | 99d8425 | T8, r18 |
+| top static IR drop | 1.5% | 0.155%, fed at both ends of every TopMetal2 strap; with the engine's 0.067%, 0.222% over both levels | 99d8425 | T8, r18 |
+| power, typical corner, whole subsystem | | 238.36 mW, of which the four engines 228.02 mW (see Power) | 99d8425 | T8, r18 |
+| flat timing across both levels, both modes, slow and fast | no negative slack | setup +0.558 ns slow, +1.500 ns fast, latches judged by their borrow (largest 0.412 ns of 4.687 ns); hold +0.261 ns slow, +0.046 ns fast | 99d8425 | T8, r18 |
+| scan_en in shift, flat timing, slow and fast | no negative slack | setup +25.261 ns, +27.806 ns; hold +0.748 ns, +0.266 ns | 99d8425 | T8, r18 |
+| engine lockup latches alone, func, slow and fast | borrow within the open phase | 1.869 of 4.650 ns, 1.232 of 4.754 ns; launched paths +0.420 ns, +0.710 ns | 99d8425 | B7, r18 |
+| top Liberty against flat timing, slow and fast | 5% or 0.05 ns | 339 figures within, at each corner | 99d8425 | T8, r18 |
+| engine port budgets, top's side, flat timing, slow | no negative slack | links +1.038 ns; scan +1.433 ns (inputs) and +0.376 ns (outputs) in func mode, +2.953 ns in shift | 03bc59a | B7, T8 (port budgets) |
+| antennas on the merged top GDS, the kit's deck in a stricter copy | no marker | no marker in 31 rules | 99d8425 | T8, r18 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every sign-off failure that
@@ -117,39 +118,43 @@ is accepted as open, with its figure.
 
 Not run or not met, with their reasons:
 
-- Release 1.1's release run has not run. The spares and the ECO derivative
-  are signed off in the whole run r17 with `--record`, whose checkout moved
-  from 19bee82 to 09ef5a1 during the engine's sign-off and whose stage
-  folders were copied from the working build; the hand-off views are still
-  release 1.0.1's, without spares. The kit's extra DRC rules, run apart on
-  r17's GDS of B7 and T8, found no marker in 862 rules at either level; they
-  were not run on the ECO's GDS.
-- The extraction does not see fill, which lies in the GDS alone. Its bound,
-  with the fill as grounded metal, costs at most 84 ps of func setup and
-  4 ps of hold in flat timing and passes every bar (Fill, Timing with fill).
-  Activ and GatPoly fill, coupling across an engine's outline and crosstalk
-  are outside the bound.
+- The extraction does not see fill, which lies in the GDS alone. Its bound
+  on B7 and T8, with the fill as grounded metal, costs at most 147 ps of
+  func setup and 25 ps of hold in flat timing at the slow corner and passes
+  every bar (Fill, Timing with fill). Activ and GatPoly fill, coupling
+  across an engine's outline and crosstalk are outside the bound.
 - A release run leaves out the kit's extra DRC rules at both levels, as the
   sign-off command does above 10,000 cells; the ordinary runs include them.
-  Run apart with `--only drc` on release 1.0.1's GDS, they found no marker
-  in 862 rules at either level, the engine standing as a black box at the
-  top as in every sign-off ([Release run of 6f3e8f4](runs/r15_release_101.rst)).
+  Run apart with `--only drc` on the GDS of B7 and T8 (r17) and of the ECO
+  at both levels, they found no marker in 862 rules, the engine standing as
+  a black box at the top as in every sign-off ([Release run of
+  99d8425](runs/r18_release_11.rst)).
+- The spares moved the placement and every repair after it. Against
+  release 1.0.1 the engine's hold slack fell by 36 ps to +0.0635 ns, the
+  flat skew over both levels at the slow corner grew from 0.175 ns to
+  0.265 ns, the spine's registers meet the engines' 87 to 95 ps early on
+  average (flat timing, 35 to 45 ps on T7), and the engine's drop rose from 0.046% to 0.067%. Every
+  bar holds; the causes were not traced.
+- The top's spares take 2.5% of its standard-cell area, above the plan's
+  guide of 1 to 2%, because the channel column between the engines holds
+  14 of its 32 islands (Dehradun-TDEC specification, Spare cells).
 - The hold-buffer shares count every delay cell as a hold buffer, the
   SRAM inputs' delay cells among them, as the own check does; the final
   stage's timing report counts only the cells that hold repair names, and
   gives 1.74% and 3.02% (r13), which the README gave until release 1.0.1.
 - The engine's scan inputs give the top 55% of the period and its scan
   outputs 37% in func mode, and 37.5% each way in shift, which the top
-  keeps by at least +0.406 ns (Dehradun-TDEC specification, Port budgets).
+  keeps by at least +0.376 ns on B7 and T8 (Dehradun-TDEC specification,
+  Port budgets).
   The layout is built against the same shares. In func mode the input
   lockup latches borrow at the engine's own level, so its sign-off shows
   zero setup slack at their data pins; the paths they launch keep
-  +0.352 ns at slow (engine alone).
+  +0.420 ns at slow (engine alone).
 - Shift and capture assume that the tester drives `clk` and `hclk` in phase
   from one 25 MHz clock (Dehradun-TDEC integration notes, Test).
 - The flow times with the kit's cell Liberty and the sign-off with the
-  platform's copy of an older revision, which is up to 71 ps kinder on the
-  engine's listed paths; the flow is never kinder than the sign-off on any
+  platform's copy of an older revision, which is up to 140 ps kinder on the
+  engine's listed paths and 219 ps at the top on B7 and T8; the flow is never kinder than the sign-off on any
   listed path ([Flow timing against sign-off](doc/generated/correlation.rst)).
 - The duplicates tool still pairs a few short runs of plain commands in
   the two levels' stage scripts, the engines' four instances in the top's
@@ -163,12 +168,12 @@ Not run or not met, with their reasons:
   (First synthesis and table size).
 - The drop of both levels together is a sum of two runs, not one analysis
   of both grids.
-- The top's sign-off power takes each engine at the 57.16 mW of the
+- The top's sign-off power takes each engine at the 57.00 mW of the
   engine's own workload run. The engine's power check run with the top's
-  bench gives 51.22 to 51.79 mW for the four engines, 216.4 mW for the
+  bench gives 51.06 to 51.62 mW for the four engines, 215.7 mW for the
   subsystem (see Power); the signed-off figure is the larger.
 - The tree report composes each engine's own arrivals with its tap, and
-  reads the engines' mean up to 0.03 ns off flat timing at the slow
+  reads the engines' mean up to 0.032 ns off flat timing at the slow
   corner; flat timing is the measure.
 - The A and B exchange convention and the permutation formula are an open
   item of the specification (Dehradun-TDEC specification, Permutation and
@@ -187,8 +192,11 @@ Not run or not met, with their reasons:
 - The surviving mutants of the sign-off's mutants check (two in the engine,
   four at the top) are each argued to be invisible at the ports, with the
   test that shows the surrounding behaviour (Dehradun-TDEC verification,
-  Surviving mutants); the arguments are not proved. A new engine run,
-  `start_metrics`, kills the third engine survivor.
+  Surviving mutants); the arguments are not proved. The engine run
+  `start_metrics` kills the third engine survivor.
+- The ECO derivative's views are not part of the hand-off. It waits for
+  the exchange convention's confirmation, and `make signoff` rebuilds and
+  signs it off with every release.
 
 ## Power
 
@@ -198,26 +206,26 @@ the activity of every pin from the level's `workload` testbench run with
 seed 1 (the `[power]` setting of both sign-off configurations). The
 engine's run decodes two bursts of 1,024 couples at rate 1/3 in 70,257
 cycles, and the top's run twelve bursts in 112,960 cycles of `clk` and
-54,305 of `hclk`. The release run r15 at commit 6f3e8f4 (release 1.0.1) gave, in mW
+54,305 of `hclk`. The release run r18 at commit 99d8425 (release 1.1) gave, in mW
 ([Power split](doc/generated/power_split.rst), from `make power-split`):
 
 | level | clock | sequential | combinational | macro | pad | total | of which leakage |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| engine (B6) | 3.46 | 14.37 | 12.57 | 26.76, its four memories | 0 | 57.16 | 0.08 |
-| top (T7) | 3.09 | 6.59 | 0.30 | 229.08: four engines 228.63, two staging memories 0.46 | 0 | 239.06 | 0.07, the engines' leakage not included |
+| engine (B7) | 3.19 | 14.39 | 12.66 | 26.76, its four memories | 0 | 57.00 | 0.08 |
+| top (T8) | 3.00 | 6.59 | 0.30 | 228.47: four engines 228.02, two staging memories 0.46 | 0 | 238.36 | 0.07, the engines' leakage not included |
 
-At the top each engine counts with the 57.16 mW of its own run, as the
+At the top each engine counts with the 57.00 mW of its own run, as the
 sign-off command does for a hardened block, so the engines stand at the
 activity of the engine bench. `make engine-power-in-top` runs the engine's
 power check again with the top's bench, once for each instance, on the same
 layout: at the activity that they have in the top's workload the engines
-take 51.432, 51.785, 51.563 and 51.222 mW (`u_engine0` to `u_engine3`, 9.4 to
+take 51.268, 51.622, 51.399 and 51.056 mW (`u_engine0` to `u_engine3`, 9.4 to
 10.4% below their own bench, all of it in the sequential, combinational
-and memory groups), 206.00 mW together, and the subsystem 216.4 mW in place
-of the signed-off 239.06 mW (Power split, Engines at the top's activity;
-run on the layouts of r15 at commit 58a7fd6). The top's own cells, its
-clock tree included, take 10.43 mW. The activity comes from a run without
-cell delays, so glitch power is left out.
+and memory groups), 205.35 mW together, and the subsystem 215.7 mW in place
+of the signed-off 238.36 mW (Power split, Engines at the top's activity;
+run on the layout of r18 at commit 03bc59a). The top's own cells, its
+clock tree and staging memories included, take 10.35 mW. The activity
+comes from a run without cell delays, so glitch power is left out.
 
 ## Documents
 
@@ -261,9 +269,9 @@ clones of 29fb73f and c2f0d79, which ran the steps one after another, took
 the whole sign-off of the engine, then of the top, the project's own checks
 on the routed layouts and the antenna check on the filled top GDS
 (`make gds-checks`), and then builds the ECO derivative on those layouts,
-signs off its engine and top and runs its checks (`make eco-checks`); in a
-clean checkout of 09ef5a1 it took 196 minutes with `SIGNOFF_THREADS=12`, its
-layouts already built (r17). `SIGNOFF_THREADS` gives the sign-off command more cores while
+signs off its engine and top and runs its checks (`make eco-checks`); in
+the release run of 99d8425, after `make handoff` (20 minutes from an empty
+build folder), it took 146 minutes with `SIGNOFF_THREADS=12` (r18). `SIGNOFF_THREADS` gives the sign-off command more cores while
 the layouts stay on `THREADS`.
 `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and
 `SIGNOFF_FLAGS=--release` applies the release bars.
