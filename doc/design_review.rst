@@ -191,7 +191,7 @@ configuration and check.
        nets. The edit stage fails unless the list equals what it changed.
      - ``tdec_engine_eco``: ``frozen`` with ``netlist`` kept (0 changes
        outside the list, every listed name matched), and the edit stage's
-       ``eco_except.py``.
+       ``eco_except.py``. Release run r18: 22 of 22 passed.
    * - S2
      - high
      - A top ``[frozen]`` whose start is the final layout itself compares the
@@ -201,6 +201,7 @@ configuration and check.
        ECO's top stage, and ``ports``, ``netlist`` and ``clock_tree`` are
        kept against it. The copied database is compared byte for byte.
      - ``tdec_eco``: ``frozen`` from ``build/eco/tdec/start/tdec_final.v``.
+       Release run r18: 3 of 3 passed, 0 changes.
    * - S3
      - high
      - An incremental detailed route of the changed nets also moves
@@ -212,6 +213,8 @@ configuration and check.
        layers are kept in ``[frozen]``.
      - ``eco-tree-compare`` (engine taps and sinks within 2 ps of release
        1.1's at both corners), ``tdec_engine_eco``: ``frozen`` layers.
+       Release run r18: within 0.000 ns, layers unchanged outside the
+       except list.
    * - S4
      - medium
      - Spare flops held with ``dont_touch`` stop the clock tree builder
@@ -219,7 +222,8 @@ configuration and check.
      - Only combinational spares, ties and tie nets are ``dont_touch``; the
        flops stay free and fixed in place.
      - ``check-spares`` after routing (``dont_touch`` as planned, flops
-       unmoved and unsized) and ``check-spares-bad-held``.
+       unmoved and unsized) and ``check-spares-bad-held``. Release run r18:
+       both passed.
    * - S5
      - medium
      - The spares move the released figures past the record's 2% tolerance
@@ -229,4 +233,5 @@ configuration and check.
        all four configurations into the release commit before the release
        run.
      - The release run's ``record`` check of ``tdec_engine``, ``tdec``,
-       ``tdec_engine_eco`` and ``tdec_eco``.
+       ``tdec_engine_eco`` and ``tdec_eco``. Release run r18: 17, 19, 17
+       and 19 items passed.

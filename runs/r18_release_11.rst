@@ -199,4 +199,8 @@ runs/pictures/tdec_routed_t8.png, T8's routed DEF.
 Not run
 -------
 
-CI (``.ci/run``) did not run on 99d8425 itself; its figure is given in the README for the commit that names the release.
+CI (``.ci/run``) did not run on 99d8425 itself. On a clean clone of
+60185a9, the commit that records this run and whose design inputs are the
+same, with an empty home folder, it gave "ci: 7 passed, 0 failed" in 462 s.
+The new bad input of the antenna check (03bc59a) came after the release
+commit and was not part of this run's GDS checks.

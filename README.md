@@ -259,12 +259,12 @@ routing with flat timing across both levels, the tree report and the check
 of the top's Liberty views against flat timing (`make routed-checks`), each
 own check with its bad inputs. The sign-off of function of each level runs
 beside the layout steps, which follow one another, and each step writes its
-output to its own log in `build/ci`. `.ci/run` in a clean clone of fb84c84
-with an empty home folder ended with "ci: 7 passed, 0 failed" after 706 s,
-beside other runs that held the load average between 6.7 and 19.3, and in
-one of 35d4349, with the spare checks, after 646 s; clean
-clones of 29fb73f and c2f0d79, which ran the steps one after another, took
-23 and 29 minutes on 4 threads.
+output to its own log in `build/ci`. `.ci/run` in a clean clone of 60185a9,
+the commit that names release 1.1 and holds its design inputs, with an
+empty home folder ended with "ci: 7 passed, 0 failed" after 462 s; earlier
+clean clones took 706 s (fb84c84, beside other runs) and 646 s (35d4349),
+and 23 and 29 minutes (29fb73f and c2f0d79) when the steps ran one after
+another on 4 threads.
 `make signoff`, outside CI, rebuilds both levels to the filled GDS and runs
 the whole sign-off of the engine, then of the top, the project's own checks
 on the routed layouts and the antenna check on the filled top GDS
