@@ -388,7 +388,10 @@ Skew over both levels grew from 0.175 ns (slow) and 0.076 ns (fast) on T7
 to 0.265 ns and 0.115 ns on T8, still well inside its 0.7 ns. At the slow
 corner the spine's registers now arrive 0.087 to 0.095 ns before the
 engines' on average (2.306 ns against 2.393 to 2.401 ns), where on T7 they
-were 0.035 to 0.045 ns early (2.311 ns against 2.346 to 2.356 ns).
+were 0.035 to 0.045 ns early (2.311 ns against 2.346 to 2.356 ns). The
+offset comes in between global route, where the tree report read the spine
+4 ps late, and the final extraction (Release run of 99d8425). Flat timing
+and the port budgets already hold it.
 
 The constraints count every port budget from the block's mean clock arrival.
 The demodulator's and framer's registers on ``cin_*`` and ``dout_*`` are

@@ -105,10 +105,12 @@ What stays open
   marker in 862 rules (Release run of 99d8425, The kit's extra DRC rules).
 * The spares moved the placement and every repair after it: the engine's
   hold slack fell by 36 ps, the flat skew at the slow corner grew from
-  0.175 to 0.265 ns, the spine's registers meet the engines' 87 to 95 ps
-  early on average (flat timing),
-  and the engine's drop rose from 0.046% to 0.067%. Every bar holds; the
-  causes were not traced.
+  0.175 to 0.265 ns, and the engine's drop rose from 0.046% to 0.067%.
+  Every bar holds; the causes were not traced.
+* The spine's registers meet the engines' 87 to 95 ps early on average at
+  the slow corner (flat timing), where the specification asks for the same
+  mean arrival. The offset comes in between global route and the final
+  extraction, after the spine's tap delay was sized.
 * The top's spares take 2.5% of its cell area, above the plan's guide of 1
   to 2%, because of the 14 islands in the channel column.
 * The extraction does not see fill. Its bound with the fill as grounded

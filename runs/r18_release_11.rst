@@ -129,8 +129,20 @@ the spine's registers meet the engines' 87 to 95 ps early on average in flat
 timing (2.306 ns against 2.393 to 2.401 ns), where T7 gave 35 to 45 ps; the
 specification asks for the same mean arrival and gives no tolerance, and
 the flat hold and setup figures above already hold the offset. In the tree
-report the engines' own sinks spread from 2.303 to 2.438 ns. Neither change
-was traced to a cause. The engine's drop rose from 0.046% to 0.067% (0.806 mV at the
+report the engines' own sinks spread from 2.303 to 2.438 ns.
+
+The top's stage logs show where the offset comes in. At global route the
+tree report, on the router's estimate, put the spine's registers 4 ps late
+at the slow corner and 5 ps early at the fast one against the engines', as
+the spine's tap delay aims; on the final extraction they read 63 ps and
+31 ps early. From global route to the final extraction the engine taps'
+arrivals at the slow corner grew by 64 to 73 ps and the spine tap's by
+20 ps, while the spine registers' mean stayed at 2.306 ns; at the fast corner
+the spine registers' mean fell by 23 ps. The offset therefore comes from
+detailed routing and extraction after the tap delay was sized and checked.
+Why the wires of T8 differ from their estimate more than T7's did was not
+traced. Sizing the spine's tap delay again on the routed top would need a
+new layout and sign-off. The engine's drop rose from 0.046% to 0.067% (0.806 mV at the
 XOR ``_29233_``, at (559, 521) um), far inside 1.5%; that was not traced
 either.
 

@@ -132,9 +132,16 @@ Not run or not met, with their reasons:
 - The spares moved the placement and every repair after it. Against
   release 1.0.1 the engine's hold slack fell by 36 ps to +0.0635 ns, the
   flat skew over both levels at the slow corner grew from 0.175 ns to
-  0.265 ns, the spine's registers meet the engines' 87 to 95 ps early on
-  average (flat timing, 35 to 45 ps on T7), and the engine's drop rose from 0.046% to 0.067%. Every
-  bar holds; the causes were not traced.
+  0.265 ns, and the engine's drop rose from 0.046% to 0.067%. Every bar
+  holds; the causes were not traced.
+- The specification asks that the spine's registers meet the engines' at
+  the same mean arrival. On T8 they arrive 87 to 95 ps early at the slow
+  corner (flat timing; 35 to 45 ps on T7). The tree report read them 4 ps
+  late at global route and 63 ps early on the final extraction, so the
+  offset comes from detailed routing and extraction after the spine's tap
+  delay was sized (Release run of 99d8425). Flat timing holds it in every
+  figure above; sizing the tap delay again on the routed top needs a new
+  layout and sign-off.
 - The top's spares take 2.5% of its standard-cell area, above the plan's
   guide of 1 to 2%, because the channel column between the engines holds
   14 of its 32 islands (Dehradun-TDEC specification, Spare cells).
