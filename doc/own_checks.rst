@@ -482,7 +482,9 @@ wire stand in a cell of their own, and the rest of the wire in its parent
 (``check-antenna-bad-across``). The check fails there with the same 12
 markers, so the deck follows a net through the hierarchy. This bad input
 came with commit 03bc59a, after r18, whose GDS checks ran only
-``check-antenna-top`` and ``check-antenna-bad``.
+``check-antenna-top`` and ``check-antenna-bad``. ``make gds-checks`` at
+commit 861b5fd in the working build, on T8's GDS with r18's digest
+(``e4d814e15c81``), then ended with "GDS checks: 3 passed, 0 failed".
 
 Spare cells
 -----------

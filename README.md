@@ -169,6 +169,10 @@ Not run or not met, with their reasons:
   `u_engine3`), the three SRAM wrappers, and a few testbench tasks that
   the sign-off testbenches and the own checks' benches both hold. The RTL
   pairs stay because the RTL is frozen; the testbench pairs were not merged.
+  A shared task for the engine tests' "send every burst, then drain" loop
+  passed the testbench's own runs unchanged, but the sign-off's simulator
+  refused its fixed-size array passed as a queue argument, so it was taken
+  out again.
 - The cell count is about 109,700 at synthesis against the plan's 78,000,
   although the engine's area matches the plan. `WAVEFORM_ENTRIES` is 8, the
   accepted size nearest the plan, and every accepted size is above it
