@@ -10,7 +10,7 @@ layout = pya.Layout()
 layout.read(os.environ["ANTENNA_CELLS"])
 inverter = layout.cell("sg13g2_inv_1")
 across = os.environ.get("ANTENNA_ACROSS") == "1"
-top = layout.create_cell(os.environ.get("ANTENNA_TOPCELL", "antenna_bad"))
+top = layout.create_cell("antenna_across" if across else "antenna_bad")
 holder = layout.create_cell("antenna_block") if across else top
 holder.insert(pya.CellInstArray(inverter.cell_index(), pya.Trans()))
 if across:

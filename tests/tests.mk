@@ -422,7 +422,7 @@ check-antenna-bad: $(ANTENNA_DECK)
 # The same wire drawn across a block's edge: the inverter and a stub in a child cell, the rest
 # in the parent.
 check-antenna-bad-across: $(ANTENNA_DECK)
-	$(call bad_input_check,$@,ANTENNA_CELLS=$(CELL_GDS) ANTENNA_ACROSS=1 ANTENNA_TOPCELL=antenna_across \
+	$(call bad_input_check,$@,ANTENNA_CELLS=$(CELL_GDS) ANTENNA_ACROSS=1 \
 	  ANTENNA_OUT=$(CHECKS_DIR)/antenna_across.gds klayout -b -r tests/antenna_layout.py && \
 	  $(call antenna_check,$(CHECKS_DIR)/antenna_across.gds,antenna_across,antenna_across),\
 	  ^FAIL antenna antenna_across: [0-9]+ markers)
