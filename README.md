@@ -114,7 +114,8 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every sign-off failure that
-is accepted as open, with its figure.
+is accepted as open, with its figure; it is empty, since every check of all
+four configurations passes (r18).
 
 Not run or not met, with their reasons:
 
