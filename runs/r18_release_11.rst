@@ -43,14 +43,14 @@ Excerpts of the run's log::
     routed checks: 10 passed, 0 failed
     PASS antenna antenna_top: no marker in 31 rules
     GDS checks: 2 passed, 0 failed
-    PASS gds base layers tdec_engine: 7 layers and the instances of 189 cells equal between build/tdec_engine/tdec_engine.gds and build/eco/tdec_engine/tdec_engine.gds
-    PASS gds base layers tdec: 7 layers and the instances of 190 cells equal between build/tdec/tdec.gds and build/eco/tdec/tdec.gds
     PASS  frozen       22 of 22 items passed, 129 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS tdec_engine_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
     PASS  frozen       3 of 3 items passed, 7 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS tdec_eco: 31 passed; not applicable: lock, rebuilt, faults
+    PASS gds base layers tdec_engine: 7 layers and the instances of 189 cells equal between build/tdec_engine/tdec_engine.gds and build/eco/tdec_engine/tdec_engine.gds
+    PASS gds base layers tdec: 7 layers and the instances of 190 cells equal between build/tdec/tdec.gds and build/eco/tdec/tdec.gds
     PASS tree compare: engine taps and engine sinks within 0.000 ns of build/checks/tree.txt at both corners (limit 0.002 ns)
     ECO checks: 5 passed, 0 failed
     release_run: signoff exit 0 after 8774 s
