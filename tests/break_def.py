@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--turn", nargs=2, metavar=("INSTANCE", "ORIENTATION"))
     parser.add_argument("--route", nargs=2, metavar=("NET", "LAYER"), help="give a net one wire on LAYER")
     parser.add_argument("--add-cells", nargs=3, metavar=("COUNT", "MASTER", "PREFIX"))
+    parser.add_argument("--reconnect", nargs=3, metavar=("INSTANCE", "PIN", "NET"), help="move a pin onto another net")
     options = parser.parse_args()
 
     with open(options.source) as source:
@@ -45,6 +46,19 @@ def main():
             sys.exit(f"break_def: no net {net}")
         wire = f"\n      + ROUTED {layer} ( {10 * units} {10 * units} ) ( {10 * units} {20 * units} )"
         text = text[:found.end(1)] + wire + text[found.end(1):]
+    if options.reconnect:
+        instance, pin, net = options.reconnect
+        nets = re.search(r"^NETS\s+\d+\s*;", text, re.M)
+        connection = re.compile(r"\(\s*" + re.escape(instance) + r"\s+" + re.escape(pin) + r"\s*\)")
+        found = connection.search(text, nets.end())
+        if not found:
+            sys.exit(f"break_def: no connection {instance} {pin}")
+        text = text[:found.start()] + text[found.end():]
+        target = re.compile(r"^(\s*-\s+" + re.escape(net) + r")(\s)", re.M)
+        found = target.search(text, nets.end())
+        if not found:
+            sys.exit(f"break_def: no net {net}")
+        text = text[:found.end(1)] + f" ( {instance} {pin} )" + text[found.end(1):]
     if options.add_cells:
         count, master, prefix = int(options.add_cells[0]), options.add_cells[1], options.add_cells[2]
         header = re.search(r"^COMPONENTS\s+(\d+)\s*;", text, re.M)

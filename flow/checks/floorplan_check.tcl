@@ -307,8 +307,71 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATES
+# Each gate drives at least gate_register_minimum registers and no memory, is
+# opened by scan_en, and takes its enable from registers through a short cone
+# that no port enters.
+set gate_register_minimum 16
+set enable_cone_depth 8
+
+# The ports in the fanin cone of a net, up to the registers, and the cone's depth in cells.
+proc cone_ports {net depth} {
+  set ports {}
+  set deepest $depth
+  foreach port [$net getBTerms] {
+    lappend ports [$port getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} continue
+    if {$depth >= $::enable_cone_depth} {
+      return [list $ports [expr {$depth + 1}]]
+    }
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      lassign [cone_ports [$input getNet] [expr {$depth + 1}]] more reached
+      lappend ports {*}$more
+      set deepest [expr {max($deepest, $reached)}]
+    }
+  }
+  return [list [lsort -unique $ports] $deepest]
+}
+
+set clock_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master || [dict exists $spare_list [$inst getName]]} continue
+  incr clock_gates
+  set name [$inst getName]
+  set registers 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      fail "memory [[$iterm getInst] getName] is clocked below the clock gate $name"
+    } elseif {[$master isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers < $gate_register_minimum} {
+    fail "clock gate $name drives $registers registers, fewer than $gate_register_minimum"
+  }
+  lassign [source_of [[$inst findITerm SCE] getNet]] kind source
+  if {$kind ne "port" || $source ne "scan_en"} {
+    fail "clock gate $name is opened by $kind $source, not by the port scan_en"
+  }
+  lassign [cone_ports [[$inst findITerm GATE] getNet] 0] ports depth
+  if {[llength $ports]} {
+    fail "clock gate $name has the port [join $ports {, }] in its enable"
+  }
+  if {$depth > $enable_cone_depth} {
+    fail "clock gate $name has an enable cone deeper than $enable_cone_depth cells"
+  }
+}
+
 # VERDICT
-puts [format "check: utilization %.1f%%, %d memories, %d scan flops" $utilization [llength $memories] [llength $scan_flops]]
+puts [format "check: utilization %.1f%%, %d memories, %d scan flops, %d clock gates" $utilization [llength $memories] \
+  [llength $scan_flops] $clock_gates]
 foreach failure [lrange $failures 0 24] {
   puts "FAIL: $failure"
 }

@@ -8,6 +8,10 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
+# The cells' Liberty tells the registers from the rest.
+foreach lib $::env(LIBS_slow) {
+  read_liberty $lib
+}
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -184,6 +184,25 @@ $(ENGINE_DIR)/checks/floorplan_bad_spare.stamp: $(ENGINE_DIR)/7_placed.stamp FOR
 	  ! CHECK_DEF=$(ENGINE_DIR)/checks/spare_moved.def $(ENGINE_FLOORPLAN_CHECK) > $(ENGINE_DIR)/checks/spare_moved.log 2>&1 && \
 	  grep 'FAIL: spares: spare spare05_inv_0 is at' $(ENGINE_DIR)/checks/spare_moved.log)
 
+# A clock gate with a port in its enable, and one whose gated clock reaches the memories.
+ENGINE_BAD_GATE := u_start_metrics.g_bank\[0\].u_gate.u_cell
+
+$(ENGINE_DIR)/checks/floorplan_bad_gate.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOORPLAN_INPUTS) tests/break_def.py,,\
+	  python3 tests/break_def.py $(ENGINE_DIR)/7_placed.def $(ENGINE_DIR)/checks/gate_port.def --reconnect '$(ENGINE_BAD_GATE)' GATE in_valid && \
+	  ! CHECK_DEF=$(ENGINE_DIR)/checks/gate_port.def $(ENGINE_FLOORPLAN_CHECK) > $(ENGINE_DIR)/checks/gate_port.log 2>&1 && \
+	  grep 'FAIL: clock gate .* has the port in_valid in its enable' $(ENGINE_DIR)/checks/gate_port.log && \
+	  python3 tests/break_def.py $(ENGINE_DIR)/7_placed.def $(ENGINE_DIR)/checks/gate_memory.def --reconnect '$(ENGINE_BAD_GATE)' GCLK clk && \
+	  ! CHECK_DEF=$(ENGINE_DIR)/checks/gate_memory.def $(ENGINE_FLOORPLAN_CHECK) > $(ENGINE_DIR)/checks/gate_memory.log 2>&1 && \
+	  grep 'FAIL: memory u_llr_ram.u_macro is clocked below the clock gate' $(ENGINE_DIR)/checks/gate_memory.log)
+
+# A plain register among the scan flops.
+$(ENGINE_DIR)/checks/floorplan_bad_register.stamp: $(ENGINE_DIR)/7_placed.stamp FORCE
+	$(call run_stage,$@,$< $(ENGINE_FLOORPLAN_INPUTS) tests/break_def.py,,\
+	  python3 tests/break_def.py $(ENGINE_DIR)/7_placed.def $(ENGINE_DIR)/checks/plain_register.def --add-cells 1 sg13g2_dfrbpq_1 plain_register && \
+	  ! CHECK_DEF=$(ENGINE_DIR)/checks/plain_register.def $(ENGINE_FLOORPLAN_CHECK) > $(ENGINE_DIR)/checks/plain_register.log 2>&1 && \
+	  grep 'FAIL: plain_register0 .* is a register without scan' $(ENGINE_DIR)/checks/plain_register.log)
+
 # TARGETS
 # Run from the repository root, with make -f flow/engine/engine.mk or through
 # an include.
@@ -214,7 +233,8 @@ engine-checks: $(ENGINE_DIR)/checks/func.stamp $(ENGINE_DIR)/checks/shift.stamp
 engine-equivalence: $(ENGINE_DIR)/equivalence.stamp
 engine-equivalence-final: $(ENGINE_DIR)/equivalence_final.stamp
 engine-floorplan-check: $(ENGINE_DIR)/checks/floorplan.stamp $(ENGINE_DIR)/checks/floorplan_bad.stamp \
-  $(ENGINE_DIR)/checks/floorplan_bad_spare.stamp
+  $(ENGINE_DIR)/checks/floorplan_bad_spare.stamp $(ENGINE_DIR)/checks/floorplan_bad_gate.stamp \
+  $(ENGINE_DIR)/checks/floorplan_bad_register.stamp
 
 # Placement with its checks, the floorplan and scan targets, then equivalence.
 engine-ci: engine-checks engine-floorplan-check engine-equivalence
