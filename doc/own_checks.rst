@@ -56,8 +56,9 @@ check-engine-latches        the engine's lockup latches alone, routed
 check-engine-latches-bad                                                    ``check-engine-latches``
 check-spares                both levels' spares against their plan, routed
 check-spares-bad                                                            ``check-spares``
-routed-checks               the ten routed targets, counted on its last
-                            line
+check-engine-clock-bad                                                      the engine's tree stage report
+routed-checks               the eleven routed targets, counted on its
+                            last line
 check-handoff-sdc           the hand-off constraints, read alone
 check-handoff-sdc-bad                                                       ``check-handoff-sdc``
 check-antenna-top           the kit's antenna deck, stricter, filled GDS
@@ -505,6 +506,30 @@ a DEF does not carry, and fail on a copy with one spare moved by a site.
 The bad inputs are copies of the routed engine with one spare moved by a
 site, one resized, one whose output is given a load, and one spare flop held
 with ``dont_touch``. Each fails with its own line.
+
+Clock gates
+-----------
+
+The engine's placed floorplan check, which CI runs, holds every clock gate
+that is not a spare to four rules: it drives at least 16 registers, it drives
+no memory, its ``SCE`` pin is reached from the ``scan_en`` port through
+buffers alone, and the fanin cone of its ``GATE`` pin reaches registers
+within eight cells and takes in no port. The bad inputs are copies of the
+placed DEF in which one start-metric gate's enable is moved onto
+``in_valid`` and in which its gated clock is moved onto ``clk``, which reaches
+the memories. Each fails with its own line.
+
+The engine's clock report, written at the tree stage and after, fails when a
+memory clock pin is not on a free-running net, that is when the tree buffers
+above it do not lead back to ``clk`` without a gate. The tree stage joins the
+memories to free-running leaves alone. ``check-engine-clock-bad`` moves the
+LLR memory's clock pin onto a gate's output in the tree stage's database, and
+the report must fail there.
+
+The floorplan check reads the cells' Liberty since these rules came in.
+Before that every master read as combinational in it, so its rule against a
+register without scan could not fire. A plain register added to the placed
+DEF now fails it.
 
 Layers below Metal1
 -------------------

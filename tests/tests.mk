@@ -379,9 +379,16 @@ check-spares-bad: $(ENGINE_DIR)/11_final.stamp
 	  $(ENGINE_ENV) $(CHECK_LAYOUT) tests/break_spares.tcl && $(call ENGINE_SPARE_CHECK,$(CHECKS_DIR)/spare_held.odb),\
 	  ^FAIL spares of tdec_engine: spare flop spare12_dfrbpq_0 is dont_touch)
 
+# ENGINE CLOCK REPORT
+# The engine tree stage's clock report with the LLR memory clocked below a clock gate.
+.PHONY: check-engine-clock-bad
+check-engine-clock-bad: $(ENGINE_DIR)/8_cts.stamp
+	$(call bad_input_check,$@,$(ENGINE_ROUTE_ENV) $(CHECK_LAYOUT) tests/gated_memory.tcl,\
+	  ^FAIL: memory clock pin u_llr_ram.u_macro/A_CLK is not on a free-running clock net)
+
 # The checks that need both levels routed. make signoff and CI's routed step run them.
 ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-bad check-liberty check-liberty-bad \
-  check-engine-latches check-engine-latches-bad check-spares check-spares-bad
+  check-engine-latches check-engine-latches-bad check-spares check-spares-bad check-engine-clock-bad
 
 .PHONY: routed-checks
 routed-checks:

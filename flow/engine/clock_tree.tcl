@@ -29,25 +29,6 @@ foreach iterm $memory_clocks {
 # TREE
 build_clock_tree $clock_buffers $clock_cluster_size $clock_max_skew
 
-# A leaf net is free-running when the buffers above it lead back to the clk
-# port without a clock gate between.
-proc free_running {net} {
-  while {1} {
-    if {[$net getName] eq [$::clock_net getName]} {
-      return 1
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {[$master getName] ni $::clock_buffers} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
 # The leaf nets are the free-running clock nets that a tree buffer drives and
 # whose loads are all registers. A memory never joins a leaf below a gate,
 # where it would miss every cycle in which the gate is shut.

@@ -46,7 +46,25 @@ proc sink_arrivals {corner} {
   return $found
 }
 
-# Writes the arrivals and returns a list of failures against the limits.
+# A clock net is free-running when the tree buffers above it lead back to the
+# clk port with no clock gate between.
+proc free_running {net} {
+  set clock_name [[[[ord::get_db_block] findBTerm clk] getNet] getName]
+  while {$net ne "NULL"} {
+    if {[$net getName] eq $clock_name} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $::clock_buffers} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Writes the arrivals and returns a list of failures against the limits. A
+# memory below a clock gate is a failure too.
 proc report_clock_arrivals {file corners} {
   set failures {}
   set lines [list [format "%-6s %-9s %6s %8s %8s %8s %10s" corner sinks count min mean max "late max"]]
@@ -58,6 +76,10 @@ proc report_clock_arrivals {file corners} {
       set all_late [concat $all_late $late]
       if {$group eq "memories"} {
         foreach pin $pins middle $mid late_arrival $late {
+          set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+          if {$corner eq [lindex $corners 0] && ![free_running [$iterm getNet]]} {
+            lappend failures "memory clock pin [get_full_name $pin] is not on a free-running clock net"
+          }
           lappend lines [format "%-6s %-9s %6s %8.3f %8s %8s %10.3f" $corner memory "" $middle "" [get_full_name $pin] $late_arrival]
         }
       }
