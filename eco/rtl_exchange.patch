@@ -1,8 +1,8 @@
 diff --git a/rtl/engine/tdec_engine_control.sv b/rtl/engine/tdec_engine_control.sv
-index eda91ea..d29d1cd 100644
+index eec3686..1555bb7 100644
 --- a/rtl/engine/tdec_engine_control.sv
 +++ b/rtl/engine/tdec_engine_control.sv
-@@ -209,7 +209,7 @@ module tdec_engine_control
+@@ -210,7 +210,7 @@ module tdec_engine_control
      address[2] <= address[1];
      address[3] <= address[2];
      address[4] <= address[3];

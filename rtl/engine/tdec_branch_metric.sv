@@ -3,6 +3,8 @@ module tdec_branch_metric
   import tdec_arithmetic_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          scan_en,
+  input  logic                          load,             // the words of a recursion step
   input  logic [29:0]                   llr_word,
   input  logic [23:0]                   extrinsic_word,
   input  logic                          second_code,      // Y2 and W2, permuted order
@@ -47,7 +49,17 @@ module tdec_branch_metric
   // GAMMA REGISTER
   // Entry 0 (symbol 00, no parity) is always zero and has no register.
   // Entry 2 (symbol 00, Y alone) is lambda_Y in either order, so only its
-  // five bits are kept.
+  // five bits are kept. The register loads only for a training, forward or
+  // backward step.
+  logic gamma_clk;
+
+  tdec_clock_gate u_gamma_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (gamma_clk)
+  );
+
   logic [GAMMA_BITS-1:0] natural [16];
   logic signed [LLR_BITS-1:0] lambda_y_held;
 
@@ -59,17 +71,17 @@ module tdec_branch_metric
     if (entry == 0) begin : g_zero
       assign gamma[entry] = '0;
     end else if (entry == 2) begin : g_lambda_y
-      always_ff @(posedge clk) begin
+      always_ff @(posedge gamma_clk) begin
         lambda_y_held <= lambda_y;
       end
 
       assign gamma[entry] = GAMMA_BITS'(lambda_y_held);
     end else if (MIRROR == entry) begin : g_fixed
-      always_ff @(posedge clk) begin
+      always_ff @(posedge gamma_clk) begin
         gamma[entry] <= natural[entry];
       end
     end else begin : g_swapped
-      always_ff @(posedge clk) begin
+      always_ff @(posedge gamma_clk) begin
         gamma[entry] <= backward ? natural[MIRROR] : natural[entry];
       end
     end

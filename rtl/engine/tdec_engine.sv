@@ -42,6 +42,7 @@ module tdec_engine
   tdec_input_link u_input_link (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
@@ -68,6 +69,7 @@ module tdec_engine
   tdec_step_address u_step_address (
     .clk               (clk),
     .rst_n             (reset_n),
+    .scan_en           (scan_en),
     .header            (beat_word),
     .header_first      (header_first),
     .header_second     (header_second),
@@ -89,6 +91,7 @@ module tdec_engine
   logic apriori_zero;
   logic branch_exchange;
   logic branch_backward;
+  logic branch_load;
   logic load_start;
   logic start_backward;
   logic start_zero;
@@ -120,6 +123,7 @@ module tdec_engine
     .apriori_zero       (apriori_zero),
     .branch_exchange    (branch_exchange),
     .branch_backward    (branch_backward),
+    .branch_load        (branch_load),
     .load_start         (load_start),
     .start_backward     (start_backward),
     .start_zero         (start_zero),
@@ -196,6 +200,8 @@ module tdec_engine
 
   tdec_branch_metric u_branch_metric (
     .clk            (clk),
+    .scan_en        (scan_en),
+    .load           (branch_load),
     .llr_word       (llr_data[29:0]),
     .extrinsic_word (extrinsic_data[23:0]),
     .second_code    (second_code),
@@ -245,6 +251,7 @@ module tdec_engine
   tdec_extrinsic u_extrinsic (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .step          (extrinsic_step),
     .step_address  (extrinsic_address),
     .step_exchange (extrinsic_exchange),
@@ -260,6 +267,7 @@ module tdec_engine
   tdec_output_pass u_output_pass (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .start         (decode_done),
     .couples       (couples),
     .busy          (output_busy),

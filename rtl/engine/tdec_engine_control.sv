@@ -23,6 +23,7 @@ module tdec_engine_control
   output logic                      apriori_zero,
   output logic                      branch_exchange,
   output logic                      branch_backward,
+  output logic                      branch_load,
   // recursion stage
   output logic                      load_start,
   output logic                      start_backward,
@@ -217,6 +218,7 @@ module tdec_engine_control
 
   assign branch_exchange = exchange[3];
   assign branch_backward = (op[3] == OP_BACKWARD);
+  assign branch_load = (op[3] == OP_TRAINING) || (op[3] == OP_FORWARD) || (op[3] == OP_BACKWARD);
 
   assign load_start = (op[4] == OP_LOAD_TRAINING) || (op[4] == OP_LOAD_BACKWARD);
   assign start_backward = (op[4] == OP_LOAD_BACKWARD);
@@ -248,5 +250,11 @@ module tdec_engine_control
       forward_write <= 1'b0;
     end
   end
+
+  // CHECKS
+  // The branch metrics load exactly in the cycle before each recursion step.
+  branch_gate_before_step : assert property (@(posedge clk) disable iff (!rst_n)
+    ((op[4] == OP_TRAINING) || (op[4] == OP_FORWARD) || (op[4] == OP_BACKWARD)) == $past(branch_load))
+    else $error("branch metrics not loaded exactly in the cycle before a recursion step");
 
 endmodule

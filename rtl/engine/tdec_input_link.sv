@@ -4,6 +4,7 @@ module tdec_input_link
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      in_valid,
   output logic                      in_ready,
   input  logic [29:0]               in_data,
@@ -35,13 +36,23 @@ module tdec_input_link
 
   // BEAT REGISTER
   // The word is taken whenever the engine is ready, valid or not, which
-  // keeps in_valid off its enables. Only the strobes below say that it is a
-  // beat.
-  always_ff @(posedge clk) begin
-    if (in_ready) begin
-      word <= in_data;
-      couple_address <= count;
-    end
+  // keeps in_valid off the gate's enable. Only the strobes below say that it
+  // is a beat.
+  logic beat_load;
+  logic beat_clk;
+
+  assign beat_load = in_ready;
+
+  tdec_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_load),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    word <= in_data;
+    couple_address <= count;
   end
 
   // BEAT SEQUENCE
@@ -79,5 +90,11 @@ module tdec_input_link
       end
     end
   end
+
+  // CHECKS
+  // A strobe that marks the word as a beat follows a cycle with the gate open.
+  beat_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (header_first || header_second || couple_write) |-> $past(beat_load))
+    else $error("beat strobe without the beat register's gate open");
 
 endmodule

@@ -4,6 +4,7 @@ module tdec_output_pass
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      start,
   input  logic [10:0]               couples,          // N, taken at the start
   output logic                      busy,
@@ -36,12 +37,24 @@ module tdec_output_pass
   assign issue = busy && (reads_left != '0) && ((word_index != 2'd0) || (outstanding != 2'd2));
   assign byte_start = issue && (word_index == 2'd0);
 
+  // CLOCK GATE
+  // The counts, the read address and the packing move only from the start
+  // to the end of a pass. The handshake state stays on the free clock.
+  logic pass_load;
+  logic pass_clk;
+
+  assign pass_load = busy || start;
+
+  tdec_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (pass_load),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      reads_left <= '0;
-      next_address <= '0;
-      word_index <= '0;
       outstanding <= '0;
       read <= 1'b0;
     end else begin
@@ -49,23 +62,29 @@ module tdec_output_pass
       outstanding <= outstanding_after + 2'(byte_start);
       if (start) begin
         busy <= 1'b1;
-        reads_left <= couples;
-        next_address <= '0;
-        word_index <= '0;
-      end else begin
-        if (issue) begin
-          reads_left <= reads_left - 11'd1;
-          next_address <= next_address + 10'd1;
-          word_index <= word_index + 2'd1;
-        end
-        if ((reads_left == '0) && (outstanding == 2'd0)) begin
-          busy <= 1'b0;
-        end
+      end else if ((reads_left == '0) && (outstanding == 2'd0)) begin
+        busy <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_left <= '0;
+      next_address <= '0;
+      word_index <= '0;
+    end else if (start) begin
+      reads_left <= couples;
+      next_address <= '0;
+      word_index <= '0;
+    end else if (issue) begin
+      reads_left <= reads_left - 11'd1;
+      next_address <= next_address + 10'd1;
+      word_index <= word_index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
     if (issue) begin
       read_address <= next_address;
     end
@@ -87,16 +106,9 @@ module tdec_output_pass
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arriving <= '0;
-      received <= '0;
       held <= 1'b0;
       out_valid <= 1'b0;
-      out_data <= '0;
     end else begin
-      arriving <= {arriving[0], read};
-      if (arriving[1]) begin
-        received <= received + 2'd1;
-      end
       if (byte_complete && out_free) begin
         out_valid <= 1'b1;
       end else if (held && out_free) begin
@@ -108,6 +120,19 @@ module tdec_output_pass
       if (byte_complete && !out_free) begin
         held <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arriving <= '0;
+      received <= '0;
+      out_data <= '0;
+    end else begin
+      arriving <= {arriving[0], read};
+      if (arriving[1]) begin
+        received <= received + 2'd1;
+      end
       if (byte_complete && out_free) begin
         out_data <= pack_next;
       end else if (held && out_free) begin
@@ -116,10 +141,17 @@ module tdec_output_pass
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (arriving[1]) begin
       pack <= pack_next;
     end
   end
+
+  // CHECKS
+  // Every load of a gated register falls in a cycle with the gate open. A
+  // read strobe follows the cycle in which the counts and the address moved.
+  output_pass_gate : assert property (@(posedge clk) disable iff (!rst_n)
+    (!(start || read || (arriving != 2'd0) || held) || pass_load) && (!read || $past(pass_load)))
+    else $error("output pass register loaded while its gate is shut");
 
 endmodule

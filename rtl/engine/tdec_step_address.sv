@@ -4,6 +4,7 @@ module tdec_step_address
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   // header beats, in the cycle after their transfer
   input  logic [29:0]               header,
   input  logic                      header_first,     // N and P
@@ -31,17 +32,45 @@ module tdec_step_address
     assign offset_wrapped[index] = offset_sum[index] - couples;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each header beat loads its own registers through a gate of its own.
+  logic size_load;
+  logic offset_load;
+  logic size_clk;
+  logic offset_clk;
+
+  assign size_load = header_first;
+  assign offset_load = header_second;
+
+  tdec_clock_gate u_size_gate (
+    .clk       (clk),
+    .enable    (size_load),
+    .scan_en   (scan_en),
+    .gated_clk (size_clk)
+  );
+
+  tdec_clock_gate u_offset_gate (
+    .clk       (clk),
+    .enable    (offset_load),
+    .scan_en   (scan_en),
+    .gated_clk (offset_clk)
+  );
+
+  always_ff @(posedge size_clk or negedge rst_n) begin
     if (!rst_n) begin
       couples <= '0;
       step_size <= '0;
+    end else begin
+      couples <= header[10:0];
+      step_size <= header[20:11];
+    end
+  end
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int index = 1; index < 4; index++) begin
         offset[index] <= '0;
       end
-    end else if (header_first) begin
-      couples <= header[10:0];
-      step_size <= header[20:11];
-    end else if (header_second) begin
+    end else begin
       for (int index = 1; index < 4; index++) begin
         offset[index] <= offset_wrapped[index][10] ? offset_sum[index][9:0] : offset_wrapped[index][9:0];
       end
@@ -56,14 +85,26 @@ module tdec_step_address
 
   assign training_less = 11'(training_base) - 11'(step_size);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic training_load;
+  logic training_clk;
+
+  assign training_load = header_first || (training_count != 6'd0);
+
+  tdec_clock_gate u_training_gate (
+    .clk       (clk),
+    .enable    (training_load),
+    .scan_en   (scan_en),
+    .gated_clk (training_clk)
+  );
+
+  always_ff @(posedge training_clk or negedge rst_n) begin
     if (!rst_n) begin
       training_base <= '0;
       training_count <= '0;
     end else if (header_first) begin
       training_base <= '0;
       training_count <= 6'(TRAINING);
-    end else if (training_count != 6'd0) begin
+    end else begin
       training_base <= training_less[10] ? 10'(training_less + couples) : training_less[9:0];
       training_count <= training_count - 6'd1;
     end
@@ -116,5 +157,16 @@ module tdec_step_address
   assign address_sum = 11'(base) + 11'(step_offset);
   assign address_wrapped = address_sum - couples;
   assign address = address_wrapped[10] ? address_sum[9:0] : address_wrapped[9:0];
+
+  // CHECKS
+  // The header registers load exactly on their own beat. The training base
+  // loads until its count runs out, which is before a pass takes it.
+  header_gates_on_beats : assert property (@(posedge clk) disable iff (!rst_n)
+    (size_load == header_first) && (offset_load == header_second))
+    else $error("header register gate not open exactly on its beat");
+
+  training_gate_exact : assert property (@(posedge clk) disable iff (!rst_n)
+    (training_load == (header_first || (training_count != 6'd0))) && !(start_training && training_load))
+    else $error("training base gate not open exactly while it loads, or open when a pass takes it");
 
 endmodule
