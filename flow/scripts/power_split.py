@@ -75,6 +75,7 @@ def read_report(level):
 def read_instances(level):
     path = os.path.join(level.folder, "power", "instances.tsv")
     level.instances = []
+    level.kinds = {}
     try:
         with open(path) as source:
             header = source.readline().rstrip("\n").split("\t")
@@ -89,6 +90,7 @@ def read_instances(level):
                 except ValueError:
                     raise SplitError(f"power/instances.tsv line {number} cannot be read: {line.strip()[:80]!r}")
                 level.instances.append((fields[0], fields[1], values[3] * 1000))
+                level.kinds[fields[0]] = [value * 1000 for value in values[:3]]
     except OSError as error:
         raise SplitError(f"power/instances.tsv cannot be read: {error}")
     if not level.instances:

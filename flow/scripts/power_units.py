@@ -1,0 +1,886 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import glob
+import math
+import os
+import re
+import sys
+
+from power_split import GROUPS, KINDS, TOLERANCE, Level, SplitError, close, read_activity, read_instances, \
+    read_report, share, split, table
+
+TABLE_GROUPS = ["clock", "sequential", "combinational", "macro"]
+
+# UNITS
+# Each capturing group (a register, a memory, a clock gate's enable, a port or one of the special
+# groups below) goes to the first row whose pattern matches its name. A group that no row takes
+# stops the split. Clock cells go to the clock tree and cells without a netlist entry to fill.
+SPECIAL = {"reset": "asynchronous resets", "scan enable": "scan enable", "scan chain": "scan data",
+           "clock path": "logic in the clock path", "no load": "logic that reaches no capture"}
+
+UNITS = {
+    "tdec_engine": [
+        ("extrinsic: input delays", r"u_extrinsic\.(alpha_held|address_delay|exchange_delay|lambda_\w+_delay|symbol_delay)"),
+        ("extrinsic: level one", r"u_extrinsic\.(g_level_one\..*|first_address|first_exchange|first_symbol)"),
+        ("extrinsic: levels two and three", r"u_extrinsic\.(quarter_best|quarter_correction|second_address|second_exchange"
+                                            r"|second_symbol)"),
+        ("extrinsic: level four and differences", r"u_extrinsic\.(difference|third_symbol|third_address|third_exchange)"),
+        ("extrinsic: write register", r"u_extrinsic\.(write_address|write_data)"),
+        ("extrinsic: valid bits", r"u_extrinsic\.(step_valid|first_valid|second_valid|third_valid|write)"),
+        ("recursion", r"u_recursion\..*"),
+        ("normalization", r"u_normalize\..*"),
+        ("branch metrics", r"u_branch_metric\..*"),
+        ("step address", r"u_step_address\..*"),
+        ("start metrics", r"u_start_metrics\..*"),
+        ("input link", r"u_input_link\..*|port in_ready"),
+        ("output pass", r"u_output_pass\..*|port out_(valid|data)"),
+        ("control", r"u_control\..*|u_reset_sync\..*"),
+        ("memories", r"u_(llr|ext|fwd)_ram\d?\..*"),
+        ("clock tree", None),
+        ("spares and fill", r"spare\w*"),
+        ("other", r"scan_lockup_\w+|port scan_out|reset|scan enable|scan chain|clock path|no load"),
+    ],
+    "tdec": [
+        ("staging", r"u_staging\..*"),
+        ("staging memories", r"u_stage_ram\d\..*"),
+        ("FIFOs", r"u_order_queue\..*|u_dispatcher\.u_beat_fifo\..*|u_collector\.g_link\.u_byte_fifo\..*"),
+        ("dispatcher", r"u_dispatcher\..*"),
+        ("collector", r"u_collector\..*|port dout_\w+"),
+        ("depuncturer", r"u_depuncturer\..*|port cin_ready"),
+        ("waveform table", r"u_waveform_table\..*"),
+        ("AHB slave", r"u_ahb_slave\..*|port ahb_\w+"),
+        ("counters", r"u_counters\..*"),
+        ("engines", r"u_engine\d"),
+        ("engine inputs", r"u_engine\d inputs"),
+        ("clock tree", None),
+        ("spares and fill", r"spare\w*"),
+        ("other", r"u_(clk_|hclk_)?reset_sync\..*|hclk_running|port scan_out|reset|scan enable|scan chain|clock path"
+                  r"|no load"),
+    ],
+}
+
+# Generate-if blocks that only pick a register's width.
+ALIASES = {"u_extrinsic.g_level_one.g_pair.g_narrow.held": "u_extrinsic.g_level_one.held",
+           "u_extrinsic.g_level_one.g_pair.g_wide.held": "u_extrinsic.g_level_one.held"}
+
+# Register groups that are not function and need no share.
+UNMEASURED = re.compile(r"spare\w*|scan_lockup_\w+")
+
+
+def register_group(name):
+    key = re.sub(r"\$.*", "", name)
+    key = re.sub(r"\[\d+\]", "", key)
+    key = re.sub(r"\.u_cell$", "", key)
+    if re.fullmatch(r"spare\d+_\w+", key):
+        return "spares"
+    return ALIASES.get(key, key)
+
+
+# PLANNED MEASURES
+# A clock gate takes the group's flop power and its share of the tree for the cycles in which its
+# enable is false. Logic behind a gated or isolated stage is taken as quiet in the cycles in which
+# that stage's enable is false.
+MEASURES = {
+    "tdec_engine": [
+        ("extrinsic pipeline gated stage by stage", "gate",
+         [r"u_extrinsic\.(alpha_held|address_delay|exchange_delay|lambda_\w+_delay|symbol_delay|g_level_one\.held"
+          r"|first_(address|exchange|symbol)|quarter_\w+|second_(address|exchange|symbol)|difference"
+          r"|third_(address|exchange|symbol)|write_address|write_data)"]),
+        ("level one quiet: beta isolated, inputs gated", "quiet", [("extrinsic: level one", "u_extrinsic.g_level_one.held")]),
+        ("levels two to four and write logic quiet", "quiet",
+         [("extrinsic: levels two and three", "u_extrinsic.quarter_best"),
+          ("extrinsic: level four and differences", "u_extrinsic.difference"),
+          ("extrinsic: write register", "u_extrinsic.write_data")]),
+        ("input link on in_ready", "gate", [r"u_input_link\.(word|couple_address|count|expected)"]),
+        ("output pass while a decision is pending", "gate", [r"u_output_pass\..*"]),
+        ("branch metrics on the load tag", "gate", [r"u_branch_metric\..*"]),
+        ("step address on its loads", "gate", [r"u_step_address\..*"]),
+    ],
+}
+
+# One added gate for every 128 flops of a group, each at the mean power of the level's own gates.
+FLOPS_PER_GATE = 128
+
+
+# NETLIST
+TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
+
+
+class Netlist:
+    def __init__(self):
+        self.ports = {}      # port bit: direction
+        self.ranges = {}     # bus: (high, low)
+        self.cells = {}      # instance: (cell, {pin: [net or None]})
+        self.aliases = []    # (output port bit, net)
+
+
+def tokens_of(text):
+    for found in TOKEN.finditer(text):
+        escaped, word, number, mark = found.groups()
+        if escaped is not None:
+            yield "name", escaped, found.start()
+        elif word is not None:
+            yield "word", word, found.start()
+        elif number is not None:
+            yield "number", number, found.start()
+        else:
+            yield "mark", mark, found.start()
+
+
+class Parser:
+    def __init__(self, text, path):
+        self.text = text
+        self.path = path
+        self.tokens = list(tokens_of(re.sub(r"//[^\n]*", "", text)))
+        self.position = 0
+
+    def fail(self, what):
+        offset = self.tokens[min(self.position, len(self.tokens) - 1)][2] if self.tokens else 0
+        line = self.text.count("\n", 0, offset) + 1
+        raise SplitError(f"{self.path} line {line} cannot be read: {what}")
+
+    def peek(self):
+        return self.tokens[self.position][:2] if self.position < len(self.tokens) else ("end", None)
+
+    def take(self, kind=None, value=None):
+        token = self.peek()
+        if (kind and token[0] != kind) or (value and token[1] != value):
+            self.fail(f"expected {value or kind}, found {token[1]!r}")
+        self.position += 1
+        return token[1]
+
+    def identifier(self):
+        kind, value = self.peek()
+        if kind not in ("name", "word"):
+            self.fail(f"expected a name, found {value!r}")
+        self.position += 1
+        return value
+
+    def net(self, netlist):
+        kind, value = self.peek()
+        if kind == "number":
+            self.position += 1
+            width = int(value.split("'")[0]) if "'" in value else 1
+            return [None] * width
+        name = self.identifier()
+        if kind == "word" and self.peek() == ("mark", "["):
+            self.take("mark", "[")
+            bit = self.take("number")
+            self.take("mark", "]")
+            return [f"{name}[{bit}]"]
+        if kind == "word" and name in netlist.ranges:
+            high, low = netlist.ranges[name]
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        return [name]
+
+    def expression(self, netlist):
+        if self.peek() == ("mark", ")"):
+            return []
+        if self.peek() != ("mark", "{"):
+            return self.net(netlist)
+        self.take("mark", "{")
+        nets = self.net(netlist)
+        while self.peek() == ("mark", ","):
+            self.take("mark", ",")
+            nets += self.net(netlist)
+        self.take("mark", "}")
+        return nets
+
+    def declaration(self, netlist, kind):
+        bus = None
+        if self.peek() == ("mark", "["):
+            self.take("mark", "[")
+            high = int(self.take("number"))
+            self.take("mark", ":")
+            low = int(self.take("number"))
+            self.take("mark", "]")
+            bus = (high, low)
+        while True:
+            name = self.identifier()
+            if bus:
+                netlist.ranges[name] = bus
+            if kind in ("input", "output"):
+                step = -1 if bus and bus[0] >= bus[1] else 1
+                bits = [f"{name}[{bit}]" for bit in range(bus[0], bus[1] + step, step)] if bus else [name]
+                for bit in bits:
+                    netlist.ports[bit] = kind
+            if self.peek() != ("mark", ","):
+                break
+            self.take("mark", ",")
+        self.take("mark", ";")
+
+    def module(self, top):
+        netlist = Netlist()
+        self.take("word", "module")
+        if self.identifier() != top:
+            self.fail(f"the netlist's module is not {top}")
+        self.take("mark", "(")
+        while self.peek() != ("mark", ")"):
+            self.position += 1
+        self.take("mark", ")")
+        self.take("mark", ";")
+        while True:
+            kind, value = self.peek()
+            if (kind, value) == ("word", "endmodule"):
+                break
+            if kind == "word" and value in ("input", "output", "wire"):
+                self.position += 1
+                self.declaration(netlist, value)
+            elif (kind, value) == ("word", "inout"):
+                self.fail("inout ports are not expected")
+            elif (kind, value) == ("word", "assign"):
+                self.position += 1
+                target = self.net(netlist)
+                self.take("mark", "=")
+                source = self.net(netlist)
+                self.take("mark", ";")
+                if len(target) != 1 or len(source) != 1 or netlist.ports.get(target[0]) != "output":
+                    self.fail("an assign that does not drive one output port bit from one net")
+                netlist.aliases.append((target[0], source[0]))
+            else:
+                cell = self.identifier()
+                name = self.identifier()
+                if name in netlist.cells:
+                    self.fail(f"instance {name} twice")
+                pins = {}
+                self.take("mark", "(")
+                while self.peek() != ("mark", ")"):
+                    self.take("mark", ".")
+                    pin = self.identifier()
+                    self.take("mark", "(")
+                    pins[pin] = self.expression(netlist)
+                    self.take("mark", ")")
+                    if self.peek() == ("mark", ","):
+                        self.take("mark", ",")
+                self.take("mark", ")")
+                self.take("mark", ";")
+                netlist.cells[name] = (cell, pins)
+        self.take("word", "endmodule")
+        if self.peek()[0] != "end":
+            self.fail("text after endmodule")
+        return netlist
+
+
+def read_netlist(level):
+    path = os.path.join(level.folder, "layout", "final.v")
+    try:
+        with open(path) as source:
+            text = source.read()
+    except OSError as error:
+        raise SplitError(f"layout/final.v cannot be read: {error}")
+    level.netlist = Parser(text, "layout/final.v").module(level.name)
+
+
+# LIBERTY
+LIBERTY_TOKEN = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|(\})|(\w+)\s*:\s*"?([^";]*?)"?\s*;')
+
+
+def read_liberty(path, wanted):
+    try:
+        with open(path) as source:
+            text = re.sub(r"/\*.*?\*/", "", source.read(), flags=re.S)
+    except OSError as error:
+        raise SplitError(f"the Liberty file {path} cannot be read: {error}")
+    cells = {}
+    stack = []
+    for found in LIBERTY_TOKEN.finditer(text):
+        group, name, end, attribute, value = found.groups()
+        if end:
+            if stack:
+                stack.pop()
+            continue
+        if group:
+            name = name.strip().strip('"')
+            stack.append((group, name))
+            if group == "cell" and len(stack) == 2 and name in wanted:
+                cells[name] = {}
+            elif group in ("pin", "bus") and len(stack) == 3 and stack[1][0] == "cell" and stack[1][1] in cells:
+                cells[stack[1][1]][name] = {"direction": None, "clock": False, "gate": False}
+            continue
+        if len(stack) == 3 and stack[1][0] == "cell" and stack[1][1] in cells and stack[2][0] in ("pin", "bus"):
+            pin = cells[stack[1][1]][stack[2][1]]
+            if attribute == "direction" and pin["direction"] is None:
+                pin["direction"] = value
+            elif attribute == "clock" and value == "true":
+                pin["clock"] = True
+            elif attribute == "clock_gate_enable_pin" and value == "true":
+                pin["gate"] = True
+    return cells
+
+
+def read_libraries(level):
+    path = os.path.join(level.folder, "power", "power.tcl")
+    try:
+        with open(path) as source:
+            found = re.search(r"^set ::so::libs \[list (.*)\]$", source.read(), re.M)
+    except OSError as error:
+        raise SplitError(f"power/power.tcl cannot be read: {error}")
+    if not found:
+        raise SplitError("power/power.tcl names no Liberty files")
+    # The macros' Liberty files are taken from the folder given, the cells' from where the check read them.
+    paths = [path for path in re.findall(r'"([^"]+)"', found.group(1)) if "/power/macro" not in path]
+    paths += sorted(glob.glob(os.path.join(level.folder, "power", "macro*.lib")))
+    wanted = {cell for cell, _ in level.netlist.cells.values()} | {cell for _, cell, _ in level.instances}
+    level.liberty = {}
+    for path in paths:
+        level.liberty.update(read_liberty(path, wanted))
+    missing = sorted({cell for cell, _ in level.netlist.cells.values()} - set(level.liberty))
+    if missing:
+        raise SplitError(f"no Liberty file describes {', '.join(missing[:5])}")
+
+
+# GROUPS OF THE POWER CHECK
+def read_groups(level):
+    path = os.path.join(level.folder, "power", "clocks.log")
+    level.group_of = {}
+    try:
+        with open(path) as source:
+            for number, line in enumerate(source, start=1):
+                line = line.rstrip("\n")
+                found = re.fullmatch(r"GROUP (clock|sequential) (\S+)", line)
+                if found:
+                    level.group_of[found.group(2)] = found.group(1)
+                elif not re.fullmatch(r"CLOCK \S+ \S+ \d+|SCRIPT FINISHED", line):
+                    raise SplitError(f"power/clocks.log line {number} cannot be read: {line[:80]!r}")
+    except OSError as error:
+        raise SplitError(f"power/clocks.log cannot be read: {error}")
+    names = {name for name, _, _ in level.instances}
+    unknown = sorted(set(level.group_of) - names)
+    if unknown:
+        raise SplitError(f"power/clocks.log names the unknown instance {unknown[0]}")
+    for name, cell, _ in level.instances:
+        if cell in level.macro_cells:
+            level.group_of[name] = "macro"
+        level.group_of.setdefault(name, "combinational")
+
+    blocks = {name: power for _, names, power in level.blocks for name in names}
+    level.power = {name: total + blocks.get(name, 0.0) for name, _, total in level.instances}
+    for group in GROUPS:
+        found = sum(power for name, power in level.power.items() if level.group_of[name] == group)
+        if not close(found, level.figures[f"{group}_power_mw"]):
+            raise SplitError(f"the {group} group's instances add up to {found:.3f} mW, the power check gives "
+                             f"{level.figures[f'{group}_power_mw']:.3f} mW")
+
+
+# ATTRIBUTION
+def classify(level):
+    netlist = level.netlist
+    cells = {name: cell for name, cell, _ in level.instances}
+    unknown = sorted(set(netlist.cells) - set(cells))
+    if unknown:
+        raise SplitError(f"layout/final.v holds the instance {unknown[0]}, which power/instances.tsv does not list")
+    for name in sorted(set(cells) - set(netlist.cells)):
+        pins = level.liberty.get(cells[name])
+        if pins is None or any(pin["direction"] for pin in pins.values()):
+            raise SplitError(f"power/instances.tsv lists {name} ({cells[name]}), which the netlist lacks and which "
+                             "is not a cell without signal pins")
+    level.physical = set(cells) - set(netlist.cells)
+
+    level.sinkless = {name for name, (cell, pins) in netlist.cells.items()
+                      if not any(level.liberty[cell].get(pin, {}).get("direction") == "output" for pin in pins)}
+    level.drivers = {}
+    level.loads = collections.defaultdict(list)
+    for port, direction in netlist.ports.items():
+        if direction == "input":
+            level.drivers[port] = ("port", port)
+        else:
+            level.loads[port].append(("port", port))
+    for port, net in netlist.aliases:
+        level.loads[net].append(("port", port))
+    for name, (cell, pins) in netlist.cells.items():
+        library = level.liberty[cell]
+        for pin, nets in pins.items():
+            if pin not in library:
+                raise SplitError(f"layout/final.v connects {name}.{pin}, which {cell} does not have")
+            direction = library[pin]["direction"]
+            for net in nets:
+                if net is None:
+                    continue
+                if direction == "output":
+                    if net in level.drivers:
+                        raise SplitError(f"the net {net} has two drivers, {level.drivers[net]} and {name}.{pin}")
+                    level.drivers[net] = (name, pin)
+                elif direction == "input":
+                    level.loads[net].append((name, pin))
+                else:
+                    raise SplitError(f"{cell}.{pin} has the direction {direction!r}")
+
+
+def port_group(port):
+    return "port " + re.sub(r"\[\d+\]$", "", port)
+
+
+def endpoint(level, name, pin):
+    """The capturing group of a load pin that ends the combinational trace, or None to go on."""
+    if name == "port":
+        return port_group(pin)
+    if name.startswith("spare"):
+        return "spares"
+    cell, _ = level.netlist.cells[name]
+    group = level.group_of[name]
+    if group == "combinational":
+        return None
+    info = level.liberty[cell][pin]
+    if pin in ("RESET_B", "rst_n"):
+        return "reset"
+    if pin in ("SCE", "scan_en"):
+        return "scan enable"
+    if pin == "SCD" or pin.startswith("scan_in"):
+        return "scan chain"
+    if info["clock"] or (group == "clock" and not info["gate"]):
+        return "clock path"
+    if cell in level.block_cells:
+        return f"{name} inputs"
+    return register_group(name)
+
+
+def reach(level):
+    netlist = level.netlist
+    memo = {}
+    active = set()
+
+    def of_net(net):
+        groups = set()
+        for name, pin in level.loads.get(net, []):
+            if name in level.sinkless:
+                continue
+            captured = endpoint(level, name, pin)
+            groups |= {captured} if captured else of_cell(name)
+        return groups
+
+    def of_cell(name):
+        if name in memo:
+            return memo[name]
+        if name in active:
+            raise SplitError(f"a combinational loop runs through {name}")
+        active.add(name)
+        cell, pins = netlist.cells[name]
+        library = level.liberty[cell]
+        outputs = [net for pin, nets in pins.items() if library[pin]["direction"] == "output" for net in nets if net]
+        # A cell without an output (an antenna diode) counts with the net that it sits on.
+        if not outputs:
+            outputs = [net for nets in pins.values() for net in nets if net]
+        groups = set()
+        for net in outputs:
+            groups |= of_net(net)
+        active.discard(name)
+        memo[name] = frozenset(groups) or frozenset(["no load"])
+        return memo[name]
+
+    sys.setrecursionlimit(100000)
+    level.reach = {name: of_cell(name) for name in netlist.cells if level.group_of[name] == "combinational"}
+
+
+def clock_sinks(level):
+    netlist = level.netlist
+    memo = {}
+
+    def of_cell(name):
+        if name in memo:
+            return memo[name]
+        memo[name] = collections.Counter()
+        cell, pins = netlist.cells[name]
+        library = level.liberty[cell]
+        sinks = collections.Counter()
+        for pin, nets in pins.items():
+            if library[pin]["direction"] != "output":
+                continue
+            for net in filter(None, nets):
+                for load, load_pin in level.loads.get(net, []):
+                    if load == "port":
+                        sinks[port_group(load_pin)] += 1
+                    elif level.group_of[load] == "clock":
+                        sinks.update(of_cell(load))
+                    elif level.group_of[load] == "combinational":
+                        sinks.update(dict.fromkeys(level.reach[load], 1))
+                    elif level.netlist.cells[load][0] in level.block_cells:
+                        sinks[load] += 1
+                    else:
+                        sinks[register_group(load)] += 1
+        memo[name] = sinks or collections.Counter({"no load": 1})
+        return memo[name]
+
+    level.sinks = {name: of_cell(name) for name in netlist.cells if level.group_of[name] == "clock"}
+
+
+def row_of(level, group):
+    for row, pattern in level.units:
+        if pattern and re.fullmatch(pattern, group):
+            return row
+    raise SplitError(f"no row takes the group {group!r}")
+
+
+def attribute(level):
+    level.block_cells = {block for block, _, _ in level.blocks}
+    classify(level)
+    reach(level)
+    clock_sinks(level)
+
+    rows = [row for row, _ in level.units]
+    level.rows = {row: {"groups": collections.Counter(), "kinds": collections.Counter(), "cells": 0, "flops": 0}
+                  for row in rows}
+    level.registers = collections.defaultdict(lambda: {"sequential": 0.0, "clock": 0.0, "flops": 0, "combinational": 0.0})
+    level.clock_rows = collections.Counter()
+    blocks = {name: power for _, names, power in level.blocks for name in names}
+
+    def add(row, group, name, fraction):
+        entry = level.rows[row]
+        entry["groups"][group] += fraction * level.power[name]
+        if name in blocks:
+            entry["kinds"]["blocks"] += fraction * blocks[name]
+        for kind, value in zip(KINDS, level.kinds[name]):
+            entry["kinds"][kind] += fraction * value
+
+    for name, cell, _ in level.instances:
+        group = level.group_of[name]
+        if name in level.physical or (name.startswith("spare") and group == "combinational"):
+            add("spares and fill", "combinational", name, 1.0)
+            level.rows["spares and fill"]["cells"] += 1
+        elif group == "clock":
+            add("clock tree", "clock", name, 1.0)
+            level.rows["clock tree"]["cells"] += 1
+            sinks = level.sinks[name]
+            count = sum(sinks.values())
+            for sink, number in sinks.items():
+                level.clock_rows[row_of(level, sink)] += level.power[name] * number / count
+                level.registers[sink]["clock"] += level.power[name] * number / count
+        elif group in ("sequential", "macro"):
+            key = register_group(name)
+            row = row_of(level, key)
+            add(row, group, name, 1.0)
+            level.rows[row]["cells"] += 1
+            if group == "sequential":
+                level.rows[row]["flops"] += 1
+                level.registers[key]["sequential"] += level.power[name]
+                level.registers[key]["flops"] += 1
+        else:
+            captured = sorted(level.reach[name])
+            fraction = 1.0 / len(captured)
+            for key in captured:
+                add(row_of(level, key), group, name, fraction)
+                level.registers[key]["combinational"] += fraction * level.power[name]
+            # A shared cell is counted in the row that takes the largest part of it.
+            counted = collections.Counter(row_of(level, key) for key in captured).most_common(1)[0][0]
+            level.rows[counted]["cells"] += 1
+
+    for group in GROUPS:
+        found = sum(entry["groups"][group] for entry in level.rows.values())
+        if not close(found, level.figures[f"{group}_power_mw"]):
+            raise SplitError(f"the rows' {group} power adds up to {found:.3f} mW, not to {level.figures[f'{group}_power_mw']:.3f} mW")
+    for kind in KINDS:
+        found = sum(entry["kinds"][kind] for entry in level.rows.values())
+        if not close(found, level.figures[f"{kind}_power_mw"]):
+            raise SplitError(f"the rows' {kind} power adds up to {found:.3f} mW, not to {level.figures[f'{kind}_power_mw']:.3f} mW")
+    total = sum(sum(entry["groups"].values()) for entry in level.rows.values())
+    if not close(total, level.figures["power_mw"]):
+        raise SplitError(f"the rows add up to {total:.3f} mW, not to {level.figures['power_mw']:.3f} mW")
+    clock = sum(level.clock_rows.values())
+    if not close(clock, level.figures["clock_power_mw"]):
+        raise SplitError(f"the clock tree by sink adds up to {clock:.3f} mW, not to {level.figures['clock_power_mw']:.3f} mW")
+    gates = [level.power[name] for name, cell, _ in level.instances
+             if level.group_of[name] == "clock" and any(pin["gate"] for pin in level.liberty.get(cell, {}).values())]
+    level.gate_power = sum(gates) / len(gates) if gates else None
+
+
+# ENABLES
+# A line of the counting module: its scope, the register group, the clock, the group's bits, the
+# cycles counted, those with the enable true and those with any bit changed, the bits' changes and
+# those that follow a cycle with the enable false, and the enable as the RTL gives it.
+ENABLE_LINE = re.compile(r"ENABLE (\S+) (\S+) (\S+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+) (.+)")
+
+
+def read_enables(level, path):
+    place = None
+    with open(os.path.join(level.folder, "activity", "run.log")) as source:
+        for line in source:
+            found = re.fullmatch(r"SIGNOFF place (\S+)\.signoff_place", line.strip())
+            if found:
+                place = found.group(1)
+    if not place:
+        raise SplitError("activity/run.log names no place of the design in the bench")
+    test, seed = re.fullmatch(r"test=(\w+),seed=(\d+)", level.run).groups()
+    cycles = {name: count for name, _, count in level.clocks}
+
+    level.enables = {}
+    bench = summary = None
+    try:
+        with open(path) as source:
+            for number, line in enumerate(source, start=1):
+                line = line.rstrip("\n")
+                if line.startswith("BENCH"):
+                    bench = line
+                if line.startswith("SUMMARY"):
+                    summary = line
+                if not line.startswith("ENABLE"):
+                    continue
+                found = ENABLE_LINE.fullmatch(line)
+                if not found:
+                    raise SplitError(f"{path} line {number} cannot be read: {line[:80]!r}")
+                scope, name, clock = found.group(1), found.group(2), found.group(3)
+                width, counted, enabled, changed, flips, idle = map(int, found.groups()[3:9])
+                if not scope.startswith(place):
+                    raise SplitError(f"{path} line {number}: {scope} is not inside the design at {place}")
+                inside = register_group(re.sub(r"^\.", "", scope[len(place):].rsplit(".", 1)[0]))
+                key = register_group(f"{inside}.{name}" if inside else name)
+                if clock not in cycles:
+                    raise SplitError(f"{path} line {number}: the clock {clock} does not run in the power check's workload")
+                if counted != cycles[clock]:
+                    raise SplitError(f"{path} line {number}: {key} counts {counted:,} cycles of {clock}, the power "
+                                     f"check's workload {cycles[clock]:,}")
+                if key not in level.registers:
+                    raise SplitError(f"{path} line {number}: the netlist has no register group {key}")
+                entry = level.enables.setdefault(key, {"bits": 0, "enabled": 0, "changed": 0, "flips": 0, "idle": 0,
+                                                      "cycles": counted, "conditions": []})
+                entry["bits"] += width
+                entry["enabled"] += width * enabled
+                entry["changed"] += width * changed
+                entry["flips"] += flips
+                entry["idle"] += idle
+                if found.group(10) not in entry["conditions"]:
+                    entry["conditions"].append(found.group(10))
+    except OSError as error:
+        raise SplitError(f"{path} cannot be read: {error}")
+    if bench != "BENCH PASS":
+        raise SplitError(f"{path}: the bench ended with {bench!r}")
+    if not summary or not summary.startswith(f"SUMMARY test {test} seed {seed}:"):
+        raise SplitError(f"{path} is not the run {level.run}: {summary!r}")
+    for entry in level.enables.values():
+        entry["share"] = entry["enabled"] / (entry["bits"] * entry["cycles"])
+        entry["change"] = entry["changed"] / (entry["bits"] * entry["cycles"])
+
+
+def check_complete(level):
+    missing = sorted(key for key in level.registers if level.registers[key]["flops"]
+                     and key not in level.enables and not UNMEASURED.fullmatch(key))
+    if missing:
+        raise SplitError(f"{len(missing)} register groups have no enable count, such as {', '.join(missing[:3])}")
+
+
+# SAVINGS
+def savings(level):
+    level.savings = []
+    for title, kind, items in MEASURES.get(level.name, []):
+        if kind == "gate":
+            keys = sorted(key for key in level.enables if any(re.fullmatch(pattern, key) for pattern in items))
+            if not keys:
+                raise SplitError(f"the measure {title!r} finds no measured register group")
+            flops = sum(level.registers[key]["flops"] for key in keys)
+            power = sum(level.registers[key]["sequential"] + level.registers[key]["clock"] for key in keys)
+            saved = sum((level.registers[key]["sequential"] + level.registers[key]["clock"])
+                        * (1 - level.enables[key]["share"]) for key in keys)
+            gates = sum(math.ceil(level.registers[key]["flops"] / FLOPS_PER_GATE) for key in keys)
+            if level.gate_power is None:
+                raise SplitError("the level has no clock gate whose power an added gate could take")
+            cost = gates * level.gate_power
+            level.savings.append((title, f"{flops:,} flops in {len(keys)} groups, {gates} gates", power, saved, cost))
+        else:
+            power = saved = 0.0
+            for row, key in items:
+                if key not in level.enables:
+                    raise SplitError(f"the measure {title!r} needs the enable count of {key}")
+                logic = level.rows[row]["groups"]["combinational"]
+                power += logic
+                saved += logic * (1 - level.enables[key]["share"])
+            level.savings.append((title, "logic of " + ", ".join(row for row, _ in items), power, saved, 0.0))
+
+
+# TABLES
+def mw(value):
+    return f"{value:.3f}"
+
+
+def percent(value):
+    return f"{100 * value:.1f}%"
+
+
+def unit_table(level):
+    rows = [("row", "cells", "flops", *TABLE_GROUPS, *KINDS, *(["blocks"] if level.blocks else []), "total", "share")]
+    total = level.figures["power_mw"]
+    for row, _ in level.units:
+        entry = level.rows[row]
+        power = sum(entry["groups"].values())
+        rows.append((row, f"{entry['cells']:,}", f"{entry['flops']:,}", *[mw(entry["groups"][group]) for group in TABLE_GROUPS],
+                     *[mw(entry["kinds"][kind]) for kind in KINDS],
+                     *([mw(entry["kinds"]["blocks"])] if level.blocks else []), mw(power), percent(power / total)))
+    sums = [sum(entry["groups"][group] for entry in level.rows.values()) for group in TABLE_GROUPS]
+    kinds = [sum(entry["kinds"][kind] for entry in level.rows.values()) for kind in KINDS + ["blocks"]]
+    rows.append(("all rows", f"{sum(entry['cells'] for entry in level.rows.values()):,}",
+                 f"{sum(entry['flops'] for entry in level.rows.values()):,}", *map(mw, sums), *map(mw, kinds[:3]),
+                 *([mw(kinds[3])] if level.blocks else []), mw(sum(sums)), percent(sum(sums) / total)))
+    rows.append(("power check", "", "", *[mw(level.figures[f"{group}_power_mw"]) for group in TABLE_GROUPS],
+                 *[mw(level.figures[f"{kind}_power_mw"]) for kind in KINDS],
+                 *([mw(sum(len(names) * power for _, names, power in level.blocks))] if level.blocks else []),
+                 mw(total), ""))
+    return table(rows, f"``{level.name}`` by row (mW)")
+
+
+def clock_table(level):
+    rows = [("row of the sinks", "clock tree (mW)", "share of the tree")]
+    clock = level.figures["clock_power_mw"]
+    for row, _ in level.units:
+        if level.clock_rows[row] > 0:
+            rows.append((row, mw(level.clock_rows[row]), percent(level.clock_rows[row] / clock)))
+    return table(rows, f"``{level.name}`` clock tree by the rows of its sinks")
+
+
+def register_table(level):
+    rows = [("register group", "row", "flops", "flops (mW)", "tree (mW)", "logic (mW)", "enable", "enabled", "changed",
+             "changes while off", "flops and tree while off (mW)")]
+    for key in sorted(level.registers, key=lambda key: (-level.registers[key]["sequential"] - level.registers[key]["clock"], key)):
+        entry = level.registers[key]
+        if not entry["flops"]:
+            continue
+        count = level.enables.get(key)
+        if count:
+            condition = " / ".join(f"``{text}``" for text in count["conditions"])
+            off = (entry["sequential"] + entry["clock"]) * (1 - count["share"])
+            measured = (condition, percent(count["share"]), percent(count["change"]),
+                        percent(count["idle"] / count["flips"]) if count["flips"] else "no change", mw(off))
+        else:
+            measured = ("not counted", "", "", "", "")
+        rows.append((f"``{key}``", row_of(level, key), f"{entry['flops']:,}", mw(entry["sequential"]), mw(entry["clock"]),
+                     mw(entry["combinational"]), *measured))
+    return table(rows, f"``{level.name}`` register groups, with the enable counts of the RTL run")
+
+
+def savings_table(level):
+    rows = [("measure", "takes", "power now (mW)", "saved (mW)", "added gates (mW)", "net (mW)")]
+    for title, takes, power, saved, cost in level.savings:
+        rows.append((title, takes, mw(power), mw(saved), mw(cost), mw(saved - cost)))
+    net = sum(saved - cost for _, _, _, saved, cost in level.savings)
+    rows.append(("all measures", "", "", mw(sum(saved for _, _, _, saved, _ in level.savings)),
+                 mw(sum(cost for _, _, _, _, cost in level.savings)), mw(net)))
+    return table(rows, f"``{level.name}`` planned measures"), net
+
+
+def candidates_table(level, limit=10):
+    planned = set()
+    for _, kind, items in MEASURES.get(level.name, []):
+        if kind == "gate":
+            planned |= {key for key in level.enables if any(re.fullmatch(pattern, key) for pattern in items)}
+    rows = [("register group", "row", "flops", "enabled", "changed", "flops and tree while unchanged (mW)")]
+    ranked = []
+    for key, count in level.enables.items():
+        if key in planned:
+            continue
+        entry = level.registers[key]
+        ranked.append(((entry["sequential"] + entry["clock"]) * (1 - count["change"]), key))
+    for bound, key in sorted(ranked, reverse=True)[:limit]:
+        count = level.enables[key]
+        rows.append((f"``{key}``", row_of(level, key), f"{level.registers[key]['flops']:,}", percent(count["share"]),
+                     percent(count["change"]), mw(bound)))
+    return table(rows, f"``{level.name}`` register groups outside the plan, by their power while unchanged")
+
+
+def document(levels, run, enables_run):
+    source = f"run {run}" if run else "a run that was not named"
+    parts = [
+        "Power by unit\n=============",
+        "Generated by ``flow/scripts/power_units.py`` (``make power-units``) from the sign-off output folders of "
+        f"{source}, with the enable counts of {enables_run or 'no RTL run'}. Do not edit. It reads each level's "
+        "``report.json``, ``power/instances.tsv``, ``power/clocks.log``, ``power/power.tcl`` for the cells' "
+        "Liberty file, ``power/macro*.lib``, ``activity/run.log`` and the netlist that the check read, "
+        "``layout/final.v``.",
+        "Every instance of the power check goes to one row or is shared among rows:\n\n"
+        "- A flop, latch or memory goes to the row of its register group, which is its instance name without "
+        "bit indices.\n"
+        "- A clock buffer or clock gate goes to the clock tree. Its power is also split among the register "
+        "groups that its clock reaches, in proportion to their clock pins, which gives each group's share of "
+        "the tree.\n"
+        "- A combinational, tie or repair cell is traced through combinational cells to the pins that capture "
+        "its output: a flop's data pin (its register group), a memory's or an engine's input pins (a group of "
+        "their own), a clock gate's enable (the gate's group), an output port, or the special groups of "
+        "asynchronous resets, scan enable, scan data and logic in the clock path. Its power is split in equal "
+        "parts among the distinct groups that it reaches, and it is counted in the row of its largest part. "
+        "An antenna diode counts with the net that it sits on.\n"
+        "- A filler, decap or tap cell, which the netlist lacks, goes to spares and fill with the spare cells.",
+        "The rows must add up to each group, each kind and the total of the power check within "
+        f"{100 * TOLERANCE:g}%, or the generator fails.",
+    ]
+    for level in levels:
+        parts.append(f"{level.name}\n{'-' * len(level.name)}")
+        parts.append(unit_table(level))
+        parts.append(clock_table(level))
+        if level.enables:
+            parts.append("The enable of a group is the condition under which its next value is used, as the RTL "
+                         "gives it, counted at every rising edge of the power check's workload in an RTL run of the "
+                         "same bench and seed. A group without one is counted as always enabled, and its changed "
+                         "share is then the share of cycles in which any of its bits changes. \"Changes while off\" "
+                         "is the share of the group's bit changes that follow a cycle with the enable false, which "
+                         "a gate would remove. \"Flops and tree while off\" is the group's flop power and share of "
+                         "the tree times the share of cycles with the enable false.")
+        parts.append(register_table(level))
+        if level.savings:
+            text, net = savings_table(level)
+            total = level.figures["power_mw"]
+            parts.append(text)
+            parts.append(f"With every measure the level would take {total - net:.2f} mW in place of {total:.2f} mW "
+                         f"({100 * net / total:.1f}% less). A gate's saving assumes that a group's flop and tree "
+                         "power is spread evenly over the cycles, and each added gate costs the mean power of the "
+                         f"level's own gates ({level.gate_power:.4f} mW), one for every {FLOPS_PER_GATE} flops of "
+                         "a group. Quiet logic is the row's combinational power times the share of cycles in which "
+                         "the stage's enable is false.")
+        if level.enables:
+            parts.append(candidates_table(level))
+    return "\n\n".join(parts) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", action="append", required=True, help="NAME=FOLDER, the block first")
+    parser.add_argument("--enables", action="append", default=[], help="NAME=LOG, the enable counts of the RTL run")
+    parser.add_argument("--complete", action="append", default=[], help="NAME, a level whose every group must be counted")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--run", help="the run and commit of the sign-off folders")
+    parser.add_argument("--enables-run", help="the commit of the RTL run")
+    options = parser.parse_args()
+
+    levels = {}
+    for entry in options.level:
+        name, _, folder = entry.partition("=")
+        if not name or not folder:
+            print(f"FAIL power units: {entry!r} is not NAME=FOLDER")
+            return 1
+        if name not in UNITS:
+            print(f"FAIL power units: no rows are set for {name}")
+            return 1
+        levels[name] = Level(name, folder)
+        levels[name].units = UNITS[name]
+        levels[name].enables = {}
+        levels[name].savings = []
+    logs = {}
+    for entry in options.enables:
+        name, _, path = entry.partition("=")
+        if name not in levels or not path:
+            print(f"FAIL power units: {entry!r} is not NAME=LOG of a level")
+            return 1
+        logs[name] = path
+
+    steps = [read_report, read_instances, read_activity, lambda level: split(level, levels), read_netlist,
+             read_libraries, read_groups, attribute,
+             lambda level: read_enables(level, logs[level.name]) if level.name in logs else None,
+             lambda level: check_complete(level) if level.name in options.complete else None,
+             lambda level: savings(level) if level.name in logs else None]
+    for step in steps:
+        for level in levels.values():
+            try:
+                step(level)
+            except SplitError as error:
+                print(f"FAIL power units of {level.name}: {error}")
+                return 1
+
+    os.makedirs(os.path.dirname(options.out) or ".", exist_ok=True)
+    with open(options.out, "w") as out:
+        out.write(document(list(levels.values()), options.run, options.enables_run))
+    for level in levels.values():
+        counted = f", {len(level.enables)} register groups counted" if level.enables else ""
+        print(f"PASS power units of {level.name}: {level.figures['power_mw']:.3f} mW in {len(level.units)} rows"
+              f"{counted}, run {level.run}")
+    print(f"power units: {options.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
