@@ -61,6 +61,9 @@ help:
 	@echo "                     into doc/generated (POWER_ENGINE_SIGNOFF, POWER_TOP_SIGNOFF, POWER_RUN; POWER_IN_TOP=1 adds"
 	@echo "                     the engines at the top's activity)"
 	@echo "make engine-power-in-top  the engine's power check with the top's workload, once for each engine instance"
+	@echo "make power-units     the power check's split by unit, register group and planned measure at both levels, with the"
+	@echo "                     enable counts of RTL runs of the power check's bench, into doc/generated (POWER_ENGINE_SIGNOFF,"
+	@echo "                     POWER_TOP_SIGNOFF, POWER_RUN, POWER_UNITS_ENABLES_RUN)"
 	@echo "make correlation     the flow's final timing against the sign-off's, path by path, into doc/generated"
 	@echo "make fill-bound      both levels extracted with their fill as grounded metal and timed, into doc/generated"
 

@@ -62,3 +62,81 @@ power-split-bad-line:
 	  sed -i '10s/^\([^\t]*\t[^\t]*\).*/\1/' $(POWER_BAD_DIR)/line/power/instances.tsv && \
 	  $(call power_split,$(POWER_BAD_DIR)/line,$(POWER_TOP_SIGNOFF),$(POWER_BAD_DIR)/line.rst),\
 	  ^FAIL power split of $(ENGINE): power/instances.tsv line 10 cannot be read)
+
+# POWER BY UNIT
+# make power-units copies what the split reads from the two sign-off output folders into its own
+# folder, counts the enables of the register groups in RTL runs of the power check's bench and seed,
+# and writes the split by unit, register group and planned measure. POWER_UNITS_ENABLES_RUN names the
+# commit that the RTL runs were made at.
+POWER_UNITS := doc/generated/power_units.rst
+POWER_UNITS_DIR := build/power_units
+POWER_UNITS_BAD_DIR := $(CHECKS_DIR)/power_units_bad
+POWER_UNITS_ENABLES_RUN ?=
+ENABLES_DIR := build/enables
+ENABLES_TEST := +test=workload +seed=1 +period_ns=9.615
+ENGINE_COUNTS := $(ENABLES_DIR)/$(ENGINE).log
+TOP_COUNTS := $(ENABLES_DIR)/$(TOP).log
+ENGINE_ENABLE_FILES := tests/enables/enable_count.sv tests/enables/tdec_engine_enables.sv
+TOP_ENABLE_FILES := tests/enables/enable_count.sv tests/enables/tdec_enables.sv
+
+# $(call power_units_copy,SIGNOFF FOLDER,COPY)
+power_units_copy = rm -rf $(2) && mkdir -p $(2)/power $(2)/activity $(2)/layout && \
+  cp $(1)/report.json $(2)/ && \
+  cp $(1)/power/instances.tsv $(1)/power/clocks.log $(1)/power/power.tcl $(1)/power/macro*.lib $(2)/power/ && \
+  cp $(1)/activity/run.log $(2)/activity/ && cp $(1)/layout/final.v $(2)/layout/
+
+# $(call power_units,ENGINE FOLDER,TOP FOLDER,ENGINE COUNTS,TOP COUNTS,OUT)
+power_units = python3 flow/scripts/power_units.py --level $(ENGINE)=$(1) --level $(TOP)=$(2) \
+  --enables $(ENGINE)=$(3) --enables $(TOP)=$(4) --complete $(ENGINE) --out $(5)
+
+.PHONY: power-units enables power-units-bad-instance power-units-bad-line power-units-bad-count power-units-bad-sum
+enables:
+	@mkdir -p $(ENABLES_DIR)
+	$(call simulate,tdec_engine_tb,$(ENGINE_BENCH_FILES) $(ENGINE_ENABLE_FILES),$(ENABLES_TEST)) > $(ENGINE_COUNTS) 2>&1
+	$(call simulate,tdec_tb,$(TOP_BENCH_FILES) $(TOP_ENABLE_FILES),$(ENABLES_TEST)) > $(TOP_COUNTS) 2>&1
+
+power-units: enables
+	$(call power_units_copy,$(POWER_ENGINE_SIGNOFF),$(POWER_UNITS_DIR)/$(ENGINE))
+	$(call power_units_copy,$(POWER_TOP_SIGNOFF),$(POWER_UNITS_DIR)/$(TOP))
+	$(call power_units,$(POWER_UNITS_DIR)/$(ENGINE),$(POWER_UNITS_DIR)/$(TOP),$(ENGINE_COUNTS),$(TOP_COUNTS),$(POWER_UNITS)) \
+	  $(if $(POWER_RUN),--run '$(call quote,$(POWER_RUN))') \
+	  $(if $(POWER_UNITS_ENABLES_RUN),--enables-run '$(call quote,$(POWER_UNITS_ENABLES_RUN))')
+
+# Each bad input breaks a copy of what make power-units has copied and counted.
+power_units_bad = rm -rf $(POWER_UNITS_BAD_DIR)/$(1) && mkdir -p $(POWER_UNITS_BAD_DIR)/$(1) && \
+  cp -r $(POWER_UNITS_DIR)/$(ENGINE) $(POWER_UNITS_DIR)/$(TOP) $(ENGINE_COUNTS) $(TOP_COUNTS) \
+    $(POWER_UNITS_BAD_DIR)/$(1)/
+power_units_bad_run = $(call power_units,$(POWER_UNITS_BAD_DIR)/$(1)/$(ENGINE),$(POWER_UNITS_BAD_DIR)/$(1)/$(TOP),$\
+  $(POWER_UNITS_BAD_DIR)/$(1)/$(ENGINE).log,$(POWER_UNITS_BAD_DIR)/$(1)/$(TOP).log,$(POWER_UNITS_BAD_DIR)/$(1).rst)
+
+# A flop of the engine's netlist renamed, so that the power check never saw it.
+power-units-bad-instance:
+	$(call bad_input_check,$@,$(call power_units_bad,instance) && \
+	  sed -i 's/\\u_extrinsic.alpha_held\[0\]$$_DFF_P_ /\\u_extrinsic.alpha_held_moved[0]$$_DFF_P_ /' \
+	    $(POWER_UNITS_BAD_DIR)/instance/$(ENGINE)/layout/final.v && \
+	  $(call power_units_bad_run,instance),\
+	  ^FAIL power units of $(ENGINE): layout/final.v holds the instance u_extrinsic.alpha_held_moved.0.)
+
+# A port connection of the engine's netlist cut off in the middle of an instance.
+power-units-bad-line:
+	$(call bad_input_check,$@,$(call power_units_bad,line) && \
+	  sed -i '0,/\.SCD(\\u_extrinsic.alpha_held\[23\] ),/s//.SCD(\\u_extrinsic.alpha_held[23] /' \
+	    $(POWER_UNITS_BAD_DIR)/line/$(ENGINE)/layout/final.v && \
+	  $(call power_units_bad_run,line),\
+	  ^FAIL power units of $(ENGINE): layout/final.v line [0-9]+ cannot be read)
+
+# The engine's RTL run cut short by a thousand cycles in one group's count.
+power-units-bad-count:
+	$(call bad_input_check,$@,$(call power_units_bad,count) && \
+	  sed -i '/^ENABLE .* u_extrinsic.alpha_held clk /s/ clk 128 70257 / clk 128 69257 /' \
+	    $(POWER_UNITS_BAD_DIR)/count/$(ENGINE).log && \
+	  $(call power_units_bad_run,count),\
+	  ^FAIL power units of $(ENGINE): .* u_extrinsic.alpha_held counts 69.257 cycles of clk)
+
+# A clock buffer of the engine taken out of the power check's clock group, so that the rows no longer
+# add up to the group.
+power-units-bad-sum:
+	$(call bad_input_check,$@,$(call power_units_bad,sum) && \
+	  sed -i '/^GROUP clock clkbuf_leaf_1_clk$$/d' $(POWER_UNITS_BAD_DIR)/sum/$(ENGINE)/power/clocks.log && \
+	  $(call power_units_bad_run,sum),\
+	  ^FAIL power units of $(ENGINE): the clock group.s instances add up to)

@@ -505,6 +505,23 @@ def clock_sinks(level):
     level.sinks = {name: of_cell(name) for name in netlist.cells if level.group_of[name] == "clock"}
 
 
+def through_gate(level, name):
+    """Whether the flop's clock comes through a clock gate."""
+    cell, pins = level.netlist.cells[name]
+    nets = [net for pin, nets in pins.items() if level.liberty[cell][pin]["clock"] for net in nets if net]
+    seen = set()
+    while nets and nets[0] not in seen:
+        seen.add(nets[0])
+        driver, _ = level.drivers.get(nets[0], ("port", None))
+        if driver == "port" or level.group_of[driver] != "clock":
+            return False
+        cell, pins = level.netlist.cells[driver]
+        if any(pin["gate"] for pin in level.liberty[cell].values()):
+            return True
+        nets = [net for pin, nets in pins.items() if level.liberty[cell][pin]["direction"] == "input" for net in nets if net]
+    return False
+
+
 def row_of(level, group):
     for row, pattern in level.units:
         if pattern and re.fullmatch(pattern, group):
@@ -521,7 +538,8 @@ def attribute(level):
     rows = [row for row, _ in level.units]
     level.rows = {row: {"groups": collections.Counter(), "kinds": collections.Counter(), "cells": 0, "flops": 0}
                   for row in rows}
-    level.registers = collections.defaultdict(lambda: {"sequential": 0.0, "clock": 0.0, "flops": 0, "combinational": 0.0})
+    level.registers = collections.defaultdict(lambda: {"sequential": 0.0, "clock": 0.0, "flops": 0, "combinational": 0.0,
+                                                       "gated": 0})
     level.clock_rows = collections.Counter()
     blocks = {name: power for _, names, power in level.blocks for name in names}
 
@@ -555,6 +573,7 @@ def attribute(level):
                 level.rows[row]["flops"] += 1
                 level.registers[key]["sequential"] += level.power[name]
                 level.registers[key]["flops"] += 1
+                level.registers[key]["gated"] += through_gate(level, name)
         else:
             captured = sorted(level.reach[name])
             fraction = 1.0 / len(captured)
@@ -583,6 +602,10 @@ def attribute(level):
              if level.group_of[name] == "clock" and any(pin["gate"] for pin in level.liberty.get(cell, {}).values())]
     level.gate_power = sum(gates) / len(gates) if gates else None
 
+    # The flops behind the level's own gates show what a gate leaves: the power of their data pins.
+    gated = [entry for entry in level.registers.values() if entry["flops"] and entry["gated"] == entry["flops"]]
+    level.residual = sum(entry["sequential"] for entry in gated) / sum(entry["flops"] for entry in gated) if gated else None
+
 
 # ENABLES
 # A line of the counting module: its scope, the register group, the clock, the group's bits, the
@@ -592,27 +615,28 @@ ENABLE_LINE = re.compile(r"ENABLE (\S+) (\S+) (\S+) (\d+) (\d+) (\d+) (\d+) (\d+
 
 
 def read_enables(level, path):
-    place = None
+    place = heading = None
     with open(os.path.join(level.folder, "activity", "run.log")) as source:
         for line in source:
             found = re.fullmatch(r"SIGNOFF place (\S+)\.signoff_place", line.strip())
             if found:
                 place = found.group(1)
-    if not place:
-        raise SplitError("activity/run.log names no place of the design in the bench")
-    test, seed = re.fullmatch(r"test=(\w+),seed=(\d+)", level.run).groups()
+            if line.startswith("test ") and heading is None:
+                heading = line.strip()
+    if not place or not heading:
+        raise SplitError("activity/run.log names no place of the design in the bench, or no test")
     cycles = {name: count for name, _, count in level.clocks}
 
     level.enables = {}
-    bench = summary = None
+    bench = started = None
     try:
         with open(path) as source:
             for number, line in enumerate(source, start=1):
                 line = line.rstrip("\n")
                 if line.startswith("BENCH"):
                     bench = line
-                if line.startswith("SUMMARY"):
-                    summary = line
+                if line.startswith("test ") and started is None:
+                    started = line.strip()
                 if not line.startswith("ENABLE"):
                     continue
                 found = ENABLE_LINE.fullmatch(line)
@@ -622,8 +646,11 @@ def read_enables(level, path):
                 width, counted, enabled, changed, flips, idle = map(int, found.groups()[3:9])
                 if not scope.startswith(place):
                     raise SplitError(f"{path} line {number}: {scope} is not inside the design at {place}")
-                inside = register_group(re.sub(r"^\.", "", scope[len(place):].rsplit(".", 1)[0]))
-                key = register_group(f"{inside}.{name}" if inside else name)
+                # Scopes named power_* are the counting modules' own.
+                parts = scope[len(place):].lstrip(".").split(".")[:-1]
+                while parts and parts[-1].startswith("power_"):
+                    parts.pop()
+                key = register_group(".".join(parts + [name]))
                 if clock not in cycles:
                     raise SplitError(f"{path} line {number}: the clock {clock} does not run in the power check's workload")
                 if counted != cycles[clock]:
@@ -644,8 +671,8 @@ def read_enables(level, path):
         raise SplitError(f"{path} cannot be read: {error}")
     if bench != "BENCH PASS":
         raise SplitError(f"{path}: the bench ended with {bench!r}")
-    if not summary or not summary.startswith(f"SUMMARY test {test} seed {seed}:"):
-        raise SplitError(f"{path} is not the run {level.run}: {summary!r}")
+    if started != heading:
+        raise SplitError(f"{path} starts {started!r}, the power check's run {heading!r}")
     for entry in level.enables.values():
         entry["share"] = entry["enabled"] / (entry["bits"] * entry["cycles"])
         entry["change"] = entry["changed"] / (entry["bits"] * entry["cycles"])
@@ -671,10 +698,13 @@ def savings(level):
             saved = sum((level.registers[key]["sequential"] + level.registers[key]["clock"])
                         * (1 - level.enables[key]["share"]) for key in keys)
             gates = sum(math.ceil(level.registers[key]["flops"] / FLOPS_PER_GATE) for key in keys)
-            if level.gate_power is None:
-                raise SplitError("the level has no clock gate whose power an added gate could take")
+            if level.gate_power is None or level.residual is None:
+                raise SplitError("the level has no clock gate whose power and flops an added gate could take")
             cost = gates * level.gate_power
-            level.savings.append((title, f"{flops:,} flops in {len(keys)} groups, {gates} gates", power, saved, cost))
+            left = sum(min(level.registers[key]["flops"] * level.residual, level.registers[key]["sequential"])
+                       * (1 - level.enables[key]["share"]) for key in keys)
+            level.savings.append((title, f"{flops:,} flops in {len(keys)} groups, {gates} gates", power, saved,
+                                  saved - left, cost))
         else:
             power = saved = 0.0
             for row, key in items:
@@ -683,7 +713,7 @@ def savings(level):
                 logic = level.rows[row]["groups"]["combinational"]
                 power += logic
                 saved += logic * (1 - level.enables[key]["share"])
-            level.savings.append((title, "logic of " + ", ".join(row for row, _ in items), power, saved, 0.0))
+            level.savings.append((title, "logic of " + ", ".join(row for row, _ in items), power, saved, saved, 0.0))
 
 
 # TABLES
@@ -735,6 +765,8 @@ def register_table(level):
         count = level.enables.get(key)
         if count:
             condition = " / ".join(f"``{text}``" for text in count["conditions"])
+            if entry["gated"]:
+                condition += f", gated now ({entry['gated']:,} flops)"
             off = (entry["sequential"] + entry["clock"]) * (1 - count["share"])
             measured = (condition, percent(count["share"]), percent(count["change"]),
                         percent(count["idle"] / count["flips"]) if count["flips"] else "no change", mw(off))
@@ -746,13 +778,16 @@ def register_table(level):
 
 
 def savings_table(level):
-    rows = [("measure", "takes", "power now (mW)", "saved (mW)", "added gates (mW)", "net (mW)")]
-    for title, takes, power, saved, cost in level.savings:
-        rows.append((title, takes, mw(power), mw(saved), mw(cost), mw(saved - cost)))
-    net = sum(saved - cost for _, _, _, saved, cost in level.savings)
-    rows.append(("all measures", "", "", mw(sum(saved for _, _, _, saved, _ in level.savings)),
-                 mw(sum(cost for _, _, _, _, cost in level.savings)), mw(net)))
-    return table(rows, f"``{level.name}`` planned measures"), net
+    rows = [("measure", "takes", "power now (mW)", "saved (mW)", "with data pins busy (mW)", "added gates (mW)",
+             "net (mW)")]
+    for title, takes, power, saved, busy, cost in level.savings:
+        rows.append((title, takes, mw(power), mw(saved), mw(busy), mw(cost), f"{saved - cost:.3f} to {busy - cost:.3f}"))
+    high = sum(saved - cost for _, _, _, saved, _, cost in level.savings)
+    low = sum(busy - cost for _, _, _, _, busy, cost in level.savings)
+    rows.append(("all measures", "", "", mw(sum(entry[3] for entry in level.savings)),
+                 mw(sum(entry[4] for entry in level.savings)), mw(sum(entry[5] for entry in level.savings)),
+                 f"{high:.3f} to {low:.3f}"))
+    return table(rows, f"``{level.name}`` planned measures"), high, low
 
 
 def candidates_table(level, limit=10):
@@ -763,7 +798,7 @@ def candidates_table(level, limit=10):
     rows = [("register group", "row", "flops", "enabled", "changed", "flops and tree while unchanged (mW)")]
     ranked = []
     for key, count in level.enables.items():
-        if key in planned:
+        if key in planned or level.registers[key]["gated"]:
             continue
         entry = level.registers[key]
         ranked.append(((entry["sequential"] + entry["clock"]) * (1 - count["change"]), key))
@@ -771,7 +806,8 @@ def candidates_table(level, limit=10):
         count = level.enables[key]
         rows.append((f"``{key}``", row_of(level, key), f"{level.registers[key]['flops']:,}", percent(count["share"]),
                      percent(count["change"]), mw(bound)))
-    return table(rows, f"``{level.name}`` register groups outside the plan, by their power while unchanged")
+    return table(rows, f"``{level.name}`` register groups outside the plan and not gated now, by their power while "
+                       "unchanged")
 
 
 def document(levels, run, enables_run):
@@ -813,15 +849,19 @@ def document(levels, run, enables_run):
                          "the tree times the share of cycles with the enable false.")
         parts.append(register_table(level))
         if level.savings:
-            text, net = savings_table(level)
+            text, high, low = savings_table(level)
             total = level.figures["power_mw"]
             parts.append(text)
-            parts.append(f"With every measure the level would take {total - net:.2f} mW in place of {total:.2f} mW "
-                         f"({100 * net / total:.1f}% less). A gate's saving assumes that a group's flop and tree "
-                         "power is spread evenly over the cycles, and each added gate costs the mean power of the "
-                         f"level's own gates ({level.gate_power:.4f} mW), one for every {FLOPS_PER_GATE} flops of "
-                         "a group. Quiet logic is the row's combinational power times the share of cycles in which "
-                         "the stage's enable is false.")
+            parts.append(f"With every measure the level would take {total - high:.2f} to {total - low:.2f} mW in place "
+                         f"of {total:.2f} mW ({100 * high / total:.1f} to {100 * low / total:.1f}% less). A gate's "
+                         "saving assumes that a group's flop and tree power is spread evenly over the cycles. The "
+                         "lower figure keeps, in every cycle with the enable false, the power that the flops behind "
+                         f"the level's own gates still take with their clock stopped ({1000 * level.residual:.2f} uW "
+                         "a flop, from their data pins), as a group's flops would if their data went on changing. "
+                         "Each added gate costs the mean power of the level's own gates "
+                         f"({1000 * level.gate_power:.2f} uW), one for every {FLOPS_PER_GATE} flops of a group. "
+                         "Quiet logic is the row's combinational power times the share of cycles in which the "
+                         "stage's enable is false.")
         if level.enables:
             parts.append(candidates_table(level))
     return "\n\n".join(parts) + "\n"
