@@ -117,11 +117,12 @@ power-units-bad-instance:
 	  $(call power_units_bad_run,instance),\
 	  ^FAIL power units of $(ENGINE): layout/final.v holds the instance u_extrinsic.alpha_held_moved.0.)
 
-# A port connection of the engine's netlist cut off in the middle of an instance.
+# A port connection of the engine's netlist cut off in the middle of an instance. The sed script
+# stands in a variable because its parentheses would end the call.
+POWER_UNITS_CUT := /^    \.SCD(\\u_extrinsic\.alpha_held\[23\] ),$$/s/ ),$$/ /
 power-units-bad-line:
 	$(call bad_input_check,$@,$(call power_units_bad,line) && \
-	  sed -i '0,/\.SCD(\\u_extrinsic.alpha_held\[23\] ),/s//.SCD(\\u_extrinsic.alpha_held[23] /' \
-	    $(POWER_UNITS_BAD_DIR)/line/$(ENGINE)/layout/final.v && \
+	  sed -i '$(POWER_UNITS_CUT)' $(POWER_UNITS_BAD_DIR)/line/$(ENGINE)/layout/final.v && \
 	  $(call power_units_bad_run,line),\
 	  ^FAIL power units of $(ENGINE): layout/final.v line [0-9]+ cannot be read)
 

@@ -541,6 +541,7 @@ def attribute(level):
     level.registers = collections.defaultdict(lambda: {"sequential": 0.0, "clock": 0.0, "flops": 0, "combinational": 0.0,
                                                        "gated": 0})
     level.clock_rows = collections.Counter()
+    level.across = [0, 0.0]
     blocks = {name: power for _, names, power in level.blocks for name in names}
 
     def add(row, group, name, fraction):
@@ -583,6 +584,9 @@ def attribute(level):
             # A shared cell is counted in the row that takes the largest part of it.
             counted = collections.Counter(row_of(level, key) for key in captured).most_common(1)[0][0]
             level.rows[counted]["cells"] += 1
+            if len({row_of(level, key) for key in captured}) > 1:
+                level.across[0] += 1
+                level.across[1] += level.power[name]
 
     for group in GROUPS:
         found = sum(entry["groups"][group] for entry in level.rows.values())
@@ -838,6 +842,9 @@ def document(levels, run, enables_run):
     for level in levels:
         parts.append(f"{level.name}\n{'-' * len(level.name)}")
         parts.append(unit_table(level))
+        logic = level.figures["combinational_power_mw"]
+        parts.append(f"{level.across[0]:,} combinational cells ({level.across[1]:.3f} mW, {100 * level.across[1] / logic:.1f}% "
+                     "of the combinational group) reach groups of more than one row and are shared among them.")
         parts.append(clock_table(level))
         if level.enables:
             parts.append("The enable of a group is the condition under which its next value is used, as the RTL "
