@@ -329,3 +329,14 @@ without fill, and the macros apart.
      - 0, density on, extra rules left out; extra rules run apart on the same GDS
      - 446,246 (engine), 244,793 (top)
      - `Release run of 99d8425 (release 1.1) <r18_release_11.rst>`_
+   * - B7, T8
+     - 99d8425 (sign-off folders of r18), 83ed517 (RTL runs)
+     - both levels, power split by unit, register group and extrinsic stage, with enable counts of the workload runs
+     - none built; r18's power check read again, RTL runs of both ``workload`` benches with seed 1
+     - as r18
+     - as r18
+     - as r18
+     - as r18
+     - as r18
+     - as r18
+     - `Power of release 1.1 by unit and pipeline stage <r19_power_units.rst>`_
