@@ -777,6 +777,66 @@ engine pitch, 240 um. On B7 and T8 the spare check measures 223.2 um and
 226.7 um (release run r18; Dehradun-TDEC own checks, Spare cells).
 
 
+Power
+-----
+
+The sign-off's power check runs at the typical corner in func mode, with
+the activity of each level's ``workload`` bench at seed 1. Release 1.1
+(commit 99d8425, release run r18) takes 57.00 mW in the engine and
+238.36 mW at the top, of which 228.02 mW are the four engines at the
+activity of their own bench. We split the engine's figure by unit, with
+every combinational cell split in equal parts among the register groups
+that capture its output and the clock tree split by its sinks (Power by
+unit; Power of release 1.1 by unit and pipeline stage):
+
+==================  ======  =====  ==========================================
+unit                mW      share  of which
+==================  ======  =====  ==========================================
+memories            28.56   50.1%  26.76 in the four macros
+extrinsic unit      10.57   18.5%  5.76 in the first level, 5.82 in flops
+recursion           6.87    12.1%  5.33 in logic
+normalization       3.58    6.3%
+clock tree          3.19    5.6%   1.29 to the extrinsic unit's flops
+branch metrics      1.52    2.7%
+start metrics       1.04    1.8%   gated already
+other units         1.67    2.9%   step address, links, control, spares
+==================  ======  =====  ==========================================
+
+The next release adds clock gating to the engine. A gate saves its group's
+flop power and share of the tree in the cycles in which the enable is
+false, as counted in the RTL run of the same bench, and quiet logic saves
+its power in those cycles. The lower figure keeps the power that a gated
+flop's data pin still takes while its data changes.
+
+==================================  ====================================  =======  =============
+measure                             enable                                true in  saving, mW
+==================================  ====================================  =======  =============
+extrinsic unit, stage by stage      ``step``, ``step_valid[0]``,          46.6%    2.85 to 3.74
+                                    ``step_valid[1]``, ``first_valid``,
+                                    ``second_valid``, ``third_valid``
+``beta`` isolated by AND gates      a registered ``step_valid[1]``        46.6%    1.70
+into the first level
+later levels' logic, quiet behind   ``first_valid``, ``second_valid``,    46.6%    0.82
+the gated stages                    ``third_valid``
+input link                          ``in_ready``                          4.7%     0.19 to 0.28
+output pass                         ``busy || start``                     2.9%     0.21 to 0.32
+branch-metric registers             ``op[3]`` is ``OP_TRAINING``,         94.7%    0.05 to 0.07
+                                    ``OP_FORWARD`` or ``OP_BACKWARD``
+step-address header registers       ``header_first``, ``header_second``   0.1%     0.28 to 0.40
+step counters                       ``start_training || step_forward      94.7%    0.00 to 0.01
+                                    || step_backward``
+==================================  ====================================  =======  =============
+
+Together they take 6.10 to 7.34 mW, which brings the engine to 49.67 to
+50.91 mW. The target for the next release is at most 52.40 mW, 8% below
+57.00 mW. The largest group outside the plan is the pair of forward-metric
+read registers, used in 46.6% of the cycles and worth 0.44 mW on the read
+strobe of the cycle before. The recursion and normalization are busy in
+94.8% of the cycles and leave little to gate. At the top, whose own cells
+take 10.35 mW, the order queue, the staging records and the dispatcher's
+queue and lanes change in under 3% of the cycles and take 3.78 mW of
+flops and tree.
+
 Scan and test
 -------------
 
