@@ -239,6 +239,13 @@ run on the layout of r18 at commit 03bc59a). The top's own cells, its
 clock tree and staging memories included, take 10.35 mW. The activity
 comes from a run without cell delays, so glitch power is left out.
 
+Split by unit (Power by unit; Power of release 1.1 by unit and pipeline
+stage, r19), the engine's 57.00 mW are 28.56 mW in the memories, 10.57 mW
+in the extrinsic unit, 6.87 mW in the recursion and 3.19 mW in the clock
+tree. The clock gates and the isolation that the next release plans would
+save 6.10 to 7.34 mW, which brings the engine to 49.67 to 50.91 mW against
+the target of 52.40 mW (Dehradun-TDEC specification, Power).
+
 ## Documents
 
 - [Dehradun-TDEC specification](doc/specification.rst): the algorithm bit for bit, the engine schedule, the top level, clocks and resets, sizes and margins, floorplan and clocking.
@@ -252,6 +259,7 @@ comes from a run without cell delays, so glitch power is left out.
 - [Flow timing against sign-off](doc/generated/correlation.rst): the flow's ten worst paths and the sign-off's at each level, with each difference split by cause, a generated file that `make correlation` writes.
 - [Fill bound](doc/generated/fill_bound.rst): both levels timed with their fill as grounded metal, a generated file that `make fill-bound` writes (method in Fill, Timing with fill).
 - [Power split](doc/generated/power_split.rst): the power check's split by group, kind and macro at both levels, a generated file that `make power-split` writes from the sign-off output folders.
+- [Power by unit](doc/generated/power_units.rst): the power check's split by unit, register group and extrinsic stage at both levels, with each group's enable counted in the workload runs and the savings of the planned clock gates, a generated file that `make power-units` writes.
 - [Hand-off views](doc/handoff_manifest.rst): the views that chip integration receives from `make handoff`, with their sizes and hashes, a generated file that `make handoff` writes as `build/handoff/MANIFEST.rst` and that is committed as a copy of it.
 - [Odd-index exchange ECO](eco/README.rst): the patches of a derivative that exchanges A and B in the couples of odd natural index, applied to a copy of the sources, and its make targets.
 
@@ -307,7 +315,15 @@ the engine's own (the engine's configuration takes its design description
 from the variable `engine_design`, which `-D` sets), and `make power-split
 POWER_IN_TOP=1` adds those runs to the split; it fails on a run whose
 workload is not the top's, as `make power-split-bad-in-top` shows with the
-engine's own run. `make correlation` times both final layouts step by step from the flow's
+engine's own run. `make power-units` copies what it reads from both sign-off
+output folders into `build/power_units`, counts every register group's
+enable in RTL runs of each level's workload bench with a bind file beside
+the RTL (`make enables`, `tests/enables`), and writes Power by unit. It fails
+on an instance that the power check does not list, a netlist line that it
+cannot read, a count over other cycles than the power check's and rows that
+do not add up, as `make power-units-bad-instance`, `power-units-bad-line`,
+`power-units-bad-count` and `power-units-bad-sum` show.
+`make correlation` times both final layouts step by step from the flow's
 timing session to the sign-off's inputs and writes the path-by-path
 comparison to [Flow timing against sign-off](doc/generated/correlation.rst)
 ([Flow timing against sign-off on B5 and T6](runs/r12_correlation.rst)).
