@@ -8,16 +8,14 @@ import re
 import sys
 
 from power_split import GROUPS, KINDS, TOLERANCE, Level, SplitError, close, read_activity, read_instances, \
-    read_report, share, split, table
+    read_report, split, table
 
 TABLE_GROUPS = ["clock", "sequential", "combinational", "macro"]
 
 # UNITS
-# Each capturing group (a register, a memory, a clock gate's enable, a port or one of the special
-# groups below) goes to the first row whose pattern matches its name. A group that no row takes
-# stops the split. Clock cells go to the clock tree and cells without a netlist entry to fill.
-SPECIAL = {"reset": "asynchronous resets", "scan enable": "scan enable", "scan chain": "scan data",
-           "clock path": "logic in the clock path", "no load": "logic that reaches no capture"}
+# A capturing group goes to the first row whose pattern takes its name, and a group that no row
+# takes stops the split. Resets, scan enable, scan data, the clock path and logic that reaches no
+# capture are groups of their own.
 
 UNITS = {
     "tdec_engine": [
@@ -64,7 +62,7 @@ UNITS = {
 ALIASES = {"u_extrinsic.g_level_one.g_pair.g_narrow.held": "u_extrinsic.g_level_one.held",
            "u_extrinsic.g_level_one.g_pair.g_wide.held": "u_extrinsic.g_level_one.held"}
 
-# Register groups that are not function and need no share.
+# Spares and scan lockups need no enable count.
 UNMEASURED = re.compile(r"spare\w*|scan_lockup_\w+")
 
 
