@@ -850,16 +850,26 @@ behind a wrapper) are enabled by ``scan_en``.
 RTL freeze
 ----------
 
-The RTL is frozen. Its last change is commit 66ee934, and the freeze was
-declared once both levels had passed their whole sign-off runs (engine
-layout B4, top layout T4) and flat timing across both levels had passed on
-the routed layouts; none of these runs called for an RTL change. Every file
-under ``rtl/`` stays as at that commit. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit message and
-in the design review, and goes through the whole sign-off of both levels
-again. The whole sign-off of both levels passed again from a clean checkout
-of commit 3aa0e86, on layouts B4 and T5, with the RTL unchanged (Whole
-sign-off from a clean checkout).
+The RTL was frozen at commit 66ee934, once both levels had passed their
+whole sign-off runs (engine layout B4, top layout T4) and flat timing across
+both levels had passed on the routed layouts. The whole sign-off of both
+levels passed again from a clean checkout of commit 3aa0e86 with the RTL
+unchanged, and releases 1.0, 1.0.1 and 1.1 kept it.
+
+The engine's RTL changed once since, for power. Release 1.1's sign-off put
+the engine at 57.00 mW, and the split of that figure by unit and register
+group in run record r19 (Power of release 1.1 by unit and pipeline stage)
+showed that the planned clock gates and the isolation of ``beta`` could take
+it below the 52.40 mW target. Commit c6c0083 added those gates (Power) and
+changed nothing else in what the engine does: the locked testbenches and
+model pass with the same cycle counts, and the engine and top go through the
+whole sign-off again. The top's own cells are not gated. Its ``clk``
+registers hang from the one spine tap that is balanced against the engines,
+and a gated group would sit one gate (0.26 to 0.44 ns at the slow corner)
+deeper and need a tap of its own, for at most 4% of the subsystem's power.
+Every other file under ``rtl/`` stays as at commit 66ee934, and a later
+change again needs a reason from a report, a review or a failing test, named
+in its commit message and in the design review.
 
 Open items
 ----------
