@@ -19,12 +19,15 @@ TABLE_GROUPS = ["clock", "sequential", "combinational", "macro"]
 
 UNITS = {
     "tdec_engine": [
-        ("extrinsic: input delays", r"u_extrinsic\.(alpha_held|address_delay|exchange_delay|lambda_\w+_delay|symbol_delay)"),
-        ("extrinsic: level one", r"u_extrinsic\.(g_level_one\..*|first_address|first_exchange|first_symbol)"),
+        ("extrinsic: input delays", r"u_extrinsic\.(alpha_held|address_delay|exchange_delay|lambda_\w+_delay|symbol_delay"
+                                    r"|(address|exchange|lambda_\w+|symbol)_(step|held)|g_gate\[[01]\]\.u_gate)"),
+        ("extrinsic: level one", r"u_extrinsic\.(g_level_one\..*|first_address|first_exchange|first_symbol"
+                                 r"|g_gate\[2\]\.u_gate)"),
         ("extrinsic: levels two and three", r"u_extrinsic\.(quarter_best|quarter_correction|second_address|second_exchange"
-                                            r"|second_symbol)"),
-        ("extrinsic: level four and differences", r"u_extrinsic\.(difference|third_symbol|third_address|third_exchange)"),
-        ("extrinsic: write register", r"u_extrinsic\.(write_address|write_data)"),
+                                            r"|second_symbol|g_gate\[3\]\.u_gate)"),
+        ("extrinsic: level four and differences", r"u_extrinsic\.(difference|third_symbol|third_address|third_exchange"
+                                                  r"|g_gate\[4\]\.u_gate)"),
+        ("extrinsic: write register", r"u_extrinsic\.(write_address|write_data|g_gate\[5\]\.u_gate)"),
         ("extrinsic: valid bits", r"u_extrinsic\.(step_valid|first_valid|second_valid|third_valid|write)"),
         ("recursion", r"u_recursion\..*"),
         ("normalization", r"u_normalize\..*"),
@@ -75,6 +78,15 @@ def register_group(name):
     return ALIASES.get(key, key)
 
 
+# The extrinsic unit's stage gates differ only in their index, and each goes to the row of its stage.
+STAGE_GATE = re.compile(r"u_extrinsic\.g_gate\[\d+\]\.u_gate")
+
+
+def gate_group(name):
+    key = re.sub(r"\.u_cell$", "", name)
+    return key if STAGE_GATE.fullmatch(key) else register_group(name)
+
+
 # PLANNED MEASURES
 # A clock gate takes the group's flop power and its share of the tree for the cycles in which its
 # enable is false. Logic behind a gated or isolated stage is taken as quiet in the cycles in which
@@ -83,6 +95,7 @@ MEASURES = {
     "tdec_engine": [
         ("extrinsic pipeline gated stage by stage", "gate",
          [r"u_extrinsic\.(alpha_held|address_delay|exchange_delay|lambda_\w+_delay|symbol_delay|g_level_one\.held"
+          r"|(address|exchange|lambda_\w+|symbol)_(step|held)"
           r"|first_(address|exchange|symbol)|quarter_\w+|second_(address|exchange|symbol)|difference"
           r"|third_(address|exchange|symbol)|write_address|write_data)"]),
         ("level one quiet: beta isolated, inputs gated", "quiet", [("extrinsic: level one", "u_extrinsic.g_level_one.held")]),
@@ -99,6 +112,20 @@ MEASURES = {
 
 # One added gate for every 128 flops of a group, each at the mean power of the level's own gates.
 FLOPS_PER_GATE = 128
+
+
+# HARDENED BLOCKS
+# A level of its own that the power check did not count at the power of its own run would give
+# the top a split without the block's power.
+def check_blocks(level):
+    counted = {block for block, _, _ in level.blocks}
+    for block in sorted(set(UNITS) - {level.name} - counted):
+        names = [name for name, cell, _ in level.instances if cell == block]
+        if names:
+            power = sum(power for name, cell, power in level.instances if cell == block)
+            raise SplitError(f"the power check counts the {len(names)} instances of {block} at {power:.3f} mW, not at "
+                             f"the power of a run of its own: report.json has no note \"each {block} counts with "
+                             "the ... mW of its own run\"")
 
 
 # NETLIST
@@ -429,6 +456,8 @@ def endpoint(level, name, pin):
         return "scan chain"
     if info["clock"] or (group == "clock" and not info["gate"]):
         return "clock path"
+    if group == "clock":
+        return gate_group(name)
     if cell in level.block_cells:
         return f"{name} inputs"
     return register_group(name)
@@ -503,21 +532,29 @@ def clock_sinks(level):
     level.sinks = {name: of_cell(name) for name in netlist.cells if level.group_of[name] == "clock"}
 
 
-def through_gate(level, name):
-    """Whether the flop's clock comes through a clock gate."""
+def gate_of(level, name):
+    """The clock gate that the cell's clock comes through, or None."""
     cell, pins = level.netlist.cells[name]
-    nets = [net for pin, nets in pins.items() if level.liberty[cell][pin]["clock"] for net in nets if net]
+    # A clock buffer is followed up from its input, a flop from its clock pin.
+    if level.group_of[name] == "clock":
+        nets = [net for pin, nets in pins.items() if level.liberty[cell][pin]["direction"] == "input" for net in nets if net]
+    else:
+        nets = [net for pin, nets in pins.items() if level.liberty[cell][pin]["clock"] for net in nets if net]
     seen = set()
     while nets and nets[0] not in seen:
         seen.add(nets[0])
         driver, _ = level.drivers.get(nets[0], ("port", None))
         if driver == "port" or level.group_of[driver] != "clock":
-            return False
+            return None
         cell, pins = level.netlist.cells[driver]
         if any(pin["gate"] for pin in level.liberty[cell].values()):
-            return True
+            return driver
         nets = [net for pin, nets in pins.items() if level.liberty[cell][pin]["direction"] == "input" for net in nets if net]
-    return False
+    return None
+
+
+def is_gate(level, name):
+    return level.group_of[name] == "clock" and any(pin["gate"] for pin in level.liberty[level.netlist.cells[name][0]].values())
 
 
 def row_of(level, group):
@@ -541,6 +578,11 @@ def attribute(level):
     level.clock_rows = collections.Counter()
     level.across = [0, 0.0]
     blocks = {name: power for _, names, power in level.blocks for name in names}
+    level.gates = {}
+    for name in level.netlist.cells:
+        if is_gate(level, name):
+            entry = level.gates.setdefault(gate_group(name), {"cells": 0, "flops": 0, "sequential": 0.0, "tree": 0.0})
+            entry["cells"] += 1
 
     def add(row, group, name, fraction):
         entry = level.rows[row]
@@ -558,6 +600,12 @@ def attribute(level):
         elif group == "clock":
             add("clock tree", "clock", name, 1.0)
             level.rows["clock tree"]["cells"] += 1
+            # A gate and the buffers behind it make the gate's own tree.
+            gate = None
+            if name in level.netlist.cells:
+                gate = name if is_gate(level, name) else gate_of(level, name)
+            if gate:
+                level.gates[gate_group(gate)]["tree"] += level.power[name]
             sinks = level.sinks[name]
             count = sum(sinks.values())
             for sink, number in sinks.items():
@@ -572,7 +620,11 @@ def attribute(level):
                 level.rows[row]["flops"] += 1
                 level.registers[key]["sequential"] += level.power[name]
                 level.registers[key]["flops"] += 1
-                level.registers[key]["gated"] += through_gate(level, name)
+                gate = gate_of(level, name)
+                level.registers[key]["gated"] += gate is not None
+                if gate:
+                    level.gates[gate_group(gate)]["flops"] += 1
+                    level.gates[gate_group(gate)]["sequential"] += level.power[name]
         else:
             captured = sorted(level.reach[name])
             fraction = 1.0 / len(captured)
@@ -609,6 +661,37 @@ def attribute(level):
     level.residual = sum(entry["sequential"] for entry in gated) / sum(entry["flops"] for entry in gated) if gated else None
 
 
+# ISOLATION
+# The cells that take the isolating valid bit, through buffers and inverters, hold the stage's
+# input at zero. They must all be counted in the row of that stage.
+ISOLATION = {"tdec_engine": ("u_extrinsic.step_valid[1]", "extrinsic: level one")}
+
+
+def isolation(level):
+    if level.name not in ISOLATION:
+        return
+    net, row = ISOLATION[level.name]
+    if net not in level.drivers:
+        raise SplitError(f"the netlist has no net {net}, the isolating valid bit")
+    nets, tree, cells = [net], set(), set()
+    while nets:
+        for name, _ in level.loads.get(nets.pop(), []):
+            if name == "port" or level.group_of[name] != "combinational" or name in tree or name in cells:
+                continue
+            cell, pins = level.netlist.cells[name]
+            outputs = [net for pin, nets_of in pins.items() if level.liberty[cell][pin]["direction"] == "output"
+                       for net in nets_of if net]
+            if re.fullmatch(r"sg13g2_(buf|inv|dlygate)\w*", cell):
+                tree.add(name)
+                nets += outputs
+            else:
+                cells.add(name)
+    outside = sorted(name for name in cells if {row_of(level, key) for key in level.reach[name]} != {row})
+    if outside:
+        raise SplitError(f"{len(outside)} cells of the isolation on {net} reach other rows than {row}, such as {outside[0]}")
+    level.isolation = (net, row, len(cells), sum(level.power[name] for name in cells))
+
+
 # ENABLES
 # A line of the counting module: its scope, the register group, the clock, the group's bits, the
 # cycles counted, those with the enable true and those with any bit changed, the bits' changes and
@@ -630,6 +713,7 @@ def read_enables(level, path):
     cycles = {name: count for name, _, count in level.clocks}
 
     level.enables = {}
+    level.gate_counts = {}
     bench = started = None
     try:
         with open(path) as source:
@@ -652,15 +736,17 @@ def read_enables(level, path):
                 parts = scope[len(place):].lstrip(".").split(".")[:-1]
                 while parts and parts[-1].startswith("power_"):
                     parts.pop()
-                key = register_group(".".join(parts + [name]))
+                name = ".".join(parts + [name])
+                key = gate_group(name) if gate_group(name) in level.gates else register_group(name)
                 if clock not in cycles:
                     raise SplitError(f"{path} line {number}: the clock {clock} does not run in the power check's workload")
                 if counted != cycles[clock]:
                     raise SplitError(f"{path} line {number}: {key} counts {counted:,} cycles of {clock}, the power "
                                      f"check's workload {cycles[clock]:,}")
-                if key not in level.registers:
-                    raise SplitError(f"{path} line {number}: the netlist has no register group {key}")
-                entry = level.enables.setdefault(key, {"bits": 0, "enabled": 0, "changed": 0, "flips": 0, "idle": 0,
+                if key not in level.registers and key not in level.gates:
+                    raise SplitError(f"{path} line {number}: the netlist has no register group or clock gate {key}")
+                counts = level.gate_counts if key in level.gates else level.enables
+                entry = counts.setdefault(key, {"bits": 0, "enabled": 0, "changed": 0, "flips": 0, "idle": 0,
                                                       "cycles": counted, "conditions": []})
                 entry["bits"] += width
                 entry["enabled"] += width * enabled
@@ -675,7 +761,7 @@ def read_enables(level, path):
         raise SplitError(f"{path}: the bench ended with {bench!r}")
     if started != heading:
         raise SplitError(f"{path} starts {started!r}, the power check's run {heading!r}")
-    for entry in level.enables.values():
+    for entry in list(level.enables.values()) + list(level.gate_counts.values()):
         entry["share"] = entry["enabled"] / (entry["bits"] * entry["cycles"])
         entry["change"] = entry["changed"] / (entry["bits"] * entry["cycles"])
 
@@ -685,6 +771,12 @@ def check_complete(level):
                      and key not in level.enables and not UNMEASURED.fullmatch(key))
     if missing:
         raise SplitError(f"{len(missing)} register groups have no enable count, such as {', '.join(missing[:3])}")
+
+
+def check_gates(level):
+    missing = sorted(set(level.gates) - set(level.gate_counts))
+    if missing:
+        raise SplitError(f"{len(missing)} clock gates have no count of their enable, such as {', '.join(missing[:3])}")
 
 
 # SAVINGS
@@ -697,16 +789,23 @@ def savings(level):
                 raise SplitError(f"the measure {title!r} finds no measured register group")
             flops = sum(level.registers[key]["flops"] for key in keys)
             power = sum(level.registers[key]["sequential"] + level.registers[key]["clock"] for key in keys)
+            # Groups behind a gate now save nothing more.
+            keys_left = [key for key in keys if level.registers[key]["gated"] < level.registers[key]["flops"]]
             saved = sum((level.registers[key]["sequential"] + level.registers[key]["clock"])
-                        * (1 - level.enables[key]["share"]) for key in keys)
-            gates = sum(math.ceil(level.registers[key]["flops"] / FLOPS_PER_GATE) for key in keys)
+                        * (1 - level.enables[key]["share"]) for key in keys_left)
+            gates = sum(math.ceil(level.registers[key]["flops"] / FLOPS_PER_GATE) for key in keys_left)
             if level.gate_power is None or level.residual is None:
                 raise SplitError("the level has no clock gate whose power and flops an added gate could take")
             cost = gates * level.gate_power
             left = sum(min(level.registers[key]["flops"] * level.residual, level.registers[key]["sequential"])
-                       * (1 - level.enables[key]["share"]) for key in keys)
-            level.savings.append((title, f"{flops:,} flops in {len(keys)} groups, {gates} gates", power, saved,
-                                  saved - left, cost))
+                       * (1 - level.enables[key]["share"]) for key in keys_left)
+            takes = f"{flops:,} flops in {len(keys)} groups, {gates} gates"
+            if not keys_left:
+                takes = f"{flops:,} flops in {len(keys)} groups, all behind gates now"
+            elif len(keys_left) < len(keys):
+                gated = sum(level.registers[key]["flops"] for key in keys if key not in keys_left)
+                takes = f"{flops:,} flops in {len(keys)} groups, {gated:,} gated now, {len(keys_left)} groups left for {gates} gates"
+            level.savings.append((title, takes, power, saved, saved - left, cost))
         else:
             power = saved = 0.0
             for row, key in items:
@@ -715,7 +814,13 @@ def savings(level):
                 logic = level.rows[row]["groups"]["combinational"]
                 power += logic
                 saved += logic * (1 - level.enables[key]["share"])
-            level.savings.append((title, "logic of " + ", ".join(row for row, _ in items), power, saved, saved, 0.0))
+            takes = "logic of " + ", ".join(row for row, _ in items)
+            # Logic is quiet already once the stage that it feeds is gated.
+            if all(level.registers[key]["flops"] and level.registers[key]["gated"] == level.registers[key]["flops"]
+                   for _, key in items):
+                level.savings.append((title, takes + ", behind gates now", power, 0.0, 0.0, 0.0))
+            else:
+                level.savings.append((title, takes, power, saved, saved, 0.0))
 
 
 # TABLES
@@ -780,17 +885,34 @@ def register_table(level):
     return table(rows, f"``{level.name}`` register groups, with the enable counts of the RTL run")
 
 
-def savings_table(level):
+def savings_table(level, title="planned measures", total_now=False):
     rows = [("measure", "takes", "power now (mW)", "saved (mW)", "with data pins busy (mW)", "added gates (mW)",
              "net (mW)")]
-    for title, takes, power, saved, busy, cost in level.savings:
-        rows.append((title, takes, mw(power), mw(saved), mw(busy), mw(cost), f"{saved - cost:.3f} to {busy - cost:.3f}"))
+    for title_of, takes, power, saved, busy, cost in level.savings:
+        rows.append((title_of, takes, mw(power), mw(saved), mw(busy), mw(cost), f"{saved - cost:.3f} to {busy - cost:.3f}"))
     high = sum(saved - cost for _, _, _, saved, _, cost in level.savings)
     low = sum(busy - cost for _, _, _, _, busy, cost in level.savings)
-    rows.append(("all measures", "", "", mw(sum(entry[3] for entry in level.savings)),
-                 mw(sum(entry[4] for entry in level.savings)), mw(sum(entry[5] for entry in level.savings)),
-                 f"{high:.3f} to {low:.3f}"))
-    return table(rows, f"``{level.name}`` planned measures"), high, low
+    rows.append(("all measures", "", mw(sum(entry[2] for entry in level.savings)) if total_now else "",
+                 mw(sum(entry[3] for entry in level.savings)), mw(sum(entry[4] for entry in level.savings)),
+                 mw(sum(entry[5] for entry in level.savings)), f"{high:.3f} to {low:.3f}"))
+    return table(rows, f"``{level.name}`` {title}"), high, low
+
+
+def gate_table(level):
+    rows = [("clock gate", "row", "gates", "flops behind", "flops (mW)", "gate and tree behind (mW)", "enable", "open",
+             "flops and tree (mW)")]
+    for key in sorted(level.gates, key=lambda key: (-level.gates[key]["sequential"] - level.gates[key]["tree"], key)):
+        entry = level.gates[key]
+        count = level.gate_counts[key]
+        condition = " / ".join(f"``{text}``" for text in count["conditions"])
+        rows.append((f"``{key}``", row_of(level, key), str(entry["cells"]), f"{entry['flops']:,}", mw(entry["sequential"]),
+                     mw(entry["tree"]), condition, percent(count["share"]), mw(entry["sequential"] + entry["tree"])))
+    rows.append(("all gates", "", str(sum(entry["cells"] for entry in level.gates.values())),
+                 f"{sum(entry['flops'] for entry in level.gates.values()):,}",
+                 mw(sum(entry["sequential"] for entry in level.gates.values())),
+                 mw(sum(entry["tree"] for entry in level.gates.values())), "", "",
+                 mw(sum(entry["sequential"] + entry["tree"] for entry in level.gates.values()))))
+    return table(rows, f"``{level.name}`` clock gates, with the share of cycles in which each is open")
 
 
 def candidates_table(level, limit=10):
@@ -813,7 +935,7 @@ def candidates_table(level, limit=10):
                        "unchanged")
 
 
-def document(levels, run, enables_run):
+def document(levels, run, enables_run, gated=()):
     source = f"run {run}" if run else "a run that was not named"
     parts = [
         "Power by unit\n=============",
@@ -844,6 +966,10 @@ def document(levels, run, enables_run):
         logic = level.figures["combinational_power_mw"]
         parts.append(f"{level.across[0]:,} combinational cells ({level.across[1]:.3f} mW, {100 * level.across[1] / logic:.1f}% "
                      "of the combinational group) reach groups of more than one row and are split among them.")
+        if level.name in gated and getattr(level, "isolation", None):
+            net, row, count, power = level.isolation
+            parts.append(f"The isolation, the {count:,} cells that take ``{net}`` through buffers and inverters, "
+                         f"takes {power:.3f} mW. Each of them reaches only {row}, where it is counted.")
         parts.append(clock_table(level))
         if level.enables:
             parts.append("The enable of a group is the condition under which its next value is used, as the RTL "
@@ -854,7 +980,23 @@ def document(levels, run, enables_run):
                          "a gate would remove. \"Flops and tree while off\" is the group's flop power and share of "
                          "the tree times the share of cycles with the enable false.")
         parts.append(register_table(level))
-        if level.savings:
+        if level.name in gated:
+            parts.append("A clock gate's row is the row of the registers that it clocks. Its tree is the gate and "
+                         "the clock buffers behind it, whose power is also in its registers' share of the tree. "
+                         "\"Open\" is the share of the workload's rising edges at which its enable is true in the "
+                         "RTL run, counted as the groups' enables are. Gates of one name that differ only in an "
+                         "index are one line, except the extrinsic unit's stage gates.")
+            parts.append(gate_table(level))
+        if level.savings and level.name in gated:
+            text, high, low = savings_table(level, "measures of the plan, with what is left of them", total_now=True)
+            parts.append(text)
+            parts.append("Power now is, for a gate, the flop power and share of the tree of the groups that the plan "
+                         "gave it and, for quiet logic, the combinational power of its rows. What is saved is left "
+                         "only in the groups that are not behind a gate now, and is reckoned as in the plan, with "
+                         "the residual power and cost of the level's own gates "
+                         f"({1000 * level.residual:.2f} and {1000 * level.gate_power:.2f} uW). Logic behind a gated "
+                         "stage is quiet already.")
+        elif level.savings:
             text, high, low = savings_table(level)
             total = level.figures["power_mw"]
             parts.append(text)
@@ -878,6 +1020,7 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME=FOLDER, the block first")
     parser.add_argument("--enables", action="append", default=[], help="NAME=LOG, the enable counts of the RTL run")
     parser.add_argument("--complete", action="append", default=[], help="NAME, a level whose every group must be counted")
+    parser.add_argument("--gates", action="append", default=[], help="NAME, a level whose every clock gate must be counted")
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", help="the run and commit of the sign-off folders")
     parser.add_argument("--enables-run", help="the commit of the RTL run")
@@ -895,6 +1038,7 @@ def main():
         levels[name] = Level(name, folder)
         levels[name].units = UNITS[name]
         levels[name].enables = {}
+        levels[name].gate_counts = {}
         levels[name].savings = []
     logs = {}
     for entry in options.enables:
@@ -904,10 +1048,12 @@ def main():
             return 1
         logs[name] = path
 
-    steps = [read_report, read_instances, read_activity, lambda level: split(level, levels), read_netlist,
+    steps = [read_report, read_instances, read_activity, lambda level: split(level, levels), check_blocks, read_netlist,
              read_libraries, read_groups, attribute,
              lambda level: read_enables(level, logs[level.name]) if level.name in logs else None,
              lambda level: check_complete(level) if level.name in options.complete else None,
+             lambda level: check_gates(level) if level.name in options.gates else None,
+             lambda level: isolation(level) if level.name in options.gates else None,
              lambda level: savings(level) if level.name in logs else None]
     for step in steps:
         for level in levels.values():
@@ -919,7 +1065,7 @@ def main():
 
     os.makedirs(os.path.dirname(options.out) or ".", exist_ok=True)
     with open(options.out, "w") as out:
-        out.write(document(list(levels.values()), options.run, options.enables_run))
+        out.write(document(list(levels.values()), options.run, options.enables_run, options.gates))
     for level in levels.values():
         counted = f", {len(level.enables)} register groups counted" if level.enables else ""
         print(f"PASS power units of {level.name}: {level.figures['power_mw']:.3f} mW in {len(level.units)} rows"
