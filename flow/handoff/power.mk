@@ -64,50 +64,82 @@ power-split-bad-line:
 	  ^FAIL power split of $(ENGINE): power/instances.tsv line 10 cannot be read)
 
 # POWER BY UNIT
-# make power-units copies what the split reads from the two sign-off output folders into its own
-# folder, counts the enables of the register groups in RTL runs of the power check's bench and seed,
-# and writes the split by unit, register group and planned measure. POWER_UNITS_ENABLES_RUN names the
-# commit that the RTL runs were made at.
+# make power-units copies what the split reads from the sign-off output folders into its own folder,
+# counts the enables of the register groups and clock gates in RTL runs of the power check's bench
+# and seed, and writes the split by unit, register group and measure. POWER_UNITS_ENABLES_RUN names
+# the commit that the RTL runs were made at. POWER_UNITS_LEVELS=tdec_engine splits the engine alone.
+#
+# The engine's bind file names the registers of one RTL. ENABLES_RELEASE=1.1 counts release 1.1's
+# RTL, which git exports from its commit into the build folder, with that release's bind file, and
+# writes its own table, the one of run record r19.
+ENABLES_RELEASE ?= 1.2
+ifeq ($(ENABLES_RELEASE),1.1)
+ENABLES_COMMIT := 99d8425
+ENGINE_ENABLES := tests/enables/tdec_engine_enables_1_1.sv
 POWER_UNITS := doc/generated/power_units.rst
-POWER_UNITS_DIR := build/power_units
+POWER_UNITS_GATES :=
+else ifeq ($(ENABLES_RELEASE),1.2)
+ENABLES_COMMIT :=
+ENGINE_ENABLES := tests/enables/tdec_engine_enables.sv
+POWER_UNITS := doc/generated/power_units_12.rst
+POWER_UNITS_GATES := --gates $(ENGINE)
+else
+$(error ENABLES_RELEASE is 1.1 or 1.2, not $(ENABLES_RELEASE))
+endif
+
+POWER_UNITS_LEVELS ?= $(ENGINE) $(TOP)
+POWER_UNITS_DIR := build/power_units/$(ENABLES_RELEASE)
 POWER_UNITS_BAD_DIR := $(CHECKS_DIR)/power_units_bad
 POWER_UNITS_ENABLES_RUN ?=
-ENABLES_DIR := build/enables
+ENABLES_DIR := build/enables/$(ENABLES_RELEASE)
+ENABLES_SOURCE := $(ENABLES_DIR)/source
 ENABLES_TEST := +test=workload +seed=1 +period_ns=9.615
 ENGINE_COUNTS := $(ENABLES_DIR)/$(ENGINE).log
 TOP_COUNTS := $(ENABLES_DIR)/$(TOP).log
-ENGINE_ENABLE_FILES := tests/enables/enable_count.sv tests/enables/tdec_engine_enables.sv
+ENGINE_ENABLE_FILES := tests/enables/enable_count.sv $(ENGINE_ENABLES)
 TOP_ENABLE_FILES := tests/enables/enable_count.sv tests/enables/tdec_enables.sv
+enables_sources = $(if $(ENABLES_COMMIT),$(addprefix $(ENABLES_SOURCE)/,$(1)),$(1))
 
-# $(call power_units_copy,SIGNOFF FOLDER,COPY)
-power_units_copy = rm -rf $(2) && mkdir -p $(2)/power $(2)/activity $(2)/layout && \
-  cp $(1)/report.json $(2)/ && \
-  cp $(1)/power/instances.tsv $(1)/power/clocks.log $(1)/power/power.tcl $(1)/power/macro*.lib $(2)/power/ && \
-  cp $(1)/activity/run.log $(2)/activity/ && cp $(1)/layout/final.v $(2)/layout/
+# What the split reads from a sign-off output folder.
+POWER_UNITS_PARTS := report.json power/instances.tsv power/clocks.log power/power.tcl power/macro0.lib \
+  activity/run.log layout/final.v
 
-# $(call power_units,ENGINE FOLDER,TOP FOLDER,ENGINE COUNTS,TOP COUNTS,OUT)
-power_units = python3 flow/scripts/power_units.py --level $(ENGINE)=$(1) --level $(TOP)=$(2) \
-  --enables $(ENGINE)=$(3) --enables $(TOP)=$(4) --complete $(ENGINE) --out $(5)
+# $(call power_units_copy,SIGNOFF FOLDER,COPY), in a recipe under set -e
+power_units_copy = missing=; for part in $(POWER_UNITS_PARTS); do [ -s $(1)/$$part ] || missing="$$missing $$part"; done; \
+  if [ -n "$$missing" ]; then echo "FAIL power units: $(1) lacks$$missing"; exit 1; fi; \
+  rm -rf $(2); mkdir -p $(2)/power $(2)/activity $(2)/layout; \
+  cp $(1)/report.json $(2)/; \
+  cp $(1)/power/instances.tsv $(1)/power/clocks.log $(1)/power/power.tcl $(1)/power/macro*.lib $(2)/power/; \
+  cp $(1)/activity/run.log $(2)/activity/; cp $(1)/layout/final.v $(2)/layout/;
 
-.PHONY: power-units enables power-units-bad-instance power-units-bad-line power-units-bad-count power-units-bad-sum
+# $(call power_units,FOLDERS,COUNTS,OUT), with each level's copy and count under its own name
+power_units = python3 flow/scripts/power_units.py \
+  $(foreach level,$(POWER_UNITS_LEVELS),--level $(level)=$(1)/$(level) --enables $(level)=$(2)/$(level).log) \
+  --complete $(ENGINE) $(POWER_UNITS_GATES) --out $(3)
+
+.PHONY: power-units enables power-units-bad-instance power-units-bad-line power-units-bad-count power-units-bad-sum \
+  power-units-bad-gate
 enables:
 	@mkdir -p $(ENABLES_DIR)
-	$(call simulate,tdec_engine_tb,$(ENGINE_BENCH_FILES) $(ENGINE_ENABLE_FILES),$(ENABLES_TEST)) > $(ENGINE_COUNTS) 2>&1
-	$(call simulate,tdec_tb,$(TOP_BENCH_FILES) $(TOP_ENABLE_FILES),$(ENABLES_TEST)) > $(TOP_COUNTS) 2>&1
+	$(if $(ENABLES_COMMIT),rm -rf $(ENABLES_SOURCE) && mkdir -p $(ENABLES_SOURCE) && \
+	  git archive $(ENABLES_COMMIT) rtl tb model | tar -x -C $(ENABLES_SOURCE))
+	$(call simulate,tdec_engine_tb,$(call enables_sources,$(ENGINE_BENCH_FILES)) $(ENGINE_ENABLE_FILES),$(ENABLES_TEST)) \
+	  > $(ENGINE_COUNTS) 2>&1
+	$(call simulate,tdec_tb,$(call enables_sources,$(TOP_BENCH_FILES)) $(TOP_ENABLE_FILES),$(ENABLES_TEST)) \
+	  > $(TOP_COUNTS) 2>&1
 
 power-units: enables
-	$(call power_units_copy,$(POWER_ENGINE_SIGNOFF),$(POWER_UNITS_DIR)/$(ENGINE))
-	$(call power_units_copy,$(POWER_TOP_SIGNOFF),$(POWER_UNITS_DIR)/$(TOP))
-	$(call power_units,$(POWER_UNITS_DIR)/$(ENGINE),$(POWER_UNITS_DIR)/$(TOP),$(ENGINE_COUNTS),$(TOP_COUNTS),$(POWER_UNITS)) \
+	set -e; $(foreach level,$(POWER_UNITS_LEVELS),\
+	  $(call power_units_copy,$(if $(filter $(ENGINE),$(level)),$(POWER_ENGINE_SIGNOFF),$(POWER_TOP_SIGNOFF)),$\
+	    $(POWER_UNITS_DIR)/$(level)) cp $(ENABLES_DIR)/$(level).log $(POWER_UNITS_DIR)/;)
+	$(call power_units,$(POWER_UNITS_DIR),$(POWER_UNITS_DIR),$(POWER_UNITS)) \
 	  $(if $(POWER_RUN),--run '$(call quote,$(POWER_RUN))') \
 	  $(if $(POWER_UNITS_ENABLES_RUN),--enables-run '$(call quote,$(POWER_UNITS_ENABLES_RUN))')
 
 # Each bad input breaks a copy of what make power-units has copied and counted.
 power_units_bad = rm -rf $(POWER_UNITS_BAD_DIR)/$(1) && mkdir -p $(POWER_UNITS_BAD_DIR)/$(1) && \
-  cp -r $(POWER_UNITS_DIR)/$(ENGINE) $(POWER_UNITS_DIR)/$(TOP) $(ENGINE_COUNTS) $(TOP_COUNTS) \
-    $(POWER_UNITS_BAD_DIR)/$(1)/
-power_units_bad_run = $(call power_units,$(POWER_UNITS_BAD_DIR)/$(1)/$(ENGINE),$(POWER_UNITS_BAD_DIR)/$(1)/$(TOP),$\
-  $(POWER_UNITS_BAD_DIR)/$(1)/$(ENGINE).log,$(POWER_UNITS_BAD_DIR)/$(1)/$(TOP).log,$(POWER_UNITS_BAD_DIR)/$(1).rst)
+  cp -r $(POWER_UNITS_DIR)/. $(POWER_UNITS_BAD_DIR)/$(1)/
+power_units_bad_run = $(call power_units,$(POWER_UNITS_BAD_DIR)/$(1),$(POWER_UNITS_BAD_DIR)/$(1),$(POWER_UNITS_BAD_DIR)/$(1).rst)
 
 # A flop of the engine's netlist renamed, so that the power check never saw it.
 power-units-bad-instance:
@@ -141,3 +173,10 @@ power-units-bad-sum:
 	  sed -i '/^GROUP clock clkbuf_leaf_1_clk$$/d' $(POWER_UNITS_BAD_DIR)/sum/$(ENGINE)/power/clocks.log && \
 	  $(call power_units_bad_run,sum),\
 	  ^FAIL power units of $(ENGINE): the clock group.s instances add up to)
+
+# The count of one extrinsic stage gate left out of the engine's RTL run.
+power-units-bad-gate:
+	$(call bad_input_check,$@,$(call power_units_bad,gate) && \
+	  sed -i '/^ENABLE .* u_extrinsic.g_gate\[2\].u_gate clk /d' $(POWER_UNITS_BAD_DIR)/gate/$(ENGINE).log && \
+	  $(call power_units_bad_run,gate),\
+	  ^FAIL power units of $(ENGINE): 1 clock gates have no count of their enable.* u_extrinsic.g_gate.2..u_gate)
