@@ -77,12 +77,12 @@ ifeq ($(ENABLES_RELEASE),1.1)
 ENABLES_COMMIT := 99d8425
 ENGINE_ENABLES := tests/enables/tdec_engine_enables_1_1.sv
 POWER_UNITS := doc/generated/power_units.rst
-POWER_UNITS_GATES :=
+POWER_UNITS_OPTIONS :=
 else ifeq ($(ENABLES_RELEASE),1.2)
 ENABLES_COMMIT :=
 ENGINE_ENABLES := tests/enables/tdec_engine_enables.sv
 POWER_UNITS := doc/generated/power_units_12.rst
-POWER_UNITS_GATES := --gates $(ENGINE)
+POWER_UNITS_OPTIONS := --gates $(ENGINE) --title 'Power by unit of the gated engine'
 else
 $(error ENABLES_RELEASE is 1.1 or 1.2, not $(ENABLES_RELEASE))
 endif
@@ -115,7 +115,7 @@ power_units_copy = missing=; for part in $(POWER_UNITS_PARTS); do [ -s $(1)/$$pa
 # $(call power_units,FOLDERS,COUNTS,OUT), with each level's copy and count under its own name
 power_units = python3 flow/scripts/power_units.py \
   $(foreach level,$(POWER_UNITS_LEVELS),--level $(level)=$(1)/$(level) --enables $(level)=$(2)/$(level).log) \
-  --complete $(ENGINE) $(POWER_UNITS_GATES) --out $(3)
+  --complete $(ENGINE) $(POWER_UNITS_OPTIONS) --out $(3)
 
 .PHONY: power-units enables power-units-bad-instance power-units-bad-line power-units-bad-count power-units-bad-sum \
   power-units-bad-gate
