@@ -340,3 +340,14 @@ without fill, and the macros apart.
      - as r18
      - as r18
      - `Power of release 1.1 by unit and pipeline stage <r19_power_units.rst>`_
+   * - gated engine, first layout
+     - f961d69 (RTL of the layout), feb216a (RTL runs)
+     - engine alone, power split by unit and extrinsic stage with every clock gate's open share; the top's power check counts its engines at 0 mW and is not split
+     - none built; a power check alone on the layout read again, RTL runs of both ``workload`` benches with seed 1
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - `Power of the gated engine by unit and pipeline stage <r20_power_units_12.rst>`_
