@@ -63,7 +63,8 @@ help:
 	@echo "make engine-power-in-top  the engine's power check with the top's workload, once for each engine instance"
 	@echo "make power-units     the power check's split by unit, register group and planned measure at both levels, with the"
 	@echo "                     enable counts of RTL runs of the power check's bench, into doc/generated (POWER_ENGINE_SIGNOFF,"
-	@echo "                     POWER_TOP_SIGNOFF, POWER_RUN, POWER_UNITS_ENABLES_RUN)"
+	@echo "                     POWER_TOP_SIGNOFF, POWER_RUN, POWER_UNITS_ENABLES_RUN; POWER_UNITS_LEVELS=tdec_engine for the"
+	@echo "                     engine alone, ENABLES_RELEASE=1.1 for release 1.1's RTL and table)"
 	@echo "make correlation     the flow's final timing against the sign-off's, path by path, into doc/generated"
 	@echo "make fill-bound      both levels extracted with their fill as grounded metal and timed, into doc/generated"
 

@@ -244,7 +244,13 @@ stage, r19), the engine's 57.00 mW are 28.56 mW in the memories, 10.57 mW
 in the extrinsic unit, 6.87 mW in the recursion and 3.19 mW in the clock
 tree. The clock gates and the isolation that the next release plans would
 save 6.10 to 7.34 mW, which brings the engine to 49.67 to 50.91 mW against
-the target of 52.40 mW (Dehradun-TDEC specification, Power).
+the target of 52.40 mW (Dehradun-TDEC specification, Power). The gated
+engine's first layout takes 51.00 mW in the sign-off's power check alone,
+5.61 mW of it in the extrinsic unit, and the gates and the isolation saved
+6.07 mW of the measures' power (Power by unit of the gated engine; Power of
+the gated engine by unit and pipeline stage, r20, RTL of f961d69). The
+top's power check of the same RTL counted its engines at 0 mW, so the top
+was not split.
 
 ## Documents
 
@@ -259,7 +265,8 @@ the target of 52.40 mW (Dehradun-TDEC specification, Power).
 - [Flow timing against sign-off](doc/generated/correlation.rst): the flow's ten worst paths and the sign-off's at each level, with each difference split by cause, a generated file that `make correlation` writes.
 - [Fill bound](doc/generated/fill_bound.rst): both levels timed with their fill as grounded metal, a generated file that `make fill-bound` writes (method in Fill, Timing with fill).
 - [Power split](doc/generated/power_split.rst): the power check's split by group, kind and macro at both levels, a generated file that `make power-split` writes from the sign-off output folders.
-- [Power by unit](doc/generated/power_units.rst): the power check's split by unit, register group and extrinsic stage at both levels, with each group's enable counted in the workload runs and the savings of the planned clock gates, a generated file that `make power-units` writes.
+- [Power by unit](doc/generated/power_units.rst): the power check's split by unit, register group and extrinsic stage at both levels, with each group's enable counted in the workload runs and the savings of the planned clock gates, a generated file that `make power-units ENABLES_RELEASE=1.1` writes for release 1.1.
+- [Power by unit of the gated engine](doc/generated/power_units_12.rst): the same split of the gated engine, with the share of cycles in which each clock gate is open, a generated file that `make power-units` writes.
 - [Hand-off views](doc/handoff_manifest.rst): the views that chip integration receives from `make handoff`, with their sizes and hashes, a generated file that `make handoff` writes as `build/handoff/MANIFEST.rst` and that is committed as a copy of it.
 - [Odd-index exchange ECO](eco/README.rst): the patches of a derivative that exchanges A and B in the couples of odd natural index, applied to a copy of the sources, and its make targets.
 
@@ -316,13 +323,19 @@ from the variable `engine_design`, which `-D` sets), and `make power-split
 POWER_IN_TOP=1` adds those runs to the split; it fails on a run whose
 workload is not the top's, as `make power-split-bad-in-top` shows with the
 engine's own run. `make power-units` copies what it reads from both sign-off
-output folders into `build/power_units`, counts every register group's
-enable in RTL runs of each level's workload bench with a bind file beside
-the RTL (`make enables`, `tests/enables`), and writes Power by unit. It fails
-on an instance that the power check does not list, a netlist line that it
-cannot read, a count over other cycles than the power check's and rows that
-do not add up, as `make power-units-bad-instance`, `power-units-bad-line`,
-`power-units-bad-count` and `power-units-bad-sum` show.
+output folders into `build/power_units`, counts every register group's and
+clock gate's enable in RTL runs of each level's workload bench with a bind
+file beside the RTL (`make enables`, `tests/enables`), and writes Power by
+unit of the gated engine. `ENABLES_RELEASE=1.1` takes release 1.1's bind
+file and the RTL of 99d8425 instead, and writes Power by unit, and
+`POWER_UNITS_LEVELS=tdec_engine` splits the engine alone. It fails on a
+sign-off folder that lacks a file it reads, a top whose engines carry no
+power of their own run, an instance that the power check does not list, a
+netlist line that it cannot read, a count over other cycles than the power
+check's, a clock gate without a count and rows that do not add up, as `make
+power-units-bad-instance`, `power-units-bad-line`, `power-units-bad-count`,
+`power-units-bad-gate` and `power-units-bad-sum` show (the same
+`POWER_UNITS_LEVELS` as the run they break).
 `make correlation` times both final layouts step by step from the flow's
 timing session to the sign-off's inputs and writes the path-by-path
 comparison to [Flow timing against sign-off](doc/generated/correlation.rst)
