@@ -141,6 +141,83 @@ check-known-bad: $(CHECK_ENGINE_STAGE)
 	  timeout $(CHECK_SECONDS) $(call netlist_simulate,reset_known_engine_tb,tests/reset_known_engine_tb.sv $(CHECKS_DIR)/no_reset.v),\
 	  in_ready x)
 
+# ENGINE RTL COPIES
+# $(call engine_rtl_in,DIR) is the engine's RTL list in a copy under DIR, which tests/break_rtl.py
+# writes with one named fault.
+engine_rtl_in = $(patsubst rtl/%,$(1)/rtl/%,$(ENGINE_RTL))
+
+# CLOCK GATES
+# The engine testbench's workload run, with a counter bound into the engine that compares every
+# gate's pulses, cycle by cycle, with the strobes that read its registers, and their totals with
+# the schedule of the run's bursts. An enable held at 1 changes no output, so the testbench alone
+# cannot see it.
+GATE_RUN := +test=workload +seed=1 +period_ns=9.615
+gate_count = $(call simulate,tdec_engine_tb,model/tdec_model_pkg.sv $(1) tb/tdec_engine_tb.sv tests/clock_gate_count.sv,$(GATE_RUN))
+
+.PHONY: check-gates check-gates-bad
+check-gates check-gates-bad: SIM_THREADS = $(CHECK_THREADS)
+
+check-gates:
+	$(call own_check,$@,timeout $(CHECK_SECONDS) $(call gate_count,$(ENGINE_RTL)))
+
+# The output pass's gate held open, then the gate of the extrinsic unit's pair registers.
+check-gates-bad:
+	$(call bad_input_check,$@-pass,python3 tests/break_rtl.py $(CHECKS_DIR)/gate_open_pass --fault output-pass-gate-open && \
+	  timeout $(CHECK_SECONDS) $(call gate_count,$(call engine_rtl_in,$(CHECKS_DIR)/gate_open_pass)),\
+	  ^FAIL clock gate u_output_pass.u_pass_gate:)
+	$(call bad_input_check,$@-extrinsic,python3 tests/break_rtl.py $(CHECKS_DIR)/gate_open_extrinsic --fault extrinsic-gate-open && \
+	  timeout $(CHECK_SECONDS) $(call gate_count,$(call engine_rtl_in,$(CHECKS_DIR)/gate_open_extrinsic)),\
+	  ^FAIL clock gate u_extrinsic.g_gate\[2\]:)
+
+# ADDRESS GENERATOR
+# The address generator alone over random waveforms, each step address against the model's
+# permutation. Every reference waveform's stored offsets stay below 256, so the engine testbench
+# never sets bits 8 and 9 of an offset register.
+address_run = $(call simulate,step_address_tb,model/tdec_model_pkg.sv $(1) tests/step_address_tb.sv)
+
+.PHONY: check-address check-address-bad
+check-address check-address-bad: SIM_THREADS = $(CHECK_THREADS)
+
+check-address:
+	$(call own_check,$@,timeout $(CHECK_SECONDS) $(call address_run,$(ENGINE_RTL)))
+
+# Bit 8 of the second offset stuck at 0.
+check-address-bad:
+	$(call bad_input_check,$@,python3 tests/break_rtl.py $(CHECKS_DIR)/offset_bit --fault offset-bit-stuck && \
+	  timeout $(CHECK_SECONDS) $(call address_run,$(call engine_rtl_in,$(CHECKS_DIR)/offset_bit)),\
+	  ^FAIL address generator:)
+
+# FULL-SCALE SEEDS
+# The engine testbench's fullscale run with three seeds beside the sign-off's. Its bursts with
+# wrong-sign values hold states far more than 255 below the best, whose stored form is clamped,
+# while some decisions still hang on a few metric steps.
+FULLSCALE_SEEDS := 15 16 18
+
+# $(call fullscale_runs,RTL,NAME)
+fullscale_runs = status=0; \
+  for seed in $(FULLSCALE_SEEDS); do \
+    log=$(CHECKS_DIR)/$(2).$$seed.log; \
+    if timeout $(CHECK_SECONDS) $(call simulate,tdec_engine_tb,model/tdec_model_pkg.sv $(1) tb/tdec_engine_tb.sv,\
+      +test=fullscale +seed=$$seed +period_ns=9.615) > $$log 2>&1 && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+      echo "PASS engine fullscale seed $$seed"; \
+    else \
+      echo "FAIL engine fullscale seed $$seed: $$(grep -c '^ERROR' $$log) errors, log in $$log"; status=1; \
+    fi; \
+  done; \
+  exit $$status
+
+.PHONY: check-fullscale-seeds check-fullscale-seeds-bad
+check-fullscale-seeds check-fullscale-seeds-bad: SIM_THREADS = $(CHECK_THREADS)
+
+check-fullscale-seeds:
+	$(call own_check,$@,$(call fullscale_runs,$(ENGINE_RTL),fullscale))
+
+# The clamp of the stored form taken out, so that a distance of 256 or more wraps.
+check-fullscale-seeds-bad:
+	$(call bad_input_check,$@,python3 tests/break_rtl.py $(CHECKS_DIR)/unclamped --fault distance-unclamped && \
+	  $(call fullscale_runs,$(call engine_rtl_in,$(CHECKS_DIR)/unclamped),unclamped),\
+	  ^FAIL engine fullscale seed)
+
 # TOP FLOORPLAN
 TOP_FLOORPLAN_CHECK = $(TOP_ENV) CHECK_SPARES=$(TOP_DIR)/reports/5_1_spares.txt $(CHECK_LAYOUT) flow/checks/top_floorplan_check.tcl
 
@@ -437,7 +514,8 @@ gds-checks:
 # Every check runs, CHECK_JOBS at a time, and the last line counts them.
 CHECK_JOBS ?= 2
 OWN_CHECKS := check-scan-engine check-scan-top check-scan-bad check-known-engine-rtl check-known-engine-netlist \
-  check-known-top-rtl check-known-top-netlist check-known-bad check-top-floorplan check-top-floorplan-bad \
+  check-known-top-rtl check-known-top-netlist check-known-bad check-gates check-gates-bad check-address \
+  check-address-bad check-fullscale-seeds check-fullscale-seeds-bad check-top-floorplan check-top-floorplan-bad \
   check-figures check-figures-bad
 
 .PHONY: own-checks
