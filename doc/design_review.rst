@@ -235,3 +235,67 @@ configuration and check.
      - The release run's ``record`` check of ``tdec_engine``, ``tdec``,
        ``tdec_engine_eco`` and ``tdec_eco``. Release run r18: 17, 19, 17
        and 19 items passed.
+
+Clock gating of the engine
+--------------------------
+
+The engine took 57.00 mW in release 1.1's sign-off (typical corner, the
+engine bench's workload), and the target is 52.40 mW, 8% less. Only the
+saved start metrics had clock gates, so about 2,080 of the engine's 2,591
+flops loaded on every edge. This is the reason for the change of the engine
+RTL after the freeze (Dehradun-TDEC specification, RTL freeze), at commit
+c6c0083. The split of the 57.00 mW by unit is measured apart as run record
+r19. The faults below were found while the gates were worked out, each with
+a run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - A valid bit of the extrinsic unit behind its stage's gate keeps its
+       last value after the last backward step of a pass, and the stages
+       after it go on writing.
+     - The valid bits and the write strobe stay on the free clock. Each
+       stage's gate opens on the valid bit of the step that the stage takes.
+     - ``extrinsic_stage_gate`` for each stage. With the stage 3 gate's
+       enable weakened in a copy, the assertion fired in
+       ``engine:workload``.
+   * - G2
+     - medium
+     - Gated registers alone leave the first level of the extrinsic unit
+       switching in every cycle, because ``beta`` comes straight from the
+       normalization register, which loads every cycle.
+     - ``beta`` is ANDed with ``step_valid[1]`` at the extrinsic unit's
+       input, on its branch alone, with ``alpha_held`` and the parity parts
+       held behind their gates.
+     - ``check-gates``: ``beta_used`` zero outside the sums' cycle, and a
+       copy without the AND fails.
+   * - G3
+     - medium
+     - An enable held at 1 changes only power. No testbench run fails on
+       it, so the sign-off's mutants check leaves it a survivor.
+     - ``check-gates`` holds every gate to the strobes that read its
+       registers and to the schedule's count of pulses.
+     - ``check-gates-bad``, and every gate held open in a copy of its own
+       (commit 08127c8).
+   * - G4
+     - high
+     - The clock tree stage hangs the memories' clock pins on the nearest
+       leaf net of the tree, and a leaf below a clock gate counts as one. On
+       the routed engine of c6c0083 ``u_fwd_ram0`` joined the leaf of the
+       pair registers' gate and port A of ``u_ext_ram`` that of the write
+       register's gate. The sign-off's equiv check of the final netlist
+       fails on both pins, and the engine testbench's workload run on that
+       netlist ends with 1,024 errors, the bytes unknown, where the placed
+       netlist passes.
+     - Open. The memories must join leaves of the free clock alone, which
+       is a change of the layout scripts.
+     - ``signoff run signoff/tdec_engine.toml --only lock,equiv,crossings``
+       on the final netlist, and ``make engine-equivalence-final``.

@@ -4,20 +4,25 @@ Dehradun-TDEC own checks
 The sign-off command judges function, timing, layout and the levels. A few
 targets of the specification fall outside it, and we check those with short
 scripts of our own: the scan shift through every chain, the state of the
-control outputs after reset, the top floorplan, the layout figures that no
-sign-off check measures, timing and the clock tree over both levels at once,
-and the views that chip integration receives. Each script prints a PASS or
+control outputs after reset, the engine's clock gates and two faults that
+the sign-off's mutants check leaves, the top floorplan, the layout figures
+that no sign-off check measures, timing and the clock tree over both levels
+at once, and the views that chip integration receives. Each script prints a PASS or
 FAIL line with its figure, and each has a bad-input target that runs it on a
 broken copy and passes only when the script fails there with the expected
 line.
 
-The first twelve checks read the placed views by default. ``CHECK_ENGINE_NETLIST``,
+The checks of ``own-checks`` read the placed views by default, apart from
+the six RTL runs of the clock gates, the address generator and the
+full-scale seeds, which read no layout. ``CHECK_ENGINE_NETLIST``,
 ``CHECK_ENGINE_DEF``, ``CHECK_TOP_NETLIST`` and ``CHECK_TOP_DEF`` point them
 at a later stage, with ``CHECK_ENGINE_STAGE`` and ``CHECK_TOP_STAGE`` naming
 the stage stamps that must be built first. With both stage variables empty
 the files are measured as they are. ``make signoff`` points them at the final
-stage of both levels, where all twelve passed on B7 and T8 in the release
-run r18 (commit 99d8425). Flat timing,
+stage of both levels, where the twelve of that time passed on B7 and T8 in
+the release run r18 (commit 99d8425). At commit 08127c8, with the engine's
+clock gates, all eighteen passed on the placed engine and the top placed
+against it. Flat timing,
 the tree report and the Liberty check need both levels routed, and read the
 final stage of each. The ``FLAT_*`` netlist and parasitics variables point
 flat timing, the port budgets and the Liberty check at other files, with
@@ -41,6 +46,13 @@ check-known-engine-netlist  the same on the engine netlist
 check-known-top-rtl         control outputs after reset, top RTL
 check-known-top-netlist     the same on the top and engine netlists
 check-known-bad                                                             ``check-known-engine-netlist``
+check-gates                 each engine clock gate against its strobes,
+                            engine RTL, workload run
+check-gates-bad                                                             ``check-gates``
+check-address               the address generator alone, every offset bit
+check-address-bad                                                           ``check-address``
+check-fullscale-seeds       the engine's fullscale run, seeds 15, 16, 18
+check-fullscale-seeds-bad                                                   ``check-fullscale-seeds``
 check-top-floorplan         top floorplan, pins, layers and chains
 check-top-floorplan-bad                                                     ``check-top-floorplan``
 check-figures               hold-buffer area, utilization, channels
@@ -108,6 +120,12 @@ chain 0 has its scan enable tied low. The trace still finds the chain
 whole, and the simulation fails with all 144 compared samples of chain 0
 wrong.
 
+Every gated flop shifts only while its clock gate is open, which
+``scan_en`` does through the gate's ``SCE`` pin. In a copy of the placed
+engine of commit c6c0083 with ``SCE`` of the branch metrics' gate tied low,
+the check failed on both chains with every compared sample wrong, since the
+chains run through the gated flops.
+
 Control outputs after reset
 ---------------------------
 
@@ -139,6 +157,86 @@ The bad input is a copy of the engine netlist whose ``in_ready`` register
 has its reset tied off and its data input tied to its own output. The check
 fails at 5.8 ns with ``in_ready`` unknown, and the run ends at its
 watchdog.
+
+Clock gates
+-----------
+
+Each gate of the engine loads its registers only in the cycles that its
+enable allows, and an enable held at 1 changes nothing but power. No
+testbench run can fail on it, so the sign-off's mutants check leaves such a
+fault as a survivor. ``tests/clock_gate_count.sv`` is bound into
+``tdec_engine`` beside the engine testbench's ``workload`` run (seed 1). It
+notes each gated clock's rising edges and holds every gate, cycle by cycle,
+to the strobe that reads its registers:
+
+==================================  ===========================================
+gate                                opens at the edge of
+==================================  ===========================================
+``u_extrinsic.g_gate[s]``           the extrinsic write strobe, 5 - s cycles
+                                    later (s = 0 .. 5)
+``u_branch_metric.u_gamma_gate``    the memory read of a step, 3 cycles before
+``u_input_link.u_beat_gate``        ``in_ready`` in the cycle before
+``u_output_pass.u_pass_gate``       ``output_busy`` or ``decode_done`` in the
+                                    cycle before
+``u_step_address.u_size_gate``      ``header_first`` in the cycle before
+``u_step_address.u_offset_gate``    ``header_second`` in the cycle before
+``u_step_address.u_training_gate``  ``header_first`` in one of the 33 cycles
+                                    before
+==================================  ===========================================
+
+It also counts each gate's pulses against the schedule: 16 N for each
+extrinsic stage and 16 (T + 2N) for the branch metrics per decoded burst,
+one for each header gate and 33 for the training gate per burst. The
+extrinsic unit's ``beta_used`` must be zero except four cycles before a
+write. A gate that opens in any other cycle, or a count off the schedule,
+fails with the gate's name, the two counts and the first cycle apart.
+
+At commit 08127c8 the check passed with 32,768 pulses for each extrinsic
+stage, 66,560 for the branch metrics, 3,279 for the input link, 2,060 for
+the output pass, 2 for each header gate and 66 for the training gate, in
+the 70,232 cycles after reset. The bad inputs are copies of the RTL with
+the output pass's gate and the pair registers' gate
+(``u_extrinsic.g_gate[2]``) held open. They fail with 70,232 and 70,229
+pulses against the schedule's 2,060 and 32,768. Every other gate and the
+beta AND, each held open in a copy of its own, failed in the same way.
+
+The check reads the RTL alone and one run. Gates that the workload does
+not reach in some state, such as a reset in mid-decode, are not judged.
+
+Address generator
+-----------------
+
+The engine testbench draws its waveforms from the reference table, whose
+stored offsets (O + 3) mod N all stay below 256. A fault in bits 8 or 9 of
+an offset register therefore passes every engine run, as the sign-off's
+survivor 8 did. ``tests/step_address_tb.sv`` runs ``tdec_step_address`` alone
+over 32 random waveforms, N from 56 to 1,024 in steps of 4 (1,024 first), P
+odd and each offset anywhere below N, drawn with the model's generator. For
+each it loads both header beats, waits out the training base, and steps one
+pass of each code as the control does: start of training, T + N steps up
+and N steps down. Every step address must equal the model's permutation
+(code 2) or the step index (code 1), and every bit of every stored offset
+must have been both 1 and 0 over the run.
+
+At commit 08127c8 the check passed with 63,504 step addresses. The bad input
+is a copy of the RTL with bit 8 of the second offset stuck at 0, which fails
+with 3,210 addresses wrong. The control's own sequencing is left to the
+engine runs.
+
+Full-scale seeds
+----------------
+
+The sign-off runs ``fullscale`` with seed 5 alone. Its bursts with wrong-sign
+values hold states far more than 255 below the best, whose stored form the
+normalization clamps to 255, while some of their decisions still hang on a
+few metric steps. ``check-fullscale-seeds`` runs the same test of the locked
+engine testbench with seeds 15, 16 and 18, each to ``BENCH PASS``. At commit
+08127c8 all three passed. The bad input is a copy of the RTL without the
+clamp, so that a distance of 256 or more wraps, the sign-off's survivor 31.
+It fails with one wrong byte at seed 15, three at seed 16 and one at seed
+18, while seed 5 passes. The seeds were found on that copy: of seeds 12 to
+41, ``fullscale`` failed at 15, 16, 18 and 37, and ``start_metrics`` and
+``training`` at none.
 
 Top floorplan
 -------------

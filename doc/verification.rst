@@ -104,7 +104,19 @@ backpressure     R15: random ``dout_ready`` and gaps in ``cin_valid``; eight
 
 RTL assertions check that the order queue is never pushed when full, that
 the dispatcher never gives an engine a third burst and that the extrinsic
-memory is never read and written at one address in one cycle.
+memory is never read and written at one address in one cycle. Each clock
+gate of the engine has an assertion of its own that ties its enable to the
+cycles in which its registers load or are read: each extrinsic stage's
+registers are read by the next stage, or by the memory's write, exactly in
+the cycle after their gate was open, the branch metrics load exactly in the
+cycle before a recursion step, every beat strobe follows a cycle with the
+input link's gate open, every load of the output pass falls in a cycle with
+its gate open, and the header and training gates open exactly on their
+beats and while the training base loads. In copies of the RTL with one
+enable weakened (the extrinsic stage 3, the branch metrics without training
+steps, the output pass without ``start``, the input link without the cycles
+of a couple write, N and P on half their beats, the training count one
+short) each of these assertions fired in the ``workload`` run.
 
 Surviving mutants
 -----------------
@@ -128,6 +140,36 @@ top     90% (27 caught)        95% (19 caught)        7, 8, 13, 97
 ======  =====================  =====================  ==============
 
 The bars are 85% and 70%. Each fault below is named as the sign-off names it.
+
+The clock gating of commit c6c0083 moved the draw. ``signoff run
+signoff/tdec_engine.toml --only lock,design,bench,coverage,mutants,equiv,crossings
+-j 4`` at that commit, into ``build/signoff-runs/engine_gating``, gave the
+engine 93.3% (28 of 30 caught, one other proved equivalent and one set
+aside) and 95% (19 of 20), with survivors 8, 31 and 90. Fault 90 is the
+same as before, now on line 229. The site of fault 10 was drawn as fault 11
+and set aside by rule, and no enable of the new gates survived. In the same
+run the bench passed all eleven runs with the workload's 35,527 and 33,482
+cycles, and coverage reached 99.4% of lines and 98.9% of branches.
+
+* Engine 8, ``u_step_address.offset[18]`` stuck at 0, bit 8 of the second
+  stored offset (O2 + 3) mod N. Every reference waveform stores offsets
+  below 256, and the engine testbench uses no other, so no engine run sets
+  the bit. The own check ``check-address`` runs the address generator alone
+  over random waveforms whose offsets set every bit both ways and fails on
+  this fault with 3,210 of 63,504 step addresses wrong, while the RTL
+  passes, at commit 08127c8 (Dehradun-TDEC own checks, Address generator).
+* Engine 31, the clamp condition of the normalization stuck at 0, so that a
+  stored distance of 256 or more wraps. The sign-off's ``fullscale`` run
+  (seed 5) holds such distances often, but its decisions keep margins that
+  the wrapped states do not reach. With seeds 15, 16 and 18 the same run
+  fails on the fault with 1, 3 and 1 wrong bytes, and the RTL passes them,
+  at commit 08127c8 (Dehradun-TDEC own checks, Full-scale seeds).
+
+An enable held at 1 in the extrinsic unit, the branch metrics, the input
+link or the output pass changes only power, so it would survive every run.
+None survived in this draw, and ``check-gates`` fails on each of these, on
+the header and training gates and on the beta AND held open, each in a copy
+of the RTL of its own (Dehradun-TDEC own checks, Clock gates).
 
 Engine 9, ``g_bank[1].saved[78]`` stuck at 0, bit 6 of state 9 in code 2's
 saved training start, is caught by ``start_metrics``. The earlier runs missed

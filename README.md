@@ -42,8 +42,14 @@ The layouts are those of the whole run r17 at commit 09ef5a1 ([Spare cells
 and the metal-only ECO](runs/r17_spares_eco.rst)), which wrote the record
 rows; the release's GDS and final DEFs carry the same digests.
 
-The RTL is frozen at commit 66ee934 (Dehradun-TDEC specification, RTL
-freeze).
+The RTL was frozen at commit 66ee934 (Dehradun-TDEC specification, RTL
+freeze). Commit c6c0083 adds clock gates to the engine RTL, because the
+engine's 57.00 mW at release 1.1's sign-off stands above the 52.40 mW target
+(Dehradun-TDEC design review, Clock gating of the engine). Both benches give
+the same results on it, and the engine's sign-off of function and its own
+checks pass, but its layouts and the whole sign-off of both levels have not
+been run, its power is not measured, and the routed engine's memory clocks
+join gated leaves of the tree (G4 of that section).
 
 ## Releases
 
