@@ -165,6 +165,12 @@ cycles, and coverage reached 99.4% of lines and 98.9% of branches.
   fails on the fault with 1, 3 and 1 wrong bytes, and the RTL passes them,
   at commit 08127c8 (Dehradun-TDEC own checks, Full-scale seeds).
 
+The top's run at the same commit, ``signoff run signoff/tdec.toml --only
+lock,design,bench,coverage,mutants -j 4`` into
+``build/signoff-runs/top_gating``, gave 90% and 95% with the same four
+faults as before, now numbered 8, 9, 13 and 98, and the bench's
+throughput of 24.69 Mb/s.
+
 An enable held at 1 in the extrinsic unit, the branch metrics, the input
 link or the output pass changes only power, so it would survive every run.
 None survived in this draw, and ``check-gates`` fails on each of these, on
