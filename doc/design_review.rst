@@ -295,7 +295,10 @@ a run that showed it.
        fails on both pins, and the engine testbench's workload run on that
        netlist ends with 1,024 errors, the bytes unknown, where the placed
        netlist passes.
-     - Open. The memories must join leaves of the free clock alone, which
-       is a change of the layout scripts.
-     - ``signoff run signoff/tdec_engine.toml --only lock,equiv,crossings``
-       on the final netlist, and ``make engine-equivalence-final``.
+     - The tree stage joins a memory only to a leaf whose buffers lead back
+       to ``clk`` with no gate between (commit e486caf), and the engine's
+       clock report fails on a memory below a gate.
+     - ``check-engine-clock-bad``, and the sign-off's ``macros`` and
+       ``equiv`` checks of the final netlist. On the gated engine's first
+       layout in main the five memory pins joined free leaves and
+       ``macros`` passed 15 of 15.
