@@ -267,3 +267,53 @@ proc arrival {pin} {
   }
   return $found
 }
+
+# Every register clock pin and memory clock pin of clk, with clock gates left out since they drive
+# clocks.
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [$pin instance]
+    set drives_clock 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set drives_clock 1
+      }
+    }
+    if {!$drives_clock} {
+      lappend sinks $pin
+    }
+  }
+  foreach cell [get_cells -hierarchical -filter "is_memory == 1 || is_macro == 1"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $pin] && $pin ni $sinks} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+# The arrivals at the sinks as a dict: every middle and every late arrival, and the middles of each
+# group, which is the block instance that holds the sink or else spine.
+proc sink_arrivals {sinks} {
+  set middles {}
+  set lates {}
+  set groups [dict create]
+  foreach pin $sinks {
+    set found [arrival $pin]
+    if {$found eq ""} continue
+    lassign $found middle late
+    lappend middles $middle
+    lappend lates $late
+    set name [get_full_name $pin]
+    set group spine
+    foreach inst $::instances {
+      if {[string match $inst/* $name]} {
+        set group $inst
+      }
+    }
+    dict lappend groups $group $middle
+  }
+  dict create middles $middles lates $lates groups $groups
+}
