@@ -196,8 +196,6 @@ FLAT_ENGINE_SPEF ?= $(ENGINE_DIR)/11_final
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/$(TOP)_final.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/11_final
 FLAT_STAGES ?= $(ENGINE_DIR)/11_final.stamp $(TOP_DIR)/11_final.stamp
-# The top's engine instances, for flat timing and the engines' power at the top's activity.
-ENGINE_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
 FLAT_MACROS := $(sort $(ENGINE_MACROS) $(TOP_MACROS))
 FLAT_LIBS_slow := $(CELL_LIB_slow) $(call macro_libs,$(FLAT_MACROS),slow)
 FLAT_LIBS_fast := $(CELL_LIB_fast) $(call macro_libs,$(FLAT_MACROS),fast)

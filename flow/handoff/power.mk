@@ -14,7 +14,7 @@ power_split = python3 flow/scripts/power_split.py --level $(ENGINE)=$(1) --level
 # signs off the engine's power alone with the top's workload, once for each instance, from a
 # description that flow/scripts/engine_in_top_design.py writes; make power-split then adds them
 # (POWER_IN_TOP=1, or POWER_IN_TOP_DIR for the folders of another run). ENGINE_INSTANCES is in
-# tests/tests.mk.
+# flow/top/top.mk.
 IN_TOP_DESIGN_DIR := build/engine_in_top
 POWER_IN_TOP ?=
 POWER_IN_TOP_DIR ?= $(SIGNOFF_DIR)

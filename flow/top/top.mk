@@ -85,6 +85,54 @@ $(TOP_DIR)/10_route.stamp: $(TOP_DIR)/9_groute.stamp FORCE
 	$(call run_stage,$@,$< $(TOP_FLOW)/detail_route.tcl $(TOP_ROUTE_COMMON),$(TOP_DIR)/10_route.odb,\
 	  $(TOP_ROUTE_ENV) $(LAYOUT) $(TOP_FLOW)/detail_route.tcl)
 
+# SPINE TAP
+# The spine's registers must meet the engines' at the same mean clock arrival, which the tap's chain
+# sized on estimates misses once the top is routed. This stage measures both in flat timing, with
+# the engines' final netlists and parasitics, one corner a session: first on the routed top, then
+# on the top with the chain changed and its nets alone routed again. It fails where the spine's
+# mean stays further than SPINE_TAP_LIMIT ns from the engines' at either corner.
+SPINE_TAP_LIMIT := 0.025
+SPINE_TAP_WORK := $(TOP_DIR)/10_1_spine_tap
+SPINE_TAP_REPORT := $(TOP_DIR)/reports/10_1_spine_tap.txt
+# The top's engine instances, for flat timing and the engines' power at the top's activity.
+ENGINE_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
+# The engine's final netlist is STEM.v and its parasitics STEM.CORNER.spef. Its memories are those
+# of the engine flow (ENGINE_MACROS).
+ENGINE_FINAL_STEM ?= build/tdec_engine/11_final
+SPINE_FLAT_MACROS = $(sort $(ENGINE_MACROS) $(TOP_MACROS))
+SPINE_FLAT_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(SPINE_FLAT_MACROS))
+spine_flat_libs = $(CELL_LIB_$(1)) $(call macro_libs,$(SPINE_FLAT_MACROS),$(1))
+
+# $(call spine_views,STAGE,SIDE)
+#   The stage's netlist and extraction as SPINE_TAP_WORK/SIDE.v and SIDE.CORNER.spef.
+spine_views = $(TOP_ROUTE_ENV) EXTRACTION_RULES=$(EXTRACTION_RULES) SPINE_VIEW_STAGE=$(1) \
+  SPINE_VIEW_STEM=$(SPINE_TAP_WORK)/$(2) $(LAYOUT) $(TOP_FLOW)/spine_views.tcl
+
+# $(call spine_arrivals,STEM,CORNER,FIGURES)
+#   Flat figures of the top's STEM.v and STEM.CORNER.spef at one corner, written to FIGURES.
+spine_arrivals = FLAT_MODE=func FLAT_CORNER=$(2) FLAT_LEFS='$(SPINE_FLAT_LEFS)' FLAT_LIBS='$(call spine_flat_libs,$(2))' \
+  FLAT_NETLISTS='$(ENGINE_FINAL_STEM).v $(1).v' FLAT_TOP=$(TOP) FLAT_BLOCK=tdec_engine FLAT_SPEF=$(1).$(2).spef \
+  FLAT_BLOCK_SPEFS='$(foreach engine,$(ENGINE_INSTANCES),$(engine)=$(ENGINE_FINAL_STEM).$(2).spef)' \
+  FLAT_SDC=$(TOP_FUNC_SDC) SPINE_FIGURES=$(3) $(LAYOUT) $(TOP_FLOW)/spine_arrivals.tcl
+
+# $(call spine_report,BEFORE,AFTER,LIMIT,REPORT)
+#   Both sides' figures, BEFORE_CORNER.txt and AFTER_CORNER.txt, in REPORT, and the verdict.
+spine_report = SPINE_TAP_BEFORE=$(1) SPINE_TAP_AFTER=$(2) SPINE_TAP_CHAIN=$(SPINE_TAP_WORK)/chain.txt \
+  SPINE_TAP_LIMIT=$(3) SPINE_TAP_REPORT=$(4) $(LAYOUT) $(TOP_FLOW)/spine_report.tcl
+
+SPINE_TAP_INPUTS = $(addprefix $(TOP_FLOW)/,spine_tap.tcl spine_views.tcl spine_arrivals.tcl spine_report.tcl) \
+  flow/checks/flat_design.tcl $(TOP_ROUTE_COMMON) $(EXTRACTION_RULES) $(ENGINE_FINAL_STEM).v \
+  $(ENGINE_FINAL_STEM).slow.spef $(ENGINE_FINAL_STEM).fast.spef $(SPINE_FLAT_LEFS) $(call spine_flat_libs,slow) \
+  $(call spine_flat_libs,fast)
+
+$(TOP_DIR)/10_1_spine_tap.stamp: $(TOP_DIR)/10_route.stamp FORCE
+	$(call run_stage,$@,$< $(SPINE_TAP_INPUTS),$(TOP_DIR)/10_1_spine_tap.odb $(SPINE_TAP_REPORT),\
+	  rm -rf $(SPINE_TAP_WORK) && $(call spine_views,10_route,before) && \
+	  $(foreach corner,slow fast,$(call spine_arrivals,$(SPINE_TAP_WORK)/before,$(corner),$(SPINE_TAP_WORK)/before_$(corner).txt) &&) \
+	  $(TOP_ROUTE_ENV) $(LAYOUT) $(TOP_FLOW)/spine_tap.tcl && $(call spine_views,10_1_spine_tap,after) && \
+	  $(foreach corner,slow fast,$(call spine_arrivals,$(SPINE_TAP_WORK)/after,$(corner),$(SPINE_TAP_WORK)/after_$(corner).txt) &&) \
+	  $(call spine_report,$(SPINE_TAP_WORK)/before,$(SPINE_TAP_WORK)/after,$(SPINE_TAP_LIMIT),$(SPINE_TAP_REPORT)))
+
 # The final stage writes the database and the DEF before extraction.
 TOP_FINAL := $(TOP_DIR)/11_final.odb $(TOP_DIR)/$(TOP)_final.def $(TOP_DIR)/$(TOP)_final.v $(TOP_DIR)/11_final.spef \
   $(call corner_spefs,$(TOP_DIR)/11_final)
@@ -126,7 +174,7 @@ top-picture-final: $(TOP_DIR)/11_final.stamp
 
 # TARGETS
 .PHONY: top-synth top-floorplan top-scan top-grid top-global-place top-spares top-detail-place top-def
-.PHONY: top-cts top-groute top-route top-final top-unfilled top-gds top-picture-final
+.PHONY: top-cts top-groute top-route top-spine-tap top-final top-unfilled top-gds top-picture-final
 top-synth: $(TOP_DIR)/1_synth.stamp
 top-floorplan: $(TOP_DIR)/2_floorplan.stamp
 top-scan: $(TOP_DIR)/3_scan.stamp
@@ -138,6 +186,7 @@ top-def: $(TOP_DIR)/7_def.stamp
 top-cts: $(TOP_DIR)/8_cts.stamp
 top-groute: $(TOP_DIR)/9_groute.stamp
 top-route: $(TOP_DIR)/10_route.stamp
+top-spine-tap: $(TOP_DIR)/10_1_spine_tap.stamp
 top-final: $(TOP_DIR)/11_final.stamp
 top-unfilled: $(TOP_DIR)/12_gds.stamp
 top-gds: $(TOP_DIR)/13_fill.stamp
