@@ -136,7 +136,7 @@ signoff:
 routed-ci:
 	$(MAKE) --no-print-directory engine-final engine-views-final
 	$(MAKE) --no-print-directory top-final
-	$(call run_checks_side_by_side,$(ROUTED_CHECKS),routed checks,$(CHECK_JOBS),$(sort $(LIBERTY_STAGES) $(TREE_STAGE) $(ENGINE_LATCH_STAGE)))
+	$(call run_checks_side_by_side,$(ROUTED_CHECKS),routed checks,$(CHECK_JOBS),$(sort $(LIBERTY_STAGES) $(TREE_STAGE) $(ENGINE_LATCH_STAGE) $(SPINE_TAP_STAGE)))
 
 # CI
 # Three lanes run side by side: the model's self-test with the engine's sign-off of function, the

@@ -377,9 +377,26 @@ check-spares-bad: $(ENGINE_DIR)/11_final.stamp
 	  $(ENGINE_ENV) $(CHECK_LAYOUT) tests/break_spares.tcl && $(call ENGINE_SPARE_CHECK,$(CHECKS_DIR)/spare_held.odb),\
 	  ^FAIL spares of tdec_engine: spare flop spare12_dfrbpq_0 is dont_touch)
 
+# SPINE TAP
+# The spine tap stage's own measure and verdict. The routed top as it stood before the stage, whose
+# spine registers arrive 91 ps early at the slow corner in flat timing, must fail against the
+# stage's limit, and a limit of zero must be refused.
+SPINE_TAP_STAGE ?= $(TOP_DIR)/10_1_spine_tap.stamp
+
+.PHONY: check-spine-tap-bad
+check-spine-tap-bad: $(SPINE_TAP_STAGE)
+	$(call bad_input_check,$@,$(foreach corner,slow fast,\
+	  $(call spine_arrivals,$(SPINE_TAP_WORK)/before,$(corner),$(CHECKS_DIR)/spine_unsized_$(corner).txt) &&) \
+	  $(call spine_report,$(SPINE_TAP_WORK)/before,$(CHECKS_DIR)/spine_unsized,$(SPINE_TAP_LIMIT),$(CHECKS_DIR)/spine_unsized.txt),\
+	  ^FAIL spine tap slow: spine mean -0\.[0-9]+ ns from the engines)
+	$(call bad_input_check,$@-limit,\
+	  $(call spine_report,$(SPINE_TAP_WORK)/before,$(SPINE_TAP_WORK)/after,0,$(CHECKS_DIR)/spine_no_limit.txt),\
+	  ^FAIL spine tap: limit .0. is no positive time)
+
 # The checks that need both levels routed. make signoff and CI's routed step run them.
 ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-bad check-liberty check-liberty-bad \
-  check-engine-latches check-engine-latches-bad check-spares check-spares-bad
+  check-engine-latches check-engine-latches-bad check-spares check-spares-bad \
+  check-spine-tap-bad
 
 .PHONY: routed-checks
 routed-checks:
