@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] tap_delay.tcl]
 
-read_corner_stage 10_route $::tree_layers
+read_corner_stage 10_1_spine_tap $::tree_layers
 set engine_figures [engine_clock_figures $::env(ENGINE_CLOCK_FIGURES)]
 set report_dir $stage_dir/reports
 file mkdir $report_dir

@@ -137,7 +137,7 @@ $(TOP_DIR)/10_1_spine_tap.stamp: $(TOP_DIR)/10_route.stamp FORCE
 TOP_FINAL := $(TOP_DIR)/11_final.odb $(TOP_DIR)/$(TOP)_final.def $(TOP_DIR)/$(TOP)_final.v $(TOP_DIR)/11_final.spef \
   $(call corner_spefs,$(TOP_DIR)/11_final)
 
-$(TOP_DIR)/11_final.stamp: $(TOP_DIR)/10_route.stamp FORCE
+$(TOP_DIR)/11_final.stamp: $(TOP_DIR)/10_1_spine_tap.stamp FORCE
 	$(call run_stage,$@,$< $(TOP_FLOW)/finish.tcl $(TOP_ROUTE_COMMON) $(EXTRACTION_RULES),$(TOP_FINAL),\
 	  $(TOP_ROUTE_ENV) EXTRACTION_RULES=$(EXTRACTION_RULES) $(LAYOUT) $(TOP_FLOW)/finish.tcl)
 
