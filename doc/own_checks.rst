@@ -56,8 +56,10 @@ check-engine-latches        the engine's lockup latches alone, routed
 check-engine-latches-bad                                                    ``check-engine-latches``
 check-spares                both levels' spares against their plan, routed
 check-spares-bad                                                            ``check-spares``
-routed-checks               the ten routed targets, counted on its last
-                            line
+check-spine-tap-bad                                                         the spine tap stage's
+                                                                            measure and verdict
+routed-checks               the eleven routed targets, counted on its
+                            last line
 check-handoff-sdc           the hand-off constraints, read alone
 check-handoff-sdc-bad                                                       ``check-handoff-sdc``
 check-antenna-top           the kit's antenna deck, stricter, filled GDS
@@ -505,6 +507,28 @@ a DEF does not carry, and fail on a copy with one spare moved by a site.
 The bad inputs are copies of the routed engine with one spare moved by a
 site, one resized, one whose output is given a load, and one spare flop held
 with ``dont_touch``. Each fails with its own line.
+
+Spine tap
+---------
+
+The top flow's stage ``10_1_spine_tap`` sizes the spine tap's delay chain
+again on the routed top, so that the spine's registers meet the engines' at
+the same mean arrival in flat timing (Dehradun-TDEC specification, Floorplan
+and clocking). It measures the clk sinks of the spine and of the engines
+with the sinks and groups of flat timing, in func mode and one corner a
+session, and fails when the spine's mean lies more than 25 ps
+(``SPINE_TAP_LIMIT``) from the engines' at either corner, or when flat setup
+or hold is negative.
+
+``check-spine-tap-bad`` runs the stage's measure and verdict on two bad
+inputs:
+
+* the routed top as it stood before the stage, whose spine is 91.1 ps early
+  at the slow corner and 38.8 ps early at the fast one, which fails with
+  "spine mean -0.0911 ns from the engines', beyond 0.025 ns";
+* a limit of zero, which the verdict refuses.
+
+Both failed as they must in run r20 at commit d58e5a6.
 
 Layers below Metal1
 -------------------

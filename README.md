@@ -141,8 +141,12 @@ Not run or not met, with their reasons:
   late at global route and 63 ps early on the final extraction, so the
   offset comes from detailed routing and extraction after the spine's tap
   delay was sized (Release run of 99d8425). Flat timing holds it in every
-  figure above; sizing the tap delay again on the routed top needs a new
-  layout and sign-off.
+  figure above. The top flow's spine tap stage, after detailed routing,
+  now sizes the chain again in flat timing and fails beyond 25 ps at either
+  corner. On a copy of T8 it added one `sg13g2_buf_1` and left the spine
+  1.0 ps early at the slow corner and 0.9 ps at the fast one ([Spine tap
+  stage on T8](runs/r20_spine_tap.rst)). That layout is not signed off, so
+  release 1.1 stays on T8.
 - The top's spares take 2.5% of its standard-cell area, above the plan's
   guide of 1 to 2%, because the channel column between the engines holds
   14 of its 32 islands (Dehradun-TDEC specification, Spare cells).
