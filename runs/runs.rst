@@ -329,3 +329,14 @@ without fill, and the macros apart.
      - 0, density on, extra rules left out; extra rules run apart on the same GDS
      - 446,246 (engine), 244,793 (top)
      - `Release run of 99d8425 (release 1.1) <r18_release_11.rst>`_
+   * - T8 with the chain resized
+     - d58e5a6
+     - ``tdec`` on B7's views, stage folders copied from the working build
+     - spine tap stage and final stage, unfilled and filled GDS, routed checks; no sign-off
+     - +0.634 (top, final stage)
+     - 0
+     - +0.120 (top, final stage), fast corner; +0.046 flat
+     - not reported by the incremental route
+     - 0 router markers on the chain's two nets, no other net's wiring changed
+     - 244,801 (top)
+     - `Spine tap stage on T8 <r20_spine_tap.rst>`_
