@@ -69,6 +69,8 @@ check-engine-latches-bad                                                    ``ch
 check-spares                both levels' spares against their plan, routed
 check-spares-bad                                                            ``check-spares``
 check-engine-clock-bad                                                      the engine's tree stage report
+check-spine-tap-bad                                                         the spine tap stage's
+                                                                            measure and verdict
 routed-checks               the eleven routed targets, counted on its
                             last line
 check-handoff-sdc           the hand-off constraints, read alone
@@ -628,6 +630,28 @@ The floorplan check reads the cells' Liberty since these rules came in.
 Before that every master read as combinational in it, so its rule against a
 register without scan could not fire. A plain register added to the placed
 DEF now fails it.
+
+Spine tap
+---------
+
+The top flow's stage ``10_1_spine_tap`` sizes the spine tap's delay chain
+again on the routed top, so that the spine's registers meet the engines' at
+the same mean arrival in flat timing (Dehradun-TDEC specification, Floorplan
+and clocking). It measures the clk sinks of the spine and of the engines
+with the sinks and groups of flat timing, in func mode and one corner a
+session, and fails when the spine's mean lies more than 25 ps
+(``SPINE_TAP_LIMIT``) from the engines' at either corner, or when flat setup
+or hold is negative.
+
+``check-spine-tap-bad`` runs the stage's measure and verdict on two bad
+inputs:
+
+* the routed top as it stood before the stage, whose spine is 91.1 ps early
+  at the slow corner and 38.8 ps early at the fast one, which fails with
+  "spine mean -0.0911 ns from the engines', beyond 0.025 ns";
+* a limit of zero, which the verdict refuses.
+
+Both failed as they must in run r21 at commit d58e5a6.
 
 Layers below Metal1
 -------------------

@@ -351,3 +351,14 @@ without fill, and the macros apart.
      - not run
      - not read
      - `Power of the gated engine by unit and pipeline stage <r20_power_units_12.rst>`_
+   * - T8 with the chain resized
+     - d58e5a6
+     - ``tdec`` on B7's views, stage folders copied from the working build
+     - spine tap stage and final stage, unfilled and filled GDS, routed checks; no sign-off
+     - +0.634 (top, final stage)
+     - 0
+     - +0.120 (top, final stage), fast corner; +0.046 flat
+     - not reported by the incremental route
+     - 0 router markers on the chain's two nets, no other net's wiring changed
+     - 244,801 (top)
+     - `Spine tap stage on T8 <r21_spine_tap.rst>`_

@@ -273,8 +273,6 @@ FLAT_ENGINE_SPEF ?= $(ENGINE_DIR)/11_final
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/$(TOP)_final.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/11_final
 FLAT_STAGES ?= $(ENGINE_DIR)/11_final.stamp $(TOP_DIR)/11_final.stamp
-# The top's engine instances, for flat timing and the engines' power at the top's activity.
-ENGINE_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
 FLAT_MACROS := $(sort $(ENGINE_MACROS) $(TOP_MACROS))
 FLAT_LIBS_slow := $(CELL_LIB_slow) $(call macro_libs,$(FLAT_MACROS),slow)
 FLAT_LIBS_fast := $(CELL_LIB_fast) $(call macro_libs,$(FLAT_MACROS),fast)
@@ -463,9 +461,26 @@ check-engine-clock-bad: $(ENGINE_DIR)/8_cts.stamp
 	$(call bad_input_check,$@,$(ENGINE_ROUTE_ENV) $(CHECK_LAYOUT) tests/gated_memory.tcl,\
 	  ^FAIL: memory clock pin u_llr_ram.u_macro/A_CLK is not on a free-running clock net)
 
+# SPINE TAP
+# The spine tap stage's own measure and verdict. The routed top as it stood before the stage, whose
+# spine registers arrive 91 ps early at the slow corner in flat timing, must fail against the
+# stage's limit, and a limit of zero must be refused.
+SPINE_TAP_STAGE ?= $(TOP_DIR)/10_1_spine_tap.stamp
+
+.PHONY: check-spine-tap-bad
+check-spine-tap-bad: $(SPINE_TAP_STAGE)
+	$(call bad_input_check,$@,$(foreach corner,slow fast,\
+	  $(call spine_arrivals,$(SPINE_TAP_WORK)/before,$(corner),$(CHECKS_DIR)/spine_unsized_$(corner).txt) &&) \
+	  $(call spine_report,$(SPINE_TAP_WORK)/before,$(CHECKS_DIR)/spine_unsized,$(SPINE_TAP_LIMIT),$(CHECKS_DIR)/spine_unsized.txt),\
+	  ^FAIL spine tap slow: spine mean -0\.[0-9]+ ns from the engines)
+	$(call bad_input_check,$@-limit,\
+	  $(call spine_report,$(SPINE_TAP_WORK)/before,$(SPINE_TAP_WORK)/after,0,$(CHECKS_DIR)/spine_no_limit.txt),\
+	  ^FAIL spine tap: limit .0. is no positive time)
+
 # The checks that need both levels routed. make signoff and CI's routed step run them.
 ROUTED_CHECKS := check-flat-timing check-flat-timing-bad check-tree check-tree-bad check-liberty check-liberty-bad \
-  check-engine-latches check-engine-latches-bad check-spares check-spares-bad check-engine-clock-bad
+  check-engine-latches check-engine-latches-bad check-spares check-spares-bad check-engine-clock-bad \
+  check-spine-tap-bad
 
 .PHONY: routed-checks
 routed-checks:
