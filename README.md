@@ -42,14 +42,17 @@ The layouts are those of the whole run r17 at commit 09ef5a1 ([Spare cells
 and the metal-only ECO](runs/r17_spares_eco.rst)), which wrote the record
 rows; the release's GDS and final DEFs carry the same digests.
 
-The RTL was frozen at commit 66ee934 (Dehradun-TDEC specification, RTL
-freeze). Commit c6c0083 adds clock gates to the engine RTL, because the
-engine's 57.00 mW at release 1.1's sign-off stands above the 52.40 mW target
-(Dehradun-TDEC design review, Clock gating of the engine). Both benches give
-the same results on it, and the engine's sign-off of function and its own
-checks pass, but its layouts and the whole sign-off of both levels have not
-been run, its power is not measured, and the routed engine's memory clocks
-join gated leaves of the tree (G4 of that section).
+Release 1.2 is in progress on main. Commit c6c0083 adds clock gates to the
+engine RTL, because the engine's 57.00 mW at release 1.1's sign-off stands
+above the 52.40 mW target (Dehradun-TDEC specification, RTL freeze and
+Power). Both benches give the same results on it. On its first layout in
+main (engine B8), the engine's whole sign-off at commit f82e45d passed every
+check but two: the record, whose rows are release 1.1's (power 51.001 mW
+against 57.004), and the goals, whose only miss was the pending row of the
+power goal that the engine now meets. The top on B8 with the spine tap stage
+(T9) passes the routed checks, with the spine's registers 10 ps early at the
+slow corner and 3 ps late at the fast one in flat timing, but its whole
+sign-off and the ECO derivative on B8 and T9 have not been run.
 
 ## Releases
 
