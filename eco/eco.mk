@@ -6,19 +6,29 @@ ECO_MK := 1
 # as it is, and the patches are applied to a copy of its sources in ECO_SRC.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl_exchange.patch eco/model_exchange.patch eco/specification_exchange.patch
+ECO_EDITS := eco/edits.toml
+ECO_PATCH_DIR := $(ECO_DIR)/patches
+ECO_PATCH_NAMES := rtl_exchange model_exchange specification_exchange
+ECO_PATCHES := $(foreach name,$(ECO_PATCH_NAMES),$(ECO_PATCH_DIR)/$(name).patch)
 ECO_COPIED = $(sort $(wildcard rtl/*/*.sv)) $(wildcard model/*.sv) $(wildcard tb/*.sv tb/cells/*.sv) doc/specification.rst
 
 ECO_ENGINE_RTL = $(addprefix $(ECO_SRC)/,$(ENGINE_RTL))
 ECO_DESIGNS := $(ECO_DIR)/designs/tdec_engine.json $(ECO_DIR)/design.json
 
 # PATCHES
-# patch takes a hunk at an offset or with fuzz, says that it succeeded at another line and
-# exits 0. Such a hunk fails here, because the patches were made on the released sources and a
-# moved context means those have changed.
+# The patches are written from the edits on the sources that they are applied to, so a released
+# file may change anywhere but on the edited lines. The derivation fails when an edited line is
+# missing, found twice, patched already or no longer reads as released.
 #
-# $(call eco_patch,DIR)
-eco_patch = for patch in $(ECO_PATCHES); do \
+# $(call eco_derive,ROOT,PATCH_DIR)
+eco_derive = rm -rf $(2) && python3 eco/derive_patches.py $(1) $(ECO_EDITS) $(2)
+
+# patch takes a hunk at an offset or with fuzz, says that it succeeded at another line and
+# exits 0. Such a hunk fails here, since a patch written for the same file has neither.
+#
+# $(call eco_patch,DIR,PATCH_DIR)
+eco_patch = for name in $(ECO_PATCH_NAMES); do \
+    patch=$(2)/$$name.patch; \
     output=$$(patch -p1 -d $(1) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - < $$patch 2>&1); status=$$?; \
     printf '%s\n' "$$output"; \
     if [ $$status != 0 ] || printf '%s\n' "$$output" | grep -q 'succeeded at'; then \
@@ -30,18 +40,49 @@ eco_patch = for patch in $(ECO_PATCHES); do \
 eco_copy = rm -rf $(1) && mkdir -p $(1) && cp --parents $(ECO_COPIED) $(1)
 
 $(ECO_DIR)/src.stamp: FORCE
-	$(call run_stage,$@,$(ECO_COPIED) $(ECO_PATCHES),$(addprefix $(ECO_SRC)/,$(ECO_COPIED)),\
-	  $(call eco_copy,$(ECO_SRC)) && $(call eco_patch,$(ECO_SRC)))
+	$(call run_stage,$@,$(ECO_COPIED) $(ECO_EDITS) eco/derive_patches.py,$(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(ECO_PATCHES),\
+	  $(call eco_copy,$(ECO_SRC)) && $(call eco_derive,.,$(ECO_PATCH_DIR)) && $(call eco_patch,$(ECO_SRC),$(ECO_PATCH_DIR)))
 
-# The patches must fail on a copy whose control file has one line more at its head (an offset)
-# and on one whose exchange line already reads as patched.
+# STALE SOURCES
+# Each bad input is a copy of the sources with the control file's exchange line broken, and the
+# derivation must refuse it. A patch derived from the release must still refuse a copy with one
+# line more at the head of the control file, since it is applied with no offset.
 ECO_STALE := $(ECO_DIR)/stale
-eco-patch-stale:
-	$(call bad_input_check,$@,$(call eco_copy,$(ECO_STALE)) && sed -i '1i //' $(ECO_STALE)/rtl/engine/tdec_engine_control.sv && \
-	  ( $(call eco_patch,$(ECO_STALE)) ),does not apply cleanly)
-	$(call bad_input_check,$@-applied,$(call eco_copy,$(ECO_STALE)) && \
-	  sed -i 's/second_code && !address/second_code \&\& address/' $(ECO_STALE)/rtl/engine/tdec_engine_control.sv && \
-	  ( $(call eco_patch,$(ECO_STALE)) ),does not apply cleanly)
+ECO_STALE_CONTROL := $(ECO_STALE)/rtl/engine/tdec_engine_control.sv
+ECO_EXCHANGE_LINE := exchange <= {exchange\[3:2\],
+
+# $(call eco_stale,NAME,SED,EXPECTED)
+define eco_stale
+	$(call bad_input_check,eco-patch-stale-$(1),$(call eco_copy,$(ECO_STALE)) && sed -i '$(2)' $(ECO_STALE_CONTROL) && \
+	  $(call eco_derive,$(ECO_STALE),$(ECO_STALE)/patches),$(3))
+
+endef
+
+eco-patch-stale: $(ECO_DIR)/src.stamp
+	$(call eco_stale,missing,/$(ECO_EXCHANGE_LINE)/d,^FAIL derive_patches: .* has no line with)
+	$(call eco_stale,twice,/$(ECO_EXCHANGE_LINE)/p,^FAIL derive_patches: .* on 2 lines)
+	$(call eco_stale,applied,s/second_code && !address/second_code \&\& address/,^FAIL derive_patches: .* is patched already)
+	$(call eco_stale,changed,s/second_code && !address\[1\]\[0\]/second_code \& ~address[1][0]/,^FAIL derive_patches: .* does not read as released)
+	$(call bad_input_check,eco-patch-stale-offset,$(call eco_copy,$(ECO_STALE)) && sed -i '1i //' $(ECO_STALE_CONTROL) && \
+	  ( $(call eco_patch,$(ECO_STALE),$(ECO_PATCH_DIR)) ),does not apply cleanly)
+
+# MOVED SOURCES
+# Lines added above the exchange line move it, and the patches derived on that copy must give the
+# ECO's control file with the same lines added. The bad input adds a second exchange line among
+# them, which the derivation refuses.
+ECO_MOVED := $(ECO_DIR)/moved
+ECO_MOVED_LINES := 3i // moved by three lines\n// for the derivation\n//
+ECO_MOVED_TWICE := 3i // moved by three lines\n// exchange <= {exchange[3:2], second_code \&\& !address[1][0]};\n//
+
+# $(call eco_moved,SED)
+eco_moved = $(call eco_copy,$(ECO_MOVED)) && sed -i '$(1)' $(ECO_MOVED)/rtl/engine/tdec_engine_control.sv && \
+  $(call eco_derive,$(ECO_MOVED),$(ECO_MOVED)/patches) && ( $(call eco_patch,$(ECO_MOVED),$(ECO_MOVED)/patches) ) && \
+  sed '$(1)' $(ECO_SRC)/rtl/engine/tdec_engine_control.sv | cmp - $(ECO_MOVED)/rtl/engine/tdec_engine_control.sv && \
+  echo "PASS eco-patch-moved: the control file moved by three lines is patched as the release's"
+
+eco-patch-moved: $(ECO_DIR)/src.stamp
+	$(call own_check,$@,$(call eco_moved,$(ECO_MOVED_LINES)))
+	$(call bad_input_check,$@-twice,$(call eco_moved,$(ECO_MOVED_TWICE)),^FAIL derive_patches: .* on 2 lines)
 
 # DESIGN DESCRIPTIONS
 # RTL, bench, model and specification are taken from the patched copy.
@@ -98,7 +139,7 @@ $(ECO_ENGINE_DIR)/1_synth.stamp: $(ECO_DIR)/src.stamp FORCE
 	  $(call synthesize,$(ENGINE),$(ECO_ENGINE_RTL),$(ENGINE_FUNC_SDC),$(ECO_ENGINE_DIR)/synth,,$(ENGINE_LIBS_slow),$(ENGINE_LEFS)))
 
 # TARGETS
-.PHONY: eco-sources eco-patch-stale eco-designs eco-model-test eco-engine-bench eco-top-bench eco-bench
+.PHONY: eco-sources eco-patch-stale eco-patch-moved eco-designs eco-model-test eco-engine-bench eco-top-bench eco-bench
 .PHONY: eco-convention-check eco-engine-synth
 eco-sources: $(ECO_DIR)/src.stamp
 eco-designs: $(ECO_DIR)/designs.stamp
