@@ -156,13 +156,24 @@ ECO_START_DB := $(ENGINE_DIR)/11_final.odb
 ECO_START_DEF := $(ENGINE_DIR)/11_final.def
 ECO_ENGINE_ENV = $(ENGINE_ENV) STAGE_DIR=$(ECO_ENGINE_DIR)
 ECO_ENGINE_CONFIG := signoff/tdec_engine_eco.toml
+ECO_EDIT_REPORT := $(ECO_ENGINE_DIR)/reports/eco_edit.txt
 
 $(ECO_ENGINE_DIR)/eco_edit.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
-	$(call run_stage,$@,$< eco/engine_edit.tcl eco/eco_except.py $(ECO_ENGINE_CONFIG) $(ENGINE_TCL_COMMON),\
-	  $(ECO_ENGINE_DIR)/eco_edit.odb $(ECO_ENGINE_DIR)/eco_edit.def $(ECO_ENGINE_DIR)/eco_nets.txt,\
+	$(call run_stage,$@,$< eco/engine_edit.tcl $(ENGINE_TCL_COMMON),\
+	  $(ECO_ENGINE_DIR)/eco_edit.odb $(ECO_ENGINE_DIR)/eco_edit.def $(ECO_ENGINE_DIR)/eco_nets.txt $(ECO_EDIT_REPORT),\
 	  mkdir -p $(ECO_ENGINE_DIR)/start && cp $(ECO_START_DEF) $(ECO_ENGINE_DIR)/start/11_final.def && \
-	  $(ECO_ENGINE_ENV) ECO_START=$(ECO_START_DB) $(LAYOUT) eco/engine_edit.tcl && \
-	  python3 eco/eco_except.py $(ECO_ENGINE_CONFIG) $(ECO_ENGINE_DIR)/reports/eco_edit.txt)
+	  $(ECO_ENGINE_ENV) ECO_START=$(ECO_START_DB) $(LAYOUT) eco/engine_edit.tcl)
+
+# The except list, its reason and the goals of the engine's sign-off, written from the edit's
+# report and included by its configuration, which must hold none of them itself.
+ECO_FROZEN := $(ECO_ENGINE_DIR)/eco_frozen.toml
+ECO_TOP_CONFIG := signoff/tdec_eco.toml
+eco_frozen_check = python3 eco/eco_except.py engine $(1) $(2) $(ECO_FROZEN)
+
+$(ECO_ENGINE_DIR)/eco_frozen.stamp: $(ECO_ENGINE_DIR)/eco_edit.stamp FORCE
+	$(call run_stage,$@,$< $(ECO_EDIT_REPORT) eco/eco_except.py $(ECO_ENGINE_CONFIG) $(ECO_TOP_CONFIG),$(ECO_FROZEN),\
+	  python3 eco/eco_except.py write $(ECO_EDIT_REPORT) $(ECO_FROZEN) && \
+	  $(call eco_frozen_check,$(ECO_ENGINE_CONFIG),$(ECO_EDIT_REPORT)) && python3 eco/eco_except.py top $(ECO_TOP_CONFIG))
 
 $(ECO_ENGINE_DIR)/eco_route.stamp: $(ECO_ENGINE_DIR)/eco_edit.stamp FORCE
 	$(call run_stage,$@,$< eco/hold_nets.py eco/def_nets.py eco/engine_route.tcl $(ENGINE_TCL_COMMON),$(ECO_ENGINE_DIR)/eco_route.def,\
@@ -234,9 +245,10 @@ $(eval $(call gds_stages,$(ECO_TOP_DIR),$(TOP),$(ECO_TOP_DIR)/$(TOP)_final.def,$
 # The top's GDS stage needs the ECO's engine GDS first.
 $(ECO_TOP_DIR)/12_gds.stamp: $(ECO_ENGINE_DIR)/13_fill.stamp
 
-.PHONY: eco-engine-edit eco-engine-route eco-engine-final eco-engine-gds eco-engine-views eco-engine-equivalence
+.PHONY: eco-engine-edit eco-engine-frozen eco-engine-route eco-engine-final eco-engine-gds eco-engine-views eco-engine-equivalence
 .PHONY: eco-top-final eco-top-gds eco-layout
 eco-engine-edit: $(ECO_ENGINE_DIR)/eco_edit.stamp
+eco-engine-frozen: $(ECO_ENGINE_DIR)/eco_frozen.stamp
 eco-engine-route: $(ECO_ENGINE_DIR)/eco_route.stamp
 eco-engine-final: $(ECO_ENGINE_DIR)/11_final.stamp
 eco-engine-gds: $(ECO_ENGINE_DIR)/13_fill.stamp
@@ -244,7 +256,7 @@ eco-engine-views: $(ECO_ENGINE_VIEWS)
 eco-engine-equivalence: $(ECO_ENGINE_DIR)/equivalence.stamp
 eco-top-final: $(ECO_TOP_DIR)/11_final.stamp
 eco-top-gds: $(ECO_TOP_DIR)/13_fill.stamp
-eco-layout: eco-designs eco-engine-gds eco-engine-views eco-top-gds
+eco-layout: eco-designs eco-engine-frozen eco-engine-gds eco-engine-views eco-top-gds
 
 # CHECKS OF THE ECO
 # The top's Liberty views with the ECO's engines, from the copied top database, where the checks
@@ -270,6 +282,7 @@ ECO_CHECK_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(ECO_CHECKS_DIR) HANDO
   FLAT_ENGINE_NETLIST=$(ECO_ENGINE_DIR)/11_final.v FLAT_ENGINE_SPEF=$(ECO_ENGINE_DIR)/11_final \
   FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/$(TOP)_final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/11_final
 
+.PHONY: eco-edit-bad eco-frozen-check eco-record-check
 .PHONY: eco-routed-checks eco-tree-compare eco-tree-compare-bad eco-gds-layers eco-checks
 eco-routed-checks: $(ECO_ENGINE_DIR)/11_final.stamp $(ECO_ENGINE_VIEWS) $(ECO_TOP_DIR)/11_final.stamp \
   $(ECO_HANDOFF_DIR)/work/$(TOP)/lib_slow.stamp $(ECO_HANDOFF_DIR)/work/$(TOP)/lib_fast.stamp
@@ -298,8 +311,53 @@ eco-gds-layers: $(ECO_ENGINE_DIR)/13_fill.stamp $(ECO_TOP_DIR)/13_fill.stamp
 	  $(call gds_layers,$(TOP_DIR)/$(TOP).gds,$(ECO_TOP_DIR)/$(TOP).gds,$(TOP)) || status=1; \
 	  exit $$status)
 
-# The ECO's own checks: equivalence with the patched RTL, the layers below Metal1, and the
-# assembly's timing, tree and Liberty with the taps against release 1.1's.
-ECO_OWN_CHECKS := eco-engine-equivalence eco-gds-layers eco-routed-checks eco-tree-compare eco-tree-compare-bad
+# THE EDIT AND ITS RECORD
+# The edit must refuse a copy of the released engine whose flag gate has another function.
+ECO_BAD_DIR := $(ECO_DIR)/bad
+eco-edit-bad: $(ECO_ENGINE_DIR)/eco_edit.stamp
+	$(call bad_input_check,$@,mkdir -p $(ECO_BAD_DIR)/edit && \
+	  $(ECO_ENGINE_ENV) ECO_START=$(ECO_START_DB) ECO_REPORT=$(ECO_EDIT_REPORT) ECO_BROKEN=$(ECO_BAD_DIR)/gate_changed.odb \
+	    $(LAYOUT) eco/break_flag.tcl && \
+	  $(ECO_ENGINE_ENV) STAGE_DIR=$(ECO_BAD_DIR)/edit ECO_START=$(ECO_BAD_DIR)/gate_changed.odb $(LAYOUT) eco/engine_edit.tcl,\
+	  no gate in the cone of .* computes the released exchange flag)
+
+# The configurations against the edit's report. The bad inputs are a copy of the engine's with an
+# except list of its own, one that does not include the written file, the report with another
+# spare, and a copy of the top's with an except list.
+eco-frozen-check: $(ECO_ENGINE_DIR)/eco_frozen.stamp
+	$(call own_check,$@,$(call eco_frozen_check,$(ECO_ENGINE_CONFIG),$(ECO_EDIT_REPORT)) && \
+	  python3 eco/eco_except.py top $(ECO_TOP_CONFIG))
+	$(call bad_input_check,$@-own-except,mkdir -p $(ECO_BAD_DIR) && \
+	  sed '/^layers = /a except = ["spare26_inv_0"$(comma) "_44615_"]' $(ECO_ENGINE_CONFIG) > $(ECO_BAD_DIR)/own_except.toml && \
+	  $(call eco_frozen_check,$(ECO_BAD_DIR)/own_except.toml,$(ECO_EDIT_REPORT)),\
+	  ^FAIL eco_except: frozen.except is set in)
+	$(call bad_input_check,$@-not-included,mkdir -p $(ECO_BAD_DIR) && \
+	  sed 's|$(comma) "$(ECO_FROZEN)"||' $(ECO_ENGINE_CONFIG) > $(ECO_BAD_DIR)/not_included.toml && \
+	  $(call eco_frozen_check,$(ECO_BAD_DIR)/not_included.toml,$(ECO_EDIT_REPORT)),\
+	  ^FAIL eco_except: .* does not include)
+	$(call bad_input_check,$@-other-spare,mkdir -p $(ECO_BAD_DIR) && \
+	  sed 's/spare26_inv_0/spare27_inv_0/g' $(ECO_EDIT_REPORT) > $(ECO_BAD_DIR)/other_spare.txt && \
+	  $(call eco_frozen_check,$(ECO_ENGINE_CONFIG),$(ECO_BAD_DIR)/other_spare.txt),\
+	  ^FAIL eco_except: spare27_inv_0 changed$(comma) not in)
+	$(call bad_input_check,$@-top,mkdir -p $(ECO_BAD_DIR) && \
+	  sed '/^keep = /a except = ["u_engine0"]' $(ECO_TOP_CONFIG) > $(ECO_BAD_DIR)/top_except.toml && \
+	  python3 eco/eco_except.py top $(ECO_BAD_DIR)/top_except.toml,\
+	  ^FAIL eco_except: .* lists \[frozen\] except)
+
+# The ECO levels' rows of the sign-off record: with no cell added, removed or resized, areas,
+# outline and clock are the release's. The bad input records an engine cell area 4 um2 larger.
+ECO_RECORD_LEVELS := --level tdec_engine tdec_engine_eco --level tdec tdec_eco
+eco-record-check: $(ECO_ENGINE_DIR)/eco_edit.stamp
+	$(call own_check,$@,python3 eco/eco_except.py record runs/signoff.csv $(ECO_EDIT_REPORT) $(ECO_RECORD_LEVELS))
+	$(call bad_input_check,$@-bad,mkdir -p $(ECO_BAD_DIR) && \
+	  sed 's/^tdec_engine_eco$(comma)cell_area_um2$(comma).*/tdec_engine_eco$(comma)cell_area_um2$(comma)446250/' runs/signoff.csv > $(ECO_BAD_DIR)/signoff.csv && \
+	  python3 eco/eco_except.py record $(ECO_BAD_DIR)/signoff.csv $(ECO_EDIT_REPORT) $(ECO_RECORD_LEVELS),\
+	  ^FAIL eco_except: tdec_engine_eco cell_area_um2 is 446250)
+
+# The ECO's own checks: the patches' derivation, the edit and the configurations, equivalence with
+# the patched RTL, the layers below Metal1, and the assembly's timing, tree and Liberty with the taps
+# against release 1.1's.
+ECO_OWN_CHECKS := eco-patch-stale eco-patch-moved eco-edit-bad eco-frozen-check eco-record-check \
+  eco-engine-equivalence eco-gds-layers eco-routed-checks eco-tree-compare eco-tree-compare-bad
 eco-checks:
 	$(call run_checks,$(ECO_OWN_CHECKS),ECO checks)
