@@ -328,7 +328,7 @@ eco-frozen-check: $(ECO_ENGINE_DIR)/eco_frozen.stamp
 	$(call own_check,$@,$(call eco_frozen_check,$(ECO_ENGINE_CONFIG),$(ECO_EDIT_REPORT)) && \
 	  python3 eco/eco_except.py top $(ECO_TOP_CONFIG))
 	$(call bad_input_check,$@-own-except,mkdir -p $(ECO_BAD_DIR) && \
-	  sed '/^layers = /a except = ["spare26_inv_0"$(comma) "_44615_"]' $(ECO_ENGINE_CONFIG) > $(ECO_BAD_DIR)/own_except.toml && \
+	  sed '/^layers = /a except = ["eco_exchange_odd"]' $(ECO_ENGINE_CONFIG) > $(ECO_BAD_DIR)/own_except.toml && \
 	  $(call eco_frozen_check,$(ECO_BAD_DIR)/own_except.toml,$(ECO_EDIT_REPORT)),\
 	  ^FAIL eco_except: frozen.except is set in)
 	$(call bad_input_check,$@-not-included,mkdir -p $(ECO_BAD_DIR) && \
@@ -336,23 +336,24 @@ eco-frozen-check: $(ECO_ENGINE_DIR)/eco_frozen.stamp
 	  $(call eco_frozen_check,$(ECO_BAD_DIR)/not_included.toml,$(ECO_EDIT_REPORT)),\
 	  ^FAIL eco_except: .* does not include)
 	$(call bad_input_check,$@-other-spare,mkdir -p $(ECO_BAD_DIR) && \
-	  sed 's/spare26_inv_0/spare27_inv_0/g' $(ECO_EDIT_REPORT) > $(ECO_BAD_DIR)/other_spare.txt && \
+	  sed -E 's/\<(spare[0-9]+_inv_)([0-9]+)\>/\19\2/g' $(ECO_EDIT_REPORT) > $(ECO_BAD_DIR)/other_spare.txt && \
 	  $(call eco_frozen_check,$(ECO_ENGINE_CONFIG),$(ECO_BAD_DIR)/other_spare.txt),\
-	  ^FAIL eco_except: spare27_inv_0 changed$(comma) not in)
+	  ^FAIL eco_except: spare[0-9]+_inv_9[0-9]+ changed$(comma) not in)
 	$(call bad_input_check,$@-top,mkdir -p $(ECO_BAD_DIR) && \
 	  sed '/^keep = /a except = ["u_engine0"]' $(ECO_TOP_CONFIG) > $(ECO_BAD_DIR)/top_except.toml && \
 	  python3 eco/eco_except.py top $(ECO_BAD_DIR)/top_except.toml,\
 	  ^FAIL eco_except: .* lists \[frozen\] except)
 
 # The ECO levels' rows of the sign-off record: with no cell added, removed or resized, areas,
-# outline and clock are the release's. The bad input records an engine cell area 4 um2 larger.
+# outline and clock are the release's. The bad input records the engine's cell area with a digit
+# more.
 ECO_RECORD_LEVELS := --level tdec_engine tdec_engine_eco --level tdec tdec_eco
 eco-record-check: $(ECO_ENGINE_DIR)/eco_edit.stamp
 	$(call own_check,$@,python3 eco/eco_except.py record runs/signoff.csv $(ECO_EDIT_REPORT) $(ECO_RECORD_LEVELS))
 	$(call bad_input_check,$@-bad,mkdir -p $(ECO_BAD_DIR) && \
-	  sed 's/^tdec_engine_eco$(comma)cell_area_um2$(comma).*/tdec_engine_eco$(comma)cell_area_um2$(comma)446250/' runs/signoff.csv > $(ECO_BAD_DIR)/signoff.csv && \
+	  sed -E 's/^(tdec_engine_eco$(comma)cell_area_um2$(comma).*)$$/\19/' runs/signoff.csv > $(ECO_BAD_DIR)/signoff.csv && \
 	  python3 eco/eco_except.py record $(ECO_BAD_DIR)/signoff.csv $(ECO_EDIT_REPORT) $(ECO_RECORD_LEVELS),\
-	  ^FAIL eco_except: tdec_engine_eco cell_area_um2 is 446250)
+	  ^FAIL eco_except: tdec_engine_eco cell_area_um2 is [0-9.e+]+9$(comma))
 
 # The ECO's own checks: the patches' derivation, the edit and the configurations, equivalence with
 # the patched RTL, the layers below Metal1, and the assembly's timing, tree and Liberty with the taps
