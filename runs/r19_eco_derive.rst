@@ -123,3 +123,28 @@ whole run in its own folder, and the engine had run only in another folder
 and without the decks. Every other check passed, and the top's figures are
 those of E2 in r18 (setup slack +0.675 ns, hold slack +0.142 ns, 244,793 um2
 of cells).
+
+The ECO engine's whole run followed, in its own folder, in 2,360 s::
+
+    PASS  lvs          12 of 12 items passed, 1401 s
+    PASS  frozen       22 of 22 items passed, 1675 s
+    PASS  drc          3 of 3 items passed, 2303 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tdec_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The top's power, drop and levels then ran alone with ``--only
+power,ir,levels`` in 463 s, and all three passed::
+
+    PASS  power        4 of 4 items passed, 247 s
+            note: each tdec_engine counts with the 56.97 mW of its own run
+    PASS  ir           2 of 2 items passed, 462 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: power_mw=238.23
+
+Every check of the top but drc and lvs has therefore passed on this build,
+in two runs. The top's drc and lvs were not run, and neither was a single
+whole run of the top, nor ``--release`` or ``--record`` at either level.
+The ECO's benches, convention check, equivalence, layer, routed and tree
+checks were not run again, since the patched sources and every layout file
+they read are equal byte for byte to those of r18.

@@ -329,3 +329,14 @@ without fill, and the macros apart.
      - 0, density on, extra rules left out; extra rules run apart on the same GDS
      - 446,246 (engine), 244,793 (top)
      - `Release run of 99d8425 (release 1.1) <r18_release_11.rst>`_
+   * - E2
+     - 36f9ed2, 6297ede
+     - ECO of B7 made again with the derived patches, the edit by function and the written except list, top T8 with its engines
+     - filled GDS byte for byte as in r18; ECO engine SIGNOFF PASS, ECO top every check but drc and lvs passed in two partial runs; ECO source, edit and frozen checks
+     - 0 at the engine's scan-input latches; +0.675 (top)
+     - 0
+     - +0.064 (engine), +0.142 (top), fast corner
+     - 0
+     - 0 (engine), not run (top)
+     - 446,246 (engine), 244,793 (top)
+     - `ECO derived from the release's files <r19_eco_derive.rst>`_
