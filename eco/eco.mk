@@ -6,19 +6,29 @@ ECO_MK := 1
 # as it is, and the patches are applied to a copy of its sources in ECO_SRC.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl_exchange.patch eco/model_exchange.patch eco/specification_exchange.patch
+ECO_EDITS := eco/edits.toml
+ECO_PATCH_DIR := $(ECO_DIR)/patches
+ECO_PATCH_NAMES := rtl_exchange model_exchange specification_exchange
+ECO_PATCHES := $(foreach name,$(ECO_PATCH_NAMES),$(ECO_PATCH_DIR)/$(name).patch)
 ECO_COPIED = $(sort $(wildcard rtl/*/*.sv)) $(wildcard model/*.sv) $(wildcard tb/*.sv tb/cells/*.sv) doc/specification.rst
 
 ECO_ENGINE_RTL = $(addprefix $(ECO_SRC)/,$(ENGINE_RTL))
 ECO_DESIGNS := $(ECO_DIR)/designs/tdec_engine.json $(ECO_DIR)/design.json
 
 # PATCHES
-# patch takes a hunk at an offset or with fuzz, says that it succeeded at another line and
-# exits 0. Such a hunk fails here, because the patches were made on the released sources and a
-# moved context means those have changed.
+# The patches are written from the edits on the sources that they are applied to, so a released
+# file may change anywhere but on the edited lines. The derivation fails when an edited line is
+# missing, found twice, patched already or no longer reads as released.
 #
-# $(call eco_patch,DIR)
-eco_patch = for patch in $(ECO_PATCHES); do \
+# $(call eco_derive,ROOT,PATCH_DIR)
+eco_derive = rm -rf $(2) && python3 eco/derive_patches.py $(1) $(ECO_EDITS) $(2)
+
+# patch takes a hunk at an offset or with fuzz, says that it succeeded at another line and
+# exits 0. Such a hunk fails here, since a patch written for the same file has neither.
+#
+# $(call eco_patch,DIR,PATCH_DIR)
+eco_patch = for name in $(ECO_PATCH_NAMES); do \
+    patch=$(2)/$$name.patch; \
     output=$$(patch -p1 -d $(1) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - < $$patch 2>&1); status=$$?; \
     printf '%s\n' "$$output"; \
     if [ $$status != 0 ] || printf '%s\n' "$$output" | grep -q 'succeeded at'; then \
@@ -30,18 +40,49 @@ eco_patch = for patch in $(ECO_PATCHES); do \
 eco_copy = rm -rf $(1) && mkdir -p $(1) && cp --parents $(ECO_COPIED) $(1)
 
 $(ECO_DIR)/src.stamp: FORCE
-	$(call run_stage,$@,$(ECO_COPIED) $(ECO_PATCHES),$(addprefix $(ECO_SRC)/,$(ECO_COPIED)),\
-	  $(call eco_copy,$(ECO_SRC)) && $(call eco_patch,$(ECO_SRC)))
+	$(call run_stage,$@,$(ECO_COPIED) $(ECO_EDITS) eco/derive_patches.py,$(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(ECO_PATCHES),\
+	  $(call eco_copy,$(ECO_SRC)) && $(call eco_derive,.,$(ECO_PATCH_DIR)) && $(call eco_patch,$(ECO_SRC),$(ECO_PATCH_DIR)))
 
-# The patches must fail on a copy whose control file has one line more at its head (an offset)
-# and on one whose exchange line already reads as patched.
+# STALE SOURCES
+# Each bad input is a copy of the sources with the control file's exchange line broken, and the
+# derivation must refuse it. A patch derived from the release must still refuse a copy with one
+# line more at the head of the control file, since it is applied with no offset.
 ECO_STALE := $(ECO_DIR)/stale
-eco-patch-stale:
-	$(call bad_input_check,$@,$(call eco_copy,$(ECO_STALE)) && sed -i '1i //' $(ECO_STALE)/rtl/engine/tdec_engine_control.sv && \
-	  ( $(call eco_patch,$(ECO_STALE)) ),does not apply cleanly)
-	$(call bad_input_check,$@-applied,$(call eco_copy,$(ECO_STALE)) && \
-	  sed -i 's/second_code && !address/second_code \&\& address/' $(ECO_STALE)/rtl/engine/tdec_engine_control.sv && \
-	  ( $(call eco_patch,$(ECO_STALE)) ),does not apply cleanly)
+ECO_STALE_CONTROL := $(ECO_STALE)/rtl/engine/tdec_engine_control.sv
+ECO_EXCHANGE_LINE := exchange <= {exchange\[3:2\],
+
+# $(call eco_stale,NAME,SED,EXPECTED)
+define eco_stale
+	$(call bad_input_check,eco-patch-stale-$(1),$(call eco_copy,$(ECO_STALE)) && sed -i '$(2)' $(ECO_STALE_CONTROL) && \
+	  $(call eco_derive,$(ECO_STALE),$(ECO_STALE)/patches),$(3))
+
+endef
+
+eco-patch-stale: $(ECO_DIR)/src.stamp
+	$(call eco_stale,missing,/$(ECO_EXCHANGE_LINE)/d,^FAIL derive_patches: .* has no line with)
+	$(call eco_stale,twice,/$(ECO_EXCHANGE_LINE)/p,^FAIL derive_patches: .* on 2 lines)
+	$(call eco_stale,applied,s/second_code && !address/second_code \&\& address/,^FAIL derive_patches: .* is patched already)
+	$(call eco_stale,changed,s/second_code && !address\[1\]\[0\]/second_code \& ~address[1][0]/,^FAIL derive_patches: .* does not read as released)
+	$(call bad_input_check,eco-patch-stale-offset,$(call eco_copy,$(ECO_STALE)) && sed -i '1i //' $(ECO_STALE_CONTROL) && \
+	  ( $(call eco_patch,$(ECO_STALE),$(ECO_PATCH_DIR)) ),does not apply cleanly)
+
+# MOVED SOURCES
+# Lines added above the exchange line move it, and the patches derived on that copy must give the
+# ECO's control file with the same lines added. The bad input adds a second exchange line among
+# them, which the derivation refuses.
+ECO_MOVED := $(ECO_DIR)/moved
+ECO_MOVED_LINES := 3i // moved by three lines\n// for the derivation\n//
+ECO_MOVED_TWICE := 3i // moved by three lines\n// exchange <= {exchange[3:2], second_code \&\& !address[1][0]};\n//
+
+# $(call eco_moved,SED)
+eco_moved = $(call eco_copy,$(ECO_MOVED)) && sed -i '$(1)' $(ECO_MOVED)/rtl/engine/tdec_engine_control.sv && \
+  $(call eco_derive,$(ECO_MOVED),$(ECO_MOVED)/patches) && ( $(call eco_patch,$(ECO_MOVED),$(ECO_MOVED)/patches) ) && \
+  sed '$(1)' $(ECO_SRC)/rtl/engine/tdec_engine_control.sv | cmp - $(ECO_MOVED)/rtl/engine/tdec_engine_control.sv && \
+  echo "PASS eco-patch-moved: the control file moved by three lines is patched as the release's"
+
+eco-patch-moved: $(ECO_DIR)/src.stamp
+	$(call own_check,$@,$(call eco_moved,$(ECO_MOVED_LINES)))
+	$(call bad_input_check,$@-twice,$(call eco_moved,$(ECO_MOVED_TWICE)),^FAIL derive_patches: .* on 2 lines)
 
 # DESIGN DESCRIPTIONS
 # RTL, bench, model and specification are taken from the patched copy.
@@ -98,7 +139,7 @@ $(ECO_ENGINE_DIR)/1_synth.stamp: $(ECO_DIR)/src.stamp FORCE
 	  $(call synthesize,$(ENGINE),$(ECO_ENGINE_RTL),$(ENGINE_FUNC_SDC),$(ECO_ENGINE_DIR)/synth,,$(ENGINE_LIBS_slow),$(ENGINE_LEFS)))
 
 # TARGETS
-.PHONY: eco-sources eco-patch-stale eco-designs eco-model-test eco-engine-bench eco-top-bench eco-bench
+.PHONY: eco-sources eco-patch-stale eco-patch-moved eco-designs eco-model-test eco-engine-bench eco-top-bench eco-bench
 .PHONY: eco-convention-check eco-engine-synth
 eco-sources: $(ECO_DIR)/src.stamp
 eco-designs: $(ECO_DIR)/designs.stamp
@@ -115,13 +156,24 @@ ECO_START_DB := $(ENGINE_DIR)/11_final.odb
 ECO_START_DEF := $(ENGINE_DIR)/11_final.def
 ECO_ENGINE_ENV = $(ENGINE_ENV) STAGE_DIR=$(ECO_ENGINE_DIR)
 ECO_ENGINE_CONFIG := signoff/tdec_engine_eco.toml
+ECO_EDIT_REPORT := $(ECO_ENGINE_DIR)/reports/eco_edit.txt
 
 $(ECO_ENGINE_DIR)/eco_edit.stamp: $(ENGINE_DIR)/11_final.stamp FORCE
-	$(call run_stage,$@,$< eco/engine_edit.tcl eco/eco_except.py $(ECO_ENGINE_CONFIG) $(ENGINE_TCL_COMMON),\
-	  $(ECO_ENGINE_DIR)/eco_edit.odb $(ECO_ENGINE_DIR)/eco_edit.def $(ECO_ENGINE_DIR)/eco_nets.txt,\
+	$(call run_stage,$@,$< eco/engine_edit.tcl $(ENGINE_TCL_COMMON),\
+	  $(ECO_ENGINE_DIR)/eco_edit.odb $(ECO_ENGINE_DIR)/eco_edit.def $(ECO_ENGINE_DIR)/eco_nets.txt $(ECO_EDIT_REPORT),\
 	  mkdir -p $(ECO_ENGINE_DIR)/start && cp $(ECO_START_DEF) $(ECO_ENGINE_DIR)/start/11_final.def && \
-	  $(ECO_ENGINE_ENV) ECO_START=$(ECO_START_DB) $(LAYOUT) eco/engine_edit.tcl && \
-	  python3 eco/eco_except.py $(ECO_ENGINE_CONFIG) $(ECO_ENGINE_DIR)/reports/eco_edit.txt)
+	  $(ECO_ENGINE_ENV) ECO_START=$(ECO_START_DB) $(LAYOUT) eco/engine_edit.tcl)
+
+# The except list, its reason and the goals of the engine's sign-off, written from the edit's
+# report and included by its configuration, which must hold none of them itself.
+ECO_FROZEN := $(ECO_ENGINE_DIR)/eco_frozen.toml
+ECO_TOP_CONFIG := signoff/tdec_eco.toml
+eco_frozen_check = python3 eco/eco_except.py engine $(1) $(2) $(ECO_FROZEN)
+
+$(ECO_ENGINE_DIR)/eco_frozen.stamp: $(ECO_ENGINE_DIR)/eco_edit.stamp FORCE
+	$(call run_stage,$@,$< $(ECO_EDIT_REPORT) eco/eco_except.py $(ECO_ENGINE_CONFIG) $(ECO_TOP_CONFIG),$(ECO_FROZEN),\
+	  python3 eco/eco_except.py write $(ECO_EDIT_REPORT) $(ECO_FROZEN) && \
+	  $(call eco_frozen_check,$(ECO_ENGINE_CONFIG),$(ECO_EDIT_REPORT)) && python3 eco/eco_except.py top $(ECO_TOP_CONFIG))
 
 $(ECO_ENGINE_DIR)/eco_route.stamp: $(ECO_ENGINE_DIR)/eco_edit.stamp FORCE
 	$(call run_stage,$@,$< eco/hold_nets.py eco/def_nets.py eco/engine_route.tcl $(ENGINE_TCL_COMMON),$(ECO_ENGINE_DIR)/eco_route.def,\
@@ -193,9 +245,10 @@ $(eval $(call gds_stages,$(ECO_TOP_DIR),$(TOP),$(ECO_TOP_DIR)/$(TOP)_final.def,$
 # The top's GDS stage needs the ECO's engine GDS first.
 $(ECO_TOP_DIR)/12_gds.stamp: $(ECO_ENGINE_DIR)/13_fill.stamp
 
-.PHONY: eco-engine-edit eco-engine-route eco-engine-final eco-engine-gds eco-engine-views eco-engine-equivalence
+.PHONY: eco-engine-edit eco-engine-frozen eco-engine-route eco-engine-final eco-engine-gds eco-engine-views eco-engine-equivalence
 .PHONY: eco-top-final eco-top-gds eco-layout
 eco-engine-edit: $(ECO_ENGINE_DIR)/eco_edit.stamp
+eco-engine-frozen: $(ECO_ENGINE_DIR)/eco_frozen.stamp
 eco-engine-route: $(ECO_ENGINE_DIR)/eco_route.stamp
 eco-engine-final: $(ECO_ENGINE_DIR)/11_final.stamp
 eco-engine-gds: $(ECO_ENGINE_DIR)/13_fill.stamp
@@ -203,7 +256,7 @@ eco-engine-views: $(ECO_ENGINE_VIEWS)
 eco-engine-equivalence: $(ECO_ENGINE_DIR)/equivalence.stamp
 eco-top-final: $(ECO_TOP_DIR)/11_final.stamp
 eco-top-gds: $(ECO_TOP_DIR)/13_fill.stamp
-eco-layout: eco-designs eco-engine-gds eco-engine-views eco-top-gds
+eco-layout: eco-designs eco-engine-frozen eco-engine-gds eco-engine-views eco-top-gds
 
 # CHECKS OF THE ECO
 # The top's Liberty views with the ECO's engines, from the copied top database, where the checks
@@ -229,6 +282,7 @@ ECO_CHECK_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(ECO_CHECKS_DIR) HANDO
   FLAT_ENGINE_NETLIST=$(ECO_ENGINE_DIR)/11_final.v FLAT_ENGINE_SPEF=$(ECO_ENGINE_DIR)/11_final \
   FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/$(TOP)_final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/11_final
 
+.PHONY: eco-edit-bad eco-frozen-check eco-record-check
 .PHONY: eco-routed-checks eco-tree-compare eco-tree-compare-bad eco-gds-layers eco-checks
 eco-routed-checks: $(ECO_ENGINE_DIR)/11_final.stamp $(ECO_ENGINE_VIEWS) $(ECO_TOP_DIR)/11_final.stamp \
   $(ECO_HANDOFF_DIR)/work/$(TOP)/lib_slow.stamp $(ECO_HANDOFF_DIR)/work/$(TOP)/lib_fast.stamp
@@ -257,8 +311,54 @@ eco-gds-layers: $(ECO_ENGINE_DIR)/13_fill.stamp $(ECO_TOP_DIR)/13_fill.stamp
 	  $(call gds_layers,$(TOP_DIR)/$(TOP).gds,$(ECO_TOP_DIR)/$(TOP).gds,$(TOP)) || status=1; \
 	  exit $$status)
 
-# The ECO's own checks: equivalence with the patched RTL, the layers below Metal1, and the
-# assembly's timing, tree and Liberty with the taps against release 1.1's.
-ECO_OWN_CHECKS := eco-engine-equivalence eco-gds-layers eco-routed-checks eco-tree-compare eco-tree-compare-bad
+# THE EDIT AND ITS RECORD
+# The edit must refuse a copy of the released engine whose flag gate has another function.
+ECO_BAD_DIR := $(ECO_DIR)/bad
+eco-edit-bad: $(ECO_ENGINE_DIR)/eco_edit.stamp
+	$(call bad_input_check,$@,mkdir -p $(ECO_BAD_DIR)/edit && \
+	  $(ECO_ENGINE_ENV) ECO_START=$(ECO_START_DB) ECO_REPORT=$(ECO_EDIT_REPORT) ECO_BROKEN=$(ECO_BAD_DIR)/gate_changed.odb \
+	    $(LAYOUT) eco/break_flag.tcl && \
+	  $(ECO_ENGINE_ENV) STAGE_DIR=$(ECO_BAD_DIR)/edit ECO_START=$(ECO_BAD_DIR)/gate_changed.odb $(LAYOUT) eco/engine_edit.tcl,\
+	  no gate in the cone of .* computes the released exchange flag)
+
+# The configurations against the edit's report. The bad inputs are a copy of the engine's with an
+# except list of its own, one that does not include the written file, the report with another
+# spare, and a copy of the top's with an except list.
+eco-frozen-check: $(ECO_ENGINE_DIR)/eco_frozen.stamp
+	$(call own_check,$@,$(call eco_frozen_check,$(ECO_ENGINE_CONFIG),$(ECO_EDIT_REPORT)) && \
+	  python3 eco/eco_except.py top $(ECO_TOP_CONFIG))
+	$(call bad_input_check,$@-own-except,mkdir -p $(ECO_BAD_DIR) && \
+	  sed '/^layers = /a except = ["eco_exchange_odd"]' $(ECO_ENGINE_CONFIG) > $(ECO_BAD_DIR)/own_except.toml && \
+	  $(call eco_frozen_check,$(ECO_BAD_DIR)/own_except.toml,$(ECO_EDIT_REPORT)),\
+	  ^FAIL eco_except: frozen.except is set in)
+	$(call bad_input_check,$@-not-included,mkdir -p $(ECO_BAD_DIR) && \
+	  sed 's|$(comma) "$(ECO_FROZEN)"||' $(ECO_ENGINE_CONFIG) > $(ECO_BAD_DIR)/not_included.toml && \
+	  $(call eco_frozen_check,$(ECO_BAD_DIR)/not_included.toml,$(ECO_EDIT_REPORT)),\
+	  ^FAIL eco_except: .* does not include)
+	$(call bad_input_check,$@-other-spare,mkdir -p $(ECO_BAD_DIR) && \
+	  sed -E 's/\<(spare[0-9]+_inv_)([0-9]+)\>/\19\2/g' $(ECO_EDIT_REPORT) > $(ECO_BAD_DIR)/other_spare.txt && \
+	  $(call eco_frozen_check,$(ECO_ENGINE_CONFIG),$(ECO_BAD_DIR)/other_spare.txt),\
+	  ^FAIL eco_except: spare[0-9]+_inv_9[0-9]+ changed$(comma) not in)
+	$(call bad_input_check,$@-top,mkdir -p $(ECO_BAD_DIR) && \
+	  sed '/^keep = /a except = ["u_engine0"]' $(ECO_TOP_CONFIG) > $(ECO_BAD_DIR)/top_except.toml && \
+	  python3 eco/eco_except.py top $(ECO_BAD_DIR)/top_except.toml,\
+	  ^FAIL eco_except: .* lists \[frozen\] except)
+
+# The ECO levels' rows of the sign-off record: with no cell added, removed or resized, areas,
+# outline and clock are the release's. The bad input records the engine's cell area with a digit
+# more.
+ECO_RECORD_LEVELS := --level tdec_engine tdec_engine_eco --level tdec tdec_eco
+eco-record-check: $(ECO_ENGINE_DIR)/eco_edit.stamp
+	$(call own_check,$@,python3 eco/eco_except.py record runs/signoff.csv $(ECO_EDIT_REPORT) $(ECO_RECORD_LEVELS))
+	$(call bad_input_check,$@-bad,mkdir -p $(ECO_BAD_DIR) && \
+	  sed -E 's/^(tdec_engine_eco$(comma)cell_area_um2$(comma).*)$$/\19/' runs/signoff.csv > $(ECO_BAD_DIR)/signoff.csv && \
+	  python3 eco/eco_except.py record $(ECO_BAD_DIR)/signoff.csv $(ECO_EDIT_REPORT) $(ECO_RECORD_LEVELS),\
+	  ^FAIL eco_except: tdec_engine_eco cell_area_um2 is [0-9.e+]+9$(comma))
+
+# The ECO's own checks: the patches' derivation, the edit and the configurations, equivalence with
+# the patched RTL, the layers below Metal1, and the assembly's timing, tree and Liberty with the taps
+# against release 1.1's.
+ECO_OWN_CHECKS := eco-patch-stale eco-patch-moved eco-edit-bad eco-frozen-check eco-record-check \
+  eco-engine-equivalence eco-gds-layers eco-routed-checks eco-tree-compare eco-tree-compare-bad
 eco-checks:
 	$(call run_checks,$(ECO_OWN_CHECKS),ECO checks)
