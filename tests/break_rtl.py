@@ -7,7 +7,7 @@ import sys
 # Each fault is one line of the RTL replaced by another, which must match exactly once.
 FAULTS = {
     "output-pass-gate-open": ("rtl/engine/tdec_output_pass.sv",
-                              "assign pass_load = busy || start;",
+                              "assign pass_load = busy || start || !rst_n;",
                               "assign pass_load = 1'b1;"),
     "extrinsic-gate-open": ("rtl/engine/tdec_extrinsic.sv",
                             "assign stage_load = {third_valid, second_valid, first_valid, step_valid, step};",

@@ -20,6 +20,7 @@ module clock_gate_count #(
   localparam int HALF_ITERATIONS = 16;
   localparam int TRAINING = 32;
   localparam int EXTRINSIC_GATES = 6;
+  localparam int FIRST_RESET_GATE = 8;     // the gates from here on are open in reset too
 
   // GATES
   // Index, name, and the cycle offset of the strobe that tells when its registers load.
@@ -60,6 +61,7 @@ module clock_gate_count #(
   longint schedule_writes = 0;
   longint schedule_steps = 0;
   int bursts = 0;
+  int releases = 0;
 
   initial begin
     for (int gate = 0; gate < GATES; gate++) begin
@@ -123,6 +125,12 @@ module clock_gate_count #(
       schedule_steps += HALF_ITERATIONS * (TRAINING + 2 * longint'(couples));
     end
 
+    // The gates that are open in reset pulse once more at the edge that ends it, while their
+    // registers still see the reset.
+    if (cycles == 1) begin
+      releases++;
+    end
+
     if (cycles > 0) begin
       // Stage s of the extrinsic unit loads 5 - s cycles before the write of its step, stage 5
       // with the write strobe itself.
@@ -135,6 +143,9 @@ module clock_gate_count #(
       wanted[9] = first[1];
       wanted[10] = second[1];
       wanted[11] = any_first(1, TRAINING + 1);
+      for (int gate = FIRST_RESET_GATE; gate < GATES; gate++) begin
+        wanted[gate] |= (cycles == 1);
+      end
 
       for (int gate = 0; gate < GATES; gate++) begin
         logic seen;
@@ -172,9 +183,9 @@ module clock_gate_count #(
     for (int gate = 7; gate < GATES; gate++) begin
       schedule[gate] = expected[gate];
     end
-    schedule[9] = bursts;
-    schedule[10] = bursts;
-    schedule[11] = (TRAINING + 1) * bursts;
+    schedule[9] = bursts + releases;
+    schedule[10] = bursts + releases;
+    schedule[11] = (TRAINING + 1) * bursts + releases;
 
     if (bursts == 0) begin
       $display("FAIL clock gates: no burst was decoded in %0d cycles", cycles);

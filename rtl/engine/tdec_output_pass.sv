@@ -39,11 +39,14 @@ module tdec_output_pass
 
   // CLOCK GATE
   // The counts, the read address and the packing move only from the start
-  // to the end of a pass. The handshake state stays on the free clock.
+  // to the end of a pass. The handshake state stays on the free clock. The
+  // gate is open in reset as well, so that a reset held from power-up still
+  // clocks its registers into their reset state in a two-state simulation,
+  // where the reset gives no edge of its own.
   logic pass_load;
   logic pass_clk;
 
-  assign pass_load = busy || start;
+  assign pass_load = busy || start || !rst_n;
 
   tdec_clock_gate u_pass_gate (
     .clk       (clk),

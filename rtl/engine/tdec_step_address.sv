@@ -32,14 +32,16 @@ module tdec_step_address
     assign offset_wrapped[index] = offset_sum[index] - couples;
   end
 
-  // Each header beat loads its own registers through a gate of its own.
+  // Each header beat loads its own registers through a gate of its own. The
+  // gates of these reset registers are open in reset too, as in the output
+  // pass.
   logic size_load;
   logic offset_load;
   logic size_clk;
   logic offset_clk;
 
-  assign size_load = header_first;
-  assign offset_load = header_second;
+  assign size_load = header_first || !rst_n;
+  assign offset_load = header_second || !rst_n;
 
   tdec_clock_gate u_size_gate (
     .clk       (clk),
@@ -88,7 +90,7 @@ module tdec_step_address
   logic training_load;
   logic training_clk;
 
-  assign training_load = header_first || (training_count != 6'd0);
+  assign training_load = header_first || (training_count != 6'd0) || !rst_n;
 
   tdec_clock_gate u_training_gate (
     .clk       (clk),
@@ -159,14 +161,15 @@ module tdec_step_address
   assign address = address_wrapped[10] ? address_sum[9:0] : address_wrapped[9:0];
 
   // CHECKS
-  // The header registers load exactly on their own beat. The training base
-  // loads until its count runs out, which is before a pass takes it.
+  // Out of reset, the header registers load exactly on their own beat. The
+  // training base loads until its count runs out, which is before a pass
+  // takes it. The edge that ends the reset still sees the gates open.
   header_gates_on_beats : assert property (@(posedge clk) disable iff (!rst_n)
-    (size_load == header_first) && (offset_load == header_second))
+    $past(rst_n) |-> (size_load == header_first) && (offset_load == header_second))
     else $error("header register gate not open exactly on its beat");
 
   training_gate_exact : assert property (@(posedge clk) disable iff (!rst_n)
-    (training_load == (header_first || (training_count != 6'd0))) && !(start_training && training_load))
+    $past(rst_n) |-> (training_load == (header_first || (training_count != 6'd0))) && !(start_training && training_load))
     else $error("training base gate not open exactly while it loads, or open when a pass takes it");
 
 endmodule
