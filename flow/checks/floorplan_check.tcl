@@ -310,11 +310,15 @@ foreach inst [$block getInsts] {
 # CLOCK GATES
 # Each gate drives at least gate_register_minimum registers and no memory, is
 # opened by scan_en, and takes its enable from registers through a short cone
-# that no port enters.
+# that no mission port enters. The test ports may: test_mode reaches the gates
+# that open in reset through the reset synchronizer's bypass, and the
+# constraints hold it constant in every mode.
 set gate_register_minimum 16
 set enable_cone_depth 8
+set enable_test_ports {test_mode scan_en}
 
-# The ports in the fanin cone of a net, up to the registers, and the cone's depth in cells.
+# The ports in the fanin cone of a net, up to the registers, and the cone's depth in logic cells.
+# Buffers and inverters that repair put into a net add no depth.
 proc cone_ports {net depth} {
   set ports {}
   set deepest $depth
@@ -325,12 +329,13 @@ proc cone_ports {net depth} {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[[$inst getMaster] isSequential]} continue
-    if {$depth >= $::enable_cone_depth} {
-      return [list $ports [expr {$depth + 1}]]
+    set step [expr {[repeater_kind $inst] eq "" ? 1 : 0}]
+    if {$depth + $step > $::enable_cone_depth} {
+      return [list $ports [expr {$depth + $step}]]
     }
     foreach input [$inst getITerms] {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-      lassign [cone_ports [$input getNet] [expr {$depth + 1}]] more reached
+      lassign [cone_ports [$input getNet] [expr {$depth + $step}]] more reached
       lappend ports {*}$more
       set deepest [expr {max($deepest, $reached)}]
     }
@@ -361,6 +366,7 @@ foreach inst [$block getInsts] {
     fail "clock gate $name is opened by $kind $source, not by the port scan_en"
   }
   lassign [cone_ports [[$inst findITerm GATE] getNet] 0] ports depth
+  set ports [lmap port $ports { expr {$port in $enable_test_ports ? [continue] : $port} }]
   if {[llength $ports]} {
     fail "clock gate $name has the port [join $ports {, }] in its enable"
   }
