@@ -246,7 +246,8 @@ flops loaded on every edge. This is the reason for the change of the engine
 RTL after the freeze (Dehradun-TDEC specification, RTL freeze), at commit
 c6c0083, from the split of release 1.1's power by unit in run record r19.
 The plan of release 1.2 was worked through the same way before the RTL
-change (P1 to P8). G1 was found while the gates were worked out. Layout B8
+change (P1 to P8). G1 was found while the gates were worked out, and G2
+in the first recorded sign-off of the gated layouts. Layout B8
 is the gated engine's first layout and T9 the top on it with the spine tap
 stage, both in main.
 
@@ -355,3 +356,19 @@ stage, both in main.
        registers and to the schedule's count of pulses.
      - ``check-gates-bad``, and every gate held open in a copy of its own
        (commit 08127c8).
+   * - G2
+     - high
+     - A register with an asynchronous reset behind a gate that is shut in
+       reset takes its reset only from the reset's own edge. Where the
+       engine's synchronizer flop powers up low, the reset is held from time
+       zero and gives no edge in a two-state simulation. The top's
+       gate-level runs with random power-up values failed on engine 0's
+       first burst (20 of 24 items failed, in the recorded sign-off of B8
+       and T9 started at commit f993583): the output pass's arrival and byte counts kept their
+       power-up values and the first bytes came out two cycles early.
+     - The gates of the output pass and of the address generator's header
+       and training registers are open while reset is asserted as well
+       (commit 9bd35a8). The clock gate counter allows their one pulse at the
+       edge that ends the reset.
+     - The sign-off's ``gatesim`` at both levels, with random power-up
+       values, and ``check-gates``.
