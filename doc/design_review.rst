@@ -364,8 +364,9 @@ stage, both in main.
        zero and gives no edge in a two-state simulation. The top's
        gate-level runs with random power-up values failed on engine 0's
        first burst (20 of 24 items failed, in the recorded sign-off of B8
-       and T9 started at commit f993583): the output pass's arrival and byte counts kept their
-       power-up values and the first bytes came out two cycles early.
+       and T9 started at commit f993583): the output pass's arrival and
+       byte counts kept their power-up values and the first bytes came out
+       two cycles early.
      - The gates of the output pass and of the address generator's header
        and training registers are open while reset is asserted as well
        (commit 9bd35a8). The clock gate counter allows their one pulse at the
