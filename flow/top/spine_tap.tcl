@@ -302,7 +302,10 @@ puts [format "spine tap: the steps give (%s), %+.4f ns slow and %+.4f ns fast ex
 
 # TAIL
 # The cells after the old ones are then changed one at a time, added, dropped or swapped at the
-# end, for as long as that lessens the worse of the two offsets measured.
+# end, for as long as that lessens the worse of the two offsets measured. The last cell drives the
+# tap buffer's input, where a buf_1 step is about 80 ps at the slow corner, wider than the window
+# of twice the limit, so the end may also take the stronger buffers, whose steps there are finer.
+set tail_masters [concat $delay_masters {sg13g2_buf_2 sg13g2_buf_4}]
 set fixed 0
 while {$fixed < [llength $chain_before] && $fixed < [llength $chain_after] &&
        [lindex $chain_before $fixed] eq [lindex $chain_after $fixed]} {
@@ -312,13 +315,13 @@ set fixed [expr {max($fixed, min([llength $chain_before], 1))}]
 for {set round 0} {$round < $delay_cells_max} {incr round} {
   set trials {}
   if {[llength $chain_after] < $delay_cells_max} {
-    foreach master $delay_masters {
+    foreach master $tail_masters {
       lappend trials [concat $chain_after [list $master]]
     }
   }
   if {[llength $chain_after] > $fixed} {
     lappend trials [lrange $chain_after 0 end-1]
-    foreach master $delay_masters {
+    foreach master $tail_masters {
       if {$master ne [lindex $chain_after end]} {
         lappend trials [lreplace $chain_after end end $master]
       }
@@ -328,6 +331,7 @@ for {set round 0} {$round < $delay_cells_max} {incr round} {
   set best_expected $expected
   foreach trial $trials {
     set found [build_chain_and_measure $trial]
+    puts [format "spine tap: trial (%s) %s" [join $trial { }] [expr {$found eq "" ? "finds no site" : $found}]]
     if {$found ne "" && [worse_of $found] < [worse_of $best_expected] - 1e-4} {
       set best $trial
       set best_expected $found
@@ -337,6 +341,31 @@ for {set round 0} {$round < $delay_cells_max} {incr round} {
   set chain_after $best
   set expected $best_expected
 }
+# NEAR CHAINS
+# Where the tail still leaves the worse offset beyond half the limit, every chain of the first cell
+# and one to three more is measured, since each cell here moves the spine by 50 to 90 ps at the
+# slow corner and the best lies off the path of single changes.
+set aim [expr {$::env(SPINE_TAP_LIMIT) / 2.0}]
+if {[worse_of $expected] > $aim} {
+  set heads [list [list [lindex $chain_after 0]]]
+  for {set length 1} {$length <= 3} {incr length} {
+    set longer {}
+    foreach head $heads {
+      foreach master $tail_masters {
+        set trial [concat $head [list $master]]
+        lappend longer $trial
+        set found [build_chain_and_measure $trial]
+        puts [format "spine tap: near chain (%s) %s" [join $trial { }] [expr {$found eq "" ? "finds no site" : $found}]]
+        if {$found ne "" && [worse_of $found] < [worse_of $expected] - 1e-4} {
+          set chain_after $trial
+          set expected $found
+        }
+      }
+    }
+    set heads $longer
+  }
+}
+
 set predicted [build_chain_and_measure $chain_after]
 if {$predicted eq ""} {
   error "no room within $room um of $tap for the chain ($chain_after)"

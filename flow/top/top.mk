@@ -129,7 +129,7 @@ $(TOP_DIR)/10_1_spine_tap.stamp: $(TOP_DIR)/10_route.stamp FORCE
 	$(call run_stage,$@,$< $(SPINE_TAP_INPUTS),$(TOP_DIR)/10_1_spine_tap.odb $(SPINE_TAP_REPORT),\
 	  rm -rf $(SPINE_TAP_WORK) && $(call spine_views,10_route,before) && \
 	  $(foreach corner,slow fast,$(call spine_arrivals,$(SPINE_TAP_WORK)/before,$(corner),$(SPINE_TAP_WORK)/before_$(corner).txt) &&) \
-	  $(TOP_ROUTE_ENV) $(LAYOUT) $(TOP_FLOW)/spine_tap.tcl && $(call spine_views,10_1_spine_tap,after) && \
+	  $(TOP_ROUTE_ENV) SPINE_TAP_LIMIT=$(SPINE_TAP_LIMIT) $(LAYOUT) $(TOP_FLOW)/spine_tap.tcl && $(call spine_views,10_1_spine_tap,after) && \
 	  $(foreach corner,slow fast,$(call spine_arrivals,$(SPINE_TAP_WORK)/after,$(corner),$(SPINE_TAP_WORK)/after_$(corner).txt) &&) \
 	  $(call spine_report,$(SPINE_TAP_WORK)/before,$(SPINE_TAP_WORK)/after,$(SPINE_TAP_LIMIT),$(SPINE_TAP_REPORT)))
 
