@@ -837,6 +837,17 @@ take 10.35 mW, the order queue, the staging records and the dispatcher's
 queue and lanes change in under 3% of the cycles and take 3.78 mW of
 flops and tree.
 
+Release 1.2 builds these gates (RTL freeze). The gates of the output pass
+and of the address generator's header and training registers, whose
+registers have an asynchronous reset, are also open while reset is asserted,
+so that those registers take their reset in a two-state simulation in which
+the reset is held from power-up and gives no edge (design review, G2). On
+the gated engine's layout B9 the sign-off's power check gives 51.16 mW
+against 57.00 mW in release 1.1: sequential 10.99 mW (14.39), combinational
+10.23 mW (12.66), clock tree 3.25 mW (3.19) and memories 26.70 mW (26.76),
+in the recorded sign-off r23. The split by unit of the first gated layout
+is Power by unit of the gated engine (run r20).
+
 Scan and test
 -------------
 

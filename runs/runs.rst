@@ -373,3 +373,25 @@ without fill, and the macros apart.
      - 0 (engine), not run (top)
      - 446,246 (engine), 244,793 (top)
      - `ECO derived from the release's files <r22_eco_derive.rst>`_
+   * - B8, T9
+     - f993583 (sign-off), 996c2dc
+     - both levels on the gated RTL of c6c0083, with the spine tap stage; engine and top sign-off with ``--record``
+     - engine SIGNOFF PASS; top failed ``gatesim`` (20 of 24 items, engine 0's first burst with random power-up values); not kept
+     - 0 at the engine's scan-input latches
+     - 0
+     - +0.0585 (engine), fast corner
+     - 0
+     - 0
+     - 450,035 (engine)
+     - `Recorded sign-off of release 1.2's layouts <r23_release_12_record.rst>`_
+   * - B9, T10
+     - 147573a (engine), 702fc42 (top)
+     - both levels on the RTL of 9bd35a8, with the spine tap stage's near-chain search; sign-off with ``--record``
+     - engine and top SIGNOFF PASS, own checks 18, routed checks 12, GDS checks 3; the ECO edit on B9 failed to route
+     - 0 at the engine's scan-input latches; +0.682 (top)
+     - 0
+     - +0.091 (engine), +0.148 (top), fast corner
+     - 0
+     - 0
+     - 449,327 (engine), 245,323 (top)
+     - `Recorded sign-off of release 1.2's layouts <r23_release_12_record.rst>`_

@@ -10,7 +10,7 @@ engine (`tdec_engine`) hardened once and placed four times around a
 cross-shaped spine that holds the top level (`tdec`) and its two staging
 buffers.
 
-![Top level after routing, layout T8](runs/pictures/tdec_routed_t8.png)
+![Top level after routing, layout T10](runs/pictures/tdec_routed_t10.png)
 
 ## Status
 
@@ -42,17 +42,22 @@ The layouts are those of the whole run r17 at commit 09ef5a1 ([Spare cells
 and the metal-only ECO](runs/r17_spares_eco.rst)), which wrote the record
 rows; the release's GDS and final DEFs carry the same digests.
 
-Release 1.2 is in progress on main. Commit c6c0083 adds clock gates to the
-engine RTL, because the engine's 57.00 mW at release 1.1's sign-off stands
-above the 52.40 mW target (Dehradun-TDEC specification, RTL freeze and
-Power). Both benches give the same results on it. On its first layout in
-main (engine B8), the engine's whole sign-off at commit f82e45d passed every
-check but two: the record, whose rows are release 1.1's (power 51.001 mW
-against 57.004), and the goals, whose only miss was the pending row of the
-power goal that the engine now meets. The top on B8 with the spine tap stage
-(T9) passes the routed checks, with the spine's registers 10 ps early at the
-slow corner and 3 ps late at the fast one in flat timing, but its whole
-sign-off and the ECO derivative on B8 and T9 have not been run.
+Release 1.2 is in progress on main and not yet cut. It gates the engine's
+clocks (commits c6c0083 and 9bd35a8, Dehradun-TDEC specification, Power and
+RTL freeze) and sizes the spine's tap chain in flat timing after routing.
+Its recorded sign-off in the working build ([Recorded sign-off of release
+1.2's layouts](runs/r23_release_12_record.rst)) gave:
+
+- **Engine (layout B9): SIGNOFF PASS**, 29 checks, 51.161 mW against the
+  goal of at most 52.40 mW (release 1.1: 57.004 mW), hold +0.091 ns.
+- **Top (layout T10): SIGNOFF PASS**, 30 checks, 215.14 mW against the
+  goal of at most 220.10 mW, its own cells 10.49 mW, setup +0.682 ns and
+  hold +0.148 ns. The spine's registers meet the engines' within 4 ps at
+  the slow corner and 1 ps at the fast one in flat timing.
+- Own checks 18 of 18, routed checks 12 of 12, GDS checks 3 of 3.
+- **Open:** the ECO derivative on B9 does not route (the spare chosen for
+  the edit has no access point on its output), so both ECO levels, their
+  record rows and the release run from a clean checkout are still to come.
 
 ## Releases
 
@@ -154,8 +159,10 @@ Not run or not met, with their reasons:
   now sizes the chain again in flat timing and fails beyond 25 ps at either
   corner. On a copy of T8 it added one `sg13g2_buf_1` and left the spine
   1.0 ps early at the slow corner and 0.9 ps at the fast one ([Spine tap
-  stage on T8](runs/r21_spine_tap.rst)). That layout is not signed off, so
-  release 1.1 stays on T8.
+  stage on T8](runs/r21_spine_tap.rst)). On release 1.2's top T10 it left
+  the spine 4 ps early at the slow corner and 1 ps late at the fast one,
+  and T10 is signed off (r23), but release 1.1 stays on T8 until release
+  1.2 is cut.
 - The top's spares take 2.5% of its standard-cell area, above the plan's
   guide of 1 to 2%, because the channel column between the engines holds
   14 of its 32 islands (Dehradun-TDEC specification, Spare cells).
