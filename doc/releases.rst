@@ -16,6 +16,18 @@ Git tags do not travel with the repository, so each release below is named
 by its commit. A commit after the last one listed here belongs to no
 release, whatever its own run records say.
 
+Release 1.2, not yet cut
+------------------------
+
+Release 1.2 gates the engine's clocks to meet a power goal of at most
+52.40 mW at the engine and 220.10 mW at the top, and sizes the spine's tap
+chain again in flat timing after routing. On main, both levels passed their
+recorded sign-off on layouts B9 and T10 (Recorded sign-off of release 1.2's
+layouts, r23): 51.16 mW and 215.14 mW, the spine within 4 ps of the engines
+at both corners. It is not a release yet: the ECO derivative's edit on B9
+does not route, so the ECO's layouts, sign-offs and record rows are still
+release 1.1's, and no release run from a clean checkout has been made.
+
 Release 1.1
 -----------
 
