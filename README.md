@@ -128,8 +128,9 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every sign-off failure that
-is accepted as open, with its figure; it is empty, since every check of all
-four configurations passes (r18).
+is accepted as open, with its figure. Release 1.1 passed every check of all
+four configurations (r18). On main it holds the two ECO configurations,
+whose edit does not yet route on release 1.2's engine B9 (r23).
 
 Not run or not met, with their reasons:
 
