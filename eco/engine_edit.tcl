@@ -227,23 +227,72 @@ lappend lines "address bit: $address_leaf on [plain [$flag_gate getName]]/[[$gat
 lappend lines "code bit: $code_leaf on [join [lmap iterm $code_pins {string cat [plain [$flag_gate getName]]/[[$iterm getMTerm] getName] ", net " [plain [[$iterm getNet] getName]]}] {; }]"
 
 # NEAREST FREE SPARE INVERTER
+# The router reaches a spare's pin only where no other net's Metal2 or Via1 lies over it or
+# beside it, since the ECO's route holds every net but its own fixed. A spare whose pins have
+# such a neighbour within a Metal2 pitch is passed over, for the next nearest. Its own tie net
+# is routed again and counts as none.
+set pin_clearance [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
+set fixed_shapes {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layer [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+      if {![string match Via1* $layer]} continue
+    } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+      continue
+    }
+    lappend fixed_shapes [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+}
+
+proc pin_neighbours {inst tie_net} {
+  set found {}
+  foreach pin {A Y} {
+    set box [[$inst findITerm $pin] getBBox]
+    set left [expr {[$box xMin] - $::pin_clearance}]
+    set bottom [expr {[$box yMin] - $::pin_clearance}]
+    set right [expr {[$box xMax] + $::pin_clearance}]
+    set top [expr {[$box yMax] + $::pin_clearance}]
+    foreach item $::fixed_shapes {
+      lassign $item net x0 y0 x1 y1
+      if {$net eq $tie_net || $x1 < $left || $x0 > $right || $y1 < $bottom || $y0 > $top} continue
+      lappend found "[plain [$net getName]] at $pin"
+    }
+  }
+  lsort -unique $found
+}
+
 lassign [centre_of [$flag_gate getBBox]] gate_x gate_y
-set spare NULL
-set best 1e18
+set candidates {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare[0-9]+_inv_[0-9]+$} [$inst getName]]} continue
   set input_net [[$inst findITerm A] getNet]
   if {$input_net eq "NULL" || ![string match spare*_tie_* [$input_net getName]]} continue
   if {[[$inst findITerm Y] getNet] ne "NULL"} continue
   lassign [centre_of [$inst getBBox]] x y
-  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-  if {$distance < $best} {
-    set best $distance
-    set spare $inst
+  lappend candidates [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $inst]
+}
+set spare NULL
+foreach candidate [lsort -real -index 0 $candidates] {
+  lassign $candidate distance inst
+  set neighbours [pin_neighbours $inst [[$inst findITerm A] getNet]]
+  if {[llength $neighbours]} {
+    lappend lines [format "spare passed over: %s, %.1f um from %s, other wiring by its pins: %s" [$inst getName] \
+      $distance [plain [$flag_gate getName]] [join $neighbours {, }]]
+    continue
   }
+  set spare $inst
+  set best $distance
+  break
 }
 if {$spare eq "NULL"} {
-  error "no free spare inverter"
+  error "no free spare inverter with its pins clear of other wiring"
 }
 set tie_net [[$spare findITerm A] getNet]
 lappend lines [format "spare: %s (%s), %.1f um from %s" [$spare getName] [[$spare getMaster] getName] \
