@@ -122,9 +122,13 @@ What was not run
 - The ECO derivative on B9: ``eco/engine_route.tcl`` stopped with
   ``[ERROR DRT-0073] No access point for spare26_inv_3/Y``, the spare
   inverter that the edit chose as the nearest free one, 90.9 um from the
-  flag gate ``_44541_``. The edit does not yet ask whether a spare's pins
-  can be reached, so the ECO's layouts, sign-offs and checks, and its
-  record rows, are still release 1.1's.
+  flag gate ``_44541_``, whose pins had net ``_21251_``'s Metal2 over
+  them. Commit 9c2d05e makes the edit pass over a spare with another
+  net's Metal2 or Via1 within a Metal2 pitch of its pins. It then takes
+  spare26_inv_0, 92.3 um away, and both ECO layouts route and fill in a
+  copy of this build. The ECO's sign-offs, its checks and its record rows
+  were not run in this record, and the rule was not run again on release
+  1.1's B7.
 - The release run from a clean checkout, and the hand-off views of B9 and
   T10.
 - The port budget, correlation and fill bound tables were not made again on

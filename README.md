@@ -55,9 +55,11 @@ Its recorded sign-off in the working build ([Recorded sign-off of release
   hold +0.148 ns. The spine's registers meet the engines' within 4 ps at
   the slow corner and 1 ps at the fast one in flat timing.
 - Own checks 18 of 18, routed checks 12 of 12, GDS checks 3 of 3.
-- **Open:** the ECO derivative on B9 does not route (the spare chosen for
-  the edit has no access point on its output), so both ECO levels, their
-  record rows and the release run from a clean checkout are still to come.
+- **Open:** the ECO derivative's edit on B9 first chose a spare whose
+  output the router could not reach. Since 9c2d05e the edit passes over a
+  spare with other wiring at its pins, and both ECO layouts route, but
+  both ECO levels, their record rows and the release run from a clean
+  checkout are still to come.
 
 ## Releases
 
@@ -130,7 +132,7 @@ The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every sign-off failure that
 is accepted as open, with its figure. Release 1.1 passed every check of all
 four configurations (r18). On main it holds the two ECO configurations,
-whose edit does not yet route on release 1.2's engine B9 (r23).
+which are not yet signed off on release 1.2's layouts (r23).
 
 Not run or not met, with their reasons:
 
