@@ -19,20 +19,20 @@ tdec,wire_length_um,959471
 tdec_eco,bench_cycles,112796
 tdec_eco,bench_end_to_end_mbps,22.66
 tdec_eco,bench_throughput_mbps,24.69
-tdec_eco,cell_area_um2,244793
+tdec_eco,cell_area_um2,245323
 tdec_eco,core_area_um2,1.21644e+07
 tdec_eco,die_area_um2,1.21906e+07
 tdec_eco,excepted_endpoints,396
 tdec_eco,exceptions,11
-tdec_eco,hold_slack_ns,0.142303
+tdec_eco,hold_slack_ns,0.147962
 tdec_eco,max_delays_ns,9.615
 tdec_eco,outline_aspect,0.982219
 tdec_eco,period_ns,9.615
-tdec_eco,power_mw,238.232
-tdec_eco,setup_slack_ns,0.67523
-tdec_eco,synth_cells,9313
+tdec_eco,power_mw,214.888
+tdec_eco,setup_slack_ns,0.681712
+tdec_eco,synth_cells,9334
 tdec_eco,timed_endpoints,13074
-tdec_eco,wire_length_um,949444
+tdec_eco,wire_length_um,959471
 tdec_engine,bench_burst_cycles,35527
 tdec_engine,bench_decode_cycles,33482
 tdec_engine,cell_area_um2,449327
@@ -50,16 +50,16 @@ tdec_engine,timed_endpoints,13725
 tdec_engine,wire_length_um,1.31385e+06
 tdec_engine_eco,bench_burst_cycles,35527
 tdec_engine_eco,bench_decode_cycles,33482
-tdec_engine_eco,cell_area_um2,446246
+tdec_engine_eco,cell_area_um2,449327
 tdec_engine_eco,core_area_um2,2.54578e+06
 tdec_engine_eco,die_area_um2,2.618e+06
 tdec_engine_eco,excepted_endpoints,12
 tdec_engine_eco,exceptions,7
-tdec_engine_eco,hold_slack_ns,0.063504
+tdec_engine_eco,hold_slack_ns,0.091369
 tdec_engine_eco,max_delays_ns,9.615
 tdec_engine_eco,period_ns,9.615
-tdec_engine_eco,power_mw,56.9681
+tdec_engine_eco,power_mw,51.0956
 tdec_engine_eco,setup_slack_ns,0
-tdec_engine_eco,synth_cells,25072
-tdec_engine_eco,timed_endpoints,13689
-tdec_engine_eco,wire_length_um,1.27991e+06
+tdec_engine_eco,synth_cells,25006
+tdec_engine_eco,timed_endpoints,13725
+tdec_engine_eco,wire_length_um,1.31399e+06
