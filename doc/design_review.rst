@@ -311,8 +311,11 @@ stage, both in main.
        the released line, the edit finds the flag gate by its function, and
        the except list, its reason and the ECO's goals are written from the
        edit's report and checked.
-     - The ECO levels' ``[frozen]`` sign-off on B8 and T9, and the ECO's
-       bad inputs.
+     - The ECO levels' ``[frozen]`` sign-off on B9 and T10 (r23): SIGNOFF
+       PASS at both, ``[frozen]`` 22 of 22 and 3 of 3, and the ECO's bad
+       inputs. The edit first chose a spare whose output the router could
+       not reach; since 9c2d05e it passes over a spare with other wiring at
+       its pins.
    * - P6
      - low
      - The tree stage joined each memory clock pin to the nearest leaf, a

@@ -24,9 +24,9 @@ Release 1.2 gates the engine's clocks to meet a power goal of at most
 chain again in flat timing after routing. On main, both levels passed their
 recorded sign-off on layouts B9 and T10 (Recorded sign-off of release 1.2's
 layouts, r23): 51.16 mW and 215.14 mW, the spine within 4 ps of the engines
-at both corners. It is not a release yet: the ECO derivative's sign-offs
-and record rows on B9 and T10 are still to come (its edit routes since
-9c2d05e), and no release run from a clean checkout has been made.
+at both corners, and the ECO derivative passed at both levels on them. It
+is not a release yet, because no release run from a clean checkout has been
+made.
 
 Release 1.1
 -----------

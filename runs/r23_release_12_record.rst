@@ -6,10 +6,11 @@ and RTL freeze). Its layouts were signed off in the working build on main,
 both levels with ``--record``, so that runs/signoff.csv holds the rows that
 the release run will compare against. The engine ran at 147573a and the top
 at 702fc42, which differ only in the top's spine tap stage. Both levels
-passed. The ECO derivative did not: its edit on the new engine found its
-gate and spare, but the spare's output had no access point, so neither ECO
-level was laid out or signed off here. The release run from a clean
-checkout, the hand-off views and the ECO's sign-offs have not been run.
+passed. The ECO derivative's edit on the new engine first chose a spare
+whose output the router could not reach. With the edit of 9c2d05e, both ECO
+levels were laid out and signed off with ``--record`` in a copy of the same
+build, and passed. The release run from a clean checkout and the hand-off
+views have not been run.
 
 The first attempt
 -----------------
@@ -116,19 +117,37 @@ The power split of the top (Power split by group and kind) puts the four
 engines at the top's activity at 181.51 mW, so the top at its own workload
 takes 192.01 mW.
 
+The ECO derivative
+------------------
+
+On B9 the ECO's route first stopped with ``[ERROR DRT-0073] No access
+point for spare26_inv_3/Y``, the spare inverter that the edit chose as the
+nearest free one, 90.9 um from the flag gate ``_44541_``, whose pins had
+net ``_21251_``'s Metal2 over them. Commit 9c2d05e makes the edit pass over a spare with another net's Metal2
+or Via1 within a Metal2 pitch of its pins. It took spare26_inv_0, 92.3 um
+from ``_44541_``, the spare of release 1.1's ECO, and both ECO layouts
+routed and filled. Both sign-offs ran with ``--record`` at 9c2d05e in a
+copy of the working build, after the release levels' runs above::
+
+    PASS  frozen       22 of 22 items passed, 115 s
+    PASS  goals        9 of 9 items passed, 0 s
+    figures: ... cell_area_um2=4.4933e+05 wire_length_um=1.314e+06 power_mw=51.096 ... hold_slack_ns=0.091369
+    SIGNOFF PASS tdec_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  frozen       3 of 3 items passed, 10 s
+    figures: ... power_mw=214.89 period_ns=9.615 setup_slack_ns=0.68171 hold_slack_ns=0.14796 ...
+    SIGNOFF PASS tdec_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The ECO's checks passed in the same copy: its routed checks 3 of 3, the
+tree compare with the engine taps and sinks within 0.002 ns of the release
+levels' tree report (its limit), the layers below Metal1, and the source,
+edit, frozen and record checks with their bad inputs. The tree compare read
+the release levels' tree report of the routed checks above, copied into that
+build.
+
 What was not run
 ----------------
 
-- The ECO derivative on B9: ``eco/engine_route.tcl`` stopped with
-  ``[ERROR DRT-0073] No access point for spare26_inv_3/Y``, the spare
-  inverter that the edit chose as the nearest free one, 90.9 um from the
-  flag gate ``_44541_``, whose pins had net ``_21251_``'s Metal2 over
-  them. Commit 9c2d05e makes the edit pass over a spare with another
-  net's Metal2 or Via1 within a Metal2 pitch of its pins. It then takes
-  spare26_inv_0, 92.3 um away, and both ECO layouts route and fill in a
-  copy of this build. The ECO's sign-offs, its checks and its record rows
-  were not run in this record, and the rule was not run again on release
-  1.1's B7.
+- The edit's new spare rule was not run again on release 1.1's B7.
 - The release run from a clean checkout, and the hand-off views of B9 and
   T10.
 - The port budget, correlation and fill bound tables were not made again on
