@@ -387,7 +387,7 @@ without fill, and the macros apart.
    * - B9, T10
      - 147573a (engine), 702fc42 (top)
      - both levels on the RTL of 9bd35a8, with the spine tap stage's near-chain search; sign-off with ``--record``
-     - engine and top SIGNOFF PASS, own checks 18, routed checks 12, GDS checks 3; the ECO edit on B9 failed to route
+     - engine and top SIGNOFF PASS, own checks 18, routed checks 12, GDS checks 3; the ECO edit first failed to route, and with 9c2d05e both ECO levels SIGNOFF PASS
      - 0 at the engine's scan-input latches; +0.682 (top)
      - 0
      - +0.091 (engine), +0.148 (top), fast corner
