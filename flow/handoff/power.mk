@@ -69,9 +69,10 @@ power-split-bad-line:
 # and seed, and writes the split by unit, register group and measure. POWER_UNITS_ENABLES_RUN names
 # the commit that the RTL runs were made at. POWER_UNITS_LEVELS=tdec_engine splits the engine alone.
 #
-# The engine's bind file names the registers of one RTL. ENABLES_RELEASE=1.1 counts release 1.1's
-# RTL, which git exports from its commit into the build folder, with that release's bind file, and
-# writes its own table, the one of run record r19.
+# The engine's units bind file holds the groups that both releases name alike, and a bind file of
+# each release the rest. ENABLES_RELEASE=1.1 counts release 1.1's RTL, which git exports from its
+# commit into the build folder, with that release's bind file, and writes its own table, the one of
+# run record r19.
 ENABLES_RELEASE ?= 1.2
 ifeq ($(ENABLES_RELEASE),1.1)
 ENABLES_COMMIT := 99d8425
@@ -96,7 +97,7 @@ ENABLES_SOURCE := $(ENABLES_DIR)/source
 ENABLES_TEST := +test=workload +seed=1 +period_ns=9.615
 ENGINE_COUNTS := $(ENABLES_DIR)/$(ENGINE).log
 TOP_COUNTS := $(ENABLES_DIR)/$(TOP).log
-ENGINE_ENABLE_FILES := tests/enables/enable_count.sv $(ENGINE_ENABLES)
+ENGINE_ENABLE_FILES := tests/enables/enable_count.sv $(ENGINE_ENABLES) tests/enables/tdec_engine_enables_units.sv
 TOP_ENABLE_FILES := tests/enables/enable_count.sv tests/enables/tdec_enables.sv
 enables_sources = $(if $(ENABLES_COMMIT),$(addprefix $(ENABLES_SOURCE)/,$(1)),$(1))
 
