@@ -153,7 +153,9 @@ module tdec_depuncturer (
   assign y_mask = {1'b0, entry[60:54]};
   assign w_mask = {1'b0, entry[67:61]};
   assign fill_crc = entry[69:68];
-  assign entry_valid = (fill_n[1:0] == 2'd0) && (fill_n >= 11'd56) && (fill_n <= 11'd1024) && (period != 3'd0) && (fill_crc != 2'd3);
+  // Specification, Waveform table: N a multiple of 4 from 56 to 1,024 and not of 15, p 1 to 7, CRC mode not 3.
+  assign entry_valid = (fill_n[1:0] == 2'd0) && (fill_n >= 11'd56) && (fill_n <= 11'd1024)
+                       && (fill_n % 11'd15 != 11'd0) && (period != 3'd0) && (fill_crc != 2'd3);
 
   // BURST CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
