@@ -25,7 +25,7 @@ top-level testbench.
        clean bursts.
      - Recursion in 11-bit modulo. Backward metrics are normalized and
        clamped to 8 bits like the stored forward metrics, so tree sums span
-       at most 829 and fit 11 bits.
+       at most 889 and fit 11 bits.
      - ``engine:fullscale`` (noiseless full-scale bursts, all-zero and random
        data), with the model's check that every compared pair differs by
        less than 1,024 and matches an unbounded-integer recursion.

@@ -106,8 +106,10 @@ AHB registers
 
 Offsets are byte addresses on ``ahb_haddr``. Bits 1:0 and ``ahb_hsize`` are
 ignored, so every access reads or writes a whole word. Writes are taken with
-no wait state, and reads of registers and table words take two. Addresses not listed read as 0 and ignore writes, and
-``ahb_hresp`` is always OKAY.
+no wait state, and every read other than a counter read takes two. Addresses
+not listed read as 0 and ignore writes, and ``ahb_hresp`` is always OKAY.
+Bits outside the listed fields of HOLD0 to HOLD2 and of the table words are
+not stored and read as 0.
 
 ================  ======  ==========================================================
 offset            access  contents
@@ -132,10 +134,12 @@ CRC modes: 0 none, 1 CRC-16, 2 CRC-32. An entry e not below
 
 DONE, DROPPED and DISCARDED are ``clk`` counters, 16 bits wide, wrapping,
 cleared by ``rst_n``. A read of one takes a snapshot over the crossing and
-holds ``ahb_hreadyout`` low until it ends, about eight ``hclk`` cycles. If the
+holds ``ahb_hreadyout`` low until it ends, at most ten ``hclk`` cycles. If the
 ``clk`` domain is in reset when the read arrives, or enters reset before the
-answer is taken, the read ends at once with 0x00000000. Bit 31 tells the two
-apart. HOLD0 to HOLD2 and the table are cleared by ``hresetn``.
+answer is taken, the read ends with 0x00000000, with no wait state once the
+``hclk`` side sees the reset (at most three ``hclk`` cycles after ``rst_n``
+falls), and otherwise within five ``hclk`` cycles of the assertion. Bit 31
+tells the two apart. HOLD0 to HOLD2 and the table are cleared by ``hresetn``.
 
 Where requests meet
 -------------------
@@ -150,20 +154,24 @@ HOLD write and commit                          the commit copies the holding reg
 counter read while the counter counts          the snapshot takes the value of the cycle in
                                                which the request is seen, before that cycle's
                                                increment
-counter read during ``rst_n``                  ends at once, 0x00000000
-counter read when ``rst_n`` asserts during     ends when the reset is seen, 0x00000000
-the snapshot
+counter read during ``rst_n``, or when         ends with 0x00000000, with no wait state once
+``rst_n`` asserts during the snapshot          the ``hclk`` side sees the reset (at most three
+                                               ``hclk`` cycles after ``rst_n`` falls), and
+                                               otherwise within five ``hclk`` cycles of the
+                                               assertion
 AHB transfer during ``hresetn``                none is taken; ``ahb_hreadyout`` is high and
                                                ``ahb_hrdata`` is 0
 first transfer after ``hresetn`` rises         taken, with no wait state for a write
-descriptor during ``hresetn``, or a fetch      the burst is dropped with error 3
-that ``hresetn`` interrupts
+descriptor during ``hresetn``, or a fetch      the burst is dropped with error 3, whatever
+that ``hresetn`` interrupts                    its waveform number
 two engines finish in the same cycle           bursts leave in dispatch order; the other
                                                engine holds its first byte
 ``dout_ready`` low                             the collector holds its word, engines hold their
                                                bytes, decoding goes on; once no engine can take
-                                               a burst and both staging buffers are full,
-                                               ``cin_ready`` stays low
+                                               a burst and both staging buffers are full, the
+                                               depuncturer still takes the next descriptor,
+                                               fetches its entry and takes one more beat, and
+                                               then ``cin_ready`` stays low
 descriptor before the last payload beat        the open burst is dropped (error 2) and the
                                                descriptor starts the next burst
 =============================================  ===============================================

@@ -263,9 +263,10 @@ two 1P 1024x64       8(s mod 8)+7 .. 8(s mod 8)            read by the backward 
 ===================  ====================================  =================================
 
 Word bits not listed are written as zero. Every read bus goes straight into a
-capture register beside the macro. The extrinsic memory is never read and
-written at one address in one cycle, and a half-iteration starts only after
-the previous one's last write.
+capture register beside the macro. With an entry within the Waveform table's
+rules on P and the offsets, the extrinsic memory is never read and written at
+one address in one cycle, and a half-iteration starts only after the
+previous one's last write.
 
 Schedule
 ~~~~~~~~
@@ -318,6 +319,7 @@ Input and depuncturing
 
 A burst is a descriptor beat with ``cin_sop`` set, then payload beats. The
 descriptor holds the tag in bits 15:0 and the waveform number in bits 20:16.
+Bits 29:21 are ignored.
 The payload packs the soft values of the burst six to a beat in transmission
 order: for each couple j, lambda_A and lambda_B, then lambda_Y1 and lambda_Y2
 if the Y pair is kept, then lambda_W1 and lambda_W2 if the W pair is kept.
@@ -326,7 +328,11 @@ of V values has ceil(V/6) payload beats, and the unused bits of the last beat
 are ignored.
 
 On the descriptor, the depuncturer fetches the waveform's entry from the table
-(`Crossings`_). It then unpacks the values, puts zero where the pattern
+(`Crossings`_). It takes a descriptor from its input register, and requests
+its entry, once it has finished the previous burst (its last staging write,
+or the record of a dropped burst), which may wait for a free staging buffer.
+A commit whose write ended before the descriptor's transfer is always seen by
+the fetch. The depuncturer then unpacks the values, puts zero where the pattern
 punctures, and writes the staging buffer with two masked writes per couple:
 A, B, Y1 and W1 of couple j at address j (bits 19:0), and Y2 and W2 of couple
 j at address pi(j) (bits 29:20). It computes pi(j) with the same stepping as
@@ -393,8 +399,11 @@ An entry is valid when N is a multiple of 4 from 56 to 1,024 and not a
 multiple of 15 (which has no unique circulation state), p is 1 to 7 and the
 CRC mode is not 3. A descriptor whose number is not below
 ``WAVEFORM_ENTRIES``, or names an invalid entry, is an unknown waveform.
-P and the offsets must be below N. The hardware does not check them, and a
-burst with such an entry still produces N/4 bytes and a status word.
+P and the offsets must be below N, P prime to N and the offsets multiples of
+4, so that pi is a permutation. The hardware does not check them, and a burst
+with an entry that breaks them still produces N/4 bytes, of undefined
+content, and a status word; an RTL assertion may stop a simulation on such an
+entry.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -412,8 +421,10 @@ Malformed input
 
 The DISCARDED counter counts every payload beat that is not staged: the
 payload of a burst dropped with error 1 or 3, the extra beats of a long burst
-and beats with no burst open. The beats that a short burst staged before its
-end are not counted.
+and beats with no burst open. A beat is counted when the depuncturer drops it
+from its input register, so the first payload beat of a dropped burst is
+counted only once the burst's record has a staging buffer. The beats that a
+short burst staged before its end are not counted.
 
 * Table unavailable: a burst whose fetch meets a reset of the ``hclk`` domain
   is dropped with error 3.
@@ -446,7 +457,11 @@ A side makes a new request only when the synchronized acknowledge equals its
 request, that is, when the last exchange has settled. Each reset clears its
 own domain's toggles and synchronizers, but no holding register. The state
 of each domain's reset is also passed through a two-flop synchronizer into
-the other domain.
+the other domain. The ``clk`` side sees ``hresetn`` at most three ``clk``
+cycles after it falls and until at most one ``hclk`` and three ``clk`` cycles
+after it rises; the ``hclk`` side sees ``rst_n`` at most three ``hclk`` cycles
+after it falls and until at most three ``clk`` and three ``hclk`` cycles after
+it rises. A descriptor taken after that window sees the table.
 
 A reset that clears the acknowledge toggle can make it equal the request, and
 the acknowledge and the reset copy may arrive in either order, a cycle apart.
@@ -469,8 +484,10 @@ Resets
   registers, data pipeline registers, saved metric banks and memories are not
   cleared, because each is written before it is read. Bursts in flight are
   lost without a status word. ``cin_ready`` and ``dout_valid`` are
-  low during the reset. The AHB slave and the table are unaffected. A counter
-  read meanwhile returns 0x00000000 at once.
+  low during the reset. After its release ``cin_ready`` stays low for at
+  least two ``clk`` cycles and is high within four in idle. The AHB slave
+  and the table are unaffected. A counter read meanwhile returns 0x00000000,
+  with no wait state once the ``hclk`` side sees the reset.
 * ``hresetn`` resets the AHB slave, the holding registers of the table and
   the table itself directly, since the fabric releases it synchronously to
   ``hclk`` and the slave must take the first transfer after release. Bursts
@@ -505,7 +522,7 @@ Metric window
   modulo arithmetic suffice. Ten bits (512) would not, which is why the
   recursion has 11.
 * In the extrinsic unit a and b lie in -255 .. 0 and gamma in -192 .. 187, so
-  sigma spans 829 and the tree output stays within -702 .. 199 in 11 bits.
+  sigma spans 889 and the tree output stays within -702 .. 199 in 11 bits.
   X needs 12 bits before it saturates.
 
 Throughput

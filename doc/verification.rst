@@ -79,7 +79,7 @@ threshold        five rounds of one burst per engine near the decoding
 resets           each reset alone in mid-traffic and both together at the
                  minimum length from a random start state; during ``rst_n``
                  every register, table word and unmapped address reads as
-                 outside it and the counters read 0 at once
+                 outside it and the counters read 0 with no wait state
 reset_fetch      R7, R14: each reset alone in every cycle of one table fetch,
                  then a burst and an AHB access in the first cycle after it
 reset_snapshot   R7, R14: each reset alone in every cycle of one counter
