@@ -395,3 +395,14 @@ without fill, and the macros apart.
      - 0
      - 449,327 (engine), 245,323 (top)
      - `Recorded sign-off of release 1.2's layouts <r23_release_12_record.rst>`_
+   * - B9, T11
+     - 6219da2 (RTL of 58caeeb)
+     - both levels from an empty build folder; the top on the depuncturer's mended entry check, the engine as B9; sign-off with ``--record``
+     - engine and top SIGNOFF PASS, own checks 18, routed checks 12, GDS checks 3; both ECO levels SIGNOFF PASS, ECO checks 10
+     - 0 at the engine's scan-input latches; +0.747 (top)
+     - 0
+     - +0.091 (engine), +0.128 (top), fast corner
+     - 0
+     - 0
+     - 449,327 (engine), 246,163 (top)
+     - `Top layout T11 <r24_top_t11.rst>`_
