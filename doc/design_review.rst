@@ -376,3 +376,37 @@ stage, both in main.
        edge that ends the reset.
      - The sign-off's ``gatesim`` at both levels, with random power-up
        values, and ``check-gates``.
+
+Waveform validity
+-----------------
+
+A locked testbench run failed on the RTL of release 1.2's layouts. This is
+the reason for the change of the top's RTL after the freeze (Dehradun-TDEC
+specification, RTL freeze), at commit 58caeeb. The engine is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - high
+     - An entry whose N is a multiple of 15 (N = 60, p 7) has no unique
+       circulation state and is invalid in the Waveform table, but the
+       depuncturer's entry check left that rule out. A burst naming it was
+       decoded as valid with its payload, or dropped as a short burst
+       (error 2) without it, where error 1 is due, and DROPPED and
+       DISCARDED were off. ``top:errors`` with the entry at ``invalid[5]``
+       failed on bursts 10 and 17.
+     - The depuncturer's entry check also requires N not to be a multiple
+       of 15 (commit 58caeeb). The top is laid out again on the same engine
+       layout and signed off at the top, in flat timing and at the ECO
+       derivative's top.
+     - ``top:errors`` (every burst naming the entry is dropped with error
+       1), seen to fail without the mend; on the new top layout T11 (r24)
+       the sign-off's ``bench`` (16 of 16), ``gatesim`` (24 of 24) and
+       ``mutants`` (the four survivors of T10) passed.

@@ -21,12 +21,15 @@ Release 1.2, not yet cut
 
 Release 1.2 gates the engine's clocks to meet a power goal of at most
 52.40 mW at the engine and 220.10 mW at the top, and sizes the spine's tap
-chain again in flat timing after routing. On main, both levels passed their
-recorded sign-off on layouts B9 and T10 (Recorded sign-off of release 1.2's
-layouts, r23): 51.16 mW and 215.14 mW, the spine within 4 ps of the engines
-at both corners, and the ECO derivative passed at both levels on them. It
-is not a release yet, because no release run from a clean checkout has been
-made.
+chain again in flat timing after routing. Commit 58caeeb then mended the
+depuncturer's entry check, which took an entry whose N is a multiple of 15
+as valid (Dehradun-TDEC design review, W1), and the top was laid out again
+on the same engine. On main, both levels passed their recorded sign-off on
+layouts B9 and T11 (Top layout T11, r24): 51.16 mW and 214.93 mW, the spine
+within 5 ps of the engines at both corners, and the ECO derivative passed at
+both levels on them.
+It is not a release yet, because no release run from a clean checkout has
+been made.
 
 Release 1.1
 -----------
@@ -111,6 +114,11 @@ What changes against release 1.0.1
 What stays open
 ~~~~~~~~~~~~~~~
 
+* The depuncturer takes a waveform entry whose N is a multiple of 15 as
+  valid, so a burst that names one is decoded, or dropped as a short burst,
+  where the specification drops it with error 1 (Dehradun-TDEC design
+  review, W1). Main mends it at commit 58caeeb; releases 1.0, 1.0.1 and
+  1.1 keep it.
 * A release run leaves out the kit's extra DRC rules at both levels, as the
   sign-off command does above 10,000 cells. Run apart with ``--only drc``
   on the GDS of B7 and T8 and of the ECO at both levels, they found no

@@ -265,8 +265,8 @@ two 1P 1024x64       8(s mod 8)+7 .. 8(s mod 8)            read by the backward 
 Word bits not listed are written as zero. Every read bus goes straight into a
 capture register beside the macro. With an entry within the Waveform table's
 rules on P and the offsets, the extrinsic memory is never read and written at
-one address in one cycle, and a half-iteration starts only after the
-previous one's last write.
+one address in one cycle. A half-iteration starts only after the previous
+one's last write.
 
 Schedule
 ~~~~~~~~
@@ -862,8 +862,8 @@ the reset is held from power-up and gives no edge (design review, G2). On
 the gated engine's layout B9 the sign-off's power check gives 51.16 mW
 against 57.00 mW in release 1.1: sequential 10.99 mW (14.39), combinational
 10.23 mW (12.66), clock tree 3.25 mW (3.19) and memories 26.70 mW (26.76),
-in the recorded sign-off r23. The split by unit of the first gated layout
-is Power by unit of the gated engine (run r20).
+in the recorded sign-offs r23 and r24. The split by unit of the first
+gated layout is Power by unit of the gated engine (run r20).
 
 Scan and test
 -------------
@@ -888,16 +888,22 @@ The engine's RTL changed once since, for power. Release 1.1's sign-off put
 the engine at 57.00 mW, and the split of that figure by unit and register
 group in run record r19 (Power of release 1.1 by unit and pipeline stage)
 showed that the planned clock gates and the isolation of ``beta`` could take
-it below the 52.40 mW target. Commit c6c0083 added those gates (Power) and
-changed nothing else in what the engine does: the locked testbenches and
-model pass with the same cycle counts, and the engine and top go through the
-whole sign-off again. The top's own cells are not gated. Its ``clk``
-registers hang from the one spine tap that is balanced against the engines,
-and a gated group would sit one gate (0.26 to 0.44 ns at the slow corner)
-deeper and need a tap of its own, for at most 4% of the subsystem's power.
-Every other file under ``rtl/`` stays as at commit 66ee934, and a later
-change again needs a reason from a report, a review or a failing test, named
-in its commit message and in the design review.
+it below the 52.40 mW target. Commit c6c0083 added those gates (Power), and
+commit 9bd35a8 opens the gates of registers with an asynchronous reset while
+the reset is asserted (design review G2). They changed nothing else in what
+the engine does: the locked testbenches and model pass with the same cycle
+counts, and the engine and top go through the whole sign-off again. The
+top's own cells are not gated. Its ``clk`` registers hang from the one spine
+tap that is balanced against the engines, and a gated group would sit one
+gate (0.26 to 0.44 ns at the slow corner) deeper and need a tap of its own,
+for at most 4% of the subsystem's power.
+
+The top's RTL changed once since, for a failing test: commit 58caeeb adds
+the Waveform table's multiple-of-15 rule to the depuncturer's entry check
+(design review W1), and the top was laid out and signed off again on the
+same engine layout. Every other file under ``rtl/`` stays as at commit 66ee934, and
+a later change again needs a reason from a report, a review or a failing
+test, named in its commit message and in the design review.
 
 Open items
 ----------

@@ -94,9 +94,11 @@ order            R2: 1,024-, 56- and 236-couple bursts interleaved, two on one
 dispatch         R5: bursts of 1,024, 56, 1,024 and 1,024 couples, the fourth
                  on engine 3
 rates            every puncturing rate and every CRC mode, passing and failing
-errors           unknown waveform, invalid entry, short and long bursts, stray
-                 beats, unmapped addresses, and the three counters over AHB,
-                 past bit 14 of DROPPED and DISCARDED
+errors           unknown waveform, an invalid entry of each kind (N below 56,
+                 above 1,024, not a multiple of 4 or a multiple of 15, p = 0,
+                 CRC mode 3), short and long bursts, stray beats, unmapped
+                 addresses, and the three counters over AHB, past bit 14 of
+                 DROPPED and DISCARDED
 backpressure     R15: random ``dout_ready`` and gaps in ``cin_valid``; eight
                  bursts held with ``dout_ready`` low, then a dropped burst that
                  must wait for room in the order queue

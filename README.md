@@ -10,12 +10,43 @@ engine (`tdec_engine`) hardened once and placed four times around a
 cross-shaped spine that holds the top level (`tdec`) and its two staging
 buffers.
 
-![Top level after routing, layout T10](runs/pictures/tdec_routed_t10.png)
+![Top level after routing, layout T11](runs/pictures/tdec_routed_t11.png)
 
 ## Status
 
-**Release 1.1 (commit 99d8425) signs off both levels, with spare cells,
-and the ECO derivative at both levels.** Its release run, `make handoff
+**Main is signed off at both levels and at both ECO levels, with
+`--record`, but is not a release.** After commit 58caeeb, which mends the
+depuncturer's entry check (an entry whose N is a multiple of 15 is an
+unknown waveform, Dehradun-TDEC design review, W1), the top was laid out
+again on the same engine layout and the whole `make signoff
+SIGNOFF_FLAGS=--record` ran at commit 6219da2 from an empty build folder
+([Top layout T11](runs/r24_top_t11.rst)):
+
+- **Engine (layout B9): SIGNOFF PASS**, 29 checks, 51.161 mW against the
+  goal of at most 52.40 mW, hold +0.091 ns; every figure as in r23, its
+  record rows unchanged.
+- **Top (layout T11): SIGNOFF PASS**, 30 checks, 214.93 mW against the goal
+  of at most 220.10 mW, its own cells 10.28 mW, setup +0.747 ns and hold
+  +0.128 ns. The spine's registers meet the engines' within 5 ps at the
+  slow corner and 3 ps at the fast one.
+- Own checks 18 of 18, routed checks 12 of 12 (flat timing: hold +0.315 ns
+  slow and +0.077 ns fast, skew 0.176 ns and 0.072 ns), GDS
+  checks 3 of 3.
+- **ECO derivative on B9 and T11: SIGNOFF PASS** at both levels with
+  `--record`: engine 30 checks, `[frozen]` 22 of 22, no cell added, moved,
+  removed or resized and 3 nets rerouted, 51.10 mW; top 31 checks,
+  `[frozen]` 3 of 3, 214.68 mW. The ECO's checks passed, 10 of 10.
+
+Main also holds the work of release 1.2, which gates the engine's clocks
+(commits c6c0083 and 9bd35a8, Dehradun-TDEC specification, Power and RTL
+freeze) and sizes the spine's tap chain in flat timing after routing. No
+release run from a clean checkout has been made of it, and no hand-off
+views of B9 and T11 have been written.
+
+**Release 1.1 (commit 99d8425) is the last release.** It signs off both
+levels, with spare cells, and the ECO derivative at both levels. Its top
+(T8), like every top before commit 58caeeb, takes a waveform entry whose N
+is a multiple of 15 as valid. Its release run, `make handoff
 HANDOFF_RELEASE=1` and `make signoff SIGNOFF_FLAGS=--release` in a fresh
 clone with an empty home and build folder ([Release run of
 99d8425](runs/r18_release_11.rst)), gave:
@@ -29,39 +60,11 @@ clone with an empty home and build folder ([Release run of
   three nets rerouted, no cell added, moved, removed or resized, no layer
   below Metal1 changed, and the final netlist equal to the patched RTL
   (Odd-index exchange ECO).
-- Own checks 12 of 12, routed checks 10 of 10 (flat timing, the tree
-  report, the Liberty check, the engine's lockup latches and the spare
-  check, each with its bad inputs), GDS checks 2 of 2 (the stricter antenna
-  deck on the filled top GDS, no marker in 31 rules, and its bad input) and
-  the ECO's checks 5 of 5 passed. The record check passed at all four
-  configurations.
-  `make handoff HANDOFF_RELEASE=1` wrote 22 views with a release manifest
-  from the clean tree ([Hand-off views](doc/handoff_manifest.rst)).
-
-The layouts are those of the whole run r17 at commit 09ef5a1 ([Spare cells
-and the metal-only ECO](runs/r17_spares_eco.rst)), which wrote the record
-rows; the release's GDS and final DEFs carry the same digests.
-
-Release 1.2 is in progress on main and not yet cut. It gates the engine's
-clocks (commits c6c0083 and 9bd35a8, Dehradun-TDEC specification, Power and
-RTL freeze) and sizes the spine's tap chain in flat timing after routing.
-Its recorded sign-off in the working build ([Recorded sign-off of release
-1.2's layouts](runs/r23_release_12_record.rst)) gave:
-
-- **Engine (layout B9): SIGNOFF PASS**, 29 checks, 51.161 mW against the
-  goal of at most 52.40 mW (release 1.1: 57.004 mW), hold +0.091 ns.
-- **Top (layout T10): SIGNOFF PASS**, 30 checks, 215.14 mW against the
-  goal of at most 220.10 mW, its own cells 10.49 mW, setup +0.682 ns and
-  hold +0.148 ns. The spine's registers meet the engines' within 4 ps at
-  the slow corner and 1 ps at the fast one in flat timing.
-- Own checks 18 of 18, routed checks 12 of 12, GDS checks 3 of 3.
-- **ECO derivative on B9 and T10: SIGNOFF PASS** at both levels with
-  `--record` (engine 30 checks, `[frozen]` 22 of 22, no cell added, moved,
-  removed or resized and 3 nets rerouted, 51.10 mW; top 31 checks,
-  214.89 mW), in a copy of the working build at 9c2d05e, whose edit passes
-  over a spare with other wiring at its pins. Its checks passed there.
-- **Open:** the release run from a clean checkout, which compares against
-  the rows that these runs wrote, and the hand-off views of B9 and T10.
+- Own checks 12 of 12, routed checks 10 of 10, GDS checks 2 of 2 and the
+  ECO's checks 5 of 5 passed. The record check passed at all four
+  configurations. `make handoff HANDOFF_RELEASE=1` wrote 22 views with a
+  release manifest from the clean tree ([Hand-off
+  views](doc/handoff_manifest.rst)).
 
 ## Releases
 
@@ -133,8 +136,8 @@ listed below. The tool-specific layer lives in [tools/](tools/README.rst).
 The runs are recorded in [runs/runs.rst](runs/runs.rst), each with its own
 record. [signoff/pending](signoff/pending) lists every sign-off failure that
 is accepted as open, with its figure. It is empty: every check of all four
-configurations passed on release 1.1's layouts (r18) and on release 1.2's
-(r23).
+configurations passed on release 1.1's layouts (r18) and on main's B9 and
+T11 (r24).
 
 Not run or not met, with their reasons:
 
@@ -164,10 +167,10 @@ Not run or not met, with their reasons:
   now sizes the chain again in flat timing and fails beyond 25 ps at either
   corner. On a copy of T8 it added one `sg13g2_buf_1` and left the spine
   1.0 ps early at the slow corner and 0.9 ps at the fast one ([Spine tap
-  stage on T8](runs/r21_spine_tap.rst)). On release 1.2's top T10 it left
-  the spine 4 ps early at the slow corner and 1 ps late at the fast one,
-  and T10 is signed off (r23), but release 1.1 stays on T8 until release
-  1.2 is cut.
+  stage on T8](runs/r21_spine_tap.rst)). On main's top T11 it left the
+  spine 5 ps late at the slow corner and 3 ps early at the fast one, and
+  T11 is signed off (r24), but release 1.1 stays on T8 until a release is
+  cut from main.
 - The top's spares take 2.5% of its standard-cell area, above the plan's
   guide of 1 to 2%, because the channel column between the engines holds
   14 of its 32 islands (Dehradun-TDEC specification, Spare cells).
@@ -243,8 +246,9 @@ the activity of every pin from the level's `workload` testbench run with
 seed 1 (the `[power]` setting of both sign-off configurations). The
 engine's run decodes two bursts of 1,024 couples at rate 1/3 in 70,257
 cycles, and the top's run twelve bursts in 112,960 cycles of `clk` and
-54,305 of `hclk`. The release run r18 at commit 99d8425 (release 1.1) gave, in mW
-([Power split](doc/generated/power_split.rst), from `make power-split`):
+54,305 of `hclk`. The release run r18 at commit 99d8425 (release 1.1) gave, in mW (from
+`make power-split`; the committed [Power
+split](doc/generated/power_split.rst) now holds main's B9 and T11, r24):
 
 | level | clock | sequential | combinational | macro | pad | total | of which leakage |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -259,10 +263,16 @@ layout: at the activity that they have in the top's workload the engines
 take 51.268, 51.622, 51.399 and 51.056 mW (`u_engine0` to `u_engine3`, 9.4 to
 10.4% below their own bench, all of it in the sequential, combinational
 and memory groups), 205.35 mW together, and the subsystem 215.7 mW in place
-of the signed-off 238.36 mW (Power split, Engines at the top's activity;
-run on the layout of r18 at commit 03bc59a). The top's own cells, its
-clock tree and staging memories included, take 10.35 mW. The activity
-comes from a run without cell delays, so glitch power is left out.
+of the signed-off 238.36 mW (run on the layout of r18 at commit 03bc59a).
+The top's own cells, its clock tree and staging memories included, take
+10.35 mW. The activity comes from a run without cell delays, so glitch
+power is left out.
+
+On main's gated engine B9 and top T11 (r24 at commit 6219da2, Power split)
+the engine takes 51.161 mW (clock 3.25, sequential 10.99, combinational
+10.23, memories 26.70) and the top 214.927 mW, of which its own cells
+10.283 mW; at the top's activity the engines take 45.152 to 45.608 mW, and
+the subsystem 191.80 mW.
 
 Split by unit (Power by unit; Power of release 1.1 by unit and pipeline
 stage, r19), the engine's 57.00 mW are 28.56 mW in the memories, 10.57 mW
