@@ -901,9 +901,9 @@ for at most 4% of the subsystem's power.
 The top's RTL changed once since, for a failing test: commit 58caeeb adds
 the Waveform table's multiple-of-15 rule to the depuncturer's entry check
 (design review W1), and the top was laid out and signed off again on the
-same engine layout. Every other file under ``rtl/`` stays as at commit 66ee934, and
-a later change again needs a reason from a report, a review or a failing
-test, named in its commit message and in the design review.
+same engine layout. Every other file under ``rtl/`` stays as at commit
+66ee934, and a later change again needs a reason from a report, a review or
+a failing test, named in its commit message and in the design review.
 
 Open items
 ----------

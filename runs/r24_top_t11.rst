@@ -67,7 +67,6 @@ Verdicts
     own checks: 18 passed, 0 failed
     routed checks: 12 passed, 0 failed
     GDS checks: 3 passed, 0 failed
-    spare: spare26_inv_0 (sg13g2_inv_1), 92.3 um from _44541_
     PASS  frozen       22 of 22 items passed, 133 s
     PASS  goals        9 of 9 items passed, 0 s
     figures: ... cell_area_um2=4.4933e+05 wire_length_um=1.314e+06 power_mw=51.096 ...
@@ -82,8 +81,9 @@ Verdicts
     ECO checks: 10 passed, 0 failed
     rc=0 (make signoff, 193.6 minutes)
 
-The ECO derivative's edit on B9 came out as in r23: the same spare inverter
-and flag gate, three nets rerouted, no cell added, removed, moved or
+The ECO derivative's edit on B9 came out as in r23 (its report: ``spare:
+spare26_inv_0 (sg13g2_inv_1), 92.3 um from _44541_``): the same spare
+inverter and flag gate, three nets rerouted, no cell added, removed, moved or
 resized, and the ECO engine's figures and record rows as before. The ECO
 top is T11 with the ECO engines; its ``[frozen]`` table (ports, netlist
 and clock tree against T11) passed, and the ECO's checks compared the ECO
